@@ -1,0 +1,333 @@
+========================
+Veneer-G2D design review
+========================
+
+Before design work started, the plan was reviewed against the requirements by
+reviewers who had no part in it and saw only the requirements and the plan.
+Each looked for one kind of failure: ordinary operation, limits and mode
+changes, or budgets. A finding was accepted only with a failing case worked
+through the plan. The plan was then fixed, and no requirement was eased.
+The findings are R1 to R15.
+
+A second review of the revised plan found five more cases, S1 to S5. Each of
+them held for the plan as it then stood, and each fix is part of the
+specification.
+
+The interface decisions that followed were reviewed in the same way, by
+working concrete cases through them (area and pins, budgets over corners,
+clocks and resets, hazards) and through the test unit as first written. Those
+findings are C1 to C9.
+
+Severity is serious where the chip would give wrong results, hang or fail a
+target, moderate where it depends on the board or on use, and minor where a
+document or a figure was wrong. Checks are named by bench run and check
+(``+test=RUN: check``) or by the project's own script or sign-off check.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Triangle (31,0), (31,31), (0,31) with du/dx = 1. Row 10 starts at
+       x = 21, but T0 stepped only the covered pixels and gives the u of
+       x = 0 there. Each row is sheared by a different amount.
+     - serious
+     - All box positions go to the texture unit and step u and v.
+       Positions with zero coverage are dropped after T0.
+     - ``+test=raster: textured_triangle``, ``+test=raster: textured_circle``
+   * - R2
+     - A 2x2 dot at x = 11 to 12, then one at x = 9 to 10 on the same rows.
+       Pixel (10,20) of the second dot reads word {10,11} in the cycle that
+       pixel (11,20) of the first dot writes it. The macro has no collision
+       handling, and the kit's model hides the fault.
+     - serious
+     - A read that meets a write of its word in the same cycle is held for one
+       cycle. The 2P wrapper asserts that no read and write reach one word in
+       one cycle.
+     - ``+test=hazards: adjacent_dots_same_word``. The wrapper assertion fires
+       with the hold removed.
+   * - R3
+     - TEX_SETUP, CLUT_LOAD(P1), a rectangle A that misses on each line,
+       CLUT_LOAD(P2), rectangle B. A's late fills expand with P2, and B hits a
+       mix of P1 and P2 lines.
+     - serious
+     - TEX_SETUP, CLUT_LOAD and FLUSH are barriers until all earlier pixels are
+       done and no fill is in flight. CLUT_LOAD and FLUSH invalidate the
+       texture cache.
+     - ``+test=coherence: palette_swap``,
+       ``+test=coherence: clut_load_behind_missing_primitive``,
+       ``+test=coherence: render_to_texture_after_flush``
+   * - R4
+     - A 75-texel-wide texture with wrap, bilinear at u = 74.5. Texels 74 and 0
+       are both even and lie in bank 0, which can serve one read.
+     - serious
+     - Wrap only on power-of-two sizes. Wrap on another size sets ERR_WRAP and
+       clamps.
+     - ``+test=formats: wrap_power_of_two_edge``,
+       ``+test=formats: odd_size_wrap_sets_err_wrap``
+   * - R5
+     - RLE 64x64 texture, bilinear at 1:1 with a half-texel offset. A fill of
+       row 1 needs the stream position of row 1, which depends on row 0 not yet
+       decoded. Left-clipped boxes, mid-row refetches and a 65-byte raw packet
+       fail the same way.
+     - serious
+     - RLE is point-sampled at 1:1. The decoder reads its own stream bursts,
+       keeps its position from line to line and discards texels left of the
+       first one used. Any other use sets ERR_RLE.
+     - ``+test=formats: rle_clipped_left``, ``rle_runs_cross_lines``,
+       ``rle_long_raw_packets``, ``rle_bilinear_sets_err_rle``
+   * - R6
+     - ``rst_n`` rises while CS_N is high. The SPI side leaves reset only on
+       SCLK edges, and the first transfer loses two nibbles. A read aborted after
+       three edges leaves a flag that the next read takes early.
+     - serious
+     - The SPI side is held in reset while CS_N is high or ``rst_n`` is low and
+       released by CS_N falling. The ``clk`` side drops words until it has seen
+       CS_N high after its own reset, and answers a read pending at CS_N high
+       without data.
+     - ``+test=resets: status_read_first_after_rst_n``,
+       ``read_aborted_after_three_edges``, ``rst_n_mid_transfer``,
+       ``access_first_cycle_after_each_reset``
+   * - R7
+     - ``rst_n``, then an MBIST start with all units idle. The macros hang
+       below idle functional clock gates. No macro is clocked and all nine
+       fail.
+     - serious
+     - BIST_CLK tied to CLK in the wrapper, and each gate's test enable on
+       while MBIST runs. The collar holds MEN and BIST_MEN low around BIST_EN
+       changes. Scan modes force MEN, BIST_MEN and BIST_EN low.
+     - MBIST netlist simulation straight after reset, ``+test=tap: mbist_pass``
+   * - R8
+     - ``jtag_trst_n`` held high and TCK idle. The instruction register powers
+       up holding SCAN, CS_N becomes the scan enable and the core resets are
+       held off. ``rst_n`` cannot recover the chip.
+     - serious
+     - First fixed by resetting the TAP with ``rst_n``. S5 reversed that, and the
+       board now holds ``jtag_trst_n`` low at power-up (integration notes). C1
+       proposes an on-chip fix.
+     - four-state simulation after reset, ``+test=tap: idcode_after_trst``
+   * - R9
+     - A 2,160 um die less 2 x (180 um pad + 140 um bond pad and seal ring)
+       leaves 1,520 um of pad row, which is 19 slots, and a core of at most
+       1,485 um at 58% utilization.
+     - serious
+     - Die 2,340 um for 20 slots at 85 um, core about 1,600 um, cells about
+       680,000 um2 (design specification, section Die, core and utilization).
+     - floorplan run, floorplan check (utilization)
+   * - R10
+     - PSRAM data and CK leave through like paths. Hold checked on the same
+       edge fails by 0.58 ns at the fast corner, and delay cells to mend it
+       break setup at the slow corner. The 1.5 ns mismatch budget is really
+       about 0.6 ns.
+     - serious
+     - A one-cycle hold multicycle on the DQ and DQS output flops, proved by an
+       assertion on the phase enable. CK and data flops at their pads on one
+       balanced branch. Mismatch budget 0.48 ns after pad mismatch.
+     - sign-off timing in func at both corners, the PSRAM output phase
+       assertion in all bench runs
+   * - R11
+     - Counted to the rising edge, TDO has 25 - 20 - 0.2 = 4.8 ns, and the tri-
+       state pad at 10 pF alone takes more than 4.3 ns before any TCK tree or
+       flop delay.
+     - serious
+     - The tester strobes TDO on the falling edge, a 30 ns budget. The figure
+       against the rising edge is also reported.
+     - sign-off timing, TDO rising-edge report
+   * - R12
+     - The display-list FIFO and framebuffer way 0 on the north edge fill 1,446
+       of 1,560 um. CK and the northern DQ flops land 300 to 700 um from
+       their pads.
+     - serious
+     - Framebuffer ways set back from the north and east edges. A macro-free
+       column at least 80 um wide along the east edge and round the corner.
+     - floorplan check (east column), sign-off port timing
+   * - R13
+     - 64-byte bursts imply 10.8 CK of overhead, and 32-byte render lines plus
+       texture rows give about 5.5 to 5.9 Mpixel/s, not 8.
+     - minor
+     - Rates derived from the device's command and latency cycles for each
+       source (design specification, section PSRAM bandwidth and blend rate).
+     - ``+test=fullscreen`` (``FIGURE fullscreen_mpixel_per_s``)
+   * - R14
+     - The comment on the locked cell bar allowed 1.5 x 64,000 = 96,000 cells,
+       three times the target.
+     - minor
+     - Comment corrected. The placed-cell count is measured by the project's
+       own script.
+     - cell count in the README
+   * - R15
+     - The south I/O supply pair was placed both at the south-west corner and
+       at the south side's east end.
+     - minor
+     - I/O pair at the east end, core VDD and VSS in front of the keep-out.
+     - floorplan check (pad sides and slots)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case (held for the plan)
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - CS_N rises half an SCLK period after the last edge of a WRITE. The plan
+       held the whole SCLK side in reset while CS_N was high, which cleared the
+       completed word and its flag before the ``clk`` side's synchronizer (up
+       to three ``clk`` periods) had seen the flag. The last word of each
+       transfer was lost.
+     - serious
+     - The word register and its flag are reset by ``rst_n`` only. CS_N high
+       resets only the shifter and nibble counter.
+     - ``+test=resets: last_word_after_cs_high``
+   * - S2
+     - DRAW, then FLUSH at once. The plan's barrier waited only until the
+       pixels had passed the texture tag stage. Pixels still in the filter and
+       blend stages reached the cache after the write-backs and stayed there.
+       A FLUSH also counted as done before its writes completed, and a
+       SCAN_BASE change behind it could show lines that urgent scanout read
+       ahead of their write-back.
+     - serious
+     - The barrier waits until all units are idle. FLUSH ends only when the
+       last write-back has completed at the PSRAM.
+     - ``+test=coherence: flush_covers_every_pixel``
+   * - S3
+     - Load an I8 texture and its palette at power-up. The plan had no way to
+       write the PSRAM except framebuffer write-backs in RGB565 or ARGB8888,
+       so no indexed, alpha-only or RLE texture could ever be stored.
+     - serious
+     - The MEM_WRITE packet, a barrier that writes back and invalidates the
+       framebuffer cache and invalidates the texture cache before writing.
+     - ``+test=formats: textures_loaded_by_mem_write``
+   * - S4
+     - Draw texture A, then TEX_SETUP texture B of the same size at another
+       base. Texture tags hold coordinates only, and TEX_SETUP did not
+       invalidate. B was drawn with A's texels. An RLE decoder kept A's
+       stream position.
+     - serious
+     - TEX_SETUP is a barrier and invalidates the texture cache and the RLE
+       decoder.
+     - ``+test=coherence: tex_setup_switches_texture``
+   * - S5
+     - A board tester holds the TAP in MBIST, and a supervisor pulses ``rst_n``.
+       The plan reset the TAP with ``rst_n``. The instruction returned to
+       IDCODE and the tester's next DR scan shifted the IDCODE register
+       instead of the MBIST status. IEEE 1149.1 keeps test logic independent of
+       system reset for this reason.
+     - serious
+     - The TAP is reset by ``jtag_trst_n`` alone (or TMS high for five TCK).
+       The board holds ``jtag_trst_n`` low at power-up.
+     - ``+test=tap: idcode_after_rst_n_mid_shift``
+
+Interface review
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A board that pulls TRST_N up, as many debug headers expect, with TCK
+       idle. At power-up the instruction register can hold 0b0100 (SCAN). Test
+       mode then holds the core resets off, turns ``panel_data[7:0]`` into
+       inputs and makes CS_N the scan enable. ``rst_n`` has no effect and the
+       chip does not start.
+     - serious
+     - Open. Proposed: let test mode require a flag that Update-IR of SCAN sets
+       and ``rst_n`` clears, which keeps the TAP independent of ``rst_n``. Until
+       then the integration notes require TRST_N pulled or driven low at
+       power-up.
+     - four-state simulation with the instruction register at SCAN before
+       ``rst_n`` (fails until the fix)
+   * - C2
+     - MBIST run to done (start flag now 1), ``rst_n``, drawing starts, then a
+       debugger pulses ``jtag_trst_n``. The start flag returns to 0, the
+       ``clk`` side sees it change and starts March C- on all nine macros while
+       the display-list FIFO, both caches and the line FIFO are in use.
+     - serious
+     - Open. Proposed: the ``clk`` side starts a run only on a request that
+       Update-DR raises and the run acknowledges. A TAP reset can then only
+       withdraw a request.
+     - ``+test=tap: trst_after_mbist_starts_nothing``
+   * - C3
+     - READ of STATUS, CS_N high after address edge 4, before the reply. If
+       the ``clk`` side cancels the reply without answering, the request flag
+       stays one ahead of the reply flag (neither is cleared by CS_N). The next
+       READ finds them equal at once and shifts out the old reply.
+     - serious
+     - The ``clk`` side answers each request it sees, without data once CS_N
+       has risen, and the flags stay paired.
+     - ``+test=resets: read_aborted_after_address_then_read``
+   * - C4
+     - RLE 128x64 texture, a DRAW of rows 32 to 47, then a DRAW of rows 0 to 15
+       with the same texture. Both pass the ERR_RLE check, but the forward-only
+       decoder would have to go back. A box taller than the texture (clamped
+       rows of a texture wider than 64 texels) and wrap fail the same way.
+     - serious
+     - A fill of a line behind the decoder's position restarts decoding from
+       TEX_BASE. The result is correct and slower.
+     - ``+test=formats: rle_second_draw_higher_up``,
+       ``rle_box_taller_than_texture``
+   * - C5
+     - The reset panel timing is 928 x 525 pixel clocks at 33.25 MHz, which is
+       68.25 Hz, not 60 Hz. Scanout then takes 54.2% of the PSRAM instead of
+       47.6%, and the bound of 6 Mpixel/s holds only at that timing (an RGB565
+       point-sampled blend reaches 6.6 Mpixel/s at 60 Hz).
+     - minor
+     - The reset values stay, because the registers are programmable. The
+       specification gives the 60 Hz setting (H_FRONT = 168) and the rates for
+       both timings.
+     - ``+test=fullscreen`` reports its figure at the timing it sets
+   * - C6
+     - A texture fill of 64 bytes from 0x0003F0 crosses a 1 KB boundary. A
+       PSRAM that adds latency at page boundaries then delivers late beats
+       that the controller, which ignores DQS, samples as data.
+     - moderate
+     - None in the design, because the assumed device has fixed latency. The
+       integration notes make it a device requirement, and keeping base
+       addresses and strides at multiples of 64 bytes keeps each burst inside
+       one 64-byte block.
+     - not testable on the bench's device
+   * - C7
+     - The MBIST register was given both as {fail, pass, done, running} and as
+       running [0], done [1], fail [10:2]. A tester written to one layout
+       misreads the other.
+     - minor
+     - Running [0], done [1], fail [10:2], pass [11]. A passing run reads
+       0x802.
+     - ``+test=tap: mbist_pass``
+   * - C8
+     - The host draws, MBIST runs through the TAP, and drawing continues. The
+       framebuffer tags still mark lines valid and dirty whose words now hold
+       March patterns. The next FLUSH writes those patterns to the PSRAM.
+     - moderate
+     - None in the design, because MBIST is a test-floor step. The integration
+       notes require the chip idle before MBIST and ``rst_n`` after it.
+     - MBIST netlist simulation starts from reset
+   * - C9
+     - RASTER_CTRL with quadratic pair 0 and union pair 0 both set. One rule
+       drops limiter 1 as a term and the other uses it inside
+       max(e0, e1). The model and the RTL can disagree.
+     - minor
+     - The interface specification makes the combination unsupported.
+     - not tested (host rule)
+
+C1 and C2 are open and belong to the test unit. C6 and C8 rest on the
+integration notes.

@@ -1,0 +1,859 @@
+================================
+Veneer-G2D design specification
+================================
+
+Veneer-G2D is a 2D drawing coprocessor for industrial HMI panels, built in IHP
+SG13G2 with a 133 MHz core clock. A small microcontroller streams a display
+list to it over quad SPI. The chip rasterizes anti-aliased primitives with
+half-plane limiters, textures and blends them at one pixel per clock, renders
+into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to
+a panel. It is one flat chip of about 32,000 placed cells, nine SRAM macros
+and 70 pads, signed off as the single level ``g2d_chip``.
+
+The rendering model follows the half-plane rasterizer, texture path and blend
+stage described in "RA8P1 2D drawing engine: performance counters and
+pipeline", sections 3 and 4. What is seen at the pins and registers is
+specified in the Veneer-G2D interface specification. This document covers the
+implementation, its floorplan and clocking, and the sizes and margins behind
+them.
+
+Design
+======
+
+The core (``g2d_core``, instance ``u_core``) holds six units. The host unit
+receives the display list and decodes packets into register writes and
+commands. The raster unit walks the bounding box of each primitive and
+computes coverage. The texture unit looks up and filters texels, the blend
+unit combines them with the framebuffer in its own cache, and the memory port
+arbitrates the PSRAM between the caches, the host and the panel scanout.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 50 20 16
+
+   * - Unit (instance)
+     - Contents
+     - Macros
+     - Cells (estimate)
+   * - host (``u_host``)
+     - Quad-SPI slave on ``host_sclk``, word handshake into ``clk``,
+       display-list FIFO, packet decoder, status and counters, interrupt
+     - one 2P 256x32
+     - 3,000
+   * - raster (``u_raster``)
+     - Bounding-box walk, NUM_LIMITERS edge limiters, min/max combine, band
+       filter, threshold or clamp to 8-bit coverage
+     - none
+     - 6,500
+   * - texture (``u_texture``)
+     - u/v stepping, tag lookup, fill engine with RLE decode and format
+       expansion through the CLUT, four banks by texel parity, crossbar,
+       color key, bilinear filter
+     - four 1P 256x32 banks, one 1P 256x32 CLUT
+     - 11,500
+   * - blend (``u_blend``)
+     - Source alpha, color and alpha factors, 2 KB write-back framebuffer
+       cache with a six-cycle read-modify-write
+     - two 2P 256x32
+     - 5,500
+   * - memport (``u_memport``)
+     - Arbiter, PSRAM sequencer at CLK/4 DDR, scanout line FIFO, panel timing
+     - one 2P 256x32
+     - 3,000
+   * - test (``u_test``)
+     - IEEE 1149.1 TAP, scan control, MBIST sequencer, reset synchronizer
+     - none
+     - 2,500
+
+The estimates add up to 32,000 placed cells, about 5,600 of them flip-flops.
+NUM_LIMITERS is a parameter of ``g2d_core`` with a planned value of 6. Each
+limiter costs about 700 cells, and after the first synthesis the parameter is
+set between 4 and 8 to come nearest to 32,000 cells. The pixel rate does not
+depend on it, only the number of edges that one pass can draw.
+
+Units talk through valid/ready handshakes with a registered ready and a
+two-entry skid buffer (``g2d_skid``) at each unit input. No stall therefore
+travels combinationally from a cache back to the limiters. Stalls start only
+at the texture tag stage (miss) and at the framebuffer tag stage (miss or
+hazard).
+
+Pixel pipeline
+==============
+
+Raster
+------
+
+The raster unit takes the shadow register set when it accepts a DRAW and
+emits one setup item, then each position of the box row by row. All
+positions go on to the texture unit, covered or not, because u and v must step
+once per position. Each limiter evaluates a signed distance in the manner of
+the half-plane limiters in "RA8P1 2D drawing engine: performance counters and
+pipeline", sections 3.1 and 3.3. A pair of limiters forms a quadratic edge by
+feeding the odd limiter's value to the even one as its step.
+
+R0
+   Holds the one-cycle recurrences. The distance adds XADD per pixel. The next
+   row's start value is computed during the current row, which makes a row
+   change free, and a quadratic pair steps its row increment by YADD2.
+R1, R2
+   The min/max tree over the enabled terms, with union pairs taking the
+   maximum of two terms.
+R3
+   Band filter, then threshold or clamp to 8-bit coverage.
+
+The next primitive's registers are written into the shadow set while the
+current one draws. Consecutive primitives then follow each other with no gap
+beyond their setup item.
+
+Texture
+-------
+
+T0
+   u/v recurrence. Positions with zero coverage are dropped after this stage.
+T1
+   Texel coordinates, wrap or clamp, and four tag compares, because a bilinear
+   quad touches up to four cache lines. A miss stalls here.
+T2
+   Bank read.
+T3
+   Bank output registers (128 bits).
+T4
+   Parity crossbar, A8 color merge and color key.
+T5
+   Eight horizontal interpolations (two texel pairs, four channels).
+T6
+   Four vertical interpolations.
+
+The cache holds 4 KB of expanded ARGB8888 texels in four single-port banks.
+A texel goes to bank 2 x (v & 1) + (u & 1). The four texels of a bilinear
+quad thus lie in four different banks, or coincide where a clamp makes two of
+them the same texel. Wrap is therefore allowed only on power-of-two widths
+and heights, and wrap on another size sets an error and clamps. The cache is
+direct-mapped with 64 lines of 16 texels from one row, and one fill is one
+PSRAM burst. The fill engine expands the indexed, alpha-only, 16-bit and
+32-bit formats to ARGB8888 through the CLUT at one texel per clock.
+
+RLE streams have no random access. An RLE texture is therefore drawn
+point-sampled at 1:1 with its rows in order. Its decoder reads the compressed
+stream in bursts of its own, keeps its address and partial run from one line
+of a row to the next, and decodes and discards the texels left of the first
+one used. A fill of a line behind the decoder's position (a later primitive
+higher up, a clamped row drawn again, or a wrap) restarts decoding from the
+start of the stream, which is slow but correct. Bilinear filtering or other
+stepping on an RLE texture sets an error instead.
+
+Blend
+-----
+
+B0 and B1 compute the source alpha and the four factors. The framebuffer
+read-modify-write follows in six cycles, M1 to M6. The read is issued in M1
+and the write in M6 at the latest. Neighbouring RGB565 pixels share a 32-bit
+word, but each write carries a 16-bit or 32-bit mask, and neighbours do not
+wait on each other. A pixel whose own address matches a write still in M2 to
+M6 is held at the read stage until that write reaches its last stage, and then
+takes the write data through the bypass mux into its read-data register
+instead of the SRAM output. Because the macro has no collision handling, a read
+is also held for one cycle when its word is the one being written in that
+cycle. The 2P wrapper asserts that no read and write reach the same word in
+one cycle.
+
+The framebuffer cache is 2-way set-associative with 32 sets of 32-byte lines,
+one 2P macro for each way (port A reads, port B writes). Tags, valid, dirty and
+LRU bits are flip-flops looked up one stage ahead, and only the hit way is
+enabled. Fills and write-backs use the SRAM ports while the pixel pipeline is
+stalled.
+
+Barriers and coherence
+----------------------
+
+TEX_SETUP, CLUT_LOAD, FLUSH, MEM_WRITE and IRQ are barriers. The decoder holds
+each one until it has nothing pending and the raster, texture, blend and
+memory port units are all idle. All earlier pixels are then in the
+framebuffer cache and no fill is in flight. TEX_SETUP, CLUT_LOAD, FLUSH and
+MEM_WRITE then invalidate the texture cache. No expanded texel outlives its
+palette or its source surface, and the single-port CLUT is not written while a
+fill reads it. FLUSH writes back all dirty lines and finishes when the last
+write has completed at the PSRAM. MEM_WRITE first writes back and invalidates
+the whole framebuffer cache, to avoid either cache holding an old copy of what
+it writes.
+
+Throughput
+----------
+
+While both caches hit, one pixel leaves the blend unit per clock, 133 Mpixel/s.
+A full-screen blend is bound by the PSRAM, which it shares with scanout. The
+figures are derived in section `PSRAM bandwidth and blend rate`_.
+
+Protocol models
+---------------
+
+Line ownership, write-back order against fills and scanout reads, and the
+forwarding in the read-modify-write are modelled in Murphi ahead of the blend
+RTL (``make model``). One model covers the messages between the two
+caches, the arbiter, scanout, MEM_WRITE and the PSRAM at one set and three
+lines. The other steps the read-modify-write pipeline cycle by cycle with its
+hold and bypass rules. Both check ownership, data, order and deadlock. Their
+findings, the rules they had to fix and what each model leaves out will be
+added here with the run that produced them.
+
+Memories
+========
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 26 34 18 22
+
+   * - Instance
+     - Macro
+     - Use
+     - Placement
+   * - ``u_host.u_dl_fifo``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - display-list FIFO
+     - north-west edge, pins south
+   * - ``u_blend.u_fb_way0``, ``u_blend.u_fb_way1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - framebuffer cache ways
+     - north-east quarter, set back, facing each other
+   * - ``u_texture.u_bank0`` to ``u_bank3``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - texture banks
+     - centre, two facing two
+   * - ``u_texture.u_clut``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - CLUT
+     - centre-east, on the fill path
+   * - ``u_memport.u_line_fifo``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - scanout line FIFO
+     - south edge, east of the keep-out, pins north
+
+Each macro sits behind a wrapper (``g2d_sram_1p256x32`` or
+``g2d_sram_2p256x32``) that ties each port's BIST_CLK to its CLK and A_DLY and
+B_DLY to 1, and holds an MBIST collar for each port. Both ports of a 2P macro
+run on the unit's gated ``clk``. In both scan modes MEN, BIST_MEN and BIST_EN
+are forced low. The collar holds MEN and BIST_MEN low for one cycle on each
+side of a BIST_EN change, as the datasheet requires. Signal pins lie on the
+bottom edge in Metal2 and supply pins on Metal4, and the macros block Metal1 to
+Metal4.
+
+The timing below is taken from the kit's Liberty views at the smallest slews,
+as the larger of the rise and fall figures, and from the SRAM datasheets
+(RM_IHPSG13_1P_256x32_c2_bm_bist and RM_IHPSG13_2P_256x32_c2_bm_bist, section
+Timing Characteristics). The fast views are characterized at -55 C and stand
+in for the -40 C fast corner.
+
+.. list-table:: SRAM timing (ns)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Arc
+     - 1P slow
+     - 2P slow
+     - 1P fast
+     - 2P fast
+   * - Clock to DOUT (rise, fall)
+     - 5.13, 5.02
+     - 5.25, 5.15
+     - 1.88, 1.84
+     - 1.91, 1.87
+   * - ADDR setup, hold
+     - -0.59, 0.85
+     - -0.59, 0.85
+     - -0.18, 0.34
+     - -0.18, 0.34
+   * - DIN and BM setup, hold
+     - -0.74, 0.91
+     - -0.86, 1.03
+     - -0.23, 0.36
+     - -0.27, 0.40
+   * - WEN, REN, MEN setup, hold
+     - 0.46, 0.42
+     - 0.46, 0.42
+     - 0.21, 0.19
+     - 0.21, 0.19
+
+Clock to DOUT takes two thirds of the 7.518 ns period, and DOUT goes straight
+into a register through at most one 2:1 mux. The input holds are long. The
+macros' clock pins therefore hang on their own branch below each unit's clock
+gate, built to arrive about 0.6 ns ahead of the unit's flip-flops at the slow
+corner. That covers most of the DIN and BM hold and gives the same time back
+to the read path. The hold left after the early clock (about 0.43 ns at the
+slow corner) exceeds the clock-to-Q of a short path, and such paths get delay
+cells. The datasheet does not say what DOUT shows after a cycle without a
+read. The kit's model holds the last read data, and the design relies on that
+only for the cycle after a read, where the user's register takes it.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Contents
+   * - ``clk``
+     - pad, north
+     - 7.518 ns (133 MHz), 40 ns in scan modes
+     - everything but the two domains below
+   * - ``host_sclk``
+     - pad, north
+     - 20 ns (50 MHz), asynchronous
+     - SPI shifter, word and read handshake registers (about 100 flops)
+   * - ``jtag_tck``
+     - pad, west
+     - 50 ns (20 MHz), asynchronous
+     - TAP controller and instruction register (never scanned), IDCODE,
+       BYPASS and MBIST data registers
+   * - ``psram_ck``
+     - generated on port ``psram_ck``, CLK/4
+     - 30.072 ns
+     - forwarded, DDR
+   * - ``panel_pclk``
+     - generated on port ``panel_pclk``, CLK/4
+     - 30.072 ns
+     - forwarded
+
+No logic runs on a divided clock. PSRAM and panel logic runs on ``clk`` with
+phase enables, and the forwarded clocks come from flip-flops placed beside
+their pads. Each unit has its own clock gate (``g2d_clock_gate`` on
+sg13g2_slgcp_1) whose test enable is on in scan modes and while MBIST runs.
+The macros are thus clocked during MBIST however idle their units are. The
+``host_sclk`` branch and the TAP's data registers pass through test clock
+muxes (``g2d_clock_mux``) that select ``clk`` in test mode. All scan flops are
+then on ``clk``, spread over three trees.
+
+.. list-table:: Crossings (all through ``g2d_sync``, two flops per bit)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Method
+   * - host word
+     - SCLK to clk
+     - held word register qualified by a synchronized toggle
+   * - read request and reply
+     - SCLK to clk and back
+     - request toggle, then held reply qualified by the reply toggle
+   * - ``host_cs_n``
+     - pad to clk
+     - level synchronizer
+   * - MBIST start
+     - TCK to clk
+     - toggle
+   * - MBIST status
+     - clk to TCK
+     - done and running synchronized, fail bits held and qualified by done
+   * - ``rst_n`` release
+     - pad to clk
+     - reset synchronizer ``u_test.u_reset_sync``
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - Set by
+     - Conditions
+   * - ``func``
+     - default
+     - ``clk`` at 133 MHz, SCLK and TCK asynchronous
+   * - ``shift``
+     - TAP instruction SCAN, ``host_cs_n`` high
+     - ``clk`` at 25 MHz, scan enable 1, core resets held inactive
+   * - ``capture``
+     - TAP instruction SCAN, ``host_cs_n`` low
+     - ``clk`` at 25 MHz, scan enable 0, core resets held inactive
+   * - ``mbist``
+     - TAP instruction MBIST and a start through the MBIST register
+     - ``clk`` at 133 MHz, all clock gates open while the run lasts
+
+Each mode has its own constraint file.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in the ``clk`` domain. The SPI side has no release synchronizer,
+because SCLK runs only during a transfer. The TAP is reset only by
+``jtag_trst_n`` (or by five TCK cycles with TMS high), because IEEE 1149.1
+keeps test logic independent of the system reset. The table gives what each
+reset does when it is asserted alone.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - Resets
+     - Leaves alone
+   * - ``rst_n``
+     - All ``clk`` flops, released two ``clk`` edges after ``rst_n`` rises.
+       The display-list FIFO is emptied, registers return to their reset
+       values, both caches are invalidated, a PSRAM burst in progress is cut
+       off (CE_N high, CK low, DQ released), the panel is disabled and an MBIST
+       run stops. On the SPI side, the shifter, the held word, and the request
+       and reply flags. A transfer in progress is lost.
+     - The TAP, its instruction and its data registers. The PSRAM contents,
+       apart from the words of a write burst that was cut off. In test mode
+       ``rst_n`` has no effect.
+   * - ``jtag_trst_n``
+     - The TAP controller (Test-Logic-Reset), the instruction register (to
+       IDCODE) and the data registers. TDO stops driving. Test mode ends.
+     - All ``clk`` and SCLK flops. An MBIST run continues and its status can
+       be read later. After leaving test mode the core holds whatever the
+       last scan left, and ``rst_n`` must be pulsed before functional use.
+   * - ``host_cs_n`` high
+     - The SPI shifter and nibble counter, asynchronously for as long as CS_N
+       is high. A partial command or word is dropped and the next transfer
+       starts aligned. ``host_io`` stops being driven. The ``clk`` side answers
+       a read still pending without data.
+     - A complete word that the ``clk`` side has not taken yet (it is still
+       pushed into the FIFO), and everything on the ``clk`` side. In test mode
+       ``host_cs_n`` is the scan enable and resets nothing.
+
+No port accepts a transfer while the logic behind it is in reset. While
+``rst_n`` is low the SPI side is held in reset. After the ``clk`` side leaves
+reset it drops host words until it has seen CS_N high. A transfer that began
+before then is dropped whole rather than taken misaligned. STATUS reads answer
+not-ready (zero) until the ``clk`` side has left reset. While ``jtag_trst_n`` is
+low the TAP stays in Test-Logic-Reset.
+
+In test mode the core resets are held inactive by a mux after the reset
+synchronizer, and the SPI side's resets likewise, to let scan control all
+flops.
+
+Floorplan
+=========
+
+Die and pad ring
+----------------
+
+The die is square with 20 pad slots on each side at an 85 um pitch (an 80 um
+pad and a 5 um filler). Each side adds 180 um for the pad cells and about
+140 um for bond pads and the seal ring, which is an estimate until the ring is
+drawn. The 180 um corner cells close the ring. The sizes are derived in
+section `Die, core and utilization`_.
+
+.. list-table:: Pads by side
+   :header-rows: 1
+   :widths: 10 52 24 14
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Slots used
+   * - north
+     - ``clk``, ``rst_n``, ``host_sclk``, ``host_cs_n``, ``host_io[3:0]``,
+       ``host_irq``, ``psram_ck``, ``psram_ce_n`` (11)
+     - 2 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+     - 16 of 20
+   * - east
+     - ``psram_dq[15:0]``, ``psram_dqs[1:0]`` (18)
+     - 1 VDD, 1 VSS
+     - 20 of 20
+   * - south
+     - ``panel_data[15:0]`` (16)
+     - 1 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+     - 20 of 20
+   * - west
+     - ``panel_pclk``, ``panel_hsync``, ``panel_vsync``, ``panel_de``,
+       ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``,
+       ``jtag_trst_n`` (9)
+     - 1 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
+     - 14 of 20
+
+That is 54 signal pads, ten core supply pads and six I/O supply pads. The slot
+of each pad is listed in the interface specification, section Pads. The east
+side is full, and its drivers take I/O supply through the ring from the north
+and south I/O pairs, which sit at those sides' east ends. The south side's core
+VDD and VSS pads sit in front of the keep-out, where the TopMetal mesh crosses
+it. The west side's supply pads are spread along its northern part, and its
+empty slots face the keep-out. Simultaneous switching on the east side has not
+been analysed.
+
+Core
+----
+
+The core is about 1,600 um square and centred in the die. A 300 um square
+keep-out at the core's south-west corner is held for a process monitor that is
+placed later. It holds no rows, no cells and no Metal1 to Metal5 of any net.
+Only TopMetal1 and TopMetal2 straps cross it.
+
+Placement follows the data flow:
+
+* The host logic lies under the display-list FIFO at the north-west edge,
+  near the host pads, and the raster logic between the host and the texture
+  unit.
+* The two framebuffer ways lie in the north-east quarter, set back from the
+  north and east edges, with their pins facing a channel that holds the blend
+  and cache control logic.
+* The memory port runs along the east edge beside the PSRAM pads. A column at
+  least 80 um wide, free of macros, runs along the east edge and round the
+  north-east corner for the PSRAM output and capture flops, with ``psram_ck``
+  and ``psram_ce_n`` at the north side's east end.
+* The four texture banks lie in the centre as two rows facing one channel that
+  holds the crossbar and filter, with the CLUT at their east end towards the
+  memory port.
+* The line FIFO and panel timing lie on the south edge east of the keep-out.
+* The TAP and MBIST sequencer lie on the west edge north of the keep-out.
+
+Macros keep a halo of at least 40 um. Macro pins face the logic they serve,
+which sets each orientation: pins south for the display-list FIFO and the
+upper row of banks and the upper framebuffer way, pins north for the line
+FIFO, the lower row of banks and the lower framebuffer way.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 is fed by short straps from the ten core
+supply pads. A mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) stripes
+covers the core, Metal1 followpins run along the rows, and Metal5 straps over
+each macro reach its Metal4 supply pins. Signals use Metal1 to Metal5 only.
+The stripe pitch is set so that the IR-drop limit holds, as derived in section
+`IR-drop budget`_.
+
+Test
+====
+
+Scan
+----
+
+Eight scan chains of about 700 flops each are ordered by placement and
+balanced within 2%, then stitched by a script on the placed database. A
+lockup latch (sg13g2_dllrq_1) sits wherever a chain passes between the
+``clk``, muxed ``host_sclk`` and muxed ``jtag_tck`` trees. Chains start and end
+near the south pads and never end on a synchronizer's first stage. The TAP
+instruction SCAN sets test mode, in which ``panel_data[7:0]`` are the eight
+scan inputs, ``panel_data[15:8]`` the eight scan outputs (through the muxes
+``u_test.g_scan_out[i].u_scan_out_mux``) and ``host_cs_n`` the scan enable
+(through ``u_test.u_scan_en_buf``, which drives a buffer tree). Shift hold at
+the fast corner through the test clock muxes is repaired with delay cells.
+
+TAP
+---
+
+The TAP has a 4-bit instruction register with IDCODE, BYPASS, SCAN and MBIST.
+Unused codes select BYPASS. There is no boundary-scan register. The part is
+therefore not an IEEE 1149.1 board-test device, as the integration notes
+state. The instructions and data registers are specified in the interface
+specification, section TAP.
+
+MBIST
+-----
+
+The sequencer runs March C- with a solid and a checkerboard background on
+each port of all nine macros in parallel, through their BIST ports at
+133 MHz. It sends a compact command (operation, address, background) that
+each collar registers, expands into the macro's BIST pins and checks locally,
+so only a few wires run to each macro. Functional accesses are blocked while
+BIST_EN is on.
+
+Sizes and margins
+=================
+
+Figures marked as estimates rest on the plan's cell estimate or on Liberty
+arithmetic. Measured figures will be added with the run that gives them.
+
+Die, core and utilization
+-------------------------
+
+The nine macros take 4 x 96,266.6 um2 (2P) + 5 x 49,488.5 um2 (1P) =
+632,509 um2. Standard cells after synthesis and scan are estimated at about
+680,000 um2 (5,600 scan flops at 64 to 69 um2 and the rest at about 11 um2).
+At 53% utilization of the core less the 90,000 um2 keep-out, the core needs
+(632,509 + 680,000) / 0.53 + 90,000 = 2,566,000 um2, which is a square of
+1,602 um. A 1,600 um core gives
+
+   (632,509 + 680,000) / (1,600 x 1,600 - 90,000) = 53.1%.
+
+The utilization target of 50 to 56% thus holds for a measured cell area
+between 602,000 and 751,000 um2. Outside that range the core is resized at
+RTL freeze. Note that the sign-off command counts the keep-out as core area,
+so it reports 51.3% for the same design.
+
+The pad row of each side must hold 20 slots at 85 um, which is 1,700 um. With
+180 um corner cells and about 140 um of bond pad and seal ring at each end,
+the die is 1,700 + 2 x (180 + 140) = 2,340 um square (5.48 mm2). The ring's
+inner edge then lies 320 um inside the die edge, which leaves
+(2,340 - 640 - 1,600) / 2 = 50 um on each side between the pads and the core
+for the core ring and the pad connections.
+
+Port budgets
+------------
+
+Board loads are 10 pF on each pin. At 10 pF and the slow corner the kit's pad
+Liberty gives these delays (ns, rise and fall, with a 0.1 ns input slew):
+
+.. list-table:: Pad delays at 10 pF
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pad cell
+     - Slow
+     - Fast
+   * - sg13g2_IOPadIn (pad to core)
+     - 0.11, 0.65
+     - 0.05, 0.28
+   * - sg13g2_IOPadOut30mA
+     - 4.11, 3.91
+     - 1.83, 1.46
+   * - sg13g2_IOPadInOut30mA
+     - 4.19, 4.03
+     - 1.86, 1.52
+   * - sg13g2_IOPadOut16mA
+     - 4.27, 4.05
+     - 1.84, 1.50
+   * - sg13g2_IOPadInOut16mA
+     - 4.34, 4.18
+     - 1.86, 1.56
+   * - sg13g2_IOPadTriOut16mA (enable to pad in brackets)
+     - 4.37, 4.22 (4.38)
+     - 1.88, 1.57 (1.91)
+   * - sg13g2_IOPadOut4mA
+     - 8.63, 8.60
+     - 3.76, 3.60
+
+At 10 pF each output pad is beyond its Liberty capacitance limit (0.66 to
+2.6 pF at the slow corner) but within its delay tables, which run to 15 pF.
+Each pad's outside pin is therefore listed as a macro pin in the sign-off
+configuration.
+
+The margins below are estimates for the slow corner. They count 0.2 ns of
+setup uncertainty, 5% OCV, a flop clock-to-Q of 0.45 ns and a clock insertion
+of about 1 ns where it does not cancel.
+
+.. list-table:: Port budgets at the slow corner (estimates)
+   :header-rows: 1
+   :widths: 20 18 46 16
+
+   * - Interface
+     - Budget
+     - Arithmetic
+     - Margin
+   * - PSRAM out (``psram_dq*``, ``psram_dqs*``, ``psram_ce_n``)
+     - 6.0 ns before each CK edge
+     - Data leaves one ``clk`` (7.518 ns) before the CK edge from flops of the
+       same kind, so 7.518 - 6.0 - 0.2 = 1.32 ns remain. OCV on two paths of
+       about 5.6 ns takes 0.56 ns and the pad mismatch (InOut30mA rising
+       against Out30mA falling) takes 0.28 ns.
+     - 0.48 ns for tree and placement mismatch
+   * - PSRAM in
+     - valid 6.5 ns after each CK edge
+     - Captured two ``clk`` edges (15.04 ns) after the edge that made CK.
+       15.04 - 0.2 - (0.45 + 4.11 + 6.5 + 0.65 + 0.2 wire + 0.2 setup) - 0.27
+       OCV.
+     - 2.5 ns
+   * - Host in (``host_io*``, ``host_cs_n``)
+     - 9 ns after SCLK rise
+     - 20 - 9 - 0.65 - 0.2 - 0.2.
+     - 10 ns
+   * - Host out (``host_io*``)
+     - 10 ns before the next SCLK rise
+     - 20 - 10 - 0.2 - (1.7 SCLK pad and tree + 0.45 + 0.3 + 4.34) - 0.34
+       OCV.
+     - 3.0 ns
+   * - JTAG in (``jtag_tdi``, ``jtag_tms``)
+     - 20 ns after TCK rise
+     - 50 - 20 - 0.65 - 0.2 - 0.2.
+     - 29 ns
+   * - JTAG out (``jtag_tdo``), strobed at the next falling edge
+     - 20 ns
+     - 50 - 20 - 0.2 - (1.2 + 0.45 + 4.38) - 0.3.
+     - 23.5 ns
+   * - JTAG out, strobed at the next rising edge
+     - 20 ns
+     - 25 - 20 - 0.2 - 6.03 - 0.3. This is reported but not met at 20 MHz.
+     - -1.5 ns
+   * - Panel (``panel_*``)
+     - 13 ns before each PCLK rise
+     - Data changes one ``clk`` after the PCLK edge the panel samples on, so
+       three ``clk`` periods (22.55 ns) lead the next one.
+       22.55 - 13 - 0.2 - 0.22 mismatch - 0.56 OCV.
+     - 8.6 ns
+   * - Scan in (``panel_data[7:0]``, ``host_cs_n``)
+     - 16 ns at 25 MHz
+     - 40 - 16 - 0.65 - 0.2 - 0.2.
+     - 23 ns
+   * - Scan out (``panel_data[15:8]``)
+     - 16 ns at 25 MHz
+     - 40 - 16 - 0.2 - (1.5 + 0.45 + 0.3 mux + 4.27).
+     - 17 ns
+
+The PSRAM output flops load only in the cycle before a CK edge. Their hold is
+therefore checked one ``clk`` back, a one-cycle hold multicycle that an
+assertion on the phase enable proves. Checked on the same edge, the hold of two
+like paths would fail by about 0.6 ns at the fast corner, and delay cells to
+mend it would break setup at the slow corner. The PSRAM read capture is a
+two-cycle path stated in the constraints. Its hold at the fast corner rests on
+the CK path (0.15 + 1.46 + 0.05 ns) and leaves about 1.5 ns. Inputs with a 0 ns
+minimum delay (``host_io``, ``host_cs_n``, ``jtag_tdi``, ``jtag_tms``, scan in)
+need delay cells against the clock insertion at the fast corner, which their
+setup margins easily pay for. ``host_irq`` is an asynchronous level and is not
+timed. Its 4 mA pad gives edges of about 14 ns at 10 pF.
+
+SRAM read path
+--------------
+
+With the macro clock 0.6 ns early, clock to DOUT at the slow corner is
+5.25 x 1.05 - 0.6 = 4.91 ns against the capturing flop. A 2:1 mux (0.25 ns),
+wire (0.1 ns) and setup (0.2 ns) bring the path to 5.46 ns, against
+7.518 - 0.2 = 7.32 ns. That leaves about 1.9 ns (estimate).
+
+PSRAM bandwidth and blend rate
+------------------------------
+
+One CK period is four ``clk`` periods (30.07 ns), and the device moves two
+16-bit beats per CK. A burst of n words (n at most 16) takes one CK of command
+and address, four CK of latency, n CK of data and one CK with CE_N high before
+the next command, which is n + 6 CK.
+
+.. list-table:: Burst cost
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Burst
+     - CK
+     - Time
+     - Bandwidth
+   * - 16 words (64 bytes)
+     - 22
+     - 661.6 ns
+     - 96.7 MB/s
+   * - 8 words (one framebuffer line)
+     - 14
+     - 421.0 ns
+     - 76.0 MB/s
+   * - 4 words (one 8-bit texture line)
+     - 10
+     - 300.7 ns
+     - 53.2 MB/s
+
+The raw peak is 133 MB/s. CE_N stays low for at most 84 ``clk`` (632 ns) in a
+16-word burst, far below the device's 4 us.
+
+Scanout reads each 800-pixel line (1,600 bytes) as 25 bursts of 16 words, 550
+CK a line. The panel's pixel clock equals CK, and a frame of H_total x V_total
+pixel clocks lasts as many CK. The table compares the 60 Hz panel setting
+(H_FRONT = 168) with the reset values of the timing registers.
+
+.. list-table:: Scanout share of the PSRAM
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Timing
+     - Frame (CK)
+     - Refresh
+     - Scanout share
+     - Left for render
+   * - 1056 x 525 (60 Hz setting)
+     - 554,400
+     - 59.97 Hz
+     - 264,000 CK, 47.6%
+     - 17.4 M CK/s
+   * - 928 x 525 (reset values)
+     - 487,200
+     - 68.25 Hz
+     - 264,000 CK, 54.2%
+     - 15.2 M CK/s
+
+Scanout thus takes 46.1 MB/s on average at 60 Hz (52.4 MB/s at the reset
+timing) and 66.5 MB/s during active lines. In a full-screen RGB565 blend each
+framebuffer line of 16 pixels is filled and later written back, 28 CK. A
+texture drawn at 1:1 adds one line fill per 16 pixels, and a bilinear one adds
+two. A full-width texel row spans 50 lines while the direct-mapped cache
+holds four lines of each row, and each texel row is fetched once for each of
+the two pixel rows that use it.
+
+.. list-table:: Full-screen blend rate, upper bounds (estimates)
+   :header-rows: 1
+   :widths: 40 15 22 23
+
+   * - Source
+     - CK per 16 pixels
+     - Mpixel/s at 60 Hz
+     - Mpixel/s at reset timing
+   * - constant color
+     - 28
+     - 9.96
+     - 8.70
+   * - A8, I8 or AI44, point-sampled
+     - 38
+     - 7.34
+     - 6.41
+   * - RGB565, point-sampled
+     - 42
+     - 6.64
+     - 5.80
+   * - ARGB8888, point-sampled
+     - 50
+     - 5.58
+     - 4.87
+   * - RGB565, bilinear
+     - 56
+     - 4.98
+     - 4.35
+
+An 800x480 screen is 384,000 pixels. An RGB565 texture blend repaints it
+about 17 times a second at 60 Hz (15 at the reset timing). The bounds leave
+out arbitration gaps and the write-back to fill turnaround, and the rate that
+the bench measures (``FIGURE fullscreen_mpixel_per_s``) will be lower.
+
+Scanout FIFO margin
+-------------------
+
+The line FIFO holds 256 words, which is 512 pixels or 15.4 us of active line.
+Scanout becomes urgent, and takes the highest priority, once the FIFO is at
+most half full (128 words, 256 pixels). No grant preempts a burst and no render
+burst exceeds 16 words. The worst wait is therefore one render burst of 22 CK
+plus about six CK until the first scanout word is in the FIFO, 28 CK in all.
+The panel reads one pixel per CK, and the FIFO falls by at most 28 pixels (14
+words) to 114 words. That leaves 228 pixels, about 6.9 us, of margin. During an
+urgent burst the FIFO gains 16 words in 22 CK while the panel takes 11, and it
+recovers. The first line of a frame is fetched during the vertical sync and
+back porch.
+
+MBIST cycles
+------------
+
+March C- makes ten operations on each word (w0, r0 w1, r1 w0, r0 w1, r1 w0,
+r0), so one pass over 256 words is 2,560 cycles. Two backgrounds on port A and
+two on port B give 4 x 2,560 = 10,240 cycles. Entry, exit and the crossing of
+the start add about 20, which makes about 10,260 cycles or 77 us at 133 MHz,
+against the limit of 50,000 cycles. The 1P macros idle during the port B
+passes.
+
+Scan chains
+-----------
+
+About 5,600 scan flops (estimate) in eight chains give 700 flops a chain.
+Balance within 2% allows the chains to differ by 14 flops. One shift of a
+chain takes 700 x 40 ns = 28 us at 25 MHz. The TAP controller and instruction
+register (about 14 flops on raw TCK) are not scanned. The final lengths come
+from the stitched netlist.
+
+IR-drop budget
+--------------
+
+The limit is a static drop of 2% per rail at 1.25 times the power of the
+sustained bilinear-blend workload with scanout running. Static drop is linear
+in current, so at the workload's own power the limit is 2% / 1.25 = 1.6%, the
+figure held in the sign-off limits. At the typical 1.2 V supply that is
+19.2 mV on VDD and 19.2 mV on VSS.
+
+Levels
+------
+
+The chip is one level, ``g2d_chip``, with no hardened block below it. Flat
+timing across a hierarchy therefore does not apply. For the same reason the
+IR-drop limit is not shared out between levels.
