@@ -1,0 +1,6 @@
+module g2d_pad_iovdd;
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_cell ();
+
+endmodule

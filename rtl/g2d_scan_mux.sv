@@ -1,0 +1,16 @@
+module g2d_scan_mux (
+  input  logic data0,
+  input  logic data1,
+  input  logic select,
+  output logic data_out
+);
+
+  (* keep *)
+  sg13g2_mux2_2 u_cell (
+    .A0 (data0),
+    .A1 (data1),
+    .S  (select),
+    .X  (data_out)
+  );
+
+endmodule
