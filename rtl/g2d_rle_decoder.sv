@@ -1,0 +1,101 @@
+module g2d_rle_decoder (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic [2:0]  texel_bytes,
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
+  output logic        byte_take,
+  output logic        texel_valid,
+  output logic [31:0] texel_data,
+  input  logic        texel_take
+);
+
+  logic        expect_header;
+  logic        packet_run;
+  logic [7:0]  packet_length;
+  logic [7:0]  parse_remaining;
+  logic [1:0]  byte_count;
+  logic [31:0] assembly;
+  logic [31:0] assembled;
+  logic        texel_complete;
+  logic        slot_valid;
+  logic [31:0] slot_data;
+  logic [7:0]  slot_repeat;
+  logic        slot_empties;
+  logic        slot_free;
+  logic        slot_load;
+
+  // byte parser
+  assign texel_complete = !expect_header && ({1'b0, byte_count} + 3'd1 == texel_bytes);
+  assign slot_empties = texel_take && slot_valid && slot_repeat == 8'd1;
+  assign slot_free = !slot_valid || slot_empties;
+  assign byte_take = byte_valid && (!texel_complete || slot_free);
+  assign slot_load = byte_take && texel_complete;
+
+  always_comb begin
+    assembled = assembly;
+    assembled[8 * byte_count +: 8] = byte_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_header <= 1'b1;
+      packet_run <= 1'b0;
+      packet_length <= '0;
+      parse_remaining <= '0;
+      byte_count <= '0;
+      assembly <= '0;
+    end else if (clear) begin
+      expect_header <= 1'b1;
+      packet_run <= 1'b0;
+      packet_length <= '0;
+      parse_remaining <= '0;
+      byte_count <= '0;
+      assembly <= '0;
+    end else if (byte_take) begin
+      if (expect_header) begin
+        expect_header <= 1'b0;
+        packet_run <= byte_data[7];
+        packet_length <= {1'b0, byte_data[6:0]} + 8'd1;
+        parse_remaining <= byte_data[7] ? 8'd1 : {1'b0, byte_data[6:0]} + 8'd1;
+      end else if (texel_complete) begin
+        byte_count <= '0;
+        assembly <= '0;
+        parse_remaining <= parse_remaining - 8'd1;
+        if (parse_remaining == 8'd1) begin
+          expect_header <= 1'b1;
+        end
+      end else begin
+        byte_count <= byte_count + 2'd1;
+        assembly <= assembled;
+      end
+    end
+  end
+
+  // texel slot, emitted once for a raw texel and packet_length times for a run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      slot_data <= '0;
+      slot_repeat <= '0;
+    end else if (clear) begin
+      slot_valid <= 1'b0;
+      slot_data <= '0;
+      slot_repeat <= '0;
+    end else if (slot_load) begin
+      slot_valid <= 1'b1;
+      slot_data <= assembled;
+      slot_repeat <= packet_run ? packet_length : 8'd1;
+    end else if (texel_take && slot_valid) begin
+      slot_repeat <= slot_repeat - 8'd1;
+      if (slot_repeat == 8'd1) begin
+        slot_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign texel_valid = slot_valid;
+  assign texel_data = slot_data;
+
+endmodule
