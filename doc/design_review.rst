@@ -111,8 +111,8 @@ Plan review
        held off. ``rst_n`` cannot recover the chip.
      - serious
      - First fixed by resetting the TAP with ``rst_n``. S5 reversed that, and the
-       board now holds ``jtag_trst_n`` low at power-up (integration notes). C1
-       proposes an on-chip fix.
+       board now holds ``jtag_trst_n`` low at power-up (integration notes), and
+       test mode also needs an Update-IR since the last ``rst_n`` (C1).
      - four-state simulation after reset, ``+test=tap: idcode_after_trst``
    * - R9
      - A 2,160 um die less 2 x (180 um pad + 140 um bond pad and seal ring)
@@ -250,21 +250,22 @@ Interface review
        inputs and makes CS_N the scan enable. ``rst_n`` has no effect and the
        chip does not start.
      - serious
-     - Open. Proposed: let test mode require a flag that Update-IR of SCAN sets
-       and ``rst_n`` clears, which keeps the TAP independent of ``rst_n``. Until
-       then the integration notes require TRST_N pulled or driven low at
+     - Test mode requires a flag that any Update-IR sets and ``rst_n`` clears,
+       so an instruction register that powers up as SCAN does nothing until
+       the tester loads an instruction. The TAP itself stays independent of
+       ``rst_n``. The integration notes still ask for TRST_N held low at
        power-up.
      - four-state simulation with the instruction register at SCAN before
-       ``rst_n`` (fails until the fix)
+       ``rst_n``
    * - C2
      - MBIST run to done (start flag now 1), ``rst_n``, drawing starts, then a
        debugger pulses ``jtag_trst_n``. The start flag returns to 0, the
        ``clk`` side sees it change and starts March C- on all nine macros while
        the display-list FIFO, both caches and the line FIFO are in use.
      - serious
-     - Open. Proposed: the ``clk`` side starts a run only on a request that
-       Update-DR raises and the run acknowledges. A TAP reset can then only
-       withdraw a request.
+     - The ``clk`` side starts a run only on the rising edge of a request that
+       Update-DR raises and that stays high until the synchronized running
+       flag is seen. A TAP reset can then only withdraw a request.
      - ``+test=tap: trst_after_mbist_starts_nothing``
    * - C3
      - READ of STATUS, CS_N high after address edge 4, before the reply. If
@@ -329,5 +330,5 @@ Interface review
      - The interface specification makes the combination unsupported.
      - not tested (host rule)
 
-C1 and C2 are open and belong to the test unit. C6 and C8 rest on the
+C1 and C2 are fixed in the test unit. C6 and C8 rest on the
 integration notes.

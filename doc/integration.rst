@@ -26,8 +26,9 @@ Board requirements
 * ``jtag_trst_n`` must be held low at power-up, by a pull-down or a driver,
   and on boards without a JTAG connection it is tied low. The TAP is not reset
   by ``rst_n``. If TRST_N floats or is pulled up, the instruction register can
-  power up holding SCAN, which holds the core in test mode and ignores
-  ``rst_n`` (design review C1).
+  power up holding SCAN. Test mode then still needs an Update-IR after the
+  last ``rst_n``, so the chip starts normally (design review C1), but the TAP
+  state is undefined until TRST_N or five TCK cycles with TMS high.
 * The pads have no pull resistors, and each input needs a defined level from
   the board. Pull ``host_cs_n`` up to keep the port deselected while the host
   boots, ``host_sclk`` and ``jtag_tck`` down, and ``jtag_tms`` and

@@ -534,7 +534,9 @@ balanced within 2%, then stitched by a script on the placed database. A
 lockup latch (sg13g2_dllrq_1) sits wherever a chain passes between the
 ``clk``, muxed ``host_sclk`` and muxed ``jtag_tck`` trees. Chains start and end
 near the south pads and never end on a synchronizer's first stage. The TAP
-instruction SCAN sets test mode, in which ``panel_data[7:0]`` are the eight
+instruction SCAN sets test mode, provided an Update-IR has happened since the
+last ``rst_n`` (an instruction register that powers up holding SCAN is
+ignored). In test mode ``panel_data[7:0]`` are the eight
 scan inputs, ``panel_data[15:8]`` the eight scan outputs (through the muxes
 ``u_test.g_scan_out[i].u_scan_out_mux``) and ``host_cs_n`` the scan enable
 (through ``u_test.u_scan_en_buf``, which drives a buffer tree). Shift hold at
