@@ -1,0 +1,21 @@
+# Veneer-G2D build
+# Stages keep their results under build/; each stage is redone when the content of its inputs changes.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD ?= build
+
+-include tools/tools.mk
+-include mk/model.mk
+-include mk/bench.mk
+-include mk/flow.mk
+-include mk/signoff.mk
+-include mk/ci.mk
+
+help:
+	@echo "targets: model bench flow signoff views clean"
+
+clean:
+	rm -rf $(BUILD)/*
+
+.PHONY: help clean

@@ -1,0 +1,5 @@
+# checks run at every landing
+ci:
+	scripts/ci.sh
+
+.PHONY: ci

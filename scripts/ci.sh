@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# the checks run at every landing; each step runs even when an earlier one failed
+cd "$(dirname "$0")/.."
+rm -rf build/ci
+mkdir -p build/ci
+: > build/ci/summary
+
+scripts/ci_step.sh function signoff run signoff/g2d_chip.toml --only lock,design,bench --out build/ci/function
+scripts/ci_step.sh place make place
+scripts/ci_step.sh equivalence make equivalence
+scripts/ci_step.sh early signoff run signoff/g2d_chip.toml --early build/flow/place.def --out build/ci/early
+scripts/ci_step.sh floorplan make check-floorplan
+
+passed=$(grep -c '^pass ' build/ci/summary)
+failed=$(grep -c '^fail ' build/ci/summary)
+listed=$(grep -c '^listed ' build/ci/summary)
+echo "listed misses: $listed (signoff/pending)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
