@@ -52,8 +52,10 @@ Plan review
      - A read that meets a write of its word in the same cycle is held for one
        cycle. The 2P wrapper asserts that no read and write reach one word in
        one cycle.
-     - ``+test=hazards: adjacent_dots_same_word``. The wrapper assertion fires
-       with the hold removed.
+     - ``+test=hazards: adjacent_dots_same_word``,
+       ``adjacent_dots_with_gaps``. With the hold removed the wrapper
+       assertion fires, and the read-modify-write model finds the case
+       (design specification, section Protocol models).
    * - R3
      - TEX_SETUP, CLUT_LOAD(P1), a rectangle A that misses on each line,
        CLUT_LOAD(P2), rectangle B. A's late fills expand with P2, and B hits a
@@ -202,7 +204,8 @@ Second review
      - serious
      - The barrier waits until all units are idle. FLUSH ends only when the
        last write-back has completed at the PSRAM.
-     - ``+test=coherence: flush_covers_every_pixel``
+     - ``+test=coherence: flush_covers_every_pixel``,
+       ``read_right_after_flush``, and the message model
    * - S3
      - Load an I8 texture and its palette at power-up. The plan had no way to
        write the PSRAM except framebuffer write-backs in RGB565 or ARGB8888,

@@ -105,7 +105,7 @@ command beyond read and write, and the device must power up in this mode.
        CK edge and change about one ``clk`` (7.5 ns) after it. The device's
        setup and hold and the board's CK-to-DQ skew must fit in that window.
    * - CE# timing
-     - low for at most 632 ns per burst, high for at least one CK (30 ns)
+     - low for at most 647 ns per burst, high for at least one CK (30 ns)
        between bursts. Refresh must be hidden within these times.
 
 Panel
@@ -196,8 +196,8 @@ all nine macros in about 10,260 ``clk`` cycles.
 7. Pulse ``rst_n`` before functional use, because the test has overwritten
    all macros while the caches and FIFOs still hold their old state.
 
-A TAP reset after a completed run currently starts another run (design review
-C2). If the TAP is reset after a run, pulse ``rst_n`` afterwards.
+A TAP reset never starts a run, because a run starts only on a held request
+that the running flag acknowledges (design review C2).
 
 .. list-table:: Fail bits
    :header-rows: 1

@@ -312,7 +312,8 @@ time after the last rising edge of a transfer. The last word of a WRITE is
 kept even when CS_N rises directly after its last edge.
 
 Reads are answered from the register's value in one ``clk`` cycle between
-address edge 4 and dummy edge 12. A READ whose transfer began while the core
+address edge 4 and dummy edge 12. A reply that is not ready by the end of the
+dummy cycles reads as zero. A READ whose transfer began while the core
 side was still in reset, or before it had seen CS_N high after reset, returns
 either zero or the register's value. A READ aborted before edge 20 has no
 effect on later reads.
@@ -335,7 +336,8 @@ Read registers
    * - 0x01
      - FIFO_FREE
      - 256
-     - free words in the display-list FIFO, 0 to 256
+     - free words in the display-list FIFO memory, 0 to 256. Up to two more
+       words can wait ahead of the decoder and are not counted.
    * - 0x02
      - CHIP_ID
      - 0x6D2D0001
@@ -353,8 +355,8 @@ Read registers
      - 0
      - the sum over primitives of the ``clk`` cycles from the write of a
        primitive's first pixel to the write of its last pixel, inclusive. A
-       primitive's span is added when the next setup item or a FLUSH reaches
-       the blend unit.
+       primitive's span is added when the next setup item has passed the blend
+       unit or a FLUSH starts its write-backs.
    * - other
      - none
      - 0
@@ -376,11 +378,12 @@ Read registers
      - the scanout FIFO ran dry during DE
    * - 11
      - ERR_RLE
-     - an RLE texture was used with bilinear filtering or with stepping other
-       than 1:1
+     - a primitive with the texture enabled used an RLE texture with bilinear
+       filtering or with stepping other than 1:1
    * - 10
      - ERR_WRAP
-     - wrap was requested on a texture size that is not a power of two
+     - a primitive with the texture enabled requested wrap on a texture size
+       that is not a power of two
    * - 9
      - ERR_BAD_PACKET
      - a header with an unknown opcode was skipped
@@ -430,7 +433,7 @@ whose bits [31:24] hold the opcode.
      - none
    * - 0x01
      - REG
-     - [23:16] n (1 to 255), [7:0] first address
+     - [23:16] n (0 to 255), [7:0] first address
      - n words
      - Writes addresses first to first + n - 1. Waits while a setup is
        pending.
@@ -447,7 +450,7 @@ whose bits [31:24] hold the opcode.
        texture cache and the RLE decoder.
    * - 0x04
      - CLUT_LOAD
-     - [16:8] count (1 to 256), [7:0] first index
+     - [16:8] count (0 to 256), [7:0] first index
      - count ARGB8888 words
      - Barrier, then writes CLUT entries from the first index upwards,
        wrapping after 255, then invalidates the texture cache.
@@ -460,8 +463,8 @@ whose bits [31:24] hold the opcode.
        the PSRAM, and invalidates the texture cache.
    * - 0x06
      - MEM_WRITE
-     - [15:0] count (1 to 65535)
-     - an address word (byte address, multiple of 4), then count words
+     - [15:0] count (0 to 65535)
+     - an address word (byte address, bits [1:0] ignored), then count words
      - Barrier, then writes back and invalidates all framebuffer lines,
        invalidates the texture cache, and writes the words to the PSRAM from
        the address upwards. Done when the last write has completed.
@@ -481,16 +484,18 @@ A barrier waits until the decoder has nothing pending and the raster, texture,
 blend and memory port units are all idle. All earlier pixels have then been
 written into the framebuffer cache and no fill is in flight. A setup is
 pending from a DRAW until both the texture and the blend units have taken its
-setup item.
+setup item. At most 15 setups can be pending, and a further DRAW waits.
 
-A REG header with n = 0, a CLUT_LOAD with count 0, a MEM_WRITE with count 0
-and a REG range that passes address 0xFF are not supported.
+REG, CLUT_LOAD and MEM_WRITE with a count of 0 write nothing. CLUT_LOAD and
+MEM_WRITE still act as barriers and invalidate as usual, and MEM_WRITE still
+takes its address word.
 
 Registers
 ---------
 
 REG writes the registers below. Writes to addresses that are not listed are
-ignored, and REG writes to 0x50 to 0xFF are dropped. A register resets to zero
+ignored. REG addresses do not wrap, and writes to 0x50 and above, including
+those of a range that runs past 0xFF, are dropped. A register resets to zero
 unless the table says otherwise.
 
 Addresses 0x00 to 0x3D are shadow registers. A DRAW uses the values written
@@ -621,11 +626,12 @@ The panel registers take effect directly and are not tied to primitives.
    * - 0x48
      - SCAN_BASE
      - 0
-     - [23:0] byte address of the first line, taken at each frame start
+     - [23:0] byte address of the first line, taken at each frame start,
+       bits [1:0] ignored
    * - 0x49
      - SCAN_STRIDE
      - 1600
-     - [15:0] bytes from one line to the next
+     - [15:0] bytes from one line to the next, bits [1:0] ignored
    * - 0x4A
      - PANEL_CTRL
      - 0
@@ -782,9 +788,9 @@ expands to ARGB8888 as below, where v is the stored value.
      - 1
      - a = {v[7:4], v[7:4]}, rgb = CLUT[v[3:0]][23:0]
 
-Other codes are not supported. CLUT entries are ARGB8888. An A8 texel always
-takes the CONST_COLOR of the primitive that draws it, even when its line was
-filled while another primitive was current.
+Codes 7 to 15 are taken as ARGB8888 (code 0). CLUT entries are ARGB8888. An A8
+texel always takes the CONST_COLOR of the primitive that draws it, even when
+its line was filled while another primitive was current.
 
 With color key enabled, a texel whose expanded [23:0] equals COLOR_KEY[23:0]
 becomes 0x00000000. For A8 the comparison uses the merged CONST_COLOR. The key
@@ -798,8 +804,8 @@ t00 = (tu0, tv0), t10 = (tu1, tv0), t01 = (tu0, tv1) and t11 = (tu1, tv1)::
    h1  = lerp(t01, t11, fu)
    out = lerp(h0, h1, fv)
 
-With the texture disabled, the texel is CONST_COLOR and the bilinear bit is
-ignored.
+With the texture disabled, the texel is CONST_COLOR, and the bilinear and
+color key bits are ignored.
 
 RLE textures
 ------------
@@ -813,12 +819,12 @@ stride is not used.
 
 RLE is defined only with bilinear off, TEX_DUDX = 0x10000, TEX_DVDX = 0,
 TEX_DUDY = 0 and TEX_DVDY = 0x10000. Any other setting sets ERR_RLE when the
-setup item arrives, and all pixels of that primitive get the texel
-0x00000000. Within these settings any order of access is correct. The decoder
-goes forward through the stream and decodes and discards texels it does not
-need. A line that lies behind its position (another primitive higher up, a
-clamped row drawn again, or a wrap) makes it start again from TEX_BASE, which
-costs time but not correctness.
+setup item arrives, and all pixels of that primitive get the texel 0x00000000
+without the color key. Within these settings any order of access is correct.
+The decoder goes forward through the stream and decodes and discards texels it
+does not need. A line that lies behind its position (another primitive higher
+up, a clamped row drawn again, or a wrap) makes it start again from TEX_BASE,
+which costs time but not correctness.
 
 Blending
 --------
@@ -911,12 +917,12 @@ on, rising and falling, counted from the first CK rising edge of a burst.
    after the edge, and holds it until after the next edge. The chip samples it
    two ``clk`` edges after the ``clk`` edge that made CK edge n. DQS is not
    used.
-6. After the last beat CK stops low. CE_N rises at least one ``clk`` after the
-   last CK edge and stays high for at least one CK period.
+6. After the last beat CK stops low. CE_N rises three ``clk`` after the last
+   CK edge and stays high for at least one CK period.
 
-A burst is 1 to 16 words. CE_N is low for at most 84 ``clk`` (632 ns) in one
-burst. Addresses wrap at 16 MB. The chip sends no other command, and the
-device must power up in this mode.
+A burst is 1 to 16 words. CE_N is low for 22 + 4n ``clk`` in a burst of n
+words, at most 86 ``clk`` (647 ns). Addresses wrap at 16 MB. The chip sends no
+other command, and the device must power up in this mode.
 
 Bursts and arbitration
 ----------------------
@@ -930,8 +936,7 @@ Bursts and arbitration
    * - framebuffer cache
      - 8-word line fills and write-backs, 32-byte aligned
    * - texture fill
-     - one line of 16 texels (4, 8 or 16 words), or RLE stream bursts of up
-       to 16 words
+     - one line of 16 texels (4, 8 or 16 words), or 4-word RLE stream bursts
    * - MEM_WRITE
      - 16-word writes from the start address upwards, the last one shorter
    * - scanout
@@ -970,9 +975,16 @@ in [4:0] while DE is high, and zero otherwise. If the line FIFO runs dry during
 DE, the missing pixels show as zero and ERR_UNDERFLOW is set.
 
 While PANEL_CTRL[0] is 0, DE is low, ``panel_data`` is zero and both syncs sit
-at their inactive levels. Enabling the panel starts a frame at its first
-vertical sync pixel clock. The timing registers should be changed only while
-the panel is disabled.
+at their inactive levels, and no frame starts, so FRAME_COUNT holds. Enabling
+the panel starts a frame at its first vertical sync pixel clock. The timing
+registers should be written only while the panel is disabled. An H_ACTIVE
+change during a frame misaligns the pixels until the next frame.
+
+A line must be fetched in less time than it is shown. One burst of n words
+takes 4n + 26 ``clk``, and a line of H_ACTIVE pixels is read in 16-word
+bursts, the last one shorter. If the fetch takes longer than the line (very
+short lines, such as lines of 2 words), scanout stays urgent and drawing and
+the other PSRAM clients can starve.
 
 The reset values give 928 x 525 pixel clocks a frame, which is 68.25 Hz.
 Setting H_FRONT to 168 gives 1056 x 525, which is 59.97 Hz for an 800x480
@@ -1045,7 +1057,8 @@ zero at bit 0 to avoid starting another run.
 A run tests each port of all nine macros with March C- on a solid and a
 checkerboard background (0x55555555 at even addresses and 0xAAAAAAAA at odd
 ones) and takes about 10,260 ``clk`` cycles. While it runs, functional
-accesses to the macros are blocked and their contents are overwritten.
+accesses to the macros are dropped and their contents are overwritten. The
+units must therefore be idle.
 
 Requests that meet
 ==================
@@ -1104,7 +1117,7 @@ Requests that meet
      - Each word of an earlier transfer is already in the FIFO or executed,
        and FIFO_FREE and BUSY count it.
    * - CLEAR and an error event in the same cycle
-     - The order is free. The error bit may end set or clear.
+     - The error bit stays set.
    * - CLEAR while a primitive is drawing
      - Both counters restart from zero. The primitive's span is added later,
        either whole or from the CLEAR (order free).
@@ -1119,7 +1132,7 @@ Requests that meet
    * - SCAN instruction during operation
      - Test mode starts at Update-IR and functional operation stops.
    * - MBIST during operation
-     - Functional accesses to the macros are blocked and their contents lost.
+     - Functional accesses to the macros are dropped and their contents lost.
        ``rst_n`` must be pulsed before functional use.
    * - MBIST start while a run is in progress
      - Ignored.

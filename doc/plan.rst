@@ -66,16 +66,20 @@ arbitrates the PSRAM between the caches, the host and the panel scanout.
      - 2,500
 
 The estimates add up to 32,000 placed cells, about 5,600 of them flip-flops.
-NUM_LIMITERS is a parameter of ``g2d_core`` with a planned value of 6. Each
-limiter costs about 700 cells, and after the first synthesis the parameter is
-set between 4 and 8 to come nearest to 32,000 cells. The pixel rate does not
-depend on it, only the number of edges that one pass can draw.
+NUM_LIMITERS is a parameter of ``g2d_core``, set to 6. An odd limiter costs
+about 680 cells and an even limiter, which can form a quadratic pair, about
+1,045. The parameter may be moved between 4 and 8 after synthesis to come
+nearest to 32,000 cells. The pixel rate does not depend on it, only the number
+of edges that one pass can draw. With an odd count, the quadratic bit of the
+incomplete pair is ignored.
 
 Units talk through valid/ready handshakes with a registered ready and a
 two-entry skid buffer (``g2d_skid``) at each unit input. No stall therefore
-travels combinationally from a cache back to the limiters. Stalls start only
-at the texture tag stage (miss) and at the framebuffer tag stage (miss or
-hazard).
+travels combinationally from a cache back to the limiters, and every stall
+signal comes from registers. Stalls start only at the texture T0 stage (a
+setup item behind another), at the texture tag stage (miss), at the
+framebuffer tag stage (miss) and at M1 (hazard). The memory port's request
+ports are the exception, as described in section `Memory port`_.
 
 Pixel pipeline
 ==============
@@ -102,17 +106,26 @@ R3
    Band filter, then threshold or clamp to 8-bit coverage.
 
 The next primitive's registers are written into the shadow set while the
-current one draws. Consecutive primitives then follow each other with no gap
-beyond their setup item.
+current one draws. ``draw_ready`` is a register, and a DRAW is accepted only
+after the previous primitive's setup item has passed R1, because R2 still
+takes that primitive's controls from the copy that acceptance overwrites.
+Within a primitive one position leaves per clock, and consecutive primitives
+are separated by their setup item and one idle cycle.
+
+Instead of hold muxes, each register group has its own clock gate: the shadow
+registers, the copy taken at DRAW, the R0 load and the pipeline. That is 48
+gate cells at six limiters.
 
 Texture
 -------
 
 T0
-   u/v recurrence. Positions with zero coverage are dropped after this stage.
+   u/v recurrence and texel coordinates, with wrap or clamp registered at the
+   end of the stage. Positions with zero coverage are dropped after this
+   stage.
 T1
-   Texel coordinates, wrap or clamp, and four tag compares, because a bilinear
-   quad touches up to four cache lines. A miss stalls here.
+   Four tag compares, because a bilinear quad touches up to four cache lines.
+   A miss stalls here.
 T2
    Bank read.
 T3
@@ -124,6 +137,15 @@ T5
 T6
    Four vertical interpolations.
 
+T0 takes the coordinates so that T1 holds only the compares, for timing. A
+setup item waits at T0 while another setup item is between T0 and T4, so that
+CONST_COLOR and COLOR_KEY reach T4 with their own primitive. This costs a few
+cycles only between very small primitives. ``setup_latched``, ``err_wrap`` and
+``err_rle`` are registered pulses one cycle after a setup item enters T0, and
+the error pulses fire only for primitives with the texture enabled. The
+last-position flag is carried through but lost when the last position has zero
+coverage, and the blend unit does not use it.
+
 The cache holds 4 KB of expanded ARGB8888 texels in four single-port banks.
 A texel goes to bank 2 x (v & 1) + (u & 1). The four texels of a bilinear
 quad thus lie in four different banks, or coincide where a clamp makes two of
@@ -131,37 +153,127 @@ them the same texel. Wrap is therefore allowed only on power-of-two widths
 and heights, and wrap on another size sets an error and clamps. The cache is
 direct-mapped with 64 lines of 16 texels from one row, and one fill is one
 PSRAM burst. The fill engine expands the indexed, alpha-only, 16-bit and
-32-bit formats to ARGB8888 through the CLUT at one texel per clock.
+32-bit formats to ARGB8888 through the CLUT at one texel per clock. Format
+codes 7 to 15 are expanded as ARGB8888 with 4 bytes per texel. The fill
+buffer needs its read words at least two cycles apart. The PSRAM delivers one
+every four cycles, and an assertion guards the spacing.
 
 RLE streams have no random access. An RLE texture is therefore drawn
 point-sampled at 1:1 with its rows in order. Its decoder reads the compressed
-stream in bursts of its own, keeps its address and partial run from one line
-of a row to the next, and decodes and discards the texels left of the first
+stream in 4-word bursts from TEX_BASE onwards, each one only into an empty
+buffer. It keeps its address and partial run from one line of a row to the
+next, and decodes and discards the texels left of the first
 one used. A fill of a line behind the decoder's position (a later primitive
 higher up, a clamped row drawn again, or a wrap) restarts decoding from the
 start of the stream, which is slow but correct. Bilinear filtering or other
-stepping on an RLE texture sets an error instead.
+stepping on an RLE texture sets an error instead, and the unit then puts out
+texel 0 without the color key. With the texture disabled it puts out
+CONST_COLOR, also without the color key.
 
 Blend
 -----
 
-B0 and B1 compute the source alpha and the four factors. The framebuffer
-read-modify-write follows in six cycles, M1 to M6. The read is issued in M1
-and the write in M6 at the latest. Neighbouring RGB565 pixels share a 32-bit
-word, but each write carries a 16-bit or 32-bit mask, and neighbours do not
-wait on each other. A pixel whose own address matches a write still in M2 to
-M6 is held at the read stage until that write reaches its last stage, and then
-takes the write data through the bypass mux into its read-data register
-instead of the SRAM output. Because the macro has no collision handling, a read
+The blend unit computes the pixel address and source alpha in two stages, B0
+and B1, and then runs the framebuffer read-modify-write in six, M1 to M6. The
+factor selects sit in M3 rather than ahead of the cache, because codes 4 and 5
+need Ad, which exists only after the read.
+
+skid
+   Input skid buffer.
+B0
+   Row offset y x stride (11 x 16 bits), column address base + x x bytes per
+   pixel, and mul8(texel.a, coverage). A setup item copies the shadow
+   registers here, and ``setup_latched`` pulses one cycle later.
+B1
+   24-bit address add and As = mul8(..., CONST_ALPHA). The tag lookup works
+   on the B1 registers, one stage ahead of the read.
+M1
+   Hazard check (10-bit compares) and a read of the hit way only.
+M2
+   SRAM output into a read-data register for each way, through one 2:1 mux
+   that selects the bypass from M6.
+M3
+   Way mux, half select, RGB565 expansion and the four factor selects.
+M4
+   Eight mul8.
+M5
+   Sums, saturation and packing.
+M6
+   Masked write on port B.
+
+Neighbouring RGB565 pixels share a 32-bit word, but each write carries the
+pixel's own mask, and neighbours do not wait on each other. A pixel that
+overlaps an earlier write still in flight waits in M1, or takes that write's
+data through the bypass instead of reading the SRAM. Forwarding runs from the
+M6 write-data register into the M2 mux, and the SRAM output passes only that
+mux before its register. Because the macro has no collision handling, a read
 is also held for one cycle when its word is the one being written in that
 cycle. The 2P wrapper asserts that no read and write reach the same word in
-one cycle.
+one cycle. The exact hold, bypass, miss and flush rules are listed in section
+`Protocol models`_.
 
 The framebuffer cache is 2-way set-associative with 32 sets of 32-byte lines,
 one 2P macro for each way (port A reads, port B writes). Tags, valid, dirty and
 LRU bits are flip-flops looked up one stage ahead, and only the hit way is
 enabled. Fills and write-backs use the SRAM ports while the pixel pipeline is
 stalled.
+
+The unit's clock stays on while a primitive's cycle count is open, that is
+until the next setup item or a FLUSH closes it, so that PERF_CYCLES counts
+every cycle of the span.
+
+Memory port
+-----------
+
+The arbiter registers its winner in the cycle before the sequencer becomes
+free. A request raised in cycle v on an idle port sees ``req_ready`` in cycle
+v + 2, and back-to-back bursts lose no cycle. The request ports have no skid
+buffer. ``req_ready`` comes from a flop, and a client holds its request until
+``req_ready`` is high. A client gives the length of an n-word burst as n - 1
+in a 4-bit field, so a field of 0 is a one-word burst. Each client has at most
+one request outstanding.
+
+The sequencer counts steps from t = 0, the cycle in which ``req_ready`` is
+high. Word m of an n-word burst is numbered from 0.
+
+.. list-table:: Burst steps
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Step
+   * - CE_N falls, command loaded
+     - end of t = 0
+   * - CK edge e (r0 is e = 0)
+     - end of t = 2e + 1
+   * - write word m taken from the client
+     - end of t = 19 + 4m
+   * - ``wdata_pop`` for word m
+     - t = 20 + 4m
+   * - ``rdata_valid`` for word m
+     - t = 27 + 4m
+   * - CE_N rises
+     - end of t = 22 + 4n
+   * - ``wr_done``
+     - t = 23 + 4n
+   * - next burst's t = 0, at the earliest
+     - t = 26 + 4n
+
+The pad flops are ``psram_ck_q``, ``psram_ce_n_q``, ``psram_dq_q``,
+``psram_dq_oe_q``, ``psram_dqs_q``, ``psram_dqs_oe_q`` and ``psram_dq_in_q``
+in ``u_memport.u_psram_seq``. Every output flop but CK loads only at even
+steps, which the assertion ``output_load_phase`` checks. ``psram_dq_in_q``
+samples on every clock, and a beat is used two edges after the edge that made
+its CK edge. The path from ``psram_dq`` to that flop is therefore a two-cycle
+path (setup 2, hold 1).
+
+Scanout requests a 16-word burst whenever its FIFO has room for it, counting
+words requested but not yet written, and turns urgent at 128 words or fewer.
+``panel_pclk_q`` and its 2-bit phase counter run on the free ``clk``, because
+the panel clock keeps running while the unit's clock gate is closed.
+``frame_start`` pulses in the cycle in which VSYNC goes active, never while the
+panel is disabled. ``scanout_underflow`` pulses once for each pixel shown as
+0. The unit's idle output counts client requests only, not scanout reads.
 
 Barriers and coherence
 ----------------------
@@ -181,20 +293,121 @@ Throughput
 ----------
 
 While both caches hit, one pixel leaves the blend unit per clock, 133 Mpixel/s.
-A full-screen blend is bound by the PSRAM, which it shares with scanout. The
-figures are derived in section `PSRAM bandwidth and blend rate`_.
+In the texture unit's own directed simulation a resident texture gave 1,024
+pixels in 1,024 cycles (not a chip measurement). A full-screen blend is bound
+by the PSRAM, which it shares with scanout. The figures are derived in section
+`PSRAM bandwidth and blend rate`_.
 
 Protocol models
 ---------------
 
-Line ownership, write-back order against fills and scanout reads, and the
-forwarding in the read-modify-write are modelled in Murphi ahead of the blend
-RTL (``make model``). One model covers the messages between the two
-caches, the arbiter, scanout, MEM_WRITE and the PSRAM at one set and three
-lines. The other steps the read-modify-write pipeline cycle by cycle with its
-hold and bypass rules. Both check ownership, data, order and deadlock. Their
-findings, the rules they had to fix and what each model leaves out will be
-added here with the run that produced them.
+Two Murphi models (``make model``, run outside CI) check line ownership,
+data, order and deadlock in the cache protocol and in the read-modify-write.
+``g2d_messages`` covers the messages between the framebuffer cache, the
+texture cache, the arbiter, scanout, MEM_WRITE and the PSRAM, FLUSH included.
+``g2d_rmw`` steps the read-modify-write pipeline cycle by cycle from the tag
+stage to M6, with its holds, bypass and misses.
+
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 16 30 14 8 32
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``g2d_messages``
+     - 1 set, 3 lines, 2 data values
+     - 1,175,554
+     - 21 s
+     - no error, liveness "every client can go quiet" holds
+   * - ``g2d_rmw``
+     - 2 ways, 1 set, 3 lines, each pixel a half or a whole word
+     - 2,536,558
+     - 59 s
+     - no error, cover points reached (bypass, one-cycle hold, neighbour read
+       while the other half is in flight)
+
+Each model was also run with a rule deliberately broken and failed. Without
+the M2 to M4 hold, ``g2d_rmw`` reports "pixel missed an earlier pixel's
+write". Without the texture invalidate at FLUSH, ``g2d_messages`` reports
+"texture hit returned a stale line after FLUSH".
+
+The models fixed these rules, which the RTL follows:
+
+1. The hold compares the pixel's own address, a 16-bit half or a 32-bit word.
+   The one-cycle hold compares whole words against M6. Comparing whole words
+   for the hold as well would make neighbours wait.
+2. A pixel in M1 waits while an overlapping write is in M2 to M4. When that
+   write reaches M5, the pixel moves on without reading the SRAM, and its
+   read-data register takes the M6 write data. This is one cycle earlier than
+   waiting for M6 and needs no extra register.
+3. The bypass is used only when the M5 write covers every half that the M1
+   pixel needs. Otherwise the pixel waits until the write is done and reads
+   the SRAM. This matters only where RGB565 and ARGB8888 primitives touch the
+   same word.
+4. The SRAM write uses the pixel's own mask, and the write data holds an
+   RGB565 pixel in both halves.
+5. On a miss, M1 to M6 empty first, because the victim may still have a pixel
+   in flight. The victim is an invalid way if there is one, otherwise the LRU
+   way. Dirty and LRU are set in the tag stage on a hit.
+6. The fill starts only after the write-back's ``fb_wr_done``, because each
+   client has one request outstanding.
+7. A flush writes back each dirty line and waits for its ``fb_wr_done``
+   before the next. The lines stay valid and become clean. It then pulses
+   ``flush_done`` and waits for ``flush_valid`` to drop. The invalidate
+   requested by ``flush_invalidate`` happens at the end.
+8. A read requested after FLUSH, or after a finished MEM_WRITE, of a line
+   with no later pixel write must return the last value written. No other
+   read is constrained.
+9. FLUSH and MEM_WRITE invalidate the texture cache. MEM_WRITE flushes and
+   invalidates the framebuffer cache before writing.
+
+The models leave out the address and factor stages, FLUSH in ``g2d_rmw``,
+and burst lengths. A fill or write-back is one request and one response in
+``g2d_messages`` and one cycle in ``g2d_rmw``. ``g2d_rmw`` tracks the data of
+one pixel chosen freely, and ``g2d_messages`` lets scanout win or lose any
+arbitration, whatever its FIFO level.
+
+The counterexamples found while the models were written become bench cases.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Broken rule
+     - Failing sequence
+     - Bench case (to come)
+   * - whole-word write
+     - An RGB565 high half is written, then the low half three cycles later.
+       The low write overwrites the high half with stale data.
+     - ``+test=hazards: rgb565_odd_even_odd_after_flush``, pixels
+       x = 2k + 1, then x = 2k shortly after, then x = 2k + 1 again, checked
+       after FLUSH
+   * - M2 to M4 hold removed
+     - One pixel drawn by three back-to-back one-pixel primitives reads stale
+       data.
+     - ``+test=hazards: dot_drawn_twice_random_overlaps``, the same 2x2 dot
+       drawn twice among random overlapping primitives
+   * - one-cycle hold removed
+     - A high half, another high half, then the low half of the same word.
+       The wrapper assertion fires.
+     - ``+test=hazards: adjacent_dots_with_gaps``
+   * - bypass on any overlap
+     - RGB565 pixel x = 1, RGB565 pixel x = 0, then an ARGB8888 pixel on that
+       word four slots later takes the wrong high half.
+     - ``+test=hazards: mixed_format_word_idle_sweep``, that sequence with 0
+       to 5 idle cycles before the third pixel and a blend that depends on the
+       destination
+   * - no texture invalidate at FLUSH
+     - Pixel write, texture fill of that line, FLUSH, then a texture hit
+       returns stale data.
+     - ``+test=coherence: render_to_texture_after_flush``
+   * - dirty bit cleared before ``fb_wr_done``
+     - FLUSH can finish before its last write-back has completed.
+     - ``+test=coherence: read_right_after_flush``, FLUSH followed at once by
+       a texture or scanout read of the flushed line
 
 Memories
 ========
@@ -230,7 +443,10 @@ Memories
 
 Each macro sits behind a wrapper (``g2d_sram_1p256x32`` or
 ``g2d_sram_2p256x32``) that ties each port's BIST_CLK to its CLK and A_DLY and
-B_DLY to 1, and holds an MBIST collar for each port. Both ports of a 2P macro
+B_DLY to 1, and holds an MBIST collar for each port. Inside the wrapper the
+macro is ``u_macro`` and the collars are ``u_collar`` (1P) or ``u_collar_a``
+and ``u_collar_b`` (2P). Every kit cell inside a wrapper, pad wrappers
+included, is ``u_cell``. Both ports of a 2P macro
 run on the unit's gated ``clk``. In both scan modes MEN, BIST_MEN and BIST_EN
 are forced low. The collar holds MEN and BIST_MEN low for one cycle on each
 side of a BIST_EN change, as the datasheet requires. Signal pins lie on the
@@ -338,16 +554,20 @@ then on ``clk``, spread over three trees.
      - Method
    * - host word
      - SCLK to clk
-     - held word register qualified by a synchronized toggle
+     - held word register qualified by a synchronized toggle. The FIFO memory
+       takes the word straight from the SCLK-side register, which is held for
+       at least two ``clk`` cycles.
    * - read request and reply
      - SCLK to clk and back
-     - request toggle, then held reply qualified by the reply toggle
+     - request toggle after the address, then a held reply qualified by the
+       returned toggle. A request that finds CS_N high is answered without
+       data, so the toggles stay paired.
    * - ``host_cs_n``
      - pad to clk
      - level synchronizer
    * - MBIST start
      - TCK to clk
-     - toggle
+     - held request, acknowledged by the synchronized running flag
    * - MBIST status
      - clk to TCK
      - done and running synchronized, fail bits held and qualified by done
@@ -558,8 +778,8 @@ The sequencer runs March C- with a solid and a checkerboard background on
 each port of all nine macros in parallel, through their BIST ports at
 133 MHz. It sends a compact command (operation, address, background) that
 each collar registers, expands into the macro's BIST pins and checks locally,
-so only a few wires run to each macro. Functional accesses are blocked while
-BIST_EN is on.
+so only a few wires run to each macro. Functional accesses are dropped while
+BIST_EN is on, so the units must be idle during MBIST.
 
 Sizes and margins
 =================
@@ -693,10 +913,10 @@ of about 1 ns where it does not cancel.
      - 17 ns
 
 The PSRAM output flops load only in the cycle before a CK edge. Their hold is
-therefore checked one ``clk`` back, a one-cycle hold multicycle that an
-assertion on the phase enable proves. Checked on the same edge, the hold of two
-like paths would fail by about 0.6 ns at the fast corner, and delay cells to
-mend it would break setup at the slow corner. The PSRAM read capture is a
+therefore checked one ``clk`` back, a one-cycle hold multicycle that the
+assertion ``output_load_phase`` proves. Checked on the same edge, the hold of
+two like paths would fail by about 0.6 ns at the fast corner, and delay cells
+to mend it would break setup at the slow corner. The PSRAM read capture is a
 two-cycle path stated in the constraints. Its hold at the fast corner rests on
 the CK path (0.15 + 1.46 + 0.05 ns) and leaves about 1.5 ns. Inputs with a 0 ns
 minimum delay (``host_io``, ``host_cs_n``, ``jtag_tdi``, ``jtag_tms``, scan in)
@@ -717,37 +937,39 @@ PSRAM bandwidth and blend rate
 
 One CK period is four ``clk`` periods (30.07 ns), and the device moves two
 16-bit beats per CK. A burst of n words (n at most 16) takes one CK of command
-and address, four CK of latency, n CK of data and one CK with CE_N high before
-the next command, which is n + 6 CK.
+and address, four CK of latency and n CK of data. CE_N then rises three
+``clk`` after the last CK edge and stays high for one CK, so that bursts
+follow each other every 4n + 26 ``clk``, n + 6.5 CK (section `Memory port`_).
 
 .. list-table:: Burst cost
    :header-rows: 1
    :widths: 30 20 25 25
 
    * - Burst
-     - CK
+     - ``clk``
      - Time
      - Bandwidth
    * - 16 words (64 bytes)
-     - 22
-     - 661.6 ns
-     - 96.7 MB/s
+     - 90
+     - 676.6 ns
+     - 94.6 MB/s
    * - 8 words (one framebuffer line)
-     - 14
-     - 421.0 ns
-     - 76.0 MB/s
+     - 58
+     - 436.0 ns
+     - 73.4 MB/s
    * - 4 words (one 8-bit texture line)
-     - 10
-     - 300.7 ns
-     - 53.2 MB/s
+     - 42
+     - 315.8 ns
+     - 50.7 MB/s
 
-The raw peak is 133 MB/s. CE_N stays low for at most 84 ``clk`` (632 ns) in a
-16-word burst, far below the device's 4 us.
+The raw peak is 133 MB/s. CE_N stays low for 22 + 4n ``clk``, at most 86
+(647 ns) in a 16-word burst, far below the device's 4 us.
 
-Scanout reads each 800-pixel line (1,600 bytes) as 25 bursts of 16 words, 550
-CK a line. The panel's pixel clock equals CK, and a frame of H_total x V_total
-pixel clocks lasts as many CK. The table compares the 60 Hz panel setting
-(H_FRONT = 168) with the reset values of the timing registers.
+Scanout reads each 800-pixel line (1,600 bytes) as 25 bursts of 16 words,
+2,250 ``clk`` or 562.5 CK a line. The panel's pixel clock equals CK, and a
+frame of H_total x V_total pixel clocks lasts as many CK. The table compares
+the 60 Hz panel setting (H_FRONT = 168) with the reset values of the timing
+registers.
 
 .. list-table:: Scanout share of the PSRAM
    :header-rows: 1
@@ -761,17 +983,17 @@ pixel clocks lasts as many CK. The table compares the 60 Hz panel setting
    * - 1056 x 525 (60 Hz setting)
      - 554,400
      - 59.97 Hz
-     - 264,000 CK, 47.6%
-     - 17.4 M CK/s
+     - 270,000 CK, 48.7%
+     - 17.1 M CK/s
    * - 928 x 525 (reset values)
      - 487,200
      - 68.25 Hz
-     - 264,000 CK, 54.2%
-     - 15.2 M CK/s
+     - 270,000 CK, 55.4%
+     - 14.8 M CK/s
 
 Scanout thus takes 46.1 MB/s on average at 60 Hz (52.4 MB/s at the reset
 timing) and 66.5 MB/s during active lines. In a full-screen RGB565 blend each
-framebuffer line of 16 pixels is filled and later written back, 28 CK. A
+framebuffer line of 16 pixels is filled and later written back, 29 CK. A
 texture drawn at 1:1 adds one line fill per 16 pixels, and a bilinear one adds
 two. A full-width texel row spans 50 lines while the direct-mapped cache
 holds four lines of each row, and each texel row is fetched once for each of
@@ -786,28 +1008,28 @@ the two pixel rows that use it.
      - Mpixel/s at 60 Hz
      - Mpixel/s at reset timing
    * - constant color
-     - 28
-     - 9.96
-     - 8.70
+     - 29
+     - 9.41
+     - 8.18
    * - A8, I8 or AI44, point-sampled
-     - 38
-     - 7.34
-     - 6.41
+     - 39.5
+     - 6.91
+     - 6.00
    * - RGB565, point-sampled
-     - 42
-     - 6.64
-     - 5.80
+     - 43.5
+     - 6.27
+     - 5.45
    * - ARGB8888, point-sampled
-     - 50
-     - 5.58
-     - 4.87
+     - 51.5
+     - 5.30
+     - 4.61
    * - RGB565, bilinear
-     - 56
-     - 4.98
-     - 4.35
+     - 58
+     - 4.71
+     - 4.09
 
 An 800x480 screen is 384,000 pixels. An RGB565 texture blend repaints it
-about 17 times a second at 60 Hz (15 at the reset timing). The bounds leave
+about 16 times a second at 60 Hz (14 at the reset timing). The bounds leave
 out arbitration gaps and the write-back to fill turnaround, and the rate that
 the bench measures (``FIGURE fullscreen_mpixel_per_s``) will be lower.
 
@@ -816,14 +1038,23 @@ Scanout FIFO margin
 
 The line FIFO holds 256 words, which is 512 pixels or 15.4 us of active line.
 Scanout becomes urgent, and takes the highest priority, once the FIFO is at
-most half full (128 words, 256 pixels). No grant preempts a burst and no render
-burst exceeds 16 words. The worst wait is therefore one render burst of 22 CK
-plus about six CK until the first scanout word is in the FIFO, 28 CK in all.
-The panel reads one pixel per CK, and the FIFO falls by at most 28 pixels (14
-words) to 114 words. That leaves 228 pixels, about 6.9 us, of margin. During an
-urgent burst the FIFO gains 16 words in 22 CK while the panel takes 11, and it
-recovers. The first line of a frame is fetched during the vertical sync and
-back porch.
+most half full (128 words, 256 pixels), counting words requested but not yet
+written. No grant preempts a burst and no render burst exceeds 16 words. The
+worst wait is therefore one render burst of 90 ``clk`` plus 27 ``clk`` until
+the first scanout word arrives, about 30 CK with arbitration. The panel reads
+one pixel per CK, and the FIFO falls by at most 15 words to about 113 words.
+That leaves about 226 pixels, 6.8 us, of margin. During an urgent burst the
+FIFO gains 16 words in 22.5 CK while the panel takes 11.25, and it recovers.
+The first line of a frame is fetched during the vertical sync and back porch.
+
+In the memory port's own directed simulation at 800x480 over 10 active lines,
+the FIFO fell to 118 words with all three clients requesting without pause,
+and to 114 words with 16-word texture bursts, with no underflow (not a chip
+measurement).
+
+A line must be fetched in less time than it is shown, as the interface
+specification requires in section Panel port. For 800 pixels the fetch takes
+2,250 of the 3,712 ``clk`` of a line at the reset timing.
 
 MBIST cycles
 ------------
@@ -833,7 +1064,8 @@ r0), so one pass over 256 words is 2,560 cycles. Two backgrounds on port A and
 two on port B give 4 x 2,560 = 10,240 cycles. Entry, exit and the crossing of
 the start add about 20, which makes about 10,260 cycles or 77 us at 133 MHz,
 against the limit of 50,000 cycles. The 1P macros idle during the port B
-passes.
+passes. The test unit's own simulation counted 10,258 cycles (not a chip
+measurement).
 
 Scan chains
 -----------
