@@ -1,0 +1,6 @@
+source [file dirname [info script]]/settings.tcl
+
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "place"}]
+foreach lef $lefs { read_lef $lef }
+read_def $build/$stage.def
+save_image -resolution 2.0 $build/$stage.png
