@@ -19,3 +19,29 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# the panel_data pads only drive in these modes; their input side reaches nothing but the scan chains
+[[timing.port]]
+name = ["panel_data*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+
+[files]
+synth = "build/flow/synth/g2d_chip.v"
