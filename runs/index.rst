@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run of the layout flow that decided something. Slack is in ns at the slow corner
+in the functional mode, with 5% OCV and 0.2 ns setup uncertainty. Until the clock tree is
+built, clocks are ideal and hold is not judged. Area is the standard-cell area in um2, without
+the nine SRAM macros (632,509 um2) and the pad ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 01 (first placement)
+     - 62a1a55
+     - placement
+     - -4.676 (psram_ck ports), +0.127 (clk)
+     - -83.365
+     - not judged
+     - not routed
+     - not routed
+     - 53,122
+     - 933,113
