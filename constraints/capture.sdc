@@ -9,13 +9,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The TAP holds the SCAN instruction, so every scan flop runs on clk through the clock muxes,
-# the scan outputs drive panel_data[15:8], panel_data[7:0] only receive, and host_cs_n is the
-# scan enable, low for the capture cycle.
-set_case_analysis 1 [get_pins {u_core.u_host.u_sclk_mux.u_cell/S u_core.u_test.u_tck_mux.u_cell/S}]
-set_case_analysis 1 [get_pins u_core.u_test.g_scan_out*.u_scan_out_mux.u_cell/S]
+# The TAP holds the SCAN instruction. Test mode is set high at the buffer that all its users
+# share, so every scan flop runs on clk through the clock muxes, the scan outputs drive
+# panel_data[15:8] and panel_data[7:0] only receive.
+set_case_analysis 1 [get_pins u_core.u_test.u_test_mode_buf.u_cell/X]
+
+# host_cs_n is the scan enable, low for the capture cycle
 set_case_analysis 0 [get_pins u_core.u_test.u_scan_en_buf.u_cell/X]
-set_case_analysis 0 [get_pins g_panel_data_low*.u_pad.u_cell/c2p_en]
 
 # The tester holds rst_n and jtag_trst_n inactive during scan. jtag_trst_n would end the SCAN
 # instruction, and rst_n still clears the reset synchronizer's own scan flops.

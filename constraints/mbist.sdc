@@ -14,13 +14,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The TAP holds the MBIST instruction, so the clock muxes pass host_sclk and jtag_tck, the scan
-# outputs pass panel data, scan enable is low and panel_data[7:0] drive while the sequencer runs
-# the SRAMs.
-set_case_analysis 0 [get_pins {u_core.u_host.u_sclk_mux.u_cell/S u_core.u_test.u_tck_mux.u_cell/S}]
-set_case_analysis 0 [get_pins u_core.u_test.g_scan_out*.u_scan_out_mux.u_cell/S]
+# The TAP holds the MBIST instruction. Test mode is set low at the buffer that all its users
+# share, so the clock muxes pass host_sclk and jtag_tck, the scan outputs pass panel data and
+# panel_data[7:0] drive while the sequencer runs the SRAMs.
+set_case_analysis 0 [get_pins u_core.u_test.u_test_mode_buf.u_cell/X]
+
+# scan enable is low
 set_case_analysis 0 [get_pins u_core.u_test.u_scan_en_buf.u_cell/X]
-set_case_analysis 1 [get_pins g_panel_data_low*.u_pad.u_cell/c2p_en]
 
 # board
 set bidirectional [get_ports {host_io[*] psram_dq[*] psram_dqs[*] panel_data[*]}]
@@ -61,7 +61,8 @@ set_output_delay -clock psram_ck -min 0.0 [get_ports psram_ce_n]
 # the phase enable guards this).
 set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $psram_data
 
-# Read data is sampled two clk edges after the psram_ck edge that brought it.
+# Read data is sampled two clk edges after the psram_ck edge that brought it. The sequencer's
+# assertions read_beat_phase_low and read_beat_phase_high check that each beat is used then.
 set_multicycle_path -setup -end 2 -from [get_clocks psram_ck] -to [get_clocks clk]
 set_multicycle_path -hold -end 1 -from [get_clocks psram_ck] -to [get_clocks clk]
 
@@ -72,7 +73,8 @@ set_output_delay -clock panel_pclk -min 0.0 $panel_outputs
 
 # Panel outputs change one clk after the panel_pclk edge that the panel samples on, so setup
 # spans three clk cycles. Hold is checked one clk short of that, as if the change came right at
-# the sampling edge.
+# the sampling edge. The assertions output_tick_phase in the panel timing and
+# pixel_tick_after_pclk_rise in the memory port check when the outputs change.
 set_multicycle_path -setup -start 3 -from [get_clocks clk] -to $panel_outputs
 set_multicycle_path -hold -start 2 -from [get_clocks clk] -to $panel_outputs
 

@@ -33,10 +33,10 @@ module g2d_chip (
   logic        psram_ce_n_out;
   logic [15:0] psram_dq_in;
   logic [15:0] psram_dq_out;
-  logic        psram_dq_oe;
+  logic [15:0] psram_dq_oe;
   logic [1:0]  psram_dqs_in;
   logic [1:0]  psram_dqs_out;
-  logic        psram_dqs_oe;
+  logic [1:0]  psram_dqs_oe;
   logic        panel_pclk_out;
   logic        panel_hsync_out;
   logic        panel_vsync_out;
@@ -148,7 +148,7 @@ module g2d_chip (
     g2d_pad_inout30 u_pad (
       .pad    (psram_dq[i]),
       .c2p    (psram_dq_out[i]),
-      .c2p_en (psram_dq_oe),
+      .c2p_en (psram_dq_oe[i]),
       .p2c    (psram_dq_in[i])
     );
   end
@@ -157,7 +157,7 @@ module g2d_chip (
     g2d_pad_inout30 u_pad (
       .pad    (psram_dqs[i]),
       .c2p    (psram_dqs_out[i]),
-      .c2p_en (psram_dqs_oe),
+      .c2p_en (psram_dqs_oe[i]),
       .p2c    (psram_dqs_in[i])
     );
   end

@@ -24,8 +24,9 @@ module g2d_mbist_collar #(
   logic        odd_pending;
   logic        invert_pending;
   logic        checkerboard_pending;
-  logic [31:0] expected;
-  logic [3:0]  byte_mismatch;
+  logic        compare_pending;
+  logic [1:0]  expected_pair;
+  logic [31:0] read_word;
 
   function automatic logic [31:0] background(input logic odd, input logic checkerboard, input logic invert);
     logic [31:0] pattern;
@@ -72,24 +73,26 @@ module g2d_mbist_collar #(
       odd_pending <= 1'b0;
       invert_pending <= 1'b0;
       checkerboard_pending <= 1'b0;
+      compare_pending <= 1'b0;
+      expected_pair <= '0;
     end else begin
       read_pending <= bist_memory_enable && bist_read_enable;
       odd_pending <= command[0];
       invert_pending <= command[10];
       checkerboard_pending <= command[11];
+      compare_pending <= read_pending;
+      // the background repeats every two bits, so two flops carry the expected word
+      expected_pair[1] <= invert_pending ^ (checkerboard_pending && odd_pending);
+      expected_pair[0] <= invert_pending ^ (checkerboard_pending && !odd_pending);
     end
   end
 
-  assign expected = background(odd_pending, checkerboard_pending, invert_pending);
-
-  // only a byte-wide compare fits between the late DOUT and this register
+  // dout arrives late in the cycle, so it is registered before the compare
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_mismatch <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        byte_mismatch[i] <= read_pending && (read_data[8*i +: 8] != expected[8*i +: 8]);
-      end
+      read_word <= '0;
+    end else if (read_pending) begin
+      read_word <= read_data;
     end
   end
 
@@ -99,7 +102,7 @@ module g2d_mbist_collar #(
       fail <= 1'b0;
     end else if (command[13] && !enable_previous) begin
       fail <= 1'b0;
-    end else if (|byte_mismatch) begin
+    end else if (compare_pending && read_word != {16{expected_pair}}) begin
       fail <= 1'b1;
     end
   end

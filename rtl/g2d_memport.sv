@@ -49,10 +49,10 @@ module g2d_memport (
   output logic        psram_ck,
   output logic        psram_ce_n,
   output logic [15:0] psram_dq_out,
-  output logic        psram_dq_oe,
+  output logic [15:0] psram_dq_oe,
   input  logic [15:0] psram_dq_in,
   output logic [1:0]  psram_dqs_out,
-  output logic        psram_dqs_oe,
+  output logic [1:0]  psram_dqs_oe,
   input  logic [1:0]  psram_dqs_in,
 
   output logic        panel_pclk,
@@ -72,6 +72,7 @@ module g2d_memport (
   logic        any_request;
 
   logic [1:0]  pixel_phase;
+  logic        pixel_tick;
   logic        panel_pclk_q;
 
   logic [3:0]  owner;
@@ -145,6 +146,13 @@ module g2d_memport (
   end
 
   assign panel_pclk = panel_pclk_q;
+  assign pixel_tick = pixel_phase == 2'd0;
+
+  // the panel outputs load on pixel_tick, which must be the cycle right after the panel_pclk rise
+  pixel_tick_after_pclk_rise : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && pixel_tick |-> $rose(panel_pclk_q)
+  );
 
   // arbiter
   g2d_arbiter u_arbiter (
@@ -222,7 +230,7 @@ module g2d_memport (
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),
     .cfg_wdata   (cfg_wdata),
-    .pixel_tick  (pixel_phase == 2'd0),
+    .pixel_tick  (pixel_tick),
     .enable      (panel_enable),
     .busy        (panel_busy),
     .h_active    (h_active),

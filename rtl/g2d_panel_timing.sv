@@ -53,6 +53,7 @@ module g2d_panel_timing (
   logic        frame_end;
   logic        tick;
   logic        in_active;
+  logic        clocked;
 
   // panel registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,5 +188,22 @@ module g2d_panel_timing (
 
   // the unit clock must run until the outputs have settled after a disable
   assign busy = enable || !frame_first || panel_de || (panel_hsync == hsync_high) || (panel_vsync == vsync_high);
+
+  // the first edge of the gated clock has no past sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clocked <= 1'b0;
+    end else begin
+      clocked <= 1'b1;
+    end
+  end
+
+  // The panel outputs are timed with a three-cycle setup and two-cycle hold multicycle, which
+  // holds only while they change at the end of a pixel_tick cycle, the one right after the
+  // panel_pclk rising edge.
+  output_tick_phase : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    clocked && !$stable({panel_hsync, panel_vsync, panel_de, panel_data}) |-> $past(pixel_tick)
+  );
 
 endmodule

@@ -20,10 +20,10 @@ module g2d_psram_seq (
   output logic        psram_ck,
   output logic        psram_ce_n,
   output logic [15:0] psram_dq_out,
-  output logic        psram_dq_oe,
+  output logic [15:0] psram_dq_oe,
   input  logic [15:0] psram_dq_in,
   output logic [1:0]  psram_dqs_out,
-  output logic        psram_dqs_oe
+  output logic [1:0]  psram_dqs_oe
 );
 
   localparam logic [7:0] READ_COMMAND = 8'hA0;
@@ -40,7 +40,7 @@ module g2d_psram_seq (
 
   logic        edge_phase;
   logic        load_phase;
-  logic        data_window;
+  logic        write_window;
   logic        take;
   logic        beat_load;
   logic        read_window;
@@ -55,9 +55,9 @@ module g2d_psram_seq (
   logic        psram_ck_q;
   logic        psram_ce_n_q;
   logic [15:0] psram_dq_q;
-  logic        psram_dq_oe_q;
+  logic [15:0] psram_dq_oe_q;
   logic [1:0]  psram_dqs_q;
-  logic        psram_dqs_oe_q;
+  logic [1:0]  psram_dqs_oe_q;
   logic [15:0] psram_dq_in_q;
   logic        clocked;
 
@@ -102,13 +102,24 @@ module g2d_psram_seq (
   // phases
   assign edge_phase = busy && step[0] && (step <= last_edge_step);
   assign load_phase = busy && !step[0];
-  assign data_window = (step >= 7'd19) && (step < last_edge_step);
-  assign take = busy && write && data_window && (step[1:0] == 2'd3);
-  assign beat_load = load_phase && write && data_window;
+  assign take = busy && write_window && (step[1:0] == 2'd3);
+  assign beat_load = load_phase && write_window;
   assign read_window = busy && !write && (step >= 7'd24) && (step <= close_step);
   assign read_low = read_window && (step[1:0] == 2'd0);
   assign read_high = read_window && (step[1:0] == 2'd2);
   assign close = load_phase && (step == close_step);
+
+  // The write data window is registered a step ahead, because its compare would otherwise sit
+  // in front of the DQ flops, which are spread along the east pads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_window <= 1'b0;
+    end else if (start) begin
+      write_window <= 1'b0;
+    end else if (busy) begin
+      write_window <= write && (step >= 7'd18) && (step + 7'd1 < last_edge_step);
+    end
+  end
 
   // write word from the client
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,15 +171,16 @@ module g2d_psram_seq (
     end
   end
 
+  // one output enable flop for each pad, so that each can sit beside its pad
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      psram_dq_oe_q <= 1'b0;
+      psram_dq_oe_q <= '0;
     end else if (load_phase && step == 7'd0) begin
-      psram_dq_oe_q <= 1'b1;
+      psram_dq_oe_q <= '1;
     end else if (load_phase && step == 7'd4) begin
-      psram_dq_oe_q <= write;
+      psram_dq_oe_q <= {16{write}};
     end else if (close) begin
-      psram_dq_oe_q <= 1'b0;
+      psram_dq_oe_q <= '0;
     end
   end
 
@@ -185,11 +197,11 @@ module g2d_psram_seq (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      psram_dqs_oe_q <= 1'b0;
+      psram_dqs_oe_q <= '0;
     end else if (load_phase && step == 7'd0) begin
-      psram_dqs_oe_q <= write;
+      psram_dqs_oe_q <= {2{write}};
     end else if (close) begin
-      psram_dqs_oe_q <= 1'b0;
+      psram_dqs_oe_q <= '0;
     end
   end
 
@@ -256,6 +268,24 @@ module g2d_psram_seq (
   clock_edge_phase : assert property (
     @(posedge clk) disable iff (!rst_n)
     clocked && !$stable(psram_ck_q) |-> $past(edge_phase)
+  );
+
+  // The read capture is timed as a two-cycle path from psram_ck, which holds only while the read
+  // word takes psram_dq_in_q two clk edges after the edge that made that beat's CK edge, with
+  // the low half on a rising edge and the high half on a falling one.
+  read_beat_phase_low : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    read_low |-> $past(psram_ck_q, 2) && !$past(psram_ck_q, 3) && $past(psram_ck_q, 1)
+  );
+
+  read_beat_phase_high : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    read_high |-> !$past(psram_ck_q, 2) && $past(psram_ck_q, 3) && !$past(psram_ck_q, 1)
+  );
+
+  write_window_on_step : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    busy |-> write_window == (write && (step >= 7'd19) && (step < last_edge_step))
   );
 
   clock_low_while_deselected : assert property (

@@ -44,6 +44,7 @@ module g2d_test (
   logic [8:0]  mbist_fail;
   logic [1:0]  status_synced;
   logic        scan_enable_raw;
+  logic        test_mode_raw;
 
   // tap controller and instruction register, never scanned
   g2d_tap u_tap (
@@ -71,7 +72,14 @@ module g2d_test (
     end
   end
 
-  assign test_mode = (instruction == SCAN) && scan_loaded;
+  assign test_mode_raw = (instruction == SCAN) && scan_loaded;
+
+  // Every user of test mode hangs on this one kept buffer, so the decode is never copied
+  // and the constraints can set the mode at its output.
+  g2d_scan_buf u_test_mode_buf (
+    .signal_in  (test_mode_raw),
+    .signal_out (test_mode)
+  );
 
   // resets
   g2d_reset_sync u_reset_sync (
