@@ -35,7 +35,12 @@ module g2d_rle_decoder (
 
   always_comb begin
     assembled = assembly;
-    assembled[8 * byte_count +: 8] = byte_data;
+    case (byte_count)
+      2'd0:    assembled[7:0] = byte_data;
+      2'd1:    assembled[15:8] = byte_data;
+      2'd2:    assembled[23:16] = byte_data;
+      default: assembled[31:24] = byte_data;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
