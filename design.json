@@ -90,17 +90,28 @@
   "bench": {
     "top": "g2d_tb",
     "files": [
-      "tb/g2d_tb_jtag.sv",
-      "tb/g2d_tb_panel.sv",
-      "tb/g2d_tb_psram.sv",
       "tb/g2d_tb_spi_host.sv",
+      "tb/g2d_tb_psram.sv",
+      "tb/g2d_tb_panel.sv",
+      "tb/g2d_tb_jtag.sv",
       "tb/g2d_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/*/*.hex"
+    ],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fullscreen",
+      "+test=resets",
+      "+test=tap",
+      "+test=formats",
+      "+test=raster",
+      "+test=hazards",
+      "+test=barriers",
+      "+test=blend",
+      "+test=host"
     ]
   },
   "spec": "doc/plan.rst",
