@@ -1,5 +1,5 @@
 module g2d_core #(
-  parameter int NUM_LIMITERS = 6
+  parameter int NUM_LIMITERS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

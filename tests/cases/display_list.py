@@ -194,7 +194,7 @@ def text_words(text):
 class Case:
     """One bench run: the host script, the PSRAM preload and the expected results."""
 
-    def __init__(self, name, num_limiters=6):
+    def __init__(self, name, num_limiters=4):
         self.name = name
         self.chip = model.Chip(num_limiters=num_limiters)
         self.script = []
