@@ -31,7 +31,10 @@ read_sdc $::env(FLOW_SDC)
 # PSRAM pads also take, so those few flop-to-pad paths are left to layout.
 set_false_path -to [get_ports {psram_dq[*] psram_dqs[*] psram_ce_n}]
 
-synthesize -stages $out/stages
+# The stages stay empty while the pads sit on inout buses (FLOW-008), and without them eqcheck
+# does not decide two bits of the bilinear filter in 15 minutes. -provable costs about 6% in cells
+# and proves the placed netlist in under a minute.
+synthesize -provable -stages $out/stages
 report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
