@@ -40,14 +40,60 @@ $(FLOW)/place.odb: $(FLOW)/place.sum
 	$(call run_layout,flow/place.tcl,$(FLOW)/place.log)
 	FLOW_BUILD=$(FLOW) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
 
+$(FLOW)/stitch.sum: $(FLOW)/place.odb FORCE
+	$(call digest,$@,flow/settings.tcl flow/stitch.tcl $(FLOW_SDC) $(FLOW)/place.def)
+
+$(FLOW)/stitch.odb: $(FLOW)/stitch.sum
+	$(call run_layout,flow/stitch.tcl,$(FLOW)/stitch.log)
+
+$(FLOW)/stitch.v $(FLOW)/chains.rpt: $(FLOW)/stitch.odb ;
+
+# netlist simulations of the stitched design with the kit's cell, pad and SRAM models
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_NETLIST ?= $(FLOW)/stitch.v
+SRAM_1P_MODEL ?= $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_2P_MODEL ?= $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+netlist_models = +define+FUNCTIONAL \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(SRAM_1P_MODEL) $(SRAM_2P_MODEL) $(SCAN_NETLIST) tb/g2d_tb_jtag.sv
+
+# Each chain's length comes from the chain report, so the flush checks exactly that many flops.
+scan-sim: $(FLOW)/stitch.v $(FLOW)/chains.rpt
+	printf '%s\n' $(netlist_models) tests/scan/g2d_scan_tb.sv > $(FLOW)/scan_sim.f
+	$(call run_netlist_simulation,$(FLOW)/scan_sim.f,g2d_scan_tb,$$(awk '$$3 ~ /^panel_data/ { printf "+length%d=%d ", $$1, $$2 }' $(FLOW)/chains.rpt),$(FLOW)/scan_sim.log)
+	grep -h -e '^chain ' -e '^SCAN ' $(FLOW)/scan_sim.log
+	grep -q '^SCAN PASS' $(FLOW)/scan_sim.log
+
+mbist-sim: $(FLOW)/stitch.v
+	printf '%s\n' $(netlist_models) tests/scan/g2d_mbist_tb.sv > $(FLOW)/mbist_sim.f
+	$(call run_netlist_simulation,$(FLOW)/mbist_sim.f,g2d_mbist_tb,,$(FLOW)/mbist_sim.log)
+	grep -h '^MBIST ' $(FLOW)/mbist_sim.log
+	grep -q '^MBIST PASS' $(FLOW)/mbist_sim.log
+
+$(FLOW)/place.v: $(FLOW)/place.odb flow/write_netlist.tcl
+	$(call run_layout,flow/write_netlist.tcl,$(FLOW)/write_netlist.log)
+
+# the placed netlist against the RTL, with scan held off at the scan enable anchor
+SCAN_ENABLE_PIN := $(shell sed -n 's/^set scan_enable_pin //p' flow/settings.tcl)
+equivalence: $(FLOW)/place.v
+	$(call run_equivalence,$(FLOW)/place.v,$(FLOW)/equivalence,$(SCAN_ENABLE_PIN))
+
 synth: $(FLOW)/synth/$(FLOW_TOP).v
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
+stitch: $(FLOW)/stitch.odb
 flow: place
 
 check-floorplan: $(FLOW)/place.odb
 	FLOW_BUILD=$(FLOW) openroad -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan pdn place flow check-floorplan FORCE
+check-chains: $(FLOW)/stitch.odb
+	FLOW_BUILD=$(FLOW) openroad -exit scripts/check_chains.tcl
+
+.PHONY: synth floorplan pdn place stitch flow check-floorplan check-chains scan-sim mbist-sim equivalence FORCE
 FORCE:
