@@ -5,11 +5,14 @@ rm -rf build/ci
 mkdir -p build/ci
 : > build/ci/summary
 
-scripts/ci_step.sh function signoff run signoff/g2d_chip.toml --only lock,design,bench --out build/ci/function
+scripts/ci_step.sh function signoff run signoff/g2d_chip.toml --only lock,design,bench,mutants --out build/ci/function
 scripts/ci_step.sh place make place
 scripts/ci_step.sh equivalence make equivalence
 scripts/ci_step.sh early signoff run signoff/g2d_chip.toml --early build/flow/place.def --out build/ci/early
 scripts/ci_step.sh floorplan make check-floorplan
+scripts/ci_step.sh chains make check-chains
+scripts/ci_step.sh scan-shift make scan-sim
+scripts/ci_step.sh mbist make mbist-sim
 
 passed=$(grep -c '^pass ' build/ci/summary)
 failed=$(grep -c '^fail ' build/ci/summary)
