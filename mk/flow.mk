@@ -97,3 +97,22 @@ check-chains: $(FLOW)/stitch.odb
 
 .PHONY: synth floorplan pdn place stitch flow check-floorplan check-chains scan-sim mbist-sim equivalence FORCE
 FORCE:
+
+# four-state simulation of the RTL from power-up: no control output may be unknown after reset
+XCHECK_DIR := $(BUILD)/xcheck
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' +define+FUNCTIONAL \
+	  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v \
+	  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(RTL_FILES) tests/xcheck/g2d_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call run_netlist_simulation,$(XCHECK_DIR)/files.f,g2d_xcheck_tb,,$(XCHECK_DIR)/xcheck.log)
+	grep -h -e '^unknown' -e '^XCHECK' $(XCHECK_DIR)/xcheck.log
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+.PHONY: xcheck

@@ -13,6 +13,7 @@ scripts/ci_step.sh floorplan make check-floorplan
 scripts/ci_step.sh chains make check-chains
 scripts/ci_step.sh scan-shift make scan-sim
 scripts/ci_step.sh mbist make mbist-sim
+scripts/ci_step.sh xcheck make xcheck
 
 passed=$(grep -c '^pass ' build/ci/summary)
 failed=$(grep -c '^fail ' build/ci/summary)
