@@ -79,6 +79,30 @@ case.idle()
 case.check_status()
 case.clear()
 
+# Only the lines of sets 0 and 31 are dirty, so the write-back scan passes 61 clean entries between
+# its two bursts, and a request that did not wait for the end of the scan would be served in that gap.
+# The long box covers nothing and lets every later word reach the FIFO before the barrier clears.
+first_line = box(0, 0, 8, 1)
+last_line_address = framebuffer + 7 * stride + 96
+last_line = box(48, 7, 16, 1)
+empty_box = (reg(model.RASTER_CTRL, raster_ctrl(enable=1, threshold=True)) + limiter(0, -1.0, 0.0, 0.0)
+             + box(0, 100, 2048, 2) + draw() + reg(model.RASTER_CTRL, raster_ctrl()))
+
+case.check("barriers_mem_write_behind_clean_lines")
+case.send(reg(model.PIXEL_CTRL, pixel_ctrl(color=(ONE, ZERO)), 0xFF00FF00), first_line, draw(), last_line, draw(),
+          empty_box, mem_write(last_line_address, [noise.getrandbits(32) for _ in range(8)]))
+case.idle()
+case.check_memory(framebuffer, 8 * stride)
+
+case.check("barriers_texture_behind_flush")
+case.send(tex_setup(last_line_address, tex_format(stride, model.FORMAT_RGB565), tex_size(16, 1)),
+          reg(model.PIXEL_CTRL, pixel_ctrl(color=(ONE, ZERO)), 0xFF3366CC), first_line, draw(), last_line, draw(),
+          empty_box, flush(),
+          reg(model.PIXEL_CTRL, copy), mapping(0.0, 0.0), box(0, 2, 16, 1), draw(), flush())
+case.idle()
+case.check_memory(framebuffer, 8 * stride)
+case.check_status()
+
 case.check("barriers_image")
 case.check_frame()
 case.check_status()
