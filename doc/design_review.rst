@@ -20,8 +20,10 @@ findings are C1 to C9.
 
 Severity is serious where the chip would give wrong results, hang or fail a
 target, moderate where it depends on the board or on use, and minor where a
-document or a figure was wrong. Checks are named by bench run and check
-(``+test=RUN: check``) or by the project's own script or sign-off check.
+document or a figure was wrong. Bench checks are named by run and check as the
+bench prints them (``+test=RUN: check``), and the project's own checks by
+their make target. The checks are described in the Veneer-G2D verification
+manual.
 
 Plan review
 ===========
@@ -42,7 +44,8 @@ Plan review
      - serious
      - All box positions go to the texture unit and step u and v.
        Positions with zero coverage are dropped after T0.
-     - ``+test=raster: textured_triangle``, ``+test=raster: textured_circle``
+     - ``+test=hazards: hazards_textured_triangle``,
+       ``hazards_textured_circle``
    * - R2
      - A 2x2 dot at x = 11 to 12, then one at x = 9 to 10 on the same rows.
        Pixel (10,20) of the second dot reads word {10,11} in the cycle that
@@ -52,10 +55,9 @@ Plan review
      - A read that meets a write of its word in the same cycle is held for one
        cycle. The 2P wrapper asserts that no read and write reach one word in
        one cycle.
-     - ``+test=hazards: adjacent_dots_same_word``,
-       ``adjacent_dots_with_gaps``. With the hold removed the wrapper
-       assertion fires, and the read-modify-write model finds the case
-       (design specification, section Protocol models).
+     - ``+test=hazards: hazards_adjacent_dots``. With the hold removed the
+       wrapper assertion fires, and the read-modify-write model finds the
+       case (design specification, section Protocol models).
    * - R3
      - TEX_SETUP, CLUT_LOAD(P1), a rectangle A that misses on each line,
        CLUT_LOAD(P2), rectangle B. A's late fills expand with P2, and B hits a
@@ -64,17 +66,15 @@ Plan review
      - TEX_SETUP, CLUT_LOAD and FLUSH are barriers until all earlier pixels are
        done and no fill is in flight. CLUT_LOAD and FLUSH invalidate the
        texture cache.
-     - ``+test=coherence: palette_swap``,
-       ``+test=coherence: clut_load_behind_missing_primitive``,
-       ``+test=coherence: render_to_texture_after_flush``
+     - ``+test=barriers: barriers_palette_swap``,
+       ``barriers_clut_behind_miss``, ``barriers_render_to_texture``
    * - R4
      - A 75-texel-wide texture with wrap, bilinear at u = 74.5. Texels 74 and 0
        are both even and lie in bank 0, which can serve one read.
      - serious
      - Wrap only on power-of-two sizes. Wrap on another size sets ERR_WRAP and
        clamps.
-     - ``+test=formats: wrap_power_of_two_edge``,
-       ``+test=formats: odd_size_wrap_sets_err_wrap``
+     - ``+test=formats: formats_wrap_pow2``, ``formats_wrap_odd_error``
    * - R5
      - RLE 64x64 texture, bilinear at 1:1 with a half-texel offset. A fill of
        row 1 needs the stream position of row 1, which depends on row 0 not yet
@@ -84,8 +84,9 @@ Plan review
      - RLE is point-sampled at 1:1. The decoder reads its own stream bursts,
        keeps its position from line to line and discards texels left of the
        first one used. Any other use sets ERR_RLE.
-     - ``+test=formats: rle_clipped_left``, ``rle_runs_cross_lines``,
-       ``rle_long_raw_packets``, ``rle_bilinear_sets_err_rle``
+     - ``+test=formats: formats_rle_clipped`` (left-clipped boxes, runs
+       across lines, a raw packet of 100 texels),
+       ``formats_rle_bilinear_error``
    * - R6
      - ``rst_n`` rises while CS_N is high. The SPI side leaves reset only on
        SCLK edges, and the first transfer loses two nibbles. A read aborted after
@@ -95,9 +96,9 @@ Plan review
        released by CS_N falling. The ``clk`` side drops words until it has seen
        CS_N high after its own reset, and answers a read pending at CS_N high
        without data.
-     - ``+test=resets: status_read_first_after_rst_n``,
-       ``read_aborted_after_three_edges``, ``rst_n_mid_transfer``,
-       ``access_first_cycle_after_each_reset``
+     - ``+test=resets: resets_first_read_after_rst``,
+       ``resets_read_abort``, ``resets_rst_mid_traffic``,
+       ``resets_spi_partial_word``
    * - R7
      - ``rst_n``, then an MBIST start with all units idle. The macros hang
        below idle functional clock gates. No macro is clocked and all nine
@@ -106,7 +107,8 @@ Plan review
      - BIST_CLK tied to CLK in the wrapper, and each gate's test enable on
        while MBIST runs. The collar holds MEN and BIST_MEN low around BIST_EN
        changes. Scan modes force MEN, BIST_MEN and BIST_EN low.
-     - MBIST netlist simulation straight after reset, ``+test=tap: mbist_pass``
+     - MBIST netlist simulation straight after reset (``make mbist-sim``),
+       ``+test=tap: tap_mbist`` with all units idle since reset
    * - R8
      - ``jtag_trst_n`` held high and TCK idle. The instruction register powers
        up holding SCAN, CS_N becomes the scan enable and the core resets are
@@ -115,15 +117,19 @@ Plan review
      - First fixed by resetting the TAP with ``rst_n``. S5 reversed that, and the
        board now holds ``jtag_trst_n`` low at power-up (integration notes), and
        test mode also needs an Update-IR since the last ``rst_n`` (C1).
-     - four-state simulation after reset, ``+test=tap: idcode_after_trst``
+     - ``+test=tap: tap_idcode_after_trst``, ``tap_idcode_across_rst``.
+       Power-up with TRST_N high is not covered, because the four-state
+       check (``make xcheck``) pulses TRST_N.
    * - R9
      - A 2,160 um die less 2 x (180 um pad + 140 um bond pad and seal ring)
        leaves 1,520 um of pad row, which is 19 slots, and a core of at most
        1,485 um at 58% utilization.
      - serious
      - Die 2,340 um for 20 slots at 85 um, core about 1,600 um, cells about
-       680,000 um2 (design specification, section Die, core and utilization).
-     - floorplan run, floorplan check (utilization)
+       680,000 um2. The measured cell area later gave a 2,480 um die and a
+       1,737.6 um core (design specification, section Die, core and
+       utilization).
+     - placement run 01, ``make check-floorplan`` (utilization)
    * - R10
      - PSRAM data and CK leave through like paths. Hold checked on the same
        edge fails by 0.58 ns at the fast corner, and delay cells to mend it
@@ -133,8 +139,8 @@ Plan review
      - A one-cycle hold multicycle on the DQ and DQS output flops, proved by an
        assertion on the phase enable. CK and data flops at their pads on one
        balanced branch. Mismatch budget 0.48 ns after pad mismatch.
-     - sign-off timing in func at both corners, the PSRAM output phase
-       assertion in all bench runs
+     - assertion ``output_load_phase`` in every bench run. Sign-off timing
+       in func at both corners has not been run.
    * - R11
      - Counted to the rising edge, TDO has 25 - 20 - 0.2 = 4.8 ns, and the tri-
        state pad at 10 pF alone takes more than 4.3 ns before any TCK tree or
@@ -142,7 +148,7 @@ Plan review
      - serious
      - The tester strobes TDO on the falling edge, a 30 ns budget. The figure
        against the rising edge is also reported.
-     - sign-off timing, TDO rising-edge report
+     - not covered until sign-off timing runs (TDO rising-edge report)
    * - R12
      - The display-list FIFO and framebuffer way 0 on the north edge fill 1,446
        of 1,560 um. CK and the northern DQ flops land 300 to 700 um from
@@ -150,27 +156,30 @@ Plan review
      - serious
      - Framebuffer ways set back from the north and east edges. A macro-free
        column at least 80 um wide along the east edge and round the corner.
-     - floorplan check (east column), sign-off port timing
+     - ``make check-floorplan`` (east column). Sign-off port timing has not
+       been run.
    * - R13
      - 64-byte bursts imply 10.8 CK of overhead, and 32-byte render lines plus
        texture rows give about 5.5 to 5.9 Mpixel/s, not 8.
      - minor
      - Rates derived from the device's command and latency cycles for each
        source (design specification, section PSRAM bandwidth and blend rate).
-     - ``+test=fullscreen`` (``FIGURE fullscreen_mpixel_per_s``)
+     - ``+test=fullscreen: fullscreen_band_800x8``
+       (``FIGURE fullscreen_mpixel_per_s``)
    * - R14
      - The comment on the locked cell bar allowed 1.5 x 64,000 = 96,000 cells,
        three times the target.
      - minor
      - Comment corrected. The placed-cell count is measured by the project's
        own script.
-     - cell count in the README
+     - synthesis and placement cell counts (design specification, section
+       Cell count)
    * - R15
      - The south I/O supply pair was placed both at the south-west corner and
        at the south side's east end.
      - minor
      - I/O pair at the east end, core VDD and VSS in front of the keep-out.
-     - floorplan check (pad sides and slots)
+     - ``make check-floorplan`` (pad sides and slots)
 
 Second review
 =============
@@ -193,7 +202,8 @@ Second review
      - serious
      - The word register and its flag are reset by ``rst_n`` only. CS_N high
        resets only the shifter and nibble counter.
-     - ``+test=resets: last_word_after_cs_high``
+     - ``+test=resets: resets_last_word_early_cs``,
+       ``+test=host: host_last_word_early_cs``
    * - S2
      - DRAW, then FLUSH at once. The plan's barrier waited only until the
        pixels had passed the texture tag stage. Pixels still in the filter and
@@ -204,8 +214,9 @@ Second review
      - serious
      - The barrier waits until all units are idle. FLUSH ends only when the
        last write-back has completed at the PSRAM.
-     - ``+test=coherence: flush_covers_every_pixel``,
-       ``read_right_after_flush``, and the message model
+     - ``+test=barriers: barriers_flush_complete``,
+       ``barriers_texture_behind_flush``,
+       ``barriers_mem_write_behind_clean_lines``, and the message model
    * - S3
      - Load an I8 texture and its palette at power-up. The plan had no way to
        write the PSRAM except framebuffer write-backs in RGB565 or ARGB8888,
@@ -213,7 +224,9 @@ Second review
      - serious
      - The MEM_WRITE packet, a barrier that writes back and invalidates the
        framebuffer cache and invalidates the texture cache before writing.
-     - ``+test=formats: textures_loaded_by_mem_write``
+     - ``+test=formats: formats_mem_write``,
+       ``+test=barriers: barriers_mem_write_texture``,
+       ``barriers_mem_write_over_dirty``
    * - S4
      - Draw texture A, then TEX_SETUP texture B of the same size at another
        base. Texture tags hold coordinates only, and TEX_SETUP did not
@@ -222,7 +235,7 @@ Second review
      - serious
      - TEX_SETUP is a barrier and invalidates the texture cache and the RLE
        decoder.
-     - ``+test=coherence: tex_setup_switches_texture``
+     - ``+test=barriers: barriers_tex_setup_invalidates``
    * - S5
      - A board tester holds the TAP in MBIST, and a supervisor pulses ``rst_n``.
        The plan reset the TAP with ``rst_n``. The instruction returned to
@@ -232,7 +245,7 @@ Second review
      - serious
      - The TAP is reset by ``jtag_trst_n`` alone (or TMS high for five TCK).
        The board holds ``jtag_trst_n`` low at power-up.
-     - ``+test=tap: idcode_after_rst_n_mid_shift``
+     - ``+test=tap: tap_idcode_across_rst``
 
 Interface review
 ================
@@ -258,8 +271,8 @@ Interface review
        the tester loads an instruction. The TAP itself stays independent of
        ``rst_n``. The integration notes still ask for TRST_N held low at
        power-up.
-     - four-state simulation with the instruction register at SCAN before
-       ``rst_n``
+     - not covered. No run powers up with TRST_N high and the instruction
+       register at SCAN.
    * - C2
      - MBIST run to done (start flag now 1), ``rst_n``, drawing starts, then a
        debugger pulses ``jtag_trst_n``. The start flag returns to 0, the
@@ -269,7 +282,7 @@ Interface review
      - The ``clk`` side starts a run only on the rising edge of a request that
        Update-DR raises and that stays high until the synchronized running
        flag is seen. A TAP reset can then only withdraw a request.
-     - ``+test=tap: trst_after_mbist_starts_nothing``
+     - not covered. No run pulses ``jtag_trst_n`` after an MBIST run.
    * - C3
      - READ of STATUS, CS_N high after address edge 4, before the reply. If
        the ``clk`` side cancels the reply without answering, the request flag
@@ -278,7 +291,7 @@ Interface review
      - serious
      - The ``clk`` side answers each request it sees, without data once CS_N
        has risen, and the flags stay paired.
-     - ``+test=resets: read_aborted_after_address_then_read``
+     - ``+test=resets: resets_read_abort``
    * - C4
      - RLE 128x64 texture, a DRAW of rows 32 to 47, then a DRAW of rows 0 to 15
        with the same texture. Both pass the ERR_RLE check, but the forward-only
@@ -287,8 +300,9 @@ Interface review
      - serious
      - A fill of a line behind the decoder's position restarts decoding from
        TEX_BASE. The result is correct and slower.
-     - ``+test=formats: rle_second_draw_higher_up``,
-       ``rle_box_taller_than_texture``
+     - ``+test=formats: formats_rle_clipped`` (the same RLE texture drawn
+       again from its first row). A box taller than the texture is not
+       covered.
    * - C5
      - The reset panel timing is 928 x 525 pixel clocks at 33.25 MHz, which is
        68.25 Hz, not 60 Hz. Scanout then takes 54.2% of the PSRAM instead of
@@ -298,7 +312,8 @@ Interface review
      - The reset values stay, because the registers are programmable. The
        specification gives the 60 Hz setting (H_FRONT = 168) and the rates for
        both timings.
-     - ``+test=fullscreen`` reports its figure at the timing it sets
+     - ``+test=fullscreen: fullscreen_band_800x8`` measures at the reset
+       line timing with vertical sync and back porch of one line
    * - C6
      - A texture fill of 64 bytes from 0x0003F0 crosses a 1 KB boundary. A
        PSRAM that adds latency at page boundaries then delivers late beats
@@ -316,7 +331,7 @@ Interface review
      - minor
      - Running [0], done [1], fail [10:2], pass [11]. A passing run reads
        0x802.
-     - ``+test=tap: mbist_pass``
+     - ``+test=tap: tap_mbist``
    * - C8
      - The host draws, MBIST runs through the TAP, and drawing continues. The
        framebuffer tags still mark lines valid and dirty whose words now hold
@@ -324,14 +339,14 @@ Interface review
      - moderate
      - None in the design, because MBIST is a test-floor step. The integration
        notes require the chip idle before MBIST and ``rst_n`` after it.
-     - MBIST netlist simulation starts from reset
+     - not covered by a check, an integration rule only
    * - C9
      - RASTER_CTRL with quadratic pair 0 and union pair 0 both set. One rule
        drops limiter 1 as a term and the other uses it inside
        max(e0, e1). The model and the RTL can disagree.
      - minor
      - The interface specification makes the combination unsupported.
-     - not tested (host rule)
+     - not covered (host rule)
 
 C1 and C2 are fixed in the test unit. C6 and C8 rest on the
 integration notes.

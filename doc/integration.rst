@@ -133,8 +133,10 @@ TAP.
 Scan test
 =========
 
-The chip has eight scan chains of about 700 flops each, balanced within 2%.
-The exact lengths and order come with the stitched netlist of the hand-off.
+The chip has eight scan chains with 8,756 scan flops in all, 1,094 or 1,095
+in each chain. One load of the longest chain takes 43.8 us at 25 MHz. The
+order of each chain comes with the stitched netlist of the hand-off, and ten
+lockup latches are part of chains 1 to 4.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +181,9 @@ MBIST
 =====
 
 MBIST runs March C- with solid and checkerboard backgrounds on each port of
-all nine macros in about 10,260 ``clk`` cycles.
+all nine macros in about 10,260 ``clk`` cycles. In the netlist simulation
+through the TAP, a passing status was read 10,535 ``clk`` cycles after the
+start, polling included.
 
 1. Keep the chip idle (no display-list traffic) and the panel disabled, with
    ``clk`` at 133 MHz and ``rst_n`` high.

@@ -578,8 +578,8 @@ primitive that has already been issued.
        1 ARGB8888)
 
 s15.16 is a 32-bit two's complement number with 16 fraction bits. Limiters at
-or above NUM_LIMITERS (6 in this chip) are absent, and their enable bits are
-ignored. A box must lie within x and y of 0 to 2047.
+or above NUM_LIMITERS (4 in this chip) are absent, and their enable bits are
+ignored. Only pairs 0 and 1 can therefore be quadratic or union pairs. A box must lie within x and y of 0 to 2047.
 
 The panel registers take effect directly and are not tied to primitives.
 

@@ -7,8 +7,9 @@ SG13G2 with a 133 MHz core clock. A small microcontroller streams a display
 list to it over quad SPI. The chip rasterizes anti-aliased primitives with
 half-plane limiters, textures and blends them at one pixel per clock, renders
 into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to
-a panel. It is one flat chip of about 32,000 placed cells, nine SRAM macros
-and 70 pads, signed off as the single level ``g2d_chip``.
+a panel. It is one flat chip with nine SRAM macros and 70 pads, signed off as
+the single level ``g2d_chip``. It was planned at about 32,000 placed cells and
+synthesizes to about 46,600 (section `Cell count`_).
 
 The rendering model follows the half-plane rasterizer, texture path and blend
 stage described in "RA8P1 2D drawing engine: performance counters and
@@ -66,12 +67,11 @@ arbitrates the PSRAM between the caches, the host and the panel scanout.
      - 2,500
 
 The estimates add up to 32,000 placed cells, about 5,600 of them flip-flops.
-NUM_LIMITERS is a parameter of ``g2d_core``, set to 6. An odd limiter costs
-about 680 cells and an even limiter, which can form a quadratic pair, about
-1,045. The parameter may be moved between 4 and 8 after synthesis to come
-nearest to 32,000 cells. The pixel rate does not depend on it, only the number
-of edges that one pass can draw. With an odd count, the quadratic bit of the
-incomplete pair is ignored.
+Synthesis gives far more, and the target is missed (section `Cell count`_).
+NUM_LIMITERS is a parameter of ``g2d_core`` that may lie between 4 and 8. It is
+set to 4, the count nearest to 32,000 cells. The pixel rate does not depend on
+it, only the number of edges that one pass can draw. With an odd count, the
+quadratic bit of the incomplete pair is ignored.
 
 Units talk through valid/ready handshakes with a registered ready and a
 two-entry skid buffer (``g2d_skid``) at each unit input. No stall therefore
@@ -113,8 +113,8 @@ Within a primitive one position leaves per clock, and consecutive primitives
 are separated by their setup item and one idle cycle.
 
 Instead of hold muxes, each register group has its own clock gate: the shadow
-registers, the copy taken at DRAW, the R0 load and the pipeline. That is 48
-gate cells at six limiters.
+registers, the copy taken at DRAW, the R0 load and the pipeline. That is 35
+gate cells at four limiters (48 at six).
 
 Texture
 -------
@@ -261,11 +261,43 @@ high. Word m of an n-word burst is numbered from 0.
 
 The pad flops are ``psram_ck_q``, ``psram_ce_n_q``, ``psram_dq_q``,
 ``psram_dq_oe_q``, ``psram_dqs_q``, ``psram_dqs_oe_q`` and ``psram_dq_in_q``
-in ``u_memport.u_psram_seq``. Every output flop but CK loads only at even
-steps, which the assertion ``output_load_phase`` checks. ``psram_dq_in_q``
-samples on every clock, and a beat is used two edges after the edge that made
-its CK edge. The path from ``psram_dq`` to that flop is therefore a two-cycle
-path (setup 2, hold 1).
+in ``u_memport.u_psram_seq``. Each of the 18 data and mask pads has its own
+output-enable flop (``psram_dq_oe_q`` is 16 bits and ``psram_dqs_oe_q`` 2 bits),
+so that every pad flop can be placed beside its pad. Every output flop but CK
+loads only at even steps. ``psram_dq_in_q`` samples on every clock, and a beat
+is used two edges after the edge that made its CK edge. The path from
+``psram_dq`` to that flop is therefore a two-cycle path (setup 2, hold 1).
+
+The timing exceptions of the PSRAM and panel outputs rest on phase rules
+inside one clock domain. Each rule is an assertion in the RTL and is checked in
+every bench run.
+
+.. list-table:: Phase assertions
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Assertion
+     - Module
+     - Rule
+   * - ``output_load_phase``
+     - ``g2d_psram_seq``
+     - PSRAM output flops other than CK load only in the cycle before a CK
+       edge
+   * - ``read_beat_phase_low``, ``read_beat_phase_high``
+     - ``g2d_psram_seq``
+     - a beat is taken from ``psram_dq_in_q`` exactly two ``clk`` edges after
+       the CK edge that carried it, the low half after a rising edge and the
+       high half after a falling one
+   * - ``write_window_on_step``
+     - ``g2d_psram_seq``
+     - in a write burst the write window is open from step 19 until the step
+       of the last CK edge, and closed otherwise
+   * - ``output_tick_phase``
+     - ``g2d_panel_timing``
+     - panel outputs change only at the end of a ``pixel_tick`` cycle
+   * - ``pixel_tick_after_pclk_rise``
+     - ``g2d_memport``
+     - ``pixel_tick`` is the cycle right after the ``panel_pclk`` rise
 
 Scanout requests a 16-word burst whenever its FIFO has room for it, counting
 words requested but not yet written, and turns urgent at 128 words or fewer.
@@ -293,10 +325,12 @@ Throughput
 ----------
 
 While both caches hit, one pixel leaves the blend unit per clock, 133 Mpixel/s.
-In the texture unit's own directed simulation a resident texture gave 1,024
-pixels in 1,024 cycles (not a chip measurement). A full-screen blend is bound
-by the PSRAM, which it shares with scanout. The figures are derived in section
-`PSRAM bandwidth and blend rate`_.
+On the chip bench, eight bilinear, alpha-blended primitives over a resident
+texture gave 8,192 pixels in 8,192 cycles (``FIGURE hit_pixels_per_kcycle``
+1000.0, goal at least 990). A full-screen blend is bound by the PSRAM, which it
+shares with scanout. The figures are derived in section `PSRAM bandwidth and
+blend rate`_, and the runs that gave the measured ones are listed in the
+Veneer-G2D verification manual, section Figures.
 
 Protocol models
 ---------------
@@ -370,7 +404,8 @@ and burst lengths. A fill or write-back is one request and one response in
 one pixel chosen freely, and ``g2d_messages`` lets scanout win or lose any
 arbitration, whatever its FIFO level.
 
-The counterexamples found while the models were written become bench cases.
+The counterexamples found while the models were written are drawn again on
+the chip bench where a run covers them.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -378,36 +413,36 @@ The counterexamples found while the models were written become bench cases.
 
    * - Broken rule
      - Failing sequence
-     - Bench case (to come)
+     - Bench check
    * - whole-word write
      - An RGB565 high half is written, then the low half three cycles later.
        The low write overwrites the high half with stale data.
-     - ``+test=hazards: rgb565_odd_even_odd_after_flush``, pixels
-       x = 2k + 1, then x = 2k shortly after, then x = 2k + 1 again, checked
-       after FLUSH
+     - ``+test=hazards: hazards_adjacent_dots``, dots on both halves of
+       one word in turn, compared after FLUSH in ``hazards_image``
    * - M2 to M4 hold removed
      - One pixel drawn by three back-to-back one-pixel primitives reads stale
        data.
-     - ``+test=hazards: dot_drawn_twice_random_overlaps``, the same 2x2 dot
-       drawn twice among random overlapping primitives
+     - ``+test=hazards: hazards_adjacent_dots`` (one dot drawn twice and
+       random overlapping dots), ``hazards_forwarding_rows``
    * - one-cycle hold removed
      - A high half, another high half, then the low half of the same word.
        The wrapper assertion fires.
-     - ``+test=hazards: adjacent_dots_with_gaps``
+     - ``+test=hazards: hazards_adjacent_dots``, with the wrapper assertion
+       active in every run
    * - bypass on any overlap
      - RGB565 pixel x = 1, RGB565 pixel x = 0, then an ARGB8888 pixel on that
        word four slots later takes the wrong high half.
-     - ``+test=hazards: mixed_format_word_idle_sweep``, that sequence with 0
-       to 5 idle cycles before the third pixel and a blend that depends on the
-       destination
+     - not yet covered, because no run draws RGB565 and ARGB8888 pixels
+       into one word
    * - no texture invalidate at FLUSH
      - Pixel write, texture fill of that line, FLUSH, then a texture hit
        returns stale data.
-     - ``+test=coherence: render_to_texture_after_flush``
+     - ``+test=barriers: barriers_render_to_texture``,
+       ``barriers_texture_behind_flush``
    * - dirty bit cleared before ``fb_wr_done``
      - FLUSH can finish before its last write-back has completed.
-     - ``+test=coherence: read_right_after_flush``, FLUSH followed at once by
-       a texture or scanout read of the flushed line
+     - ``+test=barriers: barriers_flush_complete`` (PSRAM compared as soon
+       as ``host_irq`` rises behind FLUSH), ``barriers_texture_behind_flush``
 
 Memories
 ========
@@ -447,7 +482,9 @@ B_DLY to 1, and holds an MBIST collar for each port. Inside the wrapper the
 macro is ``u_macro`` and the collars are ``u_collar`` (1P) or ``u_collar_a``
 and ``u_collar_b`` (2P). Every kit cell inside a wrapper, pad wrappers
 included, is ``u_cell``. Both ports of a 2P macro
-run on the unit's gated ``clk``. In both scan modes MEN, BIST_MEN and BIST_EN
+run on the unit's gated ``clk``. Each collar registers the macro's DOUT
+(``read_word``) before comparing it, which keeps the compare off the SRAM read
+path. In both scan modes MEN, BIST_MEN and BIST_EN
 are forced low. The collar holds MEN and BIST_MEN low for one cycle on each
 side of a BIST_EN change, as the datasheet requires. Signal pins lie on the
 bottom edge in Metal2 and supply pins on Metal4, and the macros block Metal1 to
@@ -659,11 +696,10 @@ Floorplan
 Die and pad ring
 ----------------
 
-The die is square with 20 pad slots on each side at an 85 um pitch (an 80 um
-pad and a 5 um filler). Each side adds 180 um for the pad cells and about
-140 um for bond pads and the seal ring, which is an estimate until the ring is
-drawn. The 180 um corner cells close the ring. The sizes are derived in
-section `Die, core and utilization`_.
+The die is 2,480 um square with 20 pad slots on each side at a 92 um pitch (an
+80 um pad and 12 um of filler). Each side adds 180 um for the pad cells and
+140 um for bond pads and the seal ring. The 180 um corner cells close the ring.
+The sizes are derived in section `Die, core and utilization`_.
 
 .. list-table:: Pads by side
    :header-rows: 1
@@ -705,7 +741,8 @@ been analysed.
 Core
 ----
 
-The core is about 1,600 um square and centred in the die. A 300 um square
+The core is 1,737.6 x 1,738.8 um with its lower left corner at
+(371.04, 370.44), centred in the die. A 300 um square
 keep-out at the core's south-west corner is held for a process monitor that is
 placed later. It holds no rows, no cells and no Metal1 to Metal5 of any net.
 Only TopMetal1 and TopMetal2 straps cross it.
@@ -749,17 +786,23 @@ Test
 Scan
 ----
 
-Eight scan chains of about 700 flops each are ordered by placement and
-balanced within 2%, then stitched by a script on the placed database. A
-lockup latch (sg13g2_dllrq_1) sits wherever a chain passes between the
-``clk``, muxed ``host_sclk`` and muxed ``jtag_tck`` trees. Chains start and end
-near the south pads and never end on a synchronizer's first stage. The TAP
+The scan flops are ordered by placement into eight chains and stitched on the
+placed database. The 8,756 scan flops (8,619 on ``clk``, 87 on the muxed
+``host_sclk`` and 50 on the muxed ``jtag_tck``) give chains of 1,094 or 1,095
+flops. Ten lockup latches (sg13g2_dllrq_1) sit where chains 1 to 4 pass
+between those clock trees. Chains start and end near the south pads. Each
+synchronizer's first stage is placed directly before its second stage in its
+chain, so no chain ends on a first stage. The TAP
 instruction SCAN sets test mode, provided an Update-IR has happened since the
 last ``rst_n`` (an instruction register that powers up holding SCAN is
-ignored). In test mode ``panel_data[7:0]`` are the eight
+ignored). Test mode leaves the test unit through one kept buffer,
+``u_core.u_test.u_test_mode_buf`` (wrapper ``g2d_scan_buf``), and the
+constraints of each mode set it once at that buffer's output pin. In test mode
+``panel_data[7:0]`` are the eight
 scan inputs, ``panel_data[15:8]`` the eight scan outputs (through the muxes
 ``u_test.g_scan_out[i].u_scan_out_mux``) and ``host_cs_n`` the scan enable
-(through ``u_test.u_scan_en_buf``, which drives a buffer tree). Shift hold at
+(through ``u_test.u_scan_en_buf``, which drives a buffer tree with a fanout of
+at most 8). Shift hold at
 the fast corner through the test clock muxes is repaired with delay cells.
 
 TAP
@@ -785,31 +828,87 @@ Sizes and margins
 =================
 
 Figures marked as estimates rest on the plan's cell estimate or on Liberty
-arithmetic. Measured figures will be added with the run that gives them.
+arithmetic. Measured figures name the run that gave them. Placement run 01
+was made at six limiters on the first floorplan.
+
+Cell count
+----------
+
+The plan's 32,000 placed cells are missed. Synthesis of a scratch copy of the
+RTL at each limiter count, without the provable option, gave these figures.
+
+.. list-table:: Synthesis by limiter count
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - NUM_LIMITERS
+     - Cells
+     - Flops
+   * - 4 (chosen)
+     - 46,615
+     - 8,206
+   * - 5
+     - 47,034
+     - 8,471
+   * - 6
+     - 48,345
+     - 8,771
+   * - 7
+     - 49,223
+     - 9,036
+   * - 8
+     - 50,237
+     - 9,336
+
+Each limiter adds about 900 cells, of which 265 to 300 are flops. Even the
+smallest count leaves the design about 14,600 cells above the target, so the
+limiter count cannot close the gap. The first synthesis at six limiters
+(run 01, before the PSRAM pads had their own output-enable flops and the
+collars registered the SRAM data) gave 46,927 cells and 8,351 flops. The
+provable synthesis that the equivalence proof needs adds about 6% (51,022 cells
+at six limiters). Clock-gating inference in synthesis finds no enable to take,
+because the registers' hold muxes are written as parts of larger conditions,
+and it gains nothing.
+
+At six limiters the cells fall into these groups:
+
+* 8,771 flops (18%).
+* About 14,800 cells in the hold muxes of the 6,332 flops that feed their own
+  output back, mostly a22oi cells and inverters.
+* 3,339 xor and xnor cells.
+* 2,533 buffers and 7,012 inverters.
+
+The flops exceed the plan's 5,600 because the texture and blend units keep
+their tags, valid and dirty bits in flops, and every unit holds a shadow and
+an active copy of its per-primitive registers. The cell target stays open as a
+pending target for this reason.
 
 Die, core and utilization
 -------------------------
 
 The nine macros take 4 x 96,266.6 um2 (2P) + 5 x 49,488.5 um2 (1P) =
-632,509 um2. Standard cells after synthesis and scan are estimated at about
-680,000 um2 (5,600 scan flops at 64 to 69 um2 and the rest at about 11 um2).
-At 53% utilization of the core less the 90,000 um2 keep-out, the core needs
-(632,509 + 680,000) / 0.53 + 90,000 = 2,566,000 um2, which is a square of
-1,602 um. A 1,600 um core gives
+632,509 um2. The core is sized from the standard-cell area after the scan
+swap, 890,079 um2 in run 01, at 52% utilization of the core less the
+90,000 um2 keep-out:
 
-   (632,509 + 680,000) / (1,600 x 1,600 - 90,000) = 53.1%.
+   (632,509 + 890,079) / 0.52 + 90,000 = 3,018,054 um2,
 
-The utilization target of 50 to 56% thus holds for a measured cell area
-between 602,000 and 751,000 um2. Outside that range the core is resized at
-RTL freeze. Note that the sign-off command counts the keep-out as core area,
-so it reports 51.3% for the same design.
+a square of 1,737.3 um. Rounded up to whole sites and rows, the core is
+1,737.6 x 1,738.8 um. After placement the cells took 933,113 um2, which is
 
-The pad row of each side must hold 20 slots at 85 um, which is 1,700 um. With
-180 um corner cells and about 140 um of bond pad and seal ring at each end,
-the die is 1,700 + 2 x (180 + 140) = 2,340 um square (5.48 mm2). The ring's
-inner edge then lies 320 um inside the die edge, which leaves
-(2,340 - 640 - 1,600) / 2 = 50 um on each side between the pads and the core
-for the core ring and the pad connections.
+   (632,509 + 933,113) / (1,737.6 x 1,738.8 - 90,000) = 53.4%
+
+of the core less the keep-out, within the target of 50 to 56%. Note that the
+sign-off command counts the keep-out as core area, so it reports 51.8% for the
+same placement.
+
+Each side of the ring holds 20 slots, and the core needs 50 um on each side
+between the pads and the core for the core ring and the pad connections. The
+pitch is therefore (1,738.8 + 2 x 50) / 20 = 91.9 um, rounded up to a whole
+92 um so that the I/O fillers close every gap. With 180 um pad cells and
+140 um of bond pad and seal ring at each end, the die is
+20 x 92 + 2 x (180 + 140) = 2,480 um square (6.15 mm2). The plan's 2,340 um die
+and 1,600 um core were sized from the cell estimate of 680,000 um2.
 
 Port budgets
 ------------
@@ -1030,8 +1129,16 @@ the two pixel rows that use it.
 
 An 800x480 screen is 384,000 pixels. An RGB565 texture blend repaints it
 about 16 times a second at 60 Hz (14 at the reset timing). The bounds leave
-out arbitration gaps and the write-back to fill turnaround, and the rate that
-the bench measures (``FIGURE fullscreen_mpixel_per_s``) will be lower.
+out arbitration gaps and the write-back to fill turnaround.
+
+The chip bench blends an ARGB4444 texture at 1:1 into a full-width RGB565 band
+of 800 x 8 pixels at the reset line timing, with vertical sync and back porch
+cut to one line each, and measured 5.34 Mpixel/s (6,400 pixels in 159,412
+cycles, ``FIGURE fullscreen_mpixel_per_s``). With those 495 lines a frame is
+459,360 CK, and scanout takes 58.8% of it. The method above then bounds a
+16-bit point-sampled blend at about 5.0 Mpixel/s, below the measurement. The
+difference has not been explained, so the table may overstate the cost of a
+line.
 
 Scanout FIFO margin
 -------------------
@@ -1064,17 +1171,19 @@ r0), so one pass over 256 words is 2,560 cycles. Two backgrounds on port A and
 two on port B give 4 x 2,560 = 10,240 cycles. Entry, exit and the crossing of
 the start add about 20, which makes about 10,260 cycles or 77 us at 133 MHz,
 against the limit of 50,000 cycles. The 1P macros idle during the port B
-passes. The test unit's own simulation counted 10,258 cycles (not a chip
-measurement).
+passes. The test unit's own simulation counted 10,258 cycles. Through the
+TAP, with the status polled, the chip bench saw a passing status 10,475
+``clk`` cycles after the start on the RTL, and the netlist simulation 10,535 on
+the stitched placed netlist.
 
 Scan chains
 -----------
 
-About 5,600 scan flops (estimate) in eight chains give 700 flops a chain.
-Balance within 2% allows the chains to differ by 14 flops. One shift of a
-chain takes 700 x 40 ns = 28 us at 25 MHz. The TAP controller and instruction
-register (about 14 flops on raw TCK) are not scanned. The final lengths come
-from the stitched netlist.
+The stitched placement has 8,756 scan flops in eight chains of 1,094 or 1,095
+flops, so the chains differ by one flop. One shift of a chain takes
+1,095 x 40 ns = 43.8 us at 25 MHz. The TAP controller and instruction register
+(about 14 flops on raw TCK) are not scanned. The plan's chains of 700 flops
+were sized from the cell estimate.
 
 IR-drop budget
 --------------

@@ -1,0 +1,607 @@
+==============================
+Veneer-G2D verification manual
+==============================
+
+Veneer-G2D is verified at its pins. One self-checking testbench, ``g2d_tb``,
+drives ``g2d_chip`` through models of the SPI host, the PSRAM, the panel and a
+JTAG tester, and compares what reaches the PSRAM and the panel with a
+bit-exact reference model. The layout is checked by the project's own make
+targets on the placed and stitched netlist. The pins and registers that these
+checks rely on are specified in the Veneer-G2D interface specification, and
+the implementation in the Veneer-G2D design specification.
+
+Testbench
+=========
+
+The testbench runs at the chip's own clocks: ``clk`` at 7.518 ns, ``host_sclk``
+at 20 ns and ``jtag_tck`` at 50 ns. A run is selected by ``+test=NAME`` and
+reads four files from ``tests/cases/NAME``: the host script, the PSRAM
+preload, the expected PSRAM blocks and the expected panel frames. The script
+sends display-list words as the host would, waits for READY and not BUSY,
+reads registers, pulses resets and drives the TAP.
+
+A run is divided into named checks. At each name the testbench closes the
+previous check and prints ``CHECK name passed`` or ``CHECK name FAILED``,
+according to whether any error was counted during it. A run ends with
+``BENCH PASS`` or ``BENCH FAIL``. Errors are counted by the script's own
+compares and by four monitors:
+
+* the PSRAM model checks the command, the CE_N and CK timing, the phase of
+  DQ and DQS changes against CK, bus contention and the length of every
+  burst,
+* the SPI host checks the pins of every transfer,
+* the panel monitor checks the sync and DE timing of every frame and captures
+  pixels for the frame compares,
+* the JTAG driver checks each captured value.
+
+Drawing checks only send primitives. Their pixels are compared in the run's
+``_image`` check, after a FLUSH, against the PSRAM image and the panel frames
+of the reference model. An error in drawing therefore fails the ``_image``
+check of its run. The RTL assertions are active in every run, and a failing
+assertion stops the run. A watchdog ends a run that gives no verdict in its
+time limit.
+
+Runs
+----
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Content
+   * - workload
+     - bilinear, alpha-blended textured primitives with texture and
+       framebuffer resident in both caches, scanout running at the real
+       800-pixel line timing, and the hit-rate figure
+   * - fullscreen
+     - an ARGB4444 texture blended at 1:1 over a full-width RGB565 band of
+       800 x 8 pixels through the PSRAM-bound path with scanout running, and
+       the full-screen figure
+   * - resets
+     - ``rst_n`` and ``jtag_trst_n`` alone in mid-traffic, an access at the
+       first edge after each, and the SPI framing cases
+   * - tap
+     - IDCODE, BYPASS, the pause states, MBIST, IDCODE across ``rst_n``, scan
+       mode and function after it
+   * - formats
+     - every texture format, RLE, the CLUT, color key, wrap and clamp, and
+       the error flags, with textures loaded by MEM_WRITE
+   * - raster
+     - coverage from the limiters: quadratic edges, band, threshold,
+       anti-aliased triangles, union pairs and the lowest bit of each limiter
+   * - hazards
+     - textured triangle and circle, and back-to-back small primitives that
+       share framebuffer words
+   * - barriers
+     - the barriers and cache invalidation of CLUT_LOAD, TEX_SETUP, FLUSH and
+       MEM_WRITE
+   * - blend
+     - every blend factor on both framebuffer formats, saturation, and
+       framebuffer and texture cache conflicts
+   * - host
+     - registers over SPI, unknown commands, bad packets, FIFO overflow, IRQ,
+       CLEAR, panel polarity and panel disable
+
+The workload and fullscreen runs set the real 800-pixel line timing, with the
+vertical sync and back porch cut to one line each so that the measurement
+does not fall in vertical blanking. They compare the first 8 panel lines. The
+other runs use small panels of 32 or 64 pixels and compare whole frames.
+
+Checks
+------
+
+.. list-table:: Checks by run
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Run
+     - Check
+     - Covers
+   * - workload
+     - ``workload_setup``
+     - CHIP_ID and STATUS after reset
+   * -
+     - ``workload_resident``
+     - eight bilinear blends of a resident 32 x 16 ARGB8888 texture over a
+       32 x 32 box, and ``FIGURE hit_pixels_per_kcycle`` of at least 990
+   * -
+     - ``workload_image``
+     - the blended box in the PSRAM and the first 8 panel lines
+   * - fullscreen
+     - ``fullscreen_setup``
+     - panel started at the 800-pixel line timing
+   * -
+     - ``fullscreen_band_800x8``
+     - the band drawn and flushed, PERF_PIXELS, and
+       ``FIGURE fullscreen_mpixel_per_s``
+   * -
+     - ``fullscreen_image``
+     - the band in the PSRAM and the first 8 panel lines
+   * - resets
+     - ``resets_first_read_after_rst``
+     - a STATUS read as the first access after each of two resets
+   * -
+     - ``resets_rst_mid_traffic``
+     - ``rst_n`` inside a long MEM_WRITE transfer while a blend is still
+       cached, then drawing again
+   * -
+     - ``resets_trst_mid_traffic``
+     - ``jtag_trst_n`` cuts a TAP shift during drawing, and IDCODE is read
+       from the first TCK edge after it
+   * -
+     - ``resets_spi_partial_word``
+     - a word cut by CS_N is dropped and the packet completes from the next
+       transfer
+   * -
+     - ``resets_read_abort``
+     - READ transfers aborted after 3, 15 and 1 edges, each followed by a
+       read
+   * -
+     - ``resets_last_word_early_cs``
+     - CS_N raised right after the last edge of a WRITE
+   * - tap
+     - ``tap_idcode_after_trst``
+     - instruction capture and IDCODE after ``jtag_trst_n``
+   * -
+     - ``tap_bypass``
+     - BYPASS and six unused codes
+   * -
+     - ``tap_pause_states``
+     - IR and DR scans through Pause-IR and Pause-DR
+   * -
+     - ``tap_mbist``
+     - MBIST from the TAP with status 0x802 within 50,000 ``clk`` cycles
+   * -
+     - ``tap_idcode_across_rst``
+     - an IDCODE shift that ``rst_n`` interrupts midway
+   * -
+     - ``tap_scan_mode``
+     - ``panel_data[7:0]`` not driven in scan mode
+   * -
+     - ``tap_function_after_test``
+     - STATUS, FIFO_FREE and drawing after scan mode and ``rst_n``
+   * - formats
+     - ``formats_setup``
+     - small panel
+   * -
+     - ``formats_mem_write``
+     - textures and RLE streams written by MEM_WRITE and read back from the
+       PSRAM, and a CLUT load
+   * -
+     - ``formats_every_format``
+     - ARGB8888, RGB565, ARGB4444, ARGB1555, A8, I8 and AI44 point-sampled
+   * -
+     - ``formats_clut_swap``
+     - a partial CLUT_LOAD before an AI44 draw
+   * -
+     - ``formats_bilinear_scaled``
+     - bilinear filtering at scale and rotation
+   * -
+     - ``formats_wrap_pow2``
+     - wrap on a power-of-two texture with negative and rotated coordinates
+   * -
+     - ``formats_clamp``
+     - clamp outside the texture
+   * -
+     - ``formats_color_key``
+     - color key on ARGB8888 texels and on CONST_COLOR
+   * -
+     - ``formats_rle_clipped``
+     - RLE in RGB565 and I8, left-clipped boxes, runs across lines, a raw
+       packet of 100 texels, and the same texture drawn again from its first
+       row
+   * -
+     - ``formats_wrap_odd_error``
+     - wrap on a width of 6 sets ERR_WRAP and clamps
+   * -
+     - ``formats_rle_bilinear_error``
+     - bilinear and scaled RLE set ERR_RLE
+   * -
+     - ``formats_image``
+     - all of the above in the PSRAM and on the panel
+   * - raster
+     - ``raster_setup``
+     - small panel and blend setup
+   * -
+     - ``raster_circle``
+     - one quadratic pair
+   * -
+     - ``raster_ring_invert``
+     - two quadratic pairs, one inverted
+   * -
+     - ``raster_band``
+     - band filter with and without threshold
+   * -
+     - ``raster_threshold``
+     - a thresholded triangle of three limiters
+   * -
+     - ``raster_triangle_aa``
+     - anti-aliased triangles at two scales
+   * -
+     - ``raster_union``
+     - union pairs 0 and 1
+   * -
+     - ``raster_plain_and_invert``
+     - no limiter enabled, and one inverted limiter
+   * -
+     - ``raster_distance_ramps``
+     - distances crossing every power of two up to 128 pixels
+   * -
+     - ``raster_limiter_lsb``
+     - the lowest bit of START, XADD, YADD and YADD2 of each limiter
+   * -
+     - ``raster_image``
+     - all of the above in the PSRAM and in two panel frames
+   * - hazards
+     - ``hazards_setup``
+     - small panel and an RGB565 texture
+   * -
+     - ``hazards_textured_triangle``
+     - u and v stepped over uncovered positions (triangle at du/dx = 1)
+   * -
+     - ``hazards_textured_circle``
+     - point-sampled and bilinear textured circles
+   * -
+     - ``hazards_adjacent_dots``
+     - back-to-back dots on both halves of one word, one dot drawn twice, and
+       random overlapping dots
+   * -
+     - ``hazards_line_edges``
+     - ARGB8888 dots that straddle 32-byte lines
+   * -
+     - ``hazards_forwarding_rows``
+     - long blended rows where every pixel reads the word that the one
+       before writes
+   * -
+     - ``hazards_image``
+     - all of the above in the PSRAM and on the panel
+   * - barriers
+     - ``barriers_setup``
+     - small panel and copy setup
+   * -
+     - ``barriers_palette_swap``
+     - CLUT_LOAD between two I8 draws
+   * -
+     - ``barriers_clut_behind_miss``
+     - CLUT_LOAD behind a primitive that misses on every line
+   * -
+     - ``barriers_render_to_texture``
+     - a surface drawn, flushed and then used as a texture
+   * -
+     - ``barriers_tex_setup_invalidates``
+     - TEX_SETUP of a second texture of the same size, and of an RLE texture
+       twice
+   * -
+     - ``barriers_mem_write_texture``
+     - MEM_WRITE over a cached texture
+   * -
+     - ``barriers_mem_write_over_dirty``
+     - MEM_WRITE over dirty framebuffer lines
+   * -
+     - ``barriers_flush_complete``
+     - PSRAM compared as soon as ``host_irq`` rises behind FLUSH and IRQ
+   * -
+     - ``barriers_mem_write_behind_clean_lines``
+     - MEM_WRITE behind a write-back scan that passes 61 clean lines between
+       two dirty ones
+   * -
+     - ``barriers_texture_behind_flush``
+     - a texture fill of a line that the preceding FLUSH writes back after
+       61 clean lines
+   * -
+     - ``barriers_image``
+     - the panel frame
+   * - blend
+     - ``blend_setup``
+     - small panel, ARGB8888 surface and texture
+   * -
+     - ``blend_factors_argb8888``
+     - every code in each of the four factor fields over a destination with
+       its own alpha
+   * -
+     - ``blend_saturation``
+     - ONE, ONE twice over the same box
+   * -
+     - ``blend_factors_rgb565``
+     - every color factor code on RGB565
+   * -
+     - ``blend_eviction``
+     - five rows that share one framebuffer cache set
+   * -
+     - ``blend_texture_conflicts``
+     - texels 16 rows apart that share a texture cache set
+   * -
+     - ``blend_texture_tag_aliases``
+     - strips that differ from the one before in one tag bit
+   * -
+     - ``blend_image``
+     - all of the above in the PSRAM and on the panel
+   * - host
+     - ``host_registers``
+     - STATUS, FIFO_FREE, CHIP_ID, the counters and unused addresses over
+       SPI
+   * -
+     - ``host_unknown_command``
+     - transfers with unknown command bytes are ignored
+   * -
+     - ``host_packets``
+     - NOP, REG to unused addresses, TEX_SETUP and a DRAW
+   * -
+     - ``host_bad_packet``
+     - ERR_BAD_PACKET, ``host_irq`` and CLEAR
+   * -
+     - ``host_overflow``
+     - a 300-word transfer against a full FIFO sets ERR_OVERFLOW
+   * -
+     - ``host_irq_packet``
+     - IRQ_PENDING and ``host_irq`` from an IRQ packet
+   * -
+     - ``host_last_word_early_cs``
+     - CS_N raised right after the last edge of a WRITE
+   * -
+     - ``host_panel_polarity``
+     - two panel timings with both sync polarities, and FRAME_COUNT
+   * -
+     - ``host_panel_disable``
+     - scanout disabled and enabled again
+   * -
+     - ``host_image``
+     - the framebuffer in the PSRAM
+
+Assertions
+----------
+
+The RTL assertions that guard the timing exceptions are checked in every run.
+They are listed in the design specification, section Memory port. The 2P
+wrapper asserts that no read and write reach the same word in one cycle, and
+the texture fill buffer asserts the spacing of its read words.
+
+Reference model and test cases
+==============================
+
+``model/g2d_model.py`` executes the display list bit for bit on a 16 MB PSRAM
+image. It holds the registers, both caches as far as they decide what is
+visible, the panel timing and the error flags. A result that the interface
+specification leaves undefined, such as texels read from framebuffer data not
+yet flushed or an unloaded CLUT entry, raises ``ModelError`` instead of giving
+a value, so no check can depend on it. A PSRAM compare that covers lines still
+dirty, or lines that a reset cut off, is refused for the same reason.
+
+Each run has a generator, ``tests/cases/gen_RUN.py``, which builds the script
+with the packet builders of ``tests/cases/display_list.py`` and runs every
+packet through the model with NUM_LIMITERS set to 4. Each generator seeds its
+own random source, so the files are reproducible. ``make cases`` runs the
+model's self-check, generates every run again and compares the result with
+the committed files.
+
+Figures
+=======
+
+The bench figures were measured by the sign-off bench check at commit 9bcea85
+with NUM_LIMITERS 6, and again by ``make bench`` at commit 2b41d89 with
+NUM_LIMITERS 4, with the same values. The ten runs took 13.6 to 15.3 s of
+simulation time, within the 40 s allowed.
+
+.. list-table:: Bench figures
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Figure
+     - Value
+     - Measured as
+     - Goal
+   * - ``hit_pixels_per_kcycle``
+     - 1000.0
+     - 8,192 pixels in 8,192 cycles
+     - at least 990
+   * - ``fullscreen_mpixel_per_s``
+     - 5.34
+     - 6,400 pixels in 159,412 cycles
+     - none, compared with the estimate in the design specification,
+       section PSRAM bandwidth and blend rate
+
+Other figures come from a unit's own simulation or from the netlist, and are
+not chip bench measurements.
+
+.. list-table:: Other figures
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Figure
+     - Value
+     - Source
+   * - resident texture rate
+     - 1,024 pixels in 1,024 cycles
+     - texture unit's own simulation
+   * - lowest line FIFO level at 800 x 480
+     - 118 words, 114 with 16-word texture bursts
+     - memory port's own simulation
+   * - MBIST run
+     - 10,258 ``clk`` cycles
+     - test unit's own simulation
+   * - MBIST through the TAP, status polled
+     - 10,475 ``clk`` cycles
+     - ``+test=tap: tap_mbist`` on the RTL
+   * - MBIST through the TAP, status polled
+     - 10,535 ``clk`` cycles
+     - ``make mbist-sim`` on the stitched placed netlist
+
+The blend-rate bounds, port budgets, SRAM read path and IR-drop limit in the
+design specification, section Sizes and margins, are estimates.
+
+Coverage
+========
+
+The sign-off coverage check, in the same run at commit 9bcea85, counted
+99.5% of lines (2,194 of 2,206) and 98.8% of branches (998 of 1,010) over the
+ten runs, against a bar of 90% for each. No code is excluded from coverage.
+The run predates the checks ``barriers_mem_write_behind_clean_lines`` and
+``barriers_texture_behind_flush``.
+
+.. list-table:: Code not reached
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Place
+     - Code
+   * - ``g2d_decoder.sv`` 172, 223, 232
+     - a REG packet with a count of zero, a DRAW held while the pending
+       queue is full, and CLUT_LOAD with a count of zero
+   * - ``g2d_fb_control.sv`` 193, ``g2d_mbist_seq.sv`` 97,
+       ``g2d_tex_expand.sv`` 104, ``g2d_tex_fill.sv`` 168
+     - default arms of state and format cases
+   * - ``g2d_mbist_collar.sv`` 105
+     - a compare that fails, which needs a defective macro
+   * - ``g2d_rle_decoder.sv`` 41, 42
+     - the third and fourth byte of an RLE texel, which no run uses
+       (ARGB8888 RLE is not drawn)
+   * - ``g2d_spi_slave.sv`` 82
+     - a READ whose reply has not arrived by the first data edge, which
+       then shifts out zeros
+   * - ``g2d_tex_fill.sv`` 148
+     - an RLE restart that must wait for a burst still outstanding
+
+Mutants
+=======
+
+The sign-off mutant check, in the same run, caught 26 of 30 mutants over all
+modules (86.7%, bar 85%) and 14 of 20 in the control logic (70%, bar 70%).
+One more control mutant was proved equivalent and is not counted. Each
+survivor was reasoned from the RTL to find whether any test at the ports could
+show it. Mutants 90 and 92 were also simulated on a copy of the RTL.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 7 27 66
+
+   * - Mutant
+     - Place and change
+     - Why no test at the ports shows it
+   * - 29
+     - ``g2d_memport.sv`` 118, ``cfg_addr >= 8'h40`` stuck at 1 in
+       ``panel_write``
+     - ``panel_write`` only opens the memory port's clock gate, and the panel
+       registers decode their own addresses. The extra clock edges on
+       shadow-register writes find every unit of the port idle and change no
+       pin.
+   * - 92
+     - ``g2d_decoder.sv`` 259, ``flush_done`` stuck at 1 in the logic of
+       ``flush_valid``
+     - The mutant drops ``flush_valid`` one cycle after raising it. The
+       barrier has left the framebuffer controller idle with an empty
+       pipeline, so that cycle always starts the flush, and the decoder still
+       waits for ``flush_done``. Only the controller's return to idle moves
+       one cycle earlier. The stronger fault, with the whole condition forced,
+       fails ``barriers_mem_write_behind_clean_lines`` and
+       ``barriers_texture_behind_flush`` on a copy of the RTL.
+   * - 9
+     - ``g2d_rle_decoder.sv`` 31, ``texel_take`` stuck at 0 in
+       ``slot_empties``
+     - Neither specification states an RLE decode rate, so one lost cycle per
+       RLE packet or raw texel is no failure at the ports. This is a weakness
+       of the specification.
+   * - 22
+     - ``g2d_host.sv`` 166, ``request_seen`` never reset
+     - A stale ``request_seen`` turns on the host clock and is overwritten at
+       the first gated edge during the reset. The one extra register capture
+       it can cause is replaced by the next READ before any data leaves the
+       chip.
+   * - 17
+     - MBIST collar of way 1 port B, ``memory_enable_hold``
+     - While BIST_EN is high the macro ignores its functional pins, so the
+       hold matters only in the cycle on each side of a BIST_EN change, when
+       functional access is forbidden. The MEN-low rule that it protects is
+       electrical and is not in the macro model.
+   * - 101
+     - collar of texture bank 2 ignores test mode
+     - It differs only while SCAN is loaded during an MBIST run, for which no
+       MBIST result is defined.
+   * - 104
+     - collar of texture bank 3, read compare off
+     - It can only hide a fail bit on a defective macro, and the simulation
+       model has no defects.
+   * - 105
+     - collar of way 0 port A, port select inverted
+     - Port A is then tested during the port-B pass with the same addresses
+       and data, which on a fault-free macro gives the same status in the same
+       time.
+   * - 90
+     - ``g2d_mbist_seq.sv`` 91, ``wait_count``
+     - It only lets ``wait_count`` wrap in the last LEAVE cycle, and IDLE
+       reloads it before WAKE reads it. On a copy of the RTL the status read
+       0x802 after 10,475 ``clk`` cycles, as without the mutant.
+   * - 95
+     - ``g2d_blend.sv`` 670, clock-enable term of ``busy`` stuck at 1
+     - The term only keeps the blend unit's clock running. No register changes
+       an output without an input, a setup item, a flush or an open span, so
+       it changes power only.
+
+Project checks
+==============
+
+These checks run outside the bench as make targets. Each was seen to fail once
+on a bad input.
+
+.. list-table:: Make targets
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Target
+     - Check
+     - Seen to fail on
+   * - ``make xcheck``
+     - four-state simulation of the RTL from power-up, with both resets
+       pulsed: no control output is unknown after reset
+     - a pad driven unknown
+   * - ``make check-floorplan``
+     - pad sides and slots, the macro-free east column, keep-out and
+       utilization on the placed database
+     - a bad input, not recorded
+   * - ``make check-chains``
+     - the stitched chains on the placed database
+     - a bad input, not recorded
+   * - ``make scan-sim``
+     - shift simulation of all eight chains on the stitched placed netlist
+       with the kit's cell models, 0011 and then its complement, 2,188 to
+       2,190 bits per chain
+     - a cut link
+   * - ``make mbist-sim``
+     - MBIST through the TAP on the same netlist: status 0x802 after 10,535
+       ``clk`` cycles at 7.518 ns, limit 50,000
+     - an SRAM model with a stuck bit (status 0x3e2)
+   * - ``make equivalence``
+     - the placed netlist proved equal to the RTL in functional mode, with
+       scan enable held at 0 (34 s)
+     - a bad input, not recorded
+
+``make bench`` builds the testbench and runs the ten runs with their figures,
+as the sign-off bench check does. ``make cases`` runs the model's self-check,
+generates every run again and compares the result with the committed files.
+``make model`` runs the two protocol models outside CI, and each model was
+seen to fail with a rule broken (design specification, section Protocol
+models). The landing checks run the sign-off lock, design, bench and mutant
+checks, the placement with an early sign-off check of it, ``make equivalence``, ``make check-floorplan``,
+``make check-chains``, ``make scan-sim``, ``make mbist-sim`` and
+``make xcheck``.
+
+Not run yet
+===========
+
+* Gate-level runs of the bench on the synthesized and on the final netlist.
+* The whole sign-off, including timing at both corners, the TDO rising-edge
+  report and the port budgets.
+* Shift timing in the scan modes.
+* Coverage and mutants at NUM_LIMITERS 4 and with the two checks added to the
+  barriers run.
+
+These cases have no check yet:
+
+* RGB565 and ARGB8888 pixels blended into one framebuffer word (the
+  read-modify-write model's bypass counterexample).
+* Power-up with ``jtag_trst_n`` high and the instruction register at SCAN.
+* ``jtag_trst_n`` pulsed after an MBIST run.
+* An RLE texture drawn in a box taller than the texture.
+* RLE textures with 3 or 4 bytes per texel.
+* A PSRAM with extra latency at page boundaries, which the bench's PSRAM model
+  cannot show.
