@@ -112,7 +112,17 @@ xcheck:
 	  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(RTL_FILES) tests/xcheck/g2d_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(call run_netlist_simulation,$(XCHECK_DIR)/files.f,g2d_xcheck_tb,,$(XCHECK_DIR)/xcheck.log)
-	grep -h -e '^unknown' -e '^XCHECK' $(XCHECK_DIR)/xcheck.log
+	$(call run_netlist_simulation,$(XCHECK_DIR)/files.f,g2d_xcheck_tb,+no_trst,$(XCHECK_DIR)/xcheck_no_trst.log)
+	grep -h -e '^unknown' -e '^XCHECK' $(XCHECK_DIR)/xcheck.log $(XCHECK_DIR)/xcheck_no_trst.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck_no_trst.log
 
 .PHONY: xcheck
+
+# the README's layout picture, from the last stage that has a DEF
+PICTURE_STAGE ?= place
+readme-picture: $(FLOW)/$(PICTURE_STAGE).odb
+	FLOW_BUILD=$(FLOW) FLOW_STAGE=$(PICTURE_STAGE) FLOW_PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FLOW)/readme_picture.log 2>&1
+
+.PHONY: readme-picture

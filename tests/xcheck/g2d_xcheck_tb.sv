@@ -23,6 +23,7 @@ module g2d_xcheck_tb;
   wire         panel_de;
   wire         jtag_tdo;
   int          errors = 0;
+  bit          no_trst;
 
   g2d_chip dut (
     .clk         (clk),
@@ -66,9 +67,12 @@ module g2d_xcheck_tb;
   endtask
 
   initial begin
+    // +no_trst powers up with TRST_N left high, as on a board that pulls it up: the TAP state
+    // and instruction stay unknown, and the core must still leave reset on rst_n alone
+    no_trst = $test$plusargs("no_trst");
     #1;
     rst_n = 1'b0;
-    jtag_trst_n = 1'b0;
+    if (!no_trst) jtag_trst_n = 1'b0;
     #200;
     jtag_trst_n = 1'b1;
     #100;
@@ -89,7 +93,7 @@ module g2d_xcheck_tb;
       check("panel_data", panel_data, 16);
       check("host_irq", {15'd0, host_irq}, 1);
       check("host_io", {12'd0, host_io}, 4);
-      check("jtag_tdo", {15'd0, jtag_tdo}, 1);
+      if (!no_trst) check("jtag_tdo", {15'd0, jtag_tdo}, 1);
     end
 
     if (errors == 0) begin
