@@ -29,3 +29,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - not routed
      - 53,122
      - 933,113
+   * - 02 (four limiters, setup repair at placement)
+     - ae0f182
+     - placement
+     - -4.039 (psram_ck ports), +0.875 (clk)
+     - -69.467
+     - not judged
+     - not routed
+     - not routed
+     - 55,462
+     - 943,570

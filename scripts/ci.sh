@@ -10,6 +10,7 @@ scripts/ci_step.sh place make place
 scripts/ci_step.sh equivalence make equivalence
 scripts/ci_step.sh early signoff run signoff/g2d_chip.toml --early build/flow/place.def --out build/ci/early
 scripts/ci_step.sh floorplan make check-floorplan
+scripts/ci_step.sh placed_cells python3 scripts/check_cells.py build/flow/place_summary.rpt
 scripts/ci_step.sh chains make check-chains
 scripts/ci_step.sh scan-shift make scan-sim
 scripts/ci_step.sh mbist make mbist-sim
