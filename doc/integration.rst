@@ -133,8 +133,8 @@ TAP.
 Scan test
 =========
 
-The chip has eight scan chains with 8,756 scan flops in all, 1,094 or 1,095
-in each chain. One load of the longest chain takes 43.8 us at 25 MHz. The
+The chip has eight scan chains with 8,191 scan flops in all, 1,023 or 1,024
+in each chain. One load of the longest chain takes 41.0 us at 25 MHz. The
 order of each chain comes with the stitched netlist of the hand-off, and ten
 lockup latches are part of chains 1 to 4.
 

@@ -787,10 +787,10 @@ Scan
 ----
 
 The scan flops are ordered by placement into eight chains and stitched on the
-placed database. The 8,756 scan flops (8,619 on ``clk``, 87 on the muxed
-``host_sclk`` and 50 on the muxed ``jtag_tck``) give chains of 1,094 or 1,095
-flops. Ten lockup latches (sg13g2_dllrq_1) sit where chains 1 to 4 pass
-between those clock trees. Chains start and end near the south pads. Each
+placed database. At four limiters the 8,191 scan flops give chains of 1,023 or
+1,024 flops (commit 2cc43d5). Ten lockup latches (sg13g2_dllrq_1) sit where
+chains 0 to 4 pass between the ``clk`` tree and the muxed ``host_sclk`` or
+``jtag_tck`` tree, two on each of those chains. Chains start and end near the south pads. Each
 synchronizer's first stage is placed directly before its second stage in its
 chain, so no chain ends on a first stage. The TAP
 instruction SCAN sets test mode, provided an Update-IR has happened since the
@@ -1179,9 +1179,9 @@ the stitched placed netlist.
 Scan chains
 -----------
 
-The stitched placement has 8,756 scan flops in eight chains of 1,094 or 1,095
-flops, so the chains differ by one flop. One shift of a chain takes
-1,095 x 40 ns = 43.8 us at 25 MHz. The TAP controller and instruction register
+The stitched placement at four limiters has 8,191 scan flops in eight chains of
+1,023 or 1,024 flops (commit 2cc43d5), so the chains differ by one flop. One
+shift of a chain takes 1,024 x 40 ns = 41.0 us at 25 MHz. The TAP controller and instruction register
 (about 14 flops on raw TCK) are not scanned. The plan's chains of 700 flops
 were sized from the cell estimate.
 
