@@ -18,6 +18,11 @@ set slow_libs [list \
   $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dllrq_1}
 
 # floorplan
@@ -85,6 +90,19 @@ set scan_enable_pin u_core.u_test.u_scan_en_buf.u_cell/X
 # placement
 set place_density 0.60
 
+# clock tree
+set max_fanout 8
+set macro_clock_lead 0.6
+set macro_clock_tolerance 0.1
+set macro_clock_wire 800
+set hold_margin 0.1
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_setup_floor -0.3
+
 # Flops clocked straight from the jtag_tck pad, through buffers and inverters but not through the
 # TCK clock mux, hold the TAP state, the instruction and test mode, and are never scanned.
 proc tck_flops {} {
@@ -115,6 +133,24 @@ proc tck_flops {} {
 proc read_libraries {} {
   foreach lef $::lefs { read_lef $lef }
   foreach lib $::slow_libs { read_liberty $lib }
+}
+
+# Scan-in paths are timed only in the shift mode. Its constraints replace the functional ones
+# for the rest of the session.
+proc repair_shift_hold {} {
+  set_mode shift
+  read_constraints $::root/constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $::hold_margin
+}
+
+# both corners, or one of them for a report
+proc read_corners {{corners {slow fast}}} {
+  foreach lef $::lefs { read_lef $lef }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
+  }
 }
 
 # An SDC query that matches nothing stops the stage instead of leaving a constraint out.

@@ -48,6 +48,45 @@ $(FLOW)/stitch.odb: $(FLOW)/stitch.sum
 
 $(FLOW)/stitch.v $(FLOW)/chains.rpt: $(FLOW)/stitch.odb ;
 
+# timing reports of a stage, one session for each corner
+layout_timing = for corner in slow fast; do \
+  export FLOW_STAGE=$(1) FLOW_CORNER=$$corner; \
+  $(call run_layout,flow/timing.tcl,$(FLOW)/$(1)_timing_$$corner.log); done
+
+# The clock tree starts from the stitched chains where that stage exists, else from placement.
+CTS_INPUT := $(if $(wildcard flow/stitch.tcl),stitch,place)
+
+$(FLOW)/cts.sum: $(FLOW)/$(CTS_INPUT).odb FORCE
+	$(call digest,$@,flow/settings.tcl flow/cts.tcl flow/timing.tcl $(FLOW_SDC) $(FLOW)/$(CTS_INPUT).def)
+
+$(FLOW)/cts.odb: export FLOW_INPUT = $(CTS_INPUT)
+$(FLOW)/cts.odb: $(FLOW)/cts.sum
+	$(call run_layout,flow/cts.tcl,$(FLOW)/cts.log)
+	$(call layout_timing,cts)
+
+$(FLOW)/route.sum: $(FLOW)/cts.odb FORCE
+	$(call digest,$@,flow/settings.tcl flow/route.tcl flow/timing.tcl $(FLOW_SDC) $(FLOW)/cts.def)
+
+$(FLOW)/route.odb: $(FLOW)/route.sum
+	$(call run_layout,flow/route.tcl,$(FLOW)/route.log)
+	$(call layout_timing,route)
+
+$(FLOW)/route.png: $(FLOW)/route.odb
+	FLOW_BUILD=$(FLOW) FLOW_STAGE=route QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW)/route_picture.log 2>&1
+
+# The routed cells take the kit's layouts and the seal ring in KLayout, and the kit's fill script
+# adds metal fill inside the ring.
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+FILL_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+
+$(FLOW)/$(FLOW_TOP)_unfilled.gds: $(FLOW)/route.odb flow/gds.py
+	$(KLAYOUT_KIT) -r flow/gds.py -rd def_file=$(FLOW)/route.def -rd out=$@ -rd top=$(FLOW_TOP) > $(FLOW)/gds.log 2>&1 \
+	  || { grep -v '^Warning' $(FLOW)/gds.log | tail -20; exit 1; }
+
+$(FLOW)/$(FLOW_TOP).gds: $(FLOW)/$(FLOW_TOP)_unfilled.gds
+	$(KLAYOUT_KIT) -r $(FILL_SCRIPT) -rd output_file=$@ -rd no_activ $< > $(FLOW)/fill.log 2>&1 \
+	  || { tail -20 $(FLOW)/fill.log; exit 1; }
+
 # netlist simulations of the stitched design with the kit's cell, pad and SRAM models
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_NETLIST ?= $(FLOW)/stitch.v
@@ -87,6 +126,9 @@ floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
 stitch: $(FLOW)/stitch.odb
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb $(FLOW)/route.png
+gds: $(FLOW)/$(FLOW_TOP).gds
 flow: place
 
 check-floorplan: $(FLOW)/place.odb
@@ -95,7 +137,7 @@ check-floorplan: $(FLOW)/place.odb
 check-chains: $(FLOW)/stitch.odb
 	FLOW_BUILD=$(FLOW) openroad -exit scripts/check_chains.tcl
 
-.PHONY: synth floorplan pdn place stitch flow check-floorplan check-chains scan-sim mbist-sim equivalence FORCE
+.PHONY: synth floorplan pdn place stitch cts route gds flow check-floorplan check-chains scan-sim mbist-sim equivalence FORCE
 FORCE:
 
 # four-state simulation of the RTL from power-up: no control output may be unknown after reset
