@@ -58,6 +58,10 @@ set_input_delay -clock jtag_tck -min 0.0 [get_ports {jtag_tdi jtag_tms}]
 set_output_delay -clock jtag_tck -clock_fall -max 20.0 [get_ports jtag_tdo]
 set_output_delay -clock jtag_tck -clock_fall -min 0.0 [get_ports jtag_tdo]
 
+# In test mode the TAP's data registers are scan flops on clk while the TAP stays idle, so what
+# jtag_tdi offers them holds for a whole scan pattern. One test clock period bounds that path.
+set_max_delay 40.0 -from [get_ports jtag_tdi] -to [get_clocks clk]
+
 # MBIST start and status cross between the TAP and clk as held data qualified by a synchronized
 # flag, so each path must settle within one functional clk period.
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk]

@@ -56,10 +56,10 @@ set_output_delay -clock psram_ck -clock_fall -min 0.0 -add_delay $psram_data
 set_output_delay -clock psram_ck -max 6.0 [get_ports psram_ce_n]
 set_output_delay -clock psram_ck -min 0.0 [get_ports psram_ce_n]
 
-# The DQ and DQS output flops load only in the clk cycle before a psram_ck edge, so their data
-# holds until one clk cycle after that edge. Hold is checked one launch cycle later (an assertion on
-# the phase enable guards this).
-set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $psram_data
+# The DQ, DQS and CE_N output flops load only in the clk cycle before a psram_ck edge, so their
+# data holds until one clk cycle after that edge. Hold is checked one launch cycle later (the
+# sequencer's assertion output_load_phase covers all of these flops).
+set_multicycle_path -hold -start 1 -from [get_clocks clk] -to [get_ports {psram_dq[*] psram_dqs[*] psram_ce_n}]
 
 # Read data is sampled two clk edges after the psram_ck edge that brought it. The sequencer's
 # assertions read_beat_phase_low and read_beat_phase_high check that each beat is used then.
@@ -72,11 +72,11 @@ set_output_delay -clock panel_pclk -max 13.0 $panel_outputs
 set_output_delay -clock panel_pclk -min 0.0 $panel_outputs
 
 # Panel outputs change one clk after the panel_pclk edge that the panel samples on, so setup
-# spans three clk cycles. Hold is checked one clk short of that, as if the change came right at
-# the sampling edge. The assertions output_tick_phase in the panel timing and
-# pixel_tick_after_pclk_rise in the memory port check when the outputs change.
+# spans three clk cycles and hold is checked against that earlier edge, one clk before the
+# change. The assertions output_tick_phase in the panel timing and pixel_tick_after_pclk_rise in
+# the memory port check when the outputs change.
 set_multicycle_path -setup -start 3 -from [get_clocks clk] -to $panel_outputs
-set_multicycle_path -hold -start 2 -from [get_clocks clk] -to $panel_outputs
+set_multicycle_path -hold -start 3 -from [get_clocks clk] -to $panel_outputs
 
 # The panel_data pads only drive in this mode, and their input side is given a delay for
 # completeness. What panel_data[7:0] read back goes to the scan chain heads alone, so that path
