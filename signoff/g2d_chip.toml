@@ -20,6 +20,20 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The layout was made with the flow platform's views, pad cells and bond pads among them.
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+
 # modes, each with its own constraints
 [[mode]]
 name = "func"
@@ -43,5 +57,13 @@ name = ["panel_data*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.0]
 
+# Each pad's outside pin carries the 10 pF board load, beyond the pad's own Liberty limits but
+# within its delay tables.
+[[timing.macro_pin]]
+name = ["u_pad_*.u_cell/pad", "g_*.u_pad.u_cell/pad"]
+reason = "10 pF board load on the pad's outside pin, beyond the pad cell's Liberty capacitance and slew limits but within its delay tables"
+
 [files]
 synth = "build/flow/synth/g2d_chip.v"
+def = "build/flow/route.def"
+gds = "build/flow/g2d_chip.gds"
