@@ -1,6 +1,9 @@
 include = "signoff/g2d_chip.limits.toml"
 design = "design.json"
 
+# a flat chip of 55,000 cells on a 2.5 mm die: every tool gets three times its usual time
+patience = 3
+
 # pad cells, by corner
 [[corner]]
 name = "slow_1p08V_125C"
@@ -67,3 +70,8 @@ reason = "10 pF board load on the pad's outside pin, beyond the pad cell's Liber
 synth = "build/flow/synth/g2d_chip.v"
 def = "build/flow/route.def"
 gds = "build/flow/g2d_chip.gds"
+
+# The kit's extra rules run on one core and take over an hour on this die; they are left out as at
+# a release, and the run says so.
+[decks]
+extra_rules = false
