@@ -39,3 +39,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - not routed
      - 55,462
      - 943,570
+   * - 03 (clock trees, routing, GDS)
+     - 5fca104
+     - routed, filled GDS
+     - +0.140 (host_sclk), +1.066 (clk)
+     - 0
+     - +0.139 (clk, fast)
+     - 0
+     - 0 router markers
+     - 58,643
+     - not measured
