@@ -1,0 +1,27 @@
+# the whole sign-off of the chip and the hand-off views
+
+VIEWS := $(BUILD)/views
+
+$(FLOW)/route.v: $(FLOW)/route.odb flow/write_netlist.tcl
+	FLOW_STAGE=route $(call run_layout,flow/write_netlist.tcl,$(FLOW)/write_route_netlist.log)
+
+# The sign-off command and the project's own checks all run, and the target fails at the end if
+# any of them failed. The scan and MBIST simulations run on the routed netlist.
+signoff: $(FLOW)/$(FLOW_TOP).gds $(FLOW)/route.v
+	status=0; \
+	signoff run signoff/g2d_chip.toml --out $(BUILD)/signoff/g2d_chip || status=1; \
+	$(MAKE) scan-sim mbist-sim SCAN_NETLIST=$(FLOW)/route.v || status=1; \
+	$(MAKE) xcheck check-floorplan check-chains equivalence || status=1; \
+	python3 scripts/check_cells.py $(FLOW)/place_summary.rpt || status=1; \
+	exit $$status
+
+views: $(FLOW)/$(FLOW_TOP).gds $(FLOW)/route.odb
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS)) $(call run_layout,flow/views.tcl,$(VIEWS)/views_$$corner.log); \
+	  cp $(FLOW)/route_$$corner.spef $(VIEWS)/$(FLOW_TOP)_$$corner.spef; \
+	done
+	cp $(FLOW)/$(FLOW_TOP).gds $(VIEWS)/$(FLOW_TOP).gds
+	ls -l $(VIEWS)
+
+.PHONY: signoff views
