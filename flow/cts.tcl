@@ -163,7 +163,7 @@ dict for {gate macros} $branches {
       set feed [odb::dbNet_create $block ${unit}_${name}_clock_wire$index]
       [$repeater findITerm X] connect $feed
     }
-    set leaf [add_buffer sg13g2_buf_4 ${unit}_${name}_clock [$box xMin] [$box yMin]]
+    set leaf [add_buffer sg13g2_buf_4 ${unit}_${name}_clock_leaf [$box xMin] [$box yMin]]
     [$leaf findITerm A] connect $feed
     set net [odb::dbNet_create $block ${unit}_${name}_clock]
     [$leaf findITerm X] connect $net
@@ -208,7 +208,7 @@ dict for {gate entry} $leads {
     lassign [$branch getLocation] x y
     set delay [add_buffer sg13g2_dlygate4sd1_1 [$branch getName]_delay$stage $x $y]
     [input_pin $delay] connect $net
-    set inner [odb::dbNet_create $block [$branch getName]_delay$stage]
+    set inner [odb::dbNet_create $block [$branch getName]_delay${stage}_out]
     [$delay findITerm X] connect $inner
     $input disconnect
     $input connect $inner
