@@ -7,6 +7,12 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# The strips that held the pad flops in front of their pads have done their work. Tree, repair
+# and hold buffers join no group, and legalizing beside a strip left some of its flops outside
+# their region, so the strips go before the tree is built.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
