@@ -34,6 +34,7 @@ module g2d_test (
   logic [11:0] mbist_register;
   logic        update_ir;
   logic        scan_loaded;
+  logic        tap_rst_n;
   logic        start_request;
   logic        start_request_synced;
   logic        start_request_seen;
@@ -64,8 +65,15 @@ module g2d_test (
 
   // test mode also needs an update-ir since the last rst_n, so that an instruction register
   // that powers up as scan with jtag_trst_n left high cannot hold the core resets off
-  always_ff @(negedge jtag_tck or negedge rst_n_raw) begin
-    if (!rst_n_raw) begin
+  g2d_reset_sync u_tap_reset_sync (
+    .clk       (!jtag_tck),
+    .rst_n_in  (rst_n_raw),
+    .test_mode (1'b0),
+    .rst_n_out (tap_rst_n)
+  );
+
+  always_ff @(negedge jtag_tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
       scan_loaded <= 1'b0;
     end else if (update_ir) begin
       scan_loaded <= 1'b1;
