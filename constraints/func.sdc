@@ -111,8 +111,3 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports host_cs_n] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_sclk]
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]
-
-# Test mode comes from the TAP and changes only while the chip is idle, so its paths into the
-# host_sclk side are bounded like the crossings.
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks host_sclk]
-set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks host_sclk]
