@@ -135,8 +135,8 @@ Scan test
 
 The chip has eight scan chains with 8,191 scan flops in all, 1,023 or 1,024
 in each chain. One load of the longest chain takes 41.0 us at 25 MHz. The
-order of each chain comes with the stitched netlist of the hand-off, and ten
-lockup latches are part of chains 1 to 4.
+order of each chain comes with the routed netlist of the hand-off views, and
+ten lockup latches are part of chains 0 to 4.
 
 .. list-table::
    :header-rows: 1
@@ -181,9 +181,9 @@ MBIST
 =====
 
 MBIST runs March C- with solid and checkerboard backgrounds on each port of
-all nine macros in about 10,260 ``clk`` cycles. In the netlist simulation
-through the TAP, a passing status was read 10,535 ``clk`` cycles after the
-start, polling included.
+all nine macros in about 10,260 ``clk`` cycles. In the simulation of the
+routed netlist through the TAP, a passing status was read 10,535 ``clk``
+cycles after the start, polling included.
 
 1. Keep the chip idle (no display-list traffic) and the panel disabled, with
    ``clk`` at 133 MHz and ``rst_n`` high.
@@ -228,3 +228,34 @@ that the running flag acknowledges (design review C2).
    * - 10
      - ``u_memport.u_line_fifo``
      - scanout line FIFO
+
+Hand-off views
+==============
+
+``make views`` writes the views of the routed chip to ``build/views/``. Each
+timing model is written in a session of its own corner, so that it carries
+that corner's delays.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``g2d_chip.gds``
+     - layout with seal ring and fill
+   * - ``g2d_chip.lef``
+     - abstract
+   * - ``g2d_chip_slow.lib``, ``g2d_chip_fast.lib``
+     - timing models at the slow and fast corners
+   * - ``g2d_chip.v``
+     - routed netlist, with the scan chains in their stitched order
+   * - ``g2d_chip_slow.spef``, ``g2d_chip_fast.spef``
+     - extracted parasitics at the slow and fast corners
+   * - ``g2d_chip.sdc``
+     - constraints of the functional mode
+
+``make signoff`` runs the sign-off
+command, then the scan-shift and MBIST simulations on the routed netlist and
+the project's own checks. Its results are given in the Veneer-G2D design
+specification, section Sign-off status.

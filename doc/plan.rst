@@ -528,11 +528,11 @@ in for the -40 C fast corner.
 
 Clock to DOUT takes two thirds of the 7.518 ns period, and DOUT goes straight
 into a register through at most one 2:1 mux. The input holds are long. The
-macros' clock pins therefore hang on their own branch below each unit's clock
-gate, built to arrive about 0.6 ns ahead of the unit's flip-flops at the slow
-corner. That covers most of the DIN and BM hold and gives the same time back
-to the read path. The hold left after the early clock (about 0.43 ns at the
-slow corner) exceeds the clock-to-Q of a short path, and such paths get delay
+macros' clock pins therefore have their own branch for each unit, built to
+arrive about 0.6 ns ahead of the unit's flip-flops at the slow corner
+(section `Clock trees`_). That covers most of the DIN and BM hold and gives
+the same time back to the read path. The hold left after the early clock
+(about 0.43 ns at the slow corner) exceeds the clock-to-Q of a short path, and such paths get delay
 cells. The datasheet does not say what DOUT shows after a cycle without a
 read. The kit's model holds the last read data, and the design relies on that
 only for the cycle after a read, where the user's register takes it.
@@ -611,6 +611,10 @@ then on ``clk``, spread over three trees.
    * - ``rst_n`` release
      - pad to clk
      - reset synchronizer ``u_test.u_reset_sync``
+   * - ``rst_n`` release
+     - pad to TCK
+     - reset synchronizer ``u_test.u_tap_reset_sync`` on the falling TCK
+       edge, for the test-mode arming flag
 
 Modes
 -----
@@ -663,7 +667,8 @@ reset does when it is asserted alone.
        and reply flags. A transfer in progress is lost.
      - The TAP, its instruction and its data registers. The PSRAM contents,
        apart from the words of a write burst that was cut off. In test mode
-       ``rst_n`` has no effect.
+       the core flops are left alone, but a low ``rst_n`` clears the
+       test-mode arming flag and so ends test mode (section `Scan`_).
    * - ``jtag_trst_n``
      - The TAP controller (Test-Logic-Reset), the instruction register (to
        IDCODE) and the data registers. TDO stops driving. Test mode ends.
@@ -780,6 +785,82 @@ each macro reach its Metal4 supply pins. Signals use Metal1 to Metal5 only.
 The stripe pitch is set so that the IR-drop limit holds, as derived in section
 `IR-drop budget`_.
 
+Clock trees and routing
+=======================
+
+Clock trees
+-----------
+
+The trees are built on the stitched placement with a fanout of at most 8.
+The pad-flop strips of placement, the regions that keep each pad flop in front
+of its pad, are removed first. Tree, repair and hold buffers belong to no
+region, and legalizing beside the strips had left eight flops outside their
+region.
+
+The pad flops of ``psram_ck``, ``psram_ce_n`` and the DQ and DQS data and
+enable bits (38 flops) share one branch, so that CK and the data it strobes
+leave the tree together. Their clock arrivals lie within 2.478 to 2.525 ns at
+the slow corner.
+
+The unit clock gates sit only about 0.8 ns above their flops. SRAM clock pins
+hung below them would lead the flops by only 0.03 to 0.28 ns, short of the
+lead that the macros' data hold needs (section `Memories`_). After the tree is
+built, the macro clock pins of each unit are therefore moved to a copy of that
+unit's clock gate. The copy has the same enables, is clocked from the top of
+the tree and takes the gate's instance name with ``u_macro_cell`` in place of
+``u_cell`` (for example ``u_core.u_blend.u_clock_gate.u_macro_cell``).
+Repeaters carry its output to a buffer beside each macro, and delay cells
+ahead of them trim the lead to 0.6 ns, within 0.1 ns. Run 03 measured these
+leads at the slow corner.
+
+.. list-table:: Macro clock lead at the slow corner (run 03)
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Clock gate
+     - Flops
+     - Flop arrival (ns)
+     - Macro arrival (ns)
+     - Lead (ns)
+   * - ``u_core.u_blend.u_clock_gate``
+     - 2,425
+     - 2.464
+     - 1.948
+     - 0.516
+   * - ``u_core.u_host.u_clock_gate``
+     - 458
+     - 2.455
+     - 1.818
+     - 0.637
+   * - ``u_core.u_memport.u_clock_gate``
+     - 686
+     - 2.499
+     - 1.981
+     - 0.518
+   * - ``u_core.u_texture.u_clock_gate``
+     - 2,935
+     - 2.470
+     - 1.926
+     - 0.544
+
+The constraints are then read again with ``clock_tree_built`` set, so that
+budgets given at the mean clock arrival follow the built tree. Setup and hold
+are repaired at both corners in the functional mode, with a hold margin of
+0.1 ns, and hold is repaired again in the shift mode.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, and Metal1 carries cell pins only.
+Global routing reduces the capacity of Metal2 by 0.65, of Metal3 by 0.5 and of
+Metal4 and Metal5 by 0.15. Antennas are repaired with diodes before detailed
+routing. Hold is then repaired again on the extracted wires, because the pad
+and bond-pad shapes load each port net and delay the clocks from their pads,
+and the nets of new or moved cells are routed again. Filler cells close the
+rows without decap cells, which break rule M1.b beside wires. In run 03 global
+routing left no overflow, and the router and antenna checks reported no
+violation.
+
 Test
 ====
 
@@ -795,7 +876,11 @@ synchronizer's first stage is placed directly before its second stage in its
 chain, so no chain ends on a first stage. The TAP
 instruction SCAN sets test mode, provided an Update-IR has happened since the
 last ``rst_n`` (an instruction register that powers up holding SCAN is
-ignored). Test mode leaves the test unit through one kept buffer,
+ignored). The flag that records this, ``scan_loaded``, is set at Update-IR on
+the falling TCK edge and cleared through its own reset synchronizer,
+``u_test.u_tap_reset_sync`` (``g2d_reset_sync`` clocked by the inverted TCK).
+``rst_n`` clears the flag at once but releases it only on falling TCK edges,
+never asynchronously to TCK. Test mode leaves the test unit through one kept buffer,
 ``u_core.u_test.u_test_mode_buf`` (wrapper ``g2d_scan_buf``), and the
 constraints of each mode set it once at that buffer's output pin. In test mode
 ``panel_data[7:0]`` are the eight
@@ -946,9 +1031,12 @@ Liberty gives these delays (ns, rise and fall, with a 0.1 ns input slew):
      - 3.76, 3.60
 
 At 10 pF each output pad is beyond its Liberty capacitance limit (0.66 to
-2.6 pF at the slow corner) but within its delay tables, which run to 15 pF.
-Each pad's outside pin is therefore listed as a macro pin in the sign-off
-configuration.
+2.6 pF at the slow corner). Each pad's outside pin is therefore listed as a
+macro pin in the sign-off configuration. The delay tables of the output-only
+pads run to 15 pF (16 mA) and 30 pF (30 mA), but those of the bidirectional
+and tristate pads end at 10 pF. The extracted metal of these pads adds up to
+0.39 pF to the board load, which puts their pins past the end of the tables
+(section `Sign-off status`_).
 
 The margins below are estimates for the slow corner. They count 0.2 ns of
 setup uncertainty, 5% OCV, a flop clock-to-Q of 0.45 ns and a clock insertion
@@ -1174,7 +1262,7 @@ against the limit of 50,000 cycles. The 1P macros idle during the port B
 passes. The test unit's own simulation counted 10,258 cycles. Through the
 TAP, with the status polled, the chip bench saw a passing status 10,475
 ``clk`` cycles after the start on the RTL, and the netlist simulation 10,535 on
-the stitched placed netlist.
+the stitched placed netlist and on the routed netlist.
 
 Scan chains
 -----------
@@ -1200,3 +1288,72 @@ Levels
 The chip is one level, ``g2d_chip``, with no hardened block below it. Flat
 timing across a hierarchy therefore does not apply. For the same reason the
 IR-drop limit is not shared out between levels.
+
+Sign-off status
+===============
+
+The whole sign-off was run on the routed layout, made by the flow of commit
+5fca104 with the clock-tree naming fix of commit 8bc9dd9 from the design of
+commit f806865. DRC and LVS had not finished when the results below were
+taken.
+
+.. list-table:: Whole sign-off run on the routed layout
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Check
+     - Result
+     - Cause
+   * - lock, design, size, bench, structure, grid, antenna, coverage,
+       parasitics, corners, constrained, sdc, power, macros, mutants
+     - pass
+     -
+   * - slack
+     - pass, 72 of 72 items (every mode at the slow, typical and fast
+       corners)
+     -
+   * - clocks
+     - pass, 38 of 38 items (latency 2.29 ns, skew 0.70 ns, port skew
+       0.42 ns, clock slew 54 ps)
+     -
+   * - routing
+     - pass, no router marker, no open and no short
+     -
+   * - gatesim
+     - pass, 20 of 20 items
+     - Veneer-G2D verification manual, section Gate-level simulation
+   * - ir
+     - pass, static drop within 1.6% on VDD and VSS, each fed at its five
+       core supply pads
+     -
+   * - rtl, equiv
+     - fail
+     - The scan enable was held at 0 at the output pin of
+       ``u_test.u_scan_en_buf``. It is now held at the buffer's input.
+   * - placement
+     - fail
+     - Eight flops lay outside their pad-flop region. The regions are now
+       removed before the clock tree (section `Clock trees`_).
+   * - crossings
+     - fail
+     - No crossing was listed in the sign-off configuration. The entries are
+       now written, and they showed that ``rst_n`` released the test-mode
+       arming flag asynchronously to TCK. The RTL now releases it through
+       ``u_test.u_tap_reset_sync`` (section `Scan`_).
+   * - exceptions
+     - fail
+     - A TCK-to-SCLK bound matched no path, since test mode is set at its
+       buffer. The bound has been removed from the constraints.
+   * - electrical
+     - fail
+     - The 31 bidirectional and tristate pad pins (``psram_dq``,
+       ``psram_dqs``, ``host_io``, ``panel_data[7:0]`` and ``jtag_tdo``) see
+       up to 10.39 pF, the 10 pF board load and 0.39 pF of the pad's own
+       bond-pad metal. That is past the 10 pF end of their delay tables.
+       Still open.
+   * - drc, lvs
+     - not finished
+     -
+
+The fixes for the rtl, equiv, placement, crossings and exceptions checks have
+not yet been confirmed by another whole run.

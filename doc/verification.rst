@@ -5,8 +5,9 @@ Veneer-G2D verification manual
 Veneer-G2D is verified at its pins. One self-checking testbench, ``g2d_tb``,
 drives ``g2d_chip`` through models of the SPI host, the PSRAM, the panel and a
 JTAG tester, and compares what reaches the PSRAM and the panel with a
-bit-exact reference model. The layout is checked by the project's own make
-targets on the placed and stitched netlist. The pins and registers that these
+bit-exact reference model. The same bench runs on the synthesized and the
+routed netlists, and the layout is checked by the sign-off command and by the
+project's own make targets. The pins and registers that these
 checks rely on are specified in the Veneer-G2D interface specification, and
 the implementation in the Veneer-G2D design specification.
 
@@ -380,7 +381,8 @@ Figures
 
 The bench figures were measured by the sign-off bench check at commit 9bcea85
 with NUM_LIMITERS 6, and again by ``make bench`` at commit 2b41d89 with
-NUM_LIMITERS 4, with the same values. The ten runs took 13.6 to 15.3 s of
+NUM_LIMITERS 4, and again in the whole sign-off run on the routed layout,
+each time with the same values. The ten runs took 13.6 to 15.3 s of
 simulation time, within the 40 s allowed.
 
 .. list-table:: Bench figures
@@ -425,7 +427,8 @@ not chip bench measurements.
      - ``+test=tap: tap_mbist`` on the RTL
    * - MBIST through the TAP, status polled
      - 10,535 ``clk`` cycles
-     - ``make mbist-sim`` on the stitched placed netlist
+     - ``make mbist-sim`` on the stitched placed netlist and on the routed
+       netlist
 
 The blend-rate bounds, port budgets, SRAM read path and IR-drop limit in the
 design specification, section Sizes and margins, are estimates.
@@ -437,7 +440,9 @@ The sign-off coverage check, in the same run at commit 9bcea85, counted
 99.5% of lines (2,194 of 2,206) and 98.8% of branches (998 of 1,010) over the
 ten runs, against a bar of 90% for each. No code is excluded from coverage.
 The run predates the checks ``barriers_mem_write_behind_clean_lines`` and
-``barriers_texture_behind_flush``.
+``barriers_texture_behind_flush``. The whole sign-off run on the routed layout,
+at NUM_LIMITERS 4 and with both checks, passed and left the same twelve places
+unreached.
 
 .. list-table:: Code not reached
    :header-rows: 1
@@ -469,7 +474,9 @@ The sign-off mutant check, in the same run, caught 26 of 30 mutants over all
 modules (86.7%, bar 85%) and 14 of 20 in the control logic (70%, bar 70%).
 One more control mutant was proved equivalent and is not counted. Each
 survivor was reasoned from the RTL to find whether any test at the ports could
-show it. Mutants 90 and 92 were also simulated on a copy of the RTL.
+show it. Mutants 90 and 92 were also simulated on a copy of the RTL. The
+whole sign-off run on the routed layout gave the same counts and the same ten
+survivors, with the collar mutant 17 numbered 18 there.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -537,6 +544,28 @@ show it. Mutants 90 and 92 were also simulated on a copy of the RTL.
        an output without an input, a setup item, a flush or an open span, so
        it changes power only.
 
+Gate-level simulation
+=====================
+
+The sign-off gatesim check runs the ten bench runs on the synthesized netlist
+and on the final routed netlist, each from three random initial states and
+from all ones. In the whole sign-off run on the routed layout all 20 items
+passed, and each of the 80 simulations ended with ``BENCH PASS``.
+
+``make signoff`` also simulates the routed netlist with the kit's cell models.
+
+.. list-table:: Routed-netlist simulations
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Simulation
+     - Result
+   * - scan shift
+     - all eight chains pass (1,023 or 1,024 flops, 2,046 to 2,048 bits a
+       chain)
+   * - MBIST through the TAP
+     - status 0x802 after 10,535 ``clk`` cycles
+
 Project checks
 ==============
 
@@ -562,21 +591,22 @@ on a bad input.
      - the stitched chains on the placed database
      - a bad input, not recorded
    * - ``make scan-sim``
-     - shift simulation of all eight chains on the stitched placed netlist
-       with the kit's cell models, 0011 and then its complement, 2,188 to
-       2,190 bits per chain
+     - shift simulation of all eight chains with the kit's cell models, 0011
+       and then its complement over twice the chain length
      - a cut link
    * - ``make mbist-sim``
-     - MBIST through the TAP on the same netlist: status 0x802 after 10,535
-       ``clk`` cycles at 7.518 ns, limit 50,000
+     - MBIST through the TAP: status 0x802 after 10,535 ``clk`` cycles at
+       7.518 ns, limit 50,000
      - an SRAM model with a stuck bit (status 0x3e2)
    * - ``make equivalence``
      - the placed netlist proved equal to the RTL in functional mode, with
        scan enable held at 0 (34 s)
      - a bad input, not recorded
 
-``make bench`` builds the testbench and runs the ten runs with their figures,
-as the sign-off bench check does. ``make cases`` runs the model's self-check,
+``make scan-sim`` and ``make mbist-sim`` run on the stitched placed netlist,
+and ``make signoff`` runs them again on the routed netlist (section
+`Gate-level simulation`_). ``make bench`` builds the testbench and runs the
+ten runs with their figures, as the sign-off bench check does. ``make cases`` runs the model's self-check,
 generates every run again and compares the result with the committed files.
 ``make model`` runs the two protocol models outside CI, and each model was
 seen to fail with a rule broken (design specification, section Protocol
@@ -588,12 +618,10 @@ checks, the placement with an early sign-off check of it, ``make equivalence``, 
 Not run yet
 ===========
 
-* Gate-level runs of the bench on the synthesized and on the final netlist.
-* The whole sign-off, including timing at both corners, the TDO rising-edge
-  report and the port budgets.
-* Shift timing in the scan modes.
-* Coverage and mutants at NUM_LIMITERS 4 and with the two checks added to the
-  barriers run.
+* DRC and LVS of the routed layout, which had not finished in the whole
+  sign-off run.
+* A whole sign-off run after the fixes listed in the design specification,
+  section Sign-off status.
 
 These cases have no check yet:
 

@@ -60,11 +60,12 @@ name = ["panel_data*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.0]
 
-# Each pad's outside pin carries the 10 pF board load, beyond the pad's own Liberty limits but
-# within its delay tables.
+# Each pad's outside pin carries the 10 pF board load, beyond the pad's own Liberty limits. The
+# output pads' delay tables reach 15 or 30 pF; the bidirectional and three-state pads' end at
+# 10 pF, which the board load and the pad's own bond-pad metal together exceed.
 [[timing.macro_pin]]
 name = ["u_pad_*.u_cell/pad", "g_*.u_pad.u_cell/pad"]
-reason = "10 pF board load on the pad's outside pin, beyond the pad cell's Liberty capacitance and slew limits but within its delay tables"
+reason = "10 pF board load on the pad's outside pin, beyond the pad cell's Liberty capacitance and slew limits; held to its delay tables' range"
 
 [files]
 synth = "build/flow/synth/g2d_chip.v"
