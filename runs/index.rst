@@ -49,3 +49,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0 router markers
      - 58,643
      - not measured
+   * - 04 (first whole sign-off)
+     - 8bc9dd9
+     - sign-off, all modes
+     - +0.426 (func, slow)
+     - 0
+     - +0.125 (fast)
+     - 0
+     - 38 (density rules only)
+     - 58,643
+     - 987,175
