@@ -6,47 +6,54 @@ primitives with half-plane limiters, textures and blends them at one pixel per c
 renders into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to a panel.
 It is one flat chip, `g2d_chip`: a ring of 70 pads, nine SRAM macros and the core `g2d_core`.
 
-![Placed layout, 2,480 um die](doc/layout.png)
+![Routed layout, 2,500 um die with seal ring](doc/layout.png)
 
-The picture is the placed design of run 02, written by `make readme-picture` (flow/picture.tcl).
+The picture is the routed design of run 03, written by `make readme-picture PICTURE_STAGE=route`
+(flow/picture.tcl).
 
-**The design is not signed off.** The flow runs through synthesis, floorplan, scan swap, power
-grid, placement and scan stitching, the testbench passes, and the placed netlist is proved equal
-to the RTL. The clock trees, routing, GDS and the whole sign-off run are not landed yet.
+**The design is not signed off.** The flow runs from synthesis to a routed, filled GDS with seal
+ring, and the first whole sign-off run (run 04) passed 22 checks, timing closed in every mode and
+corner among them, and failed eight. Each failure is listed with its figure and cause in
+`signoff/pending`. Five of them are fixed in the flow, the constraints, the RTL or the
+configuration and wait for another whole run; the density fill, the pads' board load and the
+cell count are open.
 
 ## Targets and results
 
-Figures come from commit ae0f182 unless a row names another. "Run" names a record in
-`runs/` or a make target.
+Figures come from run 04 (the whole sign-off run, layout of commit 8bc9dd9) unless a row names
+another run or target. Runs are recorded in `runs/`.
 
 | Target (requirements) | Result | Source | Status |
 |---|---|---|---|
-| 133 MHz core clock, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty | placed, clk register paths WNS +0.875 ns, TNS 0 (ideal clocks) | run 02 | open: no clock tree, no extracted timing yet |
-| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16) | constrained in every mode; PSRAM outputs -4.04 ns with ideal forwarded clock (about 5.1 ns of CK flop and pad not counted before the tree) | run 02 | open: judged after the clock tree |
-| Hold 50 ps at slow and fast | not judged before the clock tree | | open |
-| About 32,000 placed cells | 55,462 placed cells (49,520 synthesized, 8,206 flops) at NUM_LIMITERS = 4 | run 02 | missed, see below |
-| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 02 | met |
-| Starting utilization 50 to 56% | 53.3% (cells and macros over the core less the keep-out); core 1,737.6 x 1,738.8 um, die 2,480 um | run 02, `make check-floorplan` | met |
+| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.426 ns (func, slow); 72 of 72 slack items pass | run 04 | met |
+| Hold 50 ps at slow and fast | worst hold slack +0.125 ns (fast) | run 04 | met |
+| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | all port paths meet in every mode; port registers within 0.41 ns of the mean clock arrival | run 04 | met |
+| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.24 to 10.39 pF, past their 10 pF tables | run 04 | open |
+| About 32,000 placed cells | 58,643 placed cells after routing (49,495 synthesized, 8,206 flops) at NUM_LIMITERS = 4 | run 04 | missed, see below |
+| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 04 | met |
+| Starting utilization 50 to 56% | 53.2%; core 1,743.4 x 1,746.4 um, die 2,500 um with seal ring | run 04 | met |
 | 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make check-floorplan` | met at placement |
+| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.913% (11.0 mV) at 101.4 mW | run 04 | met |
 | One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload` | met |
 | Full-screen blend bounded by the PSRAM | 5.34 Mpixel/s on an 800 x 8 band with scanout running | bench `+test=fullscreen` | measured |
-| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 or 1,024 flops, 10 lockup latches | `make check-chains` (commit 2cc43d5) | met at placement |
-| Shift simulation of every chain on the final netlist | passes on the stitched placed netlist, 2,046 to 2,048 bits a chain | `make scan-sim` (commit 2cc43d5) | open: not yet the routed netlist |
-| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles | `make mbist-sim` (commit 2cc43d5) | open: not yet the routed netlist |
+| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 or 1,024 flops, 10 lockup latches | `make check-chains` | met |
+| Shift simulation of every chain on the final netlist | passes on the routed netlist, 2,046 to 2,048 bits a chain | `make scan-sim` on `route.v` | met |
+| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the routed netlist | `make mbist-sim` on `route.v` | met |
 | TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 | bench `+test=tap` | met |
 | No control output unknown after reset | passes, with and without a TRST_N pulse | `make xcheck` | met |
-| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | not run | | open |
-| Sign-off in every mode | lock, design, bench, coverage and mutants pass; the rest not run | `signoff run --only lock,design,bench,mutants` | open |
+| DRC with seal ring and fill | density rules only (Activ, GatPoly, Metal2 to Metal5 coverage); no spacing or width marker | run 04 | open |
+| LVS | 30 of 30 items pass | run 04 | met |
+| Sign-off in every mode | SIGNOFF FAIL: 22 checks pass, 8 fail | run 04 | open |
 
 Coverage is 99.5% of lines and 98.8% of branches, and the mutant check catches 26 of 30 and
-14 of 20 control mutants (sign-off run at commit 9bcea85, six limiters). The survivors and
-why no test at the ports shows them are in the verification chapter (doc/verification.rst).
+14 of 20 control mutants (run 04). The survivors and why no test at the ports shows them are in
+the verification chapter (doc/verification.rst).
 
 The cell target is missed by a wide margin. Each limiter costs about 900 synthesized cells, so
 the limiter count (set to 4, the lowest allowed) cannot close the gap. Most of the excess is in
 the hold multiplexers ahead of about 6,300 flops that keep shadow and active copies of the
 per-primitive registers and the cache tags. This stays on the pending list
-(`signoff/pending`, key `placed_cells`) until the register groups are clock-gated in the RTL.
+(`signoff/pending`, key `placed_cells`) until those register groups are clock-gated in the RTL.
 
 ## Building and checking
 
@@ -60,7 +67,12 @@ sign-off run on the placed DEF, and the project's own checks (`check-floorplan`,
 `check-chains`, `scan-sim`, `mbist-sim`, `xcheck`). A failing own check passes only when
 `signoff/pending` lists its key with its figure.
 
-Other targets: `make synth floorplan pdn place stitch` (stages, each redone when the content of
+`make signoff` rebuilds the chip from a clean checkout to the filled GDS, runs the whole sign-off
+and then the project's own checks, the scan and MBIST simulations on the routed netlist among
+them. `make views` writes the hand-off views to `build/views/`: GDS, LEF, Liberty and SPEF for
+the slow and fast corners, the routed netlist and the SDC.
+
+Other targets: `make synth floorplan pdn place stitch cts route gds` (stages, each redone when the content of
 its inputs changes), `make bench` (the ten testbench runs as sign-off builds them), `make cases`
 (regenerates the test inputs from their generators and compares), `make model` (the protocol
 models, outside CI), `make equivalence`. Results go to `build/`.
