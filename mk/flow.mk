@@ -74,17 +74,18 @@ $(FLOW)/route.odb: $(FLOW)/route.sum
 $(FLOW)/route.png: $(FLOW)/route.odb
 	FLOW_BUILD=$(FLOW) FLOW_STAGE=route QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW)/route_picture.log 2>&1
 
-# The routed cells take the kit's layouts and the seal ring in KLayout, and the kit's fill script
-# adds metal fill inside the ring.
+# The routed cells take the kit's layouts and the seal ring in KLayout, and flow/fill.py adds
+# Activ, GatPoly and metal fill inside the ring. The fill takes its keep-out from the placement
+# blockage in the routed DEF.
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-FILL_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
 
 $(FLOW)/$(FLOW_TOP)_unfilled.gds: $(FLOW)/route.odb flow/gds.py
 	$(KLAYOUT_KIT) -r flow/gds.py -rd def_file=$(FLOW)/route.def -rd out=$@ -rd top=$(FLOW_TOP) > $(FLOW)/gds.log 2>&1 \
 	  || { grep -v '^Warning' $(FLOW)/gds.log | tail -20; exit 1; }
 
-$(FLOW)/$(FLOW_TOP).gds: $(FLOW)/$(FLOW_TOP)_unfilled.gds
-	$(KLAYOUT_KIT) -r $(FILL_SCRIPT) -rd output_file=$@ -rd no_activ $< > $(FLOW)/fill.log 2>&1 \
+$(FLOW)/$(FLOW_TOP).gds: $(FLOW)/$(FLOW_TOP)_unfilled.gds flow/fill.py
+	$(KLAYOUT_KIT) -r flow/fill.py -rd input=$< -rd output=$@ -rd top=$(FLOW_TOP) -rd def_file=$(FLOW)/route.def \
+	  > $(FLOW)/fill.log 2>&1 \
 	  || { tail -20 $(FLOW)/fill.log; exit 1; }
 
 # netlist simulations of the stitched design with the kit's cell, pad and SRAM models
