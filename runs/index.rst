@@ -59,3 +59,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 38 (density rules only)
      - 58,643
      - 987,175
+   * - 05 (second whole sign-off)
+     - f4e0234
+     - sign-off, all modes
+     - +0.359 (func, slow)
+     - 0
+     - +0.110 (fast)
+     - 0
+     - 37 (density rules only)
+     - 58,431
+     - 984,216

@@ -84,9 +84,9 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the clk tree and the muxed host_sclk or jtag_tck tree"
 
 [[inserted]]
-hold = { "u_core.u_test.u_scan_en_buf.u_cell/A" = 0 }
+hold = { "u_core.u_test.u_scan_en_buf.u_cell/A" = 0, "u_core.u_test.u_test_mode_buf.u_cell/A" = 0 }
 stage = "layout"
-reason = "the chains are stitched after placement from the scan-enable buffer, the panel_data[7:0] pad inputs and the scan-out muxes, which the RTL holds as anchors with the chain ends tied; the functional mode keeps scan enable low"
+reason = "the chains are stitched after placement from the scan-enable buffer, the panel_data[7:0] pad inputs and the scan-out muxes, which the RTL holds as anchors with the chain ends tied; the functional mode keeps test mode and scan enable low"
 
 # clock-domain crossings, asynchronous inputs and resets, by mode
 # functional and mbist modes
