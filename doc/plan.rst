@@ -1292,12 +1292,11 @@ IR-drop limit is not shared out between levels.
 Sign-off status
 ===============
 
-The whole sign-off was run on the routed layout, made by the flow of commit
-5fca104 with the clock-tree naming fix of commit 8bc9dd9 from the design of
-commit f806865. DRC and LVS had not finished when the results below were
-taken.
+The chip has been through two whole sign-off runs on routed layouts, recorded
+as runs 04 and 05 in the run records. The second ran on a clean build of
+commit f4e0234 and wrote the record of figures. Its results:
 
-.. list-table:: Whole sign-off run on the routed layout
+.. list-table:: Whole sign-off run 05
    :header-rows: 1
    :widths: 18 30 52
 
@@ -1305,55 +1304,45 @@ taken.
      - Result
      - Cause
    * - lock, design, size, bench, structure, grid, antenna, coverage,
-       parasitics, corners, constrained, sdc, power, macros, mutants
+       parasitics, corners, constrained, sdc, power, macros, mutants, goals,
+       routing, lvs
      - pass
      -
    * - slack
-     - pass, 72 of 72 items (every mode at the slow, typical and fast
-       corners)
+     - pass, 84 of 84 items (every mode at the slow, typical and fast
+       corners); worst setup +0.359 ns, worst hold +0.110 ns
      -
    * - clocks
-     - pass, 38 of 38 items (latency 2.29 ns, skew 0.70 ns, port skew
-       0.42 ns, clock slew 54 ps)
-     -
-   * - routing
-     - pass, no router marker, no open and no short
+     - pass, 38 of 38 items (latency 2.10 ns, skew 0.67 ns, port skew
+       0.40 ns)
      -
    * - gatesim
      - pass, 20 of 20 items
      - Veneer-G2D verification manual, section Gate-level simulation
    * - ir
-     - pass, static drop within 1.6% on VDD and VSS, each fed at its five
-       core supply pads
+     - pass, static drop 0.911% (10.9 mV) at 100.9 mW, within the 1.6%
+       limit, each rail fed at its five core supply pads
      -
+   * - placement, crossings, exceptions
+     - pass apart from pending rows left from run 04, since removed
+     - The fixes made after run 04 (pad-flop regions removed before the
+       clock tree, the crossings listed and ``rst_n`` released to TCK
+       through ``u_test.u_tap_reset_sync``, an empty bound removed) hold.
    * - rtl, equiv
-     - fail
-     - The scan enable was held at 0 at the output pin of
-       ``u_test.u_scan_en_buf``. It is now held at the buffer's input.
-   * - placement
-     - fail
-     - Eight flops lay outside their pad-flop region. The regions are now
-       removed before the clock tree (section `Clock trees`_).
-   * - crossings
-     - fail
-     - No crossing was listed in the sign-off configuration. The entries are
-       now written, and they showed that ``rst_n`` released the test-mode
-       arming flag asynchronously to TCK. The RTL now releases it through
-       ``u_test.u_tap_reset_sync`` (section `Scan`_).
-   * - exceptions
-     - fail
-     - A TCK-to-SCLK bound matched no path, since test mode is set at its
-       buffer. The bound has been removed from the constraints.
+     - open in run 05, pass in a run of their own
+     - The inserted scan hold also needs test mode held low. With both held,
+       equiv passed 6 of 6 items and rtl 7 of 7, 216 of 26,694 compare
+       points resting on 20,000 random cycles.
    * - electrical
-     - fail
-     - The 31 bidirectional and tristate pad pins (``psram_dq``,
+     - open
+     - The 32 bidirectional and tristate pad pins (``psram_dq``,
        ``psram_dqs``, ``host_io``, ``panel_data[7:0]`` and ``jtag_tdo``) see
-       up to 10.39 pF, the 10 pF board load and 0.39 pF of the pad's own
-       bond-pad metal. That is past the 10 pF end of their delay tables.
-       Still open.
-   * - drc, lvs
-     - not finished
-     -
-
-The fixes for the rtl, equiv, placement, crossings and exceptions checks have
-not yet been confirmed by another whole run.
+       up to 10.39 pF, the 10 pF board load and the pad's own bond-pad metal.
+       That is past the 10 pF end of their delay tables.
+   * - drc
+     - open, density rules only
+     - The kit's metal fill leaves the Activ, GatPoly and Metal2 global
+       densities and 34 windows of 800 um short. The own fill added to the
+       flow after run 05 passes every global rule on the same layout and
+       misses Metal2, Metal3 and Metal4 coverage in one window at the
+       keep-out's corner. No spacing or width marker was found.
