@@ -1,6 +1,7 @@
 module g2d_bilinear (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_clock_enable,
   input  logic         load_horizontal,
   input  logic         load_vertical,
   input  logic [127:0] texels,
@@ -15,6 +16,8 @@ module g2d_bilinear (
   logic [31:0] bottom_blend;
   logic [31:0] vertical_blend;
   logic [7:0]  held_fraction_v;
+  logic        horizontal_clock;
+  logic        vertical_clock;
 
   // horizontal pass, texels ordered t00, t10, t01, t11
   for (genvar c = 0; c < 4; c++) begin : g_channel
@@ -40,12 +43,26 @@ module g2d_bilinear (
     );
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_horizontal_gate (
+    .clk(clk),
+    .enable(load_horizontal),
+    .test_enable(test_clock_enable),
+    .gclk(horizontal_clock)
+  );
+
+  g2d_clock_gate u_vertical_gate (
+    .clk(clk),
+    .enable(load_vertical),
+    .test_enable(test_clock_enable),
+    .gclk(vertical_clock)
+  );
+
+  always_ff @(posedge horizontal_clock or negedge rst_n) begin
     if (!rst_n) begin
       top_row <= '0;
       bottom_row <= '0;
       held_fraction_v <= '0;
-    end else if (load_horizontal) begin
+    end else begin
       top_row <= top_blend;
       bottom_row <= bottom_blend;
       held_fraction_v <= fraction_v;
@@ -53,10 +70,10 @@ module g2d_bilinear (
   end
 
   // vertical pass
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge vertical_clock or negedge rst_n) begin
     if (!rst_n) begin
       texel <= '0;
-    end else if (load_vertical) begin
+    end else begin
       texel <= vertical_blend;
     end
   end

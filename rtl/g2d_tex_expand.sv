@@ -1,6 +1,7 @@
 module g2d_tex_expand (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_clock_enable,
   input  logic [3:0]  format,
   input  logic        in_valid,
   input  logic [31:0] in_raw,
@@ -34,24 +35,37 @@ module g2d_tex_expand (
   logic [31:0] merge_clut;
   logic [15:0] half;
   logic [7:0]  low_byte;
+  logic        read_clock;
+  logic        merge_clock;
 
   // palette lookup
   assign clut_read = in_valid && (format == I8 || format == AI44);
   assign clut_address = format == AI44 ? {4'h0, in_raw[3:0]} : in_raw[7:0];
 
+  g2d_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(test_clock_enable),
+    .gclk(read_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+    end else begin
+      read_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
       read_raw <= '0;
       read_index <= '0;
       read_last <= 1'b0;
     end else begin
-      read_valid <= in_valid;
-      if (in_valid) begin
-        read_raw <= in_raw;
-        read_index <= in_index;
-        read_last <= in_last;
-      end
+      read_raw <= in_raw;
+      read_index <= in_index;
+      read_last <= in_last;
     end
   end
 
@@ -59,18 +73,29 @@ module g2d_tex_expand (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
-      merge_raw <= '0;
-      merge_index <= '0;
-      merge_last <= 1'b0;
       merge_clut <= '0;
     end else begin
       merge_valid <= read_valid;
       merge_clut <= clut_data;
-      if (read_valid) begin
-        merge_raw <= read_raw;
-        merge_index <= read_index;
-        merge_last <= read_last;
-      end
+    end
+  end
+
+  g2d_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(test_clock_enable),
+    .gclk(merge_clock)
+  );
+
+  always_ff @(posedge merge_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_raw <= '0;
+      merge_index <= '0;
+      merge_last <= 1'b0;
+    end else begin
+      merge_raw <= read_raw;
+      merge_index <= read_index;
+      merge_last <= read_last;
     end
   end
 

@@ -1,6 +1,7 @@
 module g2d_tex_fill (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_clock_enable,
   input  logic        invalidate,
   input  logic [23:0] base,
   input  logic [15:0] stride,
@@ -59,8 +60,22 @@ module g2d_tex_fill (
   logic        position_behind;
   logic        position_kept;
   logic        position_row_end;
+  logic        restart_ready;
+  logic        stream_request;
+  logic        offset_clock;
+  logic        request_clock;
+  logic        stream_clock;
+  logic        words_clock;
+  logic        counter_clock;
+  logic        column_clock;
+  logic        row_clock;
+  logic        x_clock;
+  logic [3:0]  fifo_clock;
 
+  // every entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] fifo_word [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  fifo_write_pointer;
   logic [1:0]  fifo_read_pointer;
   logic [2:0]  fifo_count;
@@ -181,23 +196,32 @@ module g2d_tex_fill (
   assign segment_offset = {2'b00, line_segment, 4'h0} << texel_shift;
   assign row_product = line_row * stride;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(state == MULTIPLY),
+    .test_enable(test_clock_enable),
+    .gclk(offset_clock)
+  );
+
+  always_ff @(posedge offset_clock or negedge rst_n) begin
     if (!rst_n) begin
       row_offset <= '0;
       line_offset <= '0;
-    end else if (state == MULTIPLY) begin
+    end else begin
       row_offset <= row_product[23:0];
       line_offset <= segment_offset;
     end
   end
 
   // memory requests, one outstanding
+  assign restart_ready = state == RESTART && words_pending == '0 && !request_pending;
+
+  // compressed data comes four words at a time, and only into an empty buffer
+  assign stream_request = stream_rle && fifo_count == '0 && words_pending == '0 && !request_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
-      tf_req_addr <= '0;
-      tf_req_len <= '0;
-      stream_address <= '0;
       stream_stale <= 1'b1;
     end else begin
       if (tf_req_valid && tf_req_ready) begin
@@ -208,29 +232,66 @@ module g2d_tex_fill (
       end
       if (state == ADDRESS) begin
         request_pending <= 1'b1;
-        tf_req_addr <= base + row_offset + {12'h0, line_offset};
-        tf_req_len <= texel_bytes == 3'd1 ? 4'd3 : texel_bytes == 3'd2 ? 4'd7 : 4'd15;
-      end else if (state == RESTART && words_pending == '0 && !request_pending) begin
-        stream_address <= base;
+      end else if (restart_ready) begin
         stream_stale <= 1'b0;
-      end else if (stream_rle && fifo_count == '0 && words_pending == '0 && !request_pending) begin
-        // compressed data comes four words at a time, and only into an empty buffer
+      end else if (stream_request) begin
         request_pending <= 1'b1;
-        tf_req_addr <= stream_address;
-        tf_req_len <= 4'd3;
-        stream_address <= stream_address + 24'd16;
       end
+    end
+  end
+
+  g2d_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(state == ADDRESS || stream_request),
+    .test_enable(test_clock_enable),
+    .gclk(request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tf_req_addr <= '0;
+      tf_req_len <= '0;
+    end else if (state == ADDRESS) begin
+      tf_req_addr <= base + row_offset + {12'h0, line_offset};
+      tf_req_len <= texel_bytes == 3'd1 ? 4'd3 : texel_bytes == 3'd2 ? 4'd7 : 4'd15;
+    end else begin
+      tf_req_addr <= stream_address;
+      tf_req_len <= 4'd3;
+    end
+  end
+
+  g2d_clock_gate u_stream_gate (
+    .clk(clk),
+    .enable(restart_ready || stream_request),
+    .test_enable(test_clock_enable),
+    .gclk(stream_clock)
+  );
+
+  always_ff @(posedge stream_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_address <= '0;
+    end else if (restart_ready) begin
+      stream_address <= base;
+    end else begin
+      stream_address <= stream_address + 24'd16;
     end
   end
 
   assign tf_req_valid = request_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_words_gate (
+    .clk(clk),
+    .enable(tf_req_valid && tf_req_ready || tf_rdata_valid),
+    .test_enable(test_clock_enable),
+    .gclk(words_clock)
+  );
+
+  always_ff @(posedge words_clock or negedge rst_n) begin
     if (!rst_n) begin
       words_pending <= '0;
     end else if (tf_req_valid && tf_req_ready) begin
       words_pending <= {1'b0, tf_req_len} + 5'd1;
-    end else if (tf_rdata_valid) begin
+    end else begin
       words_pending <= words_pending - 5'd1;
     end
   end
@@ -246,13 +307,20 @@ module g2d_tex_fill (
   assign byte_advance = stream_rle ? decoder_byte_take : plain_take;
   assign fifo_pop = byte_advance && byte_index + byte_step == 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+  for (genvar i = 0; i < 4; i++) begin : g_fifo
+    g2d_clock_gate u_fifo_gate (
+      .clk(clk),
+      .enable(fifo_push && fifo_write_pointer == 2'(i)),
+      .test_enable(test_clock_enable),
+      .gclk(fifo_clock[i])
+    );
+
+    always_ff @(posedge fifo_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
         fifo_word[i] <= '0;
+      end else begin
+        fifo_word[i] <= tf_rdata;
       end
-    end else if (fifo_push) begin
-      fifo_word[fifo_write_pointer] <= tf_rdata;
     end
   end
 
@@ -301,12 +369,19 @@ module g2d_tex_fill (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(state == ADDRESS || plain_take),
+    .test_enable(test_clock_enable),
+    .gclk(counter_clock)
+  );
+
+  always_ff @(posedge counter_clock or negedge rst_n) begin
     if (!rst_n) begin
       plain_counter <= '0;
     end else if (state == ADDRESS) begin
       plain_counter <= '0;
-    end else if (plain_take) begin
+    end else begin
       plain_counter <= plain_counter + 4'd1;
     end
   end
@@ -318,6 +393,7 @@ module g2d_tex_fill (
   g2d_rle_decoder u_rle_decoder (
     .clk(clk),
     .rst_n(rst_n),
+    .test_clock_enable(test_clock_enable),
     .clear(decoder_clear),
     .texel_bytes(texel_bytes),
     .byte_valid(stream_rle && head_valid),
@@ -328,20 +404,37 @@ module g2d_tex_fill (
     .texel_take(decoder_texel_take)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(decoder_clear || decoder_texel_take),
+    .test_enable(test_clock_enable),
+    .gclk(column_clock)
+  );
+
+  g2d_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(decoder_clear || decoder_texel_take && position_row_end),
+    .test_enable(test_clock_enable),
+    .gclk(row_clock)
+  );
+
+  always_ff @(posedge column_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      position_column <= '0;
+    end else if (decoder_clear || position_row_end) begin
+      position_column <= '0;
+    end else begin
+      position_column <= position_column + 10'd1;
+    end
+  end
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
     if (!rst_n) begin
       position_row <= '0;
-      position_column <= '0;
     end else if (decoder_clear) begin
       position_row <= '0;
-      position_column <= '0;
-    end else if (decoder_texel_take) begin
-      if (position_row_end) begin
-        position_row <= position_row + 11'd1;
-        position_column <= '0;
-      end else begin
-        position_column <= position_column + 10'd1;
-      end
+    end else begin
+      position_row <= position_row + 11'd1;
     end
   end
 
@@ -363,22 +456,34 @@ module g2d_tex_fill (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
+    end else begin
+      x_valid <= emit_valid;
+    end
+  end
+
+  g2d_clock_gate u_x_gate (
+    .clk(clk),
+    .enable(emit_valid),
+    .test_enable(test_clock_enable),
+    .gclk(x_clock)
+  );
+
+  always_ff @(posedge x_clock or negedge rst_n) begin
+    if (!rst_n) begin
       x_raw <= '0;
       x_index <= '0;
       x_last <= 1'b0;
     end else begin
-      x_valid <= emit_valid;
-      if (emit_valid) begin
-        x_raw <= emit_raw;
-        x_index <= emit_index;
-        x_last <= emit_last;
-      end
+      x_raw <= emit_raw;
+      x_index <= emit_index;
+      x_last <= emit_last;
     end
   end
 
   g2d_tex_expand u_expand (
     .clk(clk),
     .rst_n(rst_n),
+    .test_clock_enable(test_clock_enable),
     .format(format),
     .in_valid(x_valid),
     .in_raw(x_raw),

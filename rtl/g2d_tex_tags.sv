@@ -1,6 +1,7 @@
 module g2d_tex_tags (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_clock_enable,
   input  logic       invalidate,
   input  logic       clear_valid,
   input  logic [5:0] clear_set,
@@ -15,7 +16,11 @@ module g2d_tex_tags (
 );
 
   logic [63:0] line_valid;
+  // every entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [9:0]  line_tag [64];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [63:0] line_clock;
   logic [10:0] row0_entry [4];
   logic [10:0] row1_entry [4];
   logic [10:0] entry00;
@@ -39,13 +44,21 @@ module g2d_tex_tags (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 64; i++) begin
+  // one clock gate per tag entry
+  for (genvar i = 0; i < 64; i++) begin : g_line
+    g2d_clock_gate u_line_gate (
+      .clk(clk),
+      .enable(write_valid && write_set == 6'(i)),
+      .test_enable(test_clock_enable),
+      .gclk(line_clock[i])
+    );
+
+    always_ff @(posedge line_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
         line_tag[i] <= '0;
+      end else begin
+        line_tag[i] <= write_tag;
       end
-    end else if (write_valid) begin
-      line_tag[write_set] <= write_tag;
     end
   end
 

@@ -47,6 +47,15 @@ module g2d_texture (
 
   logic        gated_clock;
   logic        clock_enable;
+  logic [8:0]  shadow_clock;
+  logic        base_clock;
+  logic        format_clock;
+  logic        size_clock;
+  logic        t3_clock;
+  logic        filter_clock;
+  logic        t4_clock;
+  logic        t5_clock;
+  logic        t6_clock;
 
   logic [31:0] shadow_u0;
   logic [31:0] shadow_v0;
@@ -219,65 +228,143 @@ module g2d_texture (
     .gclk(gated_clock)
   );
 
-  // shadow registers
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  // shadow registers, one clock gate per address
+  localparam logic [7:0] SHADOW_ADDRESS [9] = '{8'h30, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h38, 8'h39, 8'h3b};
+
+  for (genvar a = 0; a < 9; a++) begin : g_shadow
+    g2d_clock_gate u_shadow_gate (
+      .clk(gated_clock),
+      .enable(cfg_we && cfg_addr == SHADOW_ADDRESS[a]),
+      .test_enable(test_clock_enable),
+      .gclk(shadow_clock[a])
+    );
+  end
+
+  always_ff @(posedge shadow_clock[0] or negedge rst_n) begin
     if (!rst_n) begin
       shadow_u0 <= '0;
+    end else begin
+      shadow_u0 <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge shadow_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_v0 <= '0;
+    end else begin
+      shadow_v0 <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge shadow_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_dudx <= '0;
+    end else begin
+      shadow_dudx <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge shadow_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_dvdx <= '0;
+    end else begin
+      shadow_dvdx <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge shadow_clock[4] or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_dudy <= '0;
+    end else begin
+      shadow_dudy <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge shadow_clock[5] or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_dvdy <= '0;
+    end else begin
+      shadow_dvdy <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge shadow_clock[6] or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_control <= '0;
+    end else begin
+      shadow_control <= cfg_wdata[2:0];
+    end
+  end
+
+  always_ff @(posedge shadow_clock[7] or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_const_color <= '0;
+    end else begin
+      shadow_const_color <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge shadow_clock[8] or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_color_key <= '0;
-    end else if (cfg_we) begin
-      case (cfg_addr)
-        8'h30: shadow_u0 <= cfg_wdata;
-        8'h31: shadow_v0 <= cfg_wdata;
-        8'h32: shadow_dudx <= cfg_wdata;
-        8'h33: shadow_dvdx <= cfg_wdata;
-        8'h34: shadow_dudy <= cfg_wdata;
-        8'h35: shadow_dvdy <= cfg_wdata;
-        8'h38: shadow_control <= cfg_wdata[2:0];
-        8'h39: shadow_const_color <= cfg_wdata;
-        8'h3b: shadow_color_key <= cfg_wdata[23:0];
-        default: begin
-        end
-      endcase
+    end else begin
+      shadow_color_key <= cfg_wdata[23:0];
     end
   end
 
   // texture descriptor, written only while the unit is idle
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  g2d_clock_gate u_base_gate (
+    .clk(gated_clock),
+    .enable(cfg_we && cfg_addr == 8'h50),
+    .test_enable(test_clock_enable),
+    .gclk(base_clock)
+  );
+
+  g2d_clock_gate u_format_gate (
+    .clk(gated_clock),
+    .enable(cfg_we && cfg_addr == 8'h51),
+    .test_enable(test_clock_enable),
+    .gclk(format_clock)
+  );
+
+  g2d_clock_gate u_size_gate (
+    .clk(gated_clock),
+    .enable(cfg_we && cfg_addr == 8'h52),
+    .test_enable(test_clock_enable),
+    .gclk(size_clock)
+  );
+
+  always_ff @(posedge base_clock or negedge rst_n) begin
     if (!rst_n) begin
       texture_base <= '0;
+    end else begin
+      texture_base <= cfg_wdata[23:0];
+    end
+  end
+
+  always_ff @(posedge format_clock or negedge rst_n) begin
+    if (!rst_n) begin
       texture_stride <= '0;
       texture_format <= '0;
       texture_rle <= 1'b0;
       texture_wrap_u <= 1'b0;
       texture_wrap_v <= 1'b0;
+    end else begin
+      texture_stride <= cfg_wdata[15:0];
+      texture_format <= cfg_wdata[19:16];
+      texture_rle <= cfg_wdata[20];
+      texture_wrap_u <= cfg_wdata[21];
+      texture_wrap_v <= cfg_wdata[22];
+    end
+  end
+
+  always_ff @(posedge size_clock or negedge rst_n) begin
+    if (!rst_n) begin
       width_m1 <= '0;
       height_m1 <= '0;
-    end else if (cfg_we) begin
-      case (cfg_addr)
-        8'h50: begin
-          texture_base <= cfg_wdata[23:0];
-        end
-        8'h51: begin
-          texture_stride <= cfg_wdata[15:0];
-          texture_format <= cfg_wdata[19:16];
-          texture_rle <= cfg_wdata[20];
-          texture_wrap_u <= cfg_wdata[21];
-          texture_wrap_v <= cfg_wdata[22];
-        end
-        8'h52: begin
-          width_m1 <= cfg_wdata[9:0];
-          height_m1 <= cfg_wdata[25:16];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      width_m1 <= cfg_wdata[9:0];
+      height_m1 <= cfg_wdata[25:16];
     end
   end
 
@@ -437,6 +524,7 @@ module g2d_texture (
   g2d_tex_tags u_tags (
     .clk(gated_clock),
     .rst_n(rst_n),
+    .test_clock_enable(test_clock_enable),
     .invalidate(tex_invalidate),
     .clear_valid(fill_tag_clear),
     .clear_set(fill_tag_clear_set),
@@ -614,7 +702,14 @@ module g2d_texture (
     end
   end
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  g2d_clock_gate u_t3_gate (
+    .clk(gated_clock),
+    .enable(ready_t3 && t1_valid),
+    .test_enable(test_clock_enable),
+    .gclk(t3_clock)
+  );
+
+  always_ff @(posedge t3_clock or negedge rst_n) begin
     if (!rst_n) begin
       t3_setup <= 1'b0;
       t3_last <= 1'b0;
@@ -628,7 +723,7 @@ module g2d_texture (
       t3_fv <= '0;
       t3_select <= '0;
       t3_bank <= '0;
-    end else if (ready_t3 && t1_valid) begin
+    end else begin
       t3_setup <= t1_setup;
       t3_last <= t1_last;
       t3_x <= t1_x;
@@ -657,11 +752,18 @@ module g2d_texture (
     .texels(crossbar_texels)
   );
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  g2d_clock_gate u_filter_gate (
+    .clk(gated_clock),
+    .enable(ready_t4 && t3_valid && t3_setup),
+    .test_enable(test_clock_enable),
+    .gclk(filter_clock)
+  );
+
+  always_ff @(posedge filter_clock or negedge rst_n) begin
     if (!rst_n) begin
       filter_const_color <= '0;
       filter_color_key <= '0;
-    end else if (ready_t4 && t3_valid && t3_setup) begin
+    end else begin
       filter_const_color <= primitive_const_color;
       filter_color_key <= primitive_color_key;
     end
@@ -675,7 +777,14 @@ module g2d_texture (
     end
   end
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  g2d_clock_gate u_t4_gate (
+    .clk(gated_clock),
+    .enable(ready_t4 && t3_valid),
+    .test_enable(test_clock_enable),
+    .gclk(t4_clock)
+  );
+
+  always_ff @(posedge t4_clock or negedge rst_n) begin
     if (!rst_n) begin
       t4_setup <= 1'b0;
       t4_last <= 1'b0;
@@ -685,7 +794,7 @@ module g2d_texture (
       t4_fu <= '0;
       t4_fv <= '0;
       t4_texels <= '0;
-    end else if (ready_t4 && t3_valid) begin
+    end else begin
       t4_setup <= t3_setup;
       t4_last <= t3_last;
       t4_x <= t3_x;
@@ -701,6 +810,7 @@ module g2d_texture (
   g2d_bilinear u_bilinear (
     .clk(gated_clock),
     .rst_n(rst_n),
+    .test_clock_enable(test_clock_enable),
     .load_horizontal(ready_t5 && t4_valid),
     .load_vertical(ready_t6 && t5_valid),
     .texels(t4_texels),
@@ -723,14 +833,28 @@ module g2d_texture (
     end
   end
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  g2d_clock_gate u_t5_gate (
+    .clk(gated_clock),
+    .enable(ready_t5 && t4_valid),
+    .test_enable(test_clock_enable),
+    .gclk(t5_clock)
+  );
+
+  g2d_clock_gate u_t6_gate (
+    .clk(gated_clock),
+    .enable(ready_t6 && t5_valid),
+    .test_enable(test_clock_enable),
+    .gclk(t6_clock)
+  );
+
+  always_ff @(posedge t5_clock or negedge rst_n) begin
     if (!rst_n) begin
       t5_setup <= 1'b0;
       t5_last <= 1'b0;
       t5_x <= '0;
       t5_y <= '0;
       t5_coverage <= '0;
-    end else if (ready_t5 && t4_valid) begin
+    end else begin
       t5_setup <= t4_setup;
       t5_last <= t4_last;
       t5_x <= t4_x;
@@ -739,14 +863,14 @@ module g2d_texture (
     end
   end
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  always_ff @(posedge t6_clock or negedge rst_n) begin
     if (!rst_n) begin
       t6_setup <= 1'b0;
       t6_last <= 1'b0;
       t6_x <= '0;
       t6_y <= '0;
       t6_coverage <= '0;
-    end else if (ready_t6 && t5_valid) begin
+    end else begin
       t6_setup <= t5_setup;
       t6_last <= t5_last;
       t6_x <= t5_x;
@@ -766,6 +890,7 @@ module g2d_texture (
   g2d_tex_fill u_fill (
     .clk(gated_clock),
     .rst_n(rst_n),
+    .test_clock_enable(test_clock_enable),
     .invalidate(tex_invalidate),
     .base(texture_base),
     .stride(texture_stride),
