@@ -48,6 +48,13 @@ module g2d_blend (
   localparam logic [7:0] FB_FORMAT = 8'h3d;
 
   logic gated_clock;
+  logic pixel_ctrl_clock;
+  logic const_alpha_clock;
+  logic fb_base_clock;
+  logic fb_format_clock;
+  logic active_clock;
+  logic pipe_clock;
+  logic m1_clock;
   logic clock_enable;
   logic config_write;
   logic busy;
@@ -229,38 +236,86 @@ module g2d_blend (
     .out_data  ({item_setup, item_x, item_y, item_coverage, item_texel})
   );
 
-  // per-primitive registers
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  // per-primitive registers, one clock gate per address
+  g2d_clock_gate u_pixel_ctrl_gate (
+    .clk         (gated_clock),
+    .enable      (cfg_we && cfg_addr == PIXEL_CTRL),
+    .test_enable (test_clock_enable),
+    .gclk        (pixel_ctrl_clock)
+  );
+
+  g2d_clock_gate u_const_alpha_gate (
+    .clk         (gated_clock),
+    .enable      (cfg_we && cfg_addr == CONST_ALPHA),
+    .test_enable (test_clock_enable),
+    .gclk        (const_alpha_clock)
+  );
+
+  g2d_clock_gate u_fb_base_gate (
+    .clk         (gated_clock),
+    .enable      (cfg_we && cfg_addr == FB_BASE),
+    .test_enable (test_clock_enable),
+    .gclk        (fb_base_clock)
+  );
+
+  g2d_clock_gate u_fb_format_gate (
+    .clk         (gated_clock),
+    .enable      (cfg_we && cfg_addr == FB_FORMAT),
+    .test_enable (test_clock_enable),
+    .gclk        (fb_format_clock)
+  );
+
+  always_ff @(posedge pixel_ctrl_clock or negedge rst_n) begin
     if (!rst_n) begin
       shadow_factors <= '0;
+    end else begin
+      shadow_factors <= {cfg_wdata[18:16], cfg_wdata[14:12], cfg_wdata[10:8], cfg_wdata[6:4]};
+    end
+  end
+
+  always_ff @(posedge const_alpha_clock or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_constant_alpha <= '0;
+    end else begin
+      shadow_constant_alpha <= cfg_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge fb_base_clock or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_base <= '0;
+    end else begin
+      shadow_base <= cfg_wdata[23:0];
+    end
+  end
+
+  always_ff @(posedge fb_format_clock or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_stride <= '0;
       shadow_format_argb <= 1'b0;
-    end else if (cfg_we) begin
-      case (cfg_addr)
-        PIXEL_CTRL: shadow_factors <= {cfg_wdata[18:16], cfg_wdata[14:12], cfg_wdata[10:8], cfg_wdata[6:4]};
-        CONST_ALPHA: shadow_constant_alpha <= cfg_wdata[7:0];
-        FB_BASE: shadow_base <= cfg_wdata[23:0];
-        FB_FORMAT: begin
-          shadow_stride <= cfg_wdata[15:0];
-          shadow_format_argb <= cfg_wdata[16];
-        end
-        default: ;
-      endcase
+    end else begin
+      shadow_stride <= cfg_wdata[15:0];
+      shadow_format_argb <= cfg_wdata[16];
     end
   end
 
   assign item_taken = item_valid && item_ready;
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  g2d_clock_gate u_active_gate (
+    .clk         (gated_clock),
+    .enable      (item_taken && item_setup),
+    .test_enable (test_clock_enable),
+    .gclk        (active_clock)
+  );
+
+  always_ff @(posedge active_clock or negedge rst_n) begin
     if (!rst_n) begin
       active_factors <= '0;
       active_constant_alpha <= '0;
       active_base <= '0;
       active_stride <= '0;
       active_format_argb <= 1'b0;
-    end else if (item_taken && item_setup) begin
+    end else begin
       active_factors <= shadow_factors;
       active_constant_alpha <= shadow_constant_alpha;
       active_base <= shadow_base;
@@ -290,7 +345,14 @@ module g2d_blend (
     .product (texel_coverage_alpha)
   );
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  g2d_clock_gate u_pipe_gate (
+    .clk         (gated_clock),
+    .enable      (advance),
+    .test_enable (test_clock_enable),
+    .gclk        (pipe_clock)
+  );
+
+  always_ff @(posedge pipe_clock or negedge rst_n) begin
     if (!rst_n) begin
       b0_pixel <= 1'b0;
       b0_setup <= 1'b0;
@@ -301,7 +363,7 @@ module g2d_blend (
       b0_format_argb <= 1'b0;
       b0_factors <= '0;
       b0_constant_alpha <= '0;
-    end else if (advance) begin
+    end else begin
       b0_pixel <= item_taken && !item_setup;
       b0_setup <= item_taken && item_setup;
       b0_row_offset <= row_offset[23:0];
@@ -321,7 +383,7 @@ module g2d_blend (
     .product (source_alpha)
   );
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  always_ff @(posedge pipe_clock or negedge rst_n) begin
     if (!rst_n) begin
       b1_pixel <= 1'b0;
       b1_setup <= 1'b0;
@@ -331,7 +393,7 @@ module g2d_blend (
       b1_format_argb <= 1'b0;
       b1_factors <= '0;
       b1_constant_alpha <= '0;
-    end else if (advance) begin
+    end else begin
       b1_pixel <= b0_pixel;
       b1_setup <= b0_setup;
       b1_address <= b0_row_offset + b0_column_address;
@@ -345,22 +407,23 @@ module g2d_blend (
 
   // T: tag lookup on the B1 register, one stage ahead of the read
   g2d_fb_tags u_tags (
-    .clk            (gated_clock),
-    .rst_n          (rst_n),
-    .lookup_set     (lookup_set),
-    .lookup_tag     (lookup_tag),
-    .lookup_valid   (lookup_valid),
-    .lookup_dirty   (lookup_dirty),
-    .lookup_lru     (lookup_lru),
-    .touch          (tag_touch),
-    .touch_set      (b1_address[9:5]),
-    .touch_way      (way_hit[1]),
-    .install        (install),
-    .clean          (clean),
-    .update_set     (update_set),
-    .update_way     (update_way),
-    .install_tag    (install_tag),
-    .invalidate_all (invalidate_all)
+    .clk               (gated_clock),
+    .rst_n             (rst_n),
+    .test_clock_enable (test_clock_enable),
+    .lookup_set        (lookup_set),
+    .lookup_tag        (lookup_tag),
+    .lookup_valid      (lookup_valid),
+    .lookup_dirty      (lookup_dirty),
+    .lookup_lru        (lookup_lru),
+    .touch             (tag_touch),
+    .touch_set         (b1_address[9:5]),
+    .touch_way         (way_hit[1]),
+    .install           (install),
+    .clean             (clean),
+    .update_set        (update_set),
+    .update_way        (update_way),
+    .install_tag       (install_tag),
+    .invalidate_all    (invalidate_all)
   );
 
   for (genvar way = 0; way < 2; way++) begin : g_hit
@@ -390,7 +453,14 @@ module g2d_blend (
   assign m1_go = m1_setup || m1_pixel && !m1_hold;
   assign m1_read = m1_pixel && !m1_hold && !m1_bypass;
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  g2d_clock_gate u_m1_gate (
+    .clk         (gated_clock),
+    .enable      (m1_free),
+    .test_enable (test_clock_enable),
+    .gclk        (m1_clock)
+  );
+
+  always_ff @(posedge m1_clock or negedge rst_n) begin
     if (!rst_n) begin
       m1_pixel <= 1'b0;
       m1_setup <= 1'b0;
@@ -402,7 +472,7 @@ module g2d_blend (
       m1_color <= '0;
       m1_factors <= '0;
       m1_constant_alpha <= '0;
-    end else if (m1_free) begin
+    end else begin
       m1_pixel <= b1_pixel && tag_go;
       m1_setup <= b1_setup && tag_go;
       m1_way <= way_hit[1];
@@ -511,12 +581,24 @@ module g2d_blend (
   end
 
   for (genvar way = 0; way < 2; way++) begin : g_read_register
-    always_ff @(posedge gated_clock or negedge rst_n) begin
+    logic bypass;
+    logic read_register_clock;
+
+    assign bypass = m2_pixel && m2_bypass && m2_way == way;
+
+    g2d_clock_gate u_read_register_gate (
+      .clk         (gated_clock),
+      .enable      (bypass || read_done[way]),
+      .test_enable (test_clock_enable),
+      .gclk        (read_register_clock)
+    );
+
+    always_ff @(posedge read_register_clock or negedge rst_n) begin
       if (!rst_n) begin
         read_register[way] <= '0;
-      end else if (m2_pixel && m2_bypass && m2_way == way) begin
+      end else if (bypass) begin
         read_register[way] <= m6_data;
-      end else if (read_done[way]) begin
+      end else begin
         read_register[way] <= read_data[way];
       end
     end
@@ -583,45 +665,46 @@ module g2d_blend (
   assign pipeline_empty = stages_empty && !item_valid && !(b0_pixel || b0_setup || b1_pixel || b1_setup);
 
   g2d_fb_control u_control (
-    .clk              (gated_clock),
-    .rst_n            (rst_n),
-    .miss             (tag_miss && stages_empty),
-    .miss_tag         (b1_address[23:10]),
-    .miss_set         (b1_address[9:5]),
-    .pipeline_empty   (pipeline_empty),
-    .flush_valid      (flush_valid),
-    .flush_invalidate (flush_invalidate),
-    .flush_start      (flush_start),
-    .flush_done       (flush_done),
-    .busy             (control_busy),
-    .flushing         (flushing),
-    .lookup_set       (lookup_set),
-    .lookup_tag       (lookup_tag),
-    .lookup_valid     (lookup_valid),
-    .lookup_dirty     (lookup_dirty),
-    .lookup_lru       (lookup_lru),
-    .install          (install),
-    .clean            (clean),
-    .update_set       (update_set),
-    .update_way       (update_way),
-    .install_tag      (install_tag),
-    .invalidate_all   (invalidate_all),
-    .read_enable      (control_read),
-    .line_way         (line_way),
-    .read_address     (control_read_address),
-    .fill_write       (fill_write),
-    .fill_address     (fill_address),
-    .fill_data        (fill_data),
-    .fb_req_valid     (fb_req_valid),
-    .fb_req_ready     (fb_req_ready),
-    .fb_req_write     (fb_req_write),
-    .fb_req_addr      (fb_req_addr),
-    .fb_req_len       (fb_req_len),
-    .fb_wmask         (fb_wmask),
-    .fb_wdata_pop     (fb_wdata_pop),
-    .fb_rdata_valid   (fb_rdata_valid),
-    .fb_rdata         (fb_rdata),
-    .fb_wr_done       (fb_wr_done)
+    .clk               (gated_clock),
+    .rst_n             (rst_n),
+    .test_clock_enable (test_clock_enable),
+    .miss              (tag_miss && stages_empty),
+    .miss_tag          (b1_address[23:10]),
+    .miss_set          (b1_address[9:5]),
+    .pipeline_empty    (pipeline_empty),
+    .flush_valid       (flush_valid),
+    .flush_invalidate  (flush_invalidate),
+    .flush_start       (flush_start),
+    .flush_done        (flush_done),
+    .busy              (control_busy),
+    .flushing          (flushing),
+    .lookup_set        (lookup_set),
+    .lookup_tag        (lookup_tag),
+    .lookup_valid      (lookup_valid),
+    .lookup_dirty      (lookup_dirty),
+    .lookup_lru        (lookup_lru),
+    .install           (install),
+    .clean             (clean),
+    .update_set        (update_set),
+    .update_way        (update_way),
+    .install_tag       (install_tag),
+    .invalidate_all    (invalidate_all),
+    .read_enable       (control_read),
+    .line_way          (line_way),
+    .read_address      (control_read_address),
+    .fill_write        (fill_write),
+    .fill_address      (fill_address),
+    .fill_data         (fill_data),
+    .fb_req_valid      (fb_req_valid),
+    .fb_req_ready      (fb_req_ready),
+    .fb_req_write      (fb_req_write),
+    .fb_req_addr       (fb_req_addr),
+    .fb_req_len        (fb_req_len),
+    .fb_wmask          (fb_wmask),
+    .fb_wdata_pop      (fb_wdata_pop),
+    .fb_rdata_valid    (fb_rdata_valid),
+    .fb_rdata          (fb_rdata),
+    .fb_wr_done        (fb_wr_done)
   );
 
   assign fb_wdata = read_register[line_way];

@@ -1,6 +1,7 @@
 module g2d_fb_control (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_clock_enable,
 
   input  logic             miss,
   input  logic [13:0]      miss_tag,
@@ -67,6 +68,9 @@ module g2d_fb_control (
   logic [2:0]  word;
   logic        victim_way;
   logic        scan_last;
+  logic        line_clock;
+  logic        fill_tag_clock;
+  logic        fill_clock;
 
   assign victim_way = !lookup_valid[0] ? 1'b0 : !lookup_valid[1] ? 1'b1 : lookup_lru;
   assign scan_last = scan_index == 6'd63;
@@ -80,25 +84,56 @@ module g2d_fb_control (
     endcase
   end
 
+  // line and tags taken on a miss or at each scan step
+  g2d_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && miss || state == SCAN),
+    .test_enable (test_clock_enable),
+    .gclk        (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      line_set <= '0;
+      line_way <= 1'b0;
+      victim_tag <= '0;
+    end else if (state == SCAN) begin
+      line_set <= scan_index[5:1];
+      line_way <= scan_index[0];
+      victim_tag <= lookup_tag[scan_index[0]];
+    end else begin
+      line_set <= miss_set;
+      line_way <= victim_way;
+      victim_tag <= lookup_tag[victim_way];
+    end
+  end
+
+  g2d_clock_gate u_fill_tag_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && miss),
+    .test_enable (test_clock_enable),
+    .gclk        (fill_tag_clock)
+  );
+
+  always_ff @(posedge fill_tag_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_tag <= '0;
+    end else begin
+      fill_tag <= miss_tag;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       flush_mode <= 1'b0;
       scan_index <= '0;
-      line_set <= '0;
-      line_way <= 1'b0;
-      victim_tag <= '0;
-      fill_tag <= '0;
       word <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (miss) begin
             flush_mode <= 1'b0;
-            line_set <= miss_set;
-            line_way <= victim_way;
-            victim_tag <= lookup_tag[victim_way];
-            fill_tag <= miss_tag;
             if (lookup_valid[victim_way] && lookup_dirty[victim_way]) begin
               state <= WRITE_BACK_READ;
             end else begin
@@ -112,9 +147,6 @@ module g2d_fb_control (
         end
 
         SCAN: begin
-          line_set <= scan_index[5:1];
-          line_way <= scan_index[0];
-          victim_tag <= lookup_tag[scan_index[0]];
           if (lookup_valid[scan_index[0]] && lookup_dirty[scan_index[0]]) begin
             state <= WRITE_BACK_READ;
           end else if (scan_last) begin
@@ -234,14 +266,25 @@ module g2d_fb_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_write <= 1'b0;
+    end else begin
+      fill_write <= state == FILL_DATA && fb_rdata_valid;
+    end
+  end
+
+  g2d_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (state == FILL_DATA && fb_rdata_valid),
+    .test_enable (test_clock_enable),
+    .gclk        (fill_clock)
+  );
+
+  always_ff @(posedge fill_clock or negedge rst_n) begin
+    if (!rst_n) begin
       fill_address <= '0;
       fill_data <= '0;
     end else begin
-      fill_write <= state == FILL_DATA && fb_rdata_valid;
-      if (state == FILL_DATA && fb_rdata_valid) begin
-        fill_address <= {line_set, word};
-        fill_data <= fb_rdata;
-      end
+      fill_address <= {line_set, word};
+      fill_data <= fb_rdata;
     end
   end
 

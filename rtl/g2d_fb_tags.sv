@@ -1,6 +1,7 @@
 module g2d_fb_tags (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_clock_enable,
 
   input  logic [4:0]      lookup_set,
   output logic [1:0][13:0] lookup_tag,
@@ -38,14 +39,22 @@ module g2d_fb_tags (
     for (genvar set = 0; set < 32; set++) begin : g_set
       logic updated;
       logic touched;
+      logic tag_clock;
 
       assign updated = update_way == way && update_set == set;
       assign touched = touch && touch_way == way && touch_set == set;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      g2d_clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (install && updated),
+        .test_enable (test_clock_enable),
+        .gclk        (tag_clock)
+      );
+
+      always_ff @(posedge tag_clock or negedge rst_n) begin
         if (!rst_n) begin
           tag[way][set] <= '0;
-        end else if (install && updated) begin
+        end else begin
           tag[way][set] <= install_tag;
         end
       end
