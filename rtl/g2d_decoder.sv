@@ -1,6 +1,7 @@
 module g2d_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_clock_enable,
 
   input  logic        word_valid,
   input  logic [31:0] word,
@@ -82,6 +83,18 @@ module g2d_decoder (
   logic        draw_accepted;
   logic [7:0]  opcode;
   logic        word_take;
+  logic        header_take;
+  logic        burst_start;
+  logic        address_load;
+  logic        count_load;
+  logic        operation_clock;
+  logic        address_clock;
+  logic        count_clock;
+  logic        step_clock;
+  logic        burst_clock;
+  logic        cfg_clock;
+  logic        clut_clock;
+  logic        request_clock;
 
   assign opcode = word[31:24];
   assign draw_accepted = draw_valid && draw_ready;
@@ -129,25 +142,14 @@ module g2d_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_HEADER;
-      operation <= OP_NOP;
-      count <= '0;
-      address <= '0;
-      burst_left <= '0;
-      step <= 7'd1;
       write_done <= 1'b0;
       cfg_we <= 1'b0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
       clut_we <= 1'b0;
-      clut_addr <= '0;
-      clut_wdata <= '0;
       draw_valid <= 1'b0;
       tex_invalidate <= 1'b0;
       flush_valid <= 1'b0;
       flush_invalidate <= 1'b0;
       mw_req_valid <= 1'b0;
-      mw_req_addr <= '0;
-      mw_req_len <= '0;
       irq_set <= 1'b0;
       bad_packet <= 1'b0;
     end else begin
@@ -161,34 +163,16 @@ module g2d_decoder (
       case (state)
         STATE_HEADER: begin
           if (word_valid) begin
-            operation <= opcode;
-            step <= 7'd1;
             case (opcode)
               OP_NOP: begin
               end
               OP_REG: begin
-                count <= {8'd0, word[23:16]};
-                address <= {16'd0, word[7:0]};
                 if (word[23:16] != '0) state <= STATE_REG_WAIT;
               end
               OP_DRAW: begin
                 state <= STATE_DRAW;
               end
-              OP_TEX_SETUP: begin
-                count <= 16'd3;
-                address <= {15'd0, DESCRIPTOR_BASE};
-                state <= STATE_BARRIER;
-              end
-              OP_CLUT_LOAD: begin
-                count <= {7'd0, word[16:8]};
-                address <= {16'd0, word[7:0]};
-                state <= STATE_BARRIER;
-              end
-              OP_FLUSH, OP_IRQ: begin
-                state <= STATE_BARRIER;
-              end
-              OP_MEM_WRITE: begin
-                count <= word[15:0];
+              OP_TEX_SETUP, OP_CLUT_LOAD, OP_FLUSH, OP_IRQ, OP_MEM_WRITE: begin
                 state <= STATE_BARRIER;
               end
               default: begin
@@ -208,10 +192,6 @@ module g2d_decoder (
             if (operation == OP_TEX_SETUP || address[8:0] < DESCRIPTOR_BASE) begin
               cfg_we <= 1'b1;
             end
-            cfg_addr <= address[7:0];
-            cfg_wdata <= word;
-            address <= address + 24'(step);
-            count <= count - 16'd1;
             if (count == 16'd1) state <= (operation == OP_TEX_SETUP) ? STATE_INVALIDATE : STATE_HEADER;
           end
         end
@@ -247,10 +227,6 @@ module g2d_decoder (
         STATE_CLUT: begin
           if (word_valid) begin
             clut_we <= 1'b1;
-            clut_addr <= address[7:0];
-            clut_wdata <= word;
-            address <= address + 24'(step);
-            count <= count - 16'd1;
             if (count == 16'd1) state <= STATE_INVALIDATE;
           end
         end
@@ -270,7 +246,6 @@ module g2d_decoder (
         // MEM_WRITE: address word, then a flush that also invalidates
         STATE_MW_ADDRESS: begin
           if (word_valid) begin
-            address <= {word[23:2], 2'd0};
             flush_valid <= 1'b1;
             flush_invalidate <= 1'b1;
             state <= STATE_FLUSH;
@@ -284,10 +259,6 @@ module g2d_decoder (
             state <= STATE_HEADER;
           end else if (word_valid && (available_words >= 9'(burst))) begin
             mw_req_valid <= 1'b1;
-            mw_req_addr <= address;
-            mw_req_len <= 4'(burst - 5'd1);
-            burst_left <= burst;
-            step <= {burst, 2'd0};
             state <= STATE_MW_REQUEST;
           end
         end
@@ -302,19 +273,193 @@ module g2d_decoder (
 
         STATE_MW_DATA: begin
           if (mw_wdata_pop) begin
-            burst_left <= burst_left - 5'd1;
             if (burst_left == 5'd1) state <= STATE_MW_DONE;
           end
         end
 
         default: begin
           if (write_done || mw_wr_done) begin
-            address <= address + 24'(step);
-            count <= count - 16'(step[6:2]);
             state <= STATE_MW_WAIT;
           end
         end
       endcase
+    end
+  end
+
+  // register groups, each loaded under its own clock gate
+  assign header_take = (state == STATE_HEADER) && word_valid;
+  assign burst_start = (state == STATE_MW_WAIT) && (count != '0) && word_valid && (available_words >= 9'(burst));
+
+  always_comb begin
+    address_load = 1'b0;
+    count_load = 1'b0;
+    case (state)
+      STATE_HEADER: begin
+        address_load = word_valid && ((opcode == OP_REG) || (opcode == OP_TEX_SETUP) || (opcode == OP_CLUT_LOAD));
+        count_load = address_load || (word_valid && (opcode == OP_MEM_WRITE));
+      end
+      STATE_DATA, STATE_CLUT: begin
+        address_load = word_valid;
+        count_load = word_valid;
+      end
+      STATE_MW_ADDRESS: begin
+        address_load = word_valid;
+      end
+      STATE_REG_WAIT, STATE_DRAW, STATE_BARRIER, STATE_FLUSH, STATE_INVALIDATE,
+      STATE_MW_WAIT, STATE_MW_REQUEST, STATE_MW_DATA: begin
+      end
+      default: begin
+        address_load = write_done || mw_wr_done;
+        count_load = write_done || mw_wr_done;
+      end
+    endcase
+  end
+
+  g2d_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (header_take),
+    .test_enable (test_clock_enable),
+    .gclk        (operation_clock)
+  );
+
+  always_ff @(posedge operation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      operation <= OP_NOP;
+    end else begin
+      operation <= opcode;
+    end
+  end
+
+  g2d_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (test_clock_enable),
+    .gclk        (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else begin
+      case (state)
+        STATE_HEADER: address <= (opcode == OP_TEX_SETUP) ? {15'd0, DESCRIPTOR_BASE} : {16'd0, word[7:0]};
+        STATE_MW_ADDRESS: address <= {word[23:2], 2'd0};
+        default: address <= address + 24'(step);
+      endcase
+    end
+  end
+
+  g2d_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (test_clock_enable),
+    .gclk        (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      case (state)
+        STATE_HEADER: begin
+          case (opcode)
+            OP_REG: count <= {8'd0, word[23:16]};
+            OP_TEX_SETUP: count <= 16'd3;
+            OP_CLUT_LOAD: count <= {7'd0, word[16:8]};
+            default: count <= word[15:0];
+          endcase
+        end
+        STATE_DATA, STATE_CLUT: count <= count - 16'd1;
+        default: count <= count - 16'(step[6:2]);
+      endcase
+    end
+  end
+
+  g2d_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (header_take || burst_start),
+    .test_enable (test_clock_enable),
+    .gclk        (step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 7'd1;
+    end else if (header_take) begin
+      step <= 7'd1;
+    end else begin
+      step <= {burst, 2'd0};
+    end
+  end
+
+  g2d_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_start || ((state == STATE_MW_DATA) && mw_wdata_pop)),
+    .test_enable (test_clock_enable),
+    .gclk        (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_left <= '0;
+    end else if (burst_start) begin
+      burst_left <= burst;
+    end else begin
+      burst_left <= burst_left - 5'd1;
+    end
+  end
+
+  // register writes
+  g2d_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      ((state == STATE_DATA) && word_valid),
+    .test_enable (test_clock_enable),
+    .gclk        (cfg_clock)
+  );
+
+  always_ff @(posedge cfg_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
+    end else begin
+      cfg_addr <= address[7:0];
+      cfg_wdata <= word;
+    end
+  end
+
+  // clut writes
+  g2d_clock_gate u_clut_gate (
+    .clk         (clk),
+    .enable      ((state == STATE_CLUT) && word_valid),
+    .test_enable (test_clock_enable),
+    .gclk        (clut_clock)
+  );
+
+  always_ff @(posedge clut_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      clut_addr <= '0;
+      clut_wdata <= '0;
+    end else begin
+      clut_addr <= address[7:0];
+      clut_wdata <= word;
+    end
+  end
+
+  // MEM_WRITE burst request
+  g2d_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (burst_start),
+    .test_enable (test_clock_enable),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mw_req_addr <= '0;
+      mw_req_len <= '0;
+    end else begin
+      mw_req_addr <= address;
+      mw_req_len <= 4'(burst - 5'd1);
     end
   end
 

@@ -1,6 +1,7 @@
 module g2d_dl_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_clock_enable,
 
   input  logic        push,
   output logic        overflow,
@@ -29,6 +30,8 @@ module g2d_dl_fifo (
   logic        head_load;
   logic        head_from_ram;
   logic        spare_load;
+  logic        head_clock;
+  logic        spare_clock;
 
   // write port
   assign ram_wr_en = push && (stored != 9'd256);
@@ -65,11 +68,18 @@ module g2d_dl_fifo (
   assign head_from_ram = head_load && !spare_valid;
   assign spare_load = read_pending && !head_from_ram;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_clock_enable),
+    .gclk        (head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
-    end else if (head_load) begin
+    end else begin
       out_valid <= spare_valid || read_pending;
       out_data <= head_from_ram ? ram_rd_data : spare_data;
     end
@@ -85,10 +95,17 @@ module g2d_dl_fifo (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (test_clock_enable),
+    .gclk        (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock or negedge rst_n) begin
     if (!rst_n) begin
       spare_data <= '0;
-    end else if (spare_load) begin
+    end else begin
       spare_data <= ram_rd_data;
     end
   end

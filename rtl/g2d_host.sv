@@ -185,21 +185,22 @@ module g2d_host (
 
   // display-list FIFO
   g2d_dl_fifo u_fifo (
-    .clk             (gated_clock),
-    .rst_n           (rst_n),
-    .push            (push),
-    .overflow        (overflow),
-    .out_valid       (fifo_valid),
-    .out_data        (fifo_data),
-    .pop             (fifo_pop),
-    .free_words      (free_words),
-    .available_words (available_words),
-    .empty           (fifo_empty),
-    .ram_rd_en       (ram_rd_en),
-    .ram_rd_addr     (ram_rd_addr),
-    .ram_rd_data     (ram_rd_data),
-    .ram_wr_en       (ram_wr_en),
-    .ram_wr_addr     (ram_wr_addr)
+    .clk               (gated_clock),
+    .rst_n             (rst_n),
+    .test_clock_enable (test_clock_enable),
+    .push              (push),
+    .overflow          (overflow),
+    .out_valid         (fifo_valid),
+    .out_data          (fifo_data),
+    .pop               (fifo_pop),
+    .free_words        (free_words),
+    .available_words   (available_words),
+    .empty             (fifo_empty),
+    .ram_rd_en         (ram_rd_en),
+    .ram_rd_addr       (ram_rd_addr),
+    .ram_rd_data       (ram_rd_data),
+    .ram_wr_en         (ram_wr_en),
+    .ram_wr_addr       (ram_wr_addr)
   );
 
   // the SPI word register is held for many clk cycles and feeds the macro directly
@@ -224,6 +225,7 @@ module g2d_host (
   g2d_decoder u_decoder (
     .clk                 (gated_clock),
     .rst_n               (rst_n),
+    .test_clock_enable   (test_clock_enable),
     .word_valid          (fifo_valid),
     .word                (fifo_data),
     .word_pop            (fifo_pop),
@@ -264,6 +266,7 @@ module g2d_host (
   g2d_host_regs u_regs (
     .clk               (gated_clock),
     .rst_n             (rst_n),
+    .test_clock_enable (test_clock_enable),
     .capture           (capture),
     .read_address      (spi_read_address),
     .read_data         (read_data),

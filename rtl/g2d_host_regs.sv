@@ -1,6 +1,7 @@
 module g2d_host_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_clock_enable,
 
   input  logic        capture,
   input  logic [7:0]  read_address,
@@ -32,6 +33,8 @@ module g2d_host_regs (
   logic [15:0] frame_count;
   logic [31:0] status;
   logic        irq_next;
+  logic        frame_clock;
+  logic        capture_clock;
 
   // sticky bits; an event in the same cycle as CLEAR stays set
   assign error_events = {scanout_underflow, err_rle, err_wrap, bad_packet, overflow};
@@ -46,10 +49,17 @@ module g2d_host_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (test_clock_enable),
+    .gclk        (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
-    end else if (frame_start) begin
+    end else begin
       frame_count <= frame_count + 16'd1;
     end
   end
@@ -69,10 +79,17 @@ module g2d_host_regs (
   // read holding register
   assign status = {1'b1, 18'd0, errors, 6'd0, irq_pending, busy};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_clock_enable),
+    .gclk        (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (capture) begin
+    end else begin
       case (read_address)
         8'h00: read_data <= status;
         8'h01: read_data <= {23'd0, free_words};

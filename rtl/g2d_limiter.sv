@@ -130,6 +130,7 @@ module g2d_limiter #(
 
   if (QUADRATIC) begin : g_quadratic
     logic        yadd2_clock;
+    logic        y_step_clock;
     logic [31:0] shadow_yadd2;
     logic [31:0] y_accel;
 
@@ -157,12 +158,19 @@ module g2d_limiter #(
     end
 
     // y_step advances per row only for a quadratic pair
-    always_ff @(posedge row_clock or negedge rst_n) begin
+    g2d_clock_gate u_y_step_gate (
+      .clk         (clk),
+      .enable      (take || (step_row && quadratic)),
+      .test_enable (test_clock_enable),
+      .gclk        (y_step_clock)
+    );
+
+    always_ff @(posedge y_step_clock or negedge rst_n) begin
       if (!rst_n) begin
         y_step <= '0;
       end else if (take) begin
         y_step <= shadow_yadd;
-      end else if (quadratic) begin
+      end else begin
         y_step <= y_step + y_accel;
       end
     end

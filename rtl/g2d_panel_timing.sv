@@ -1,6 +1,7 @@
 module g2d_panel_timing (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_clock_enable,
   input  logic        cfg_we,
   input  logic [7:0]  cfg_addr,
   input  logic [31:0] cfg_wdata,
@@ -54,42 +55,109 @@ module g2d_panel_timing (
   logic        tick;
   logic        in_active;
   logic        clocked;
+  logic [9:0]  register_clock;
+  logic        h_clock;
+  logic        v_clock;
 
-  // panel registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // panel registers, one clock gate per address
+  for (genvar a = 0; a < 10; a++) begin : g_register_gate
+    g2d_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cfg_we && (cfg_addr == 8'h40 + 8'(a))),
+      .test_enable (test_clock_enable),
+      .gclk        (register_clock[a])
+    );
+  end
+
+  always_ff @(posedge register_clock[0] or negedge rst_n) begin
     if (!rst_n) begin
       h_active <= 12'd800;
+    end else begin
+      h_active <= cfg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
       h_front <= 12'd40;
+    end else begin
+      h_front <= cfg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
       h_sync <= 12'd48;
+    end else begin
+      h_sync <= cfg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
       h_back <= 12'd40;
+    end else begin
+      h_back <= cfg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[4] or negedge rst_n) begin
+    if (!rst_n) begin
       v_active <= 12'd480;
+    end else begin
+      v_active <= cfg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[5] or negedge rst_n) begin
+    if (!rst_n) begin
       v_front <= 12'd13;
+    end else begin
+      v_front <= cfg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[6] or negedge rst_n) begin
+    if (!rst_n) begin
       v_sync <= 12'd3;
+    end else begin
+      v_sync <= cfg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[7] or negedge rst_n) begin
+    if (!rst_n) begin
       v_back <= 12'd29;
+    end else begin
+      v_back <= cfg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[8] or negedge rst_n) begin
+    if (!rst_n) begin
       scan_base <= '0;
+    end else begin
+      scan_base <= cfg_wdata[23:0];
+    end
+  end
+
+  always_ff @(posedge register_clock[9] or negedge rst_n) begin
+    if (!rst_n) begin
       scan_stride <= 16'd1600;
+    end else begin
+      scan_stride <= cfg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       enable <= 1'b0;
       hsync_high <= 1'b0;
       vsync_high <= 1'b0;
-    end else if (cfg_we) begin
-      case (cfg_addr)
-        8'h40: h_active <= cfg_wdata[11:0];
-        8'h41: h_front <= cfg_wdata[11:0];
-        8'h42: h_sync <= cfg_wdata[11:0];
-        8'h43: h_back <= cfg_wdata[11:0];
-        8'h44: v_active <= cfg_wdata[11:0];
-        8'h45: v_front <= cfg_wdata[11:0];
-        8'h46: v_sync <= cfg_wdata[11:0];
-        8'h47: v_back <= cfg_wdata[11:0];
-        8'h48: scan_base <= cfg_wdata[23:0];
-        8'h49: scan_stride <= cfg_wdata[15:0];
-        8'h4A: begin
-          enable <= cfg_wdata[0];
-          hsync_high <= cfg_wdata[1];
-          vsync_high <= cfg_wdata[2];
-        end
-        default: ;
-      endcase
+    end else if (cfg_we && (cfg_addr == 8'h4A)) begin
+      enable <= cfg_wdata[0];
+      hsync_high <= cfg_wdata[1];
+      vsync_high <= cfg_wdata[2];
     end
   end
 
@@ -137,7 +205,14 @@ module g2d_panel_timing (
   // Until the first pixel of a frame the counters reload the frame start on every clocked
   // cycle. The write that enables the panel clocks the unit, so they hold the current
   // lengths by the first tick even if the clock was stopped while the panel was disabled.
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_h_gate (
+    .clk         (clk),
+    .enable      (tick || frame_first),
+    .test_enable (test_clock_enable),
+    .gclk        (h_clock)
+  );
+
+  always_ff @(posedge h_clock or negedge rst_n) begin
     if (!rst_n) begin
       h_region <= SYNC;
       h_left <= '0;
@@ -146,13 +221,20 @@ module g2d_panel_timing (
       h_left <= h_next_length;
     end else if (tick) begin
       h_left <= h_left - 12'd1;
-    end else if (frame_first) begin
+    end else begin
       h_region <= SYNC;
       h_left <= h_sync;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_v_gate (
+    .clk         (clk),
+    .enable      ((tick && line_end) || (frame_first && !tick)),
+    .test_enable (test_clock_enable),
+    .gclk        (v_clock)
+  );
+
+  always_ff @(posedge v_clock or negedge rst_n) begin
     if (!rst_n) begin
       v_region <= SYNC;
       v_left <= '0;
@@ -161,7 +243,7 @@ module g2d_panel_timing (
       v_left <= v_next_length;
     end else if (tick && line_end) begin
       v_left <= v_left - 12'd1;
-    end else if (frame_first && !tick) begin
+    end else begin
       v_region <= SYNC;
       v_left <= v_sync;
     end

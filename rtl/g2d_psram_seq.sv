@@ -1,6 +1,7 @@
 module g2d_psram_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_clock_enable,
 
   input  logic        start,
   input  logic        start_write,
@@ -60,24 +61,53 @@ module g2d_psram_seq (
   logic [1:0]  psram_dqs_oe_q;
   logic [15:0] psram_dq_in_q;
   logic        clocked;
+  logic        step_clock;
+  logic        start_clock;
+  logic        take_clock;
+  logic        low_clock;
+  logic        high_clock;
 
   // burst step counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      step <= '0;
     end else if (start) begin
       busy <= 1'b1;
-      step <= '0;
     end else if (busy) begin
       busy <= !last_step;
+    end
+  end
+
+  // busy keeps its own hold, because the test clock enable opens this gate during MBIST
+  // and a free-running busy would start a burst on the pads
+  g2d_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || busy),
+    .test_enable (test_clock_enable),
+    .gclk        (step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (start) begin
+      step <= '0;
+    end else begin
       step <= step + 7'd1;
     end
   end
 
+  g2d_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_clock_enable),
+    .gclk        (start_clock)
+  );
+
   // CK edge e is made at the end of step 2e+1 and beat b rides on edge 10+b. CE_N rises
   // two steps after the last beat is sampled and stays high for four steps.
-  always_ff @(posedge clk or negedge rst_n) begin
+
+  always_ff @(posedge start_clock or negedge rst_n) begin
     if (!rst_n) begin
       write <= 1'b0;
       address <= '0;
@@ -85,7 +115,7 @@ module g2d_psram_seq (
       close_step <= '0;
       end_step <= '0;
       decide_step <= '0;
-    end else if (start) begin
+    end else begin
       write <= start_write;
       address <= start_addr;
       last_edge_step <= {5'(start_len) + 5'd5, 2'd3};
@@ -122,11 +152,18 @@ module g2d_psram_seq (
   end
 
   // write word from the client
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_clock_enable),
+    .gclk        (take_clock)
+  );
+
+  always_ff @(posedge take_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_word <= '0;
       write_mask <= '0;
-    end else if (take) begin
+    end else begin
       write_word <= wdata;
       write_mask <= wmask;
     end
@@ -216,18 +253,32 @@ module g2d_psram_seq (
   end
 
   // read word assembly
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (read_low),
+    .test_enable (test_clock_enable),
+    .gclk        (low_clock)
+  );
+
+  always_ff @(posedge low_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_low_half <= '0;
-    end else if (read_low) begin
+    end else begin
       read_low_half <= psram_dq_in_q;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (read_high),
+    .test_enable (test_clock_enable),
+    .gclk        (high_clock)
+  );
+
+  always_ff @(posedge high_clock or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else if (read_high) begin
+    end else begin
       rdata <= {psram_dq_in_q, read_low_half};
     end
   end

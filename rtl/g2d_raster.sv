@@ -45,6 +45,9 @@ module g2d_raster #(
   logic scan_clock;
   logic load_clock;
   logic pipe_clock;
+  logic row_clock;
+  logic controls_clock;
+  logic setup_clock;
   logic clock_enable;
   logic raster_write;
 
@@ -297,28 +300,43 @@ module g2d_raster #(
   always_ff @(posedge scan_clock or negedge rst_n) begin
     if (!rst_n) begin
       scan_x <= '0;
-      scan_y <= '0;
       columns_left <= '0;
-      rows_left <= '0;
       first_in_row <= 1'b0;
     end else if (accept) begin
       scan_x <= shadow_x0;
-      scan_y <= shadow_y0;
       columns_left <= shadow_width;
-      rows_left <= shadow_height;
       first_in_row <= 1'b1;
     end else begin
       if (columns_left == '0) begin
         scan_x <= x_origin;
-        scan_y <= scan_y + 11'd1;
         columns_left <= width;
-        rows_left <= rows_left - 11'd1;
         first_in_row <= 1'b1;
       end else begin
         scan_x <= scan_x + 11'd1;
         columns_left <= columns_left - 11'd1;
         first_in_row <= 1'b0;
       end
+    end
+  end
+
+  // rows move only at the end of a row
+  g2d_clock_gate u_row_gate (
+    .clk         (gated_clock),
+    .enable      (accept || (r0_load && (state == SCAN_RUN) && (columns_left == '0))),
+    .test_enable (test_clock_enable),
+    .gclk        (row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_y <= '0;
+      rows_left <= '0;
+    end else if (accept) begin
+      scan_y <= shadow_y0;
+      rows_left <= shadow_height;
+    end else begin
+      scan_y <= scan_y + 11'd1;
+      rows_left <= rows_left - 11'd1;
     end
   end
 
@@ -365,13 +383,20 @@ module g2d_raster #(
     end
   end
 
-  always_ff @(posedge load_clock or negedge rst_n) begin
+  g2d_clock_gate u_controls_gate (
+    .clk         (gated_clock),
+    .enable      (r0_load && (state == SCAN_SETUP)),
+    .test_enable (test_clock_enable),
+    .gclk        (controls_clock)
+  );
+
+  always_ff @(posedge controls_clock or negedge rst_n) begin
     if (!rst_n) begin
       r0_enable <= '0;
       r0_invert <= '0;
       r0_quadratic <= '0;
       r0_union <= '0;
-    end else if (state == SCAN_SETUP) begin
+    end else begin
       r0_enable <= active_enable;
       r0_invert <= active_invert;
       r0_quadratic <= active_quadratic;
@@ -435,12 +460,19 @@ module g2d_raster #(
     end
   end
 
-  always_ff @(posedge pipe_clock or negedge rst_n) begin
+  g2d_clock_gate u_setup_gate (
+    .clk         (gated_clock),
+    .enable      (advance && r1_valid && r1_setup),
+    .test_enable (test_clock_enable),
+    .gclk        (setup_clock)
+  );
+
+  always_ff @(posedge setup_clock or negedge rst_n) begin
     if (!rst_n) begin
       r2_threshold <= 1'b0;
       r2_band <= 1'b0;
       r2_band_base <= '0;
-    end else if (r1_valid && r1_setup) begin
+    end else begin
       r2_threshold <= active_threshold;
       r2_band <= active_band;
       r2_band_base <= active_band_base;

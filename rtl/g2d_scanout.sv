@@ -1,6 +1,7 @@
 module g2d_scanout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_clock_enable,
   input  logic        enable,
   input  logic        frame_begin,
   input  logic [23:0] scan_base,
@@ -58,6 +59,11 @@ module g2d_scanout (
   logic        missing;
   logic        miss_even;
   logic        pop;
+  logic        line_clock;
+  logic        fetch_clock;
+  logic        write_clock;
+  logic        read_clock;
+  logic        word_clock;
 
   // line fetch
   assign line_words = 12'((13'(h_active) + 13'd1) >> 1);
@@ -81,25 +87,53 @@ module g2d_scanout (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
-      lines_left <= '0;
-      words_left <= '0;
-      line_addr <= '0;
-      fetch_addr <= '0;
     end else if (frame_begin) begin
       fetch_active <= (h_active != 12'd0) && (v_active != 12'd0);
-      lines_left <= v_active;
-      words_left <= line_words;
-      line_addr <= {scan_base[23:2], 2'd0};
-      fetch_addr <= {scan_base[23:2], 2'd0};
     end else if (!enable) begin
       fetch_active <= 1'b0;
     end else if (fetch_grant && line_done) begin
       fetch_active <= lines_left != 12'd1;
+    end
+  end
+
+  g2d_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (frame_begin || (enable && fetch_grant && line_done)),
+    .test_enable (test_clock_enable),
+    .gclk        (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_left <= '0;
+      line_addr <= '0;
+    end else if (frame_begin) begin
+      lines_left <= v_active;
+      line_addr <= {scan_base[23:2], 2'd0};
+    end else begin
       lines_left <= lines_left - 12'd1;
-      words_left <= line_words;
       line_addr <= next_line_addr;
+    end
+  end
+
+  g2d_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (frame_begin || (enable && fetch_grant)),
+    .test_enable (test_clock_enable),
+    .gclk        (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= '0;
+      fetch_addr <= '0;
+    end else if (frame_begin) begin
+      words_left <= line_words;
+      fetch_addr <= {scan_base[23:2], 2'd0};
+    end else if (line_done) begin
+      words_left <= line_words;
       fetch_addr <= next_line_addr;
-    end else if (fetch_grant) begin
+    end else begin
       words_left <= words_left - 12'(BURST_WORDS);
       fetch_addr <= fetch_addr + 24'(BURST_WORDS * 4);
     end
@@ -110,10 +144,17 @@ module g2d_scanout (
   assign fifo_wr_addr = write_pointer;
   assign fifo_wr_data = word_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (test_clock_enable),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-    end else if (word_valid) begin
+    end else begin
       write_pointer <= write_pointer + 8'd1;
     end
   end
@@ -127,10 +168,17 @@ module g2d_scanout (
   assign fifo_rd_en = read;
   assign fifo_rd_addr = read_pointer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (remove),
+    .test_enable (test_clock_enable),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
-    end else if (remove) begin
+    end else begin
       read_pointer <= read_pointer + 8'd1;
     end
   end
@@ -160,10 +208,17 @@ module g2d_scanout (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  g2d_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_clock_enable),
+    .gclk        (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
     if (!rst_n) begin
       pixel_word <= '0;
-    end else if (read_pending) begin
+    end else begin
       pixel_word <= fifo_rd_data;
     end
   end
