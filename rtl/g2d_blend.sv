@@ -207,6 +207,9 @@ module g2d_blend (
   logic [31:0] span_cycles;
   logic [31:0] span_elapsed;
   logic [31:0] span_committed;
+  logic        committed_clock;
+  logic        pixels_clock;
+  logic        cycles_clock;
   logic        span_close;
 
   // clock gate
@@ -228,6 +231,7 @@ module g2d_blend (
   ) u_skid (
     .clk       (gated_clock),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   ({in_setup, in_x, in_y, in_coverage, in_texel}),
@@ -240,28 +244,28 @@ module g2d_blend (
   g2d_clock_gate u_pixel_ctrl_gate (
     .clk         (gated_clock),
     .enable      (cfg_we && cfg_addr == PIXEL_CTRL),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (pixel_ctrl_clock)
   );
 
   g2d_clock_gate u_const_alpha_gate (
     .clk         (gated_clock),
     .enable      (cfg_we && cfg_addr == CONST_ALPHA),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (const_alpha_clock)
   );
 
   g2d_clock_gate u_fb_base_gate (
     .clk         (gated_clock),
     .enable      (cfg_we && cfg_addr == FB_BASE),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (fb_base_clock)
   );
 
   g2d_clock_gate u_fb_format_gate (
     .clk         (gated_clock),
     .enable      (cfg_we && cfg_addr == FB_FORMAT),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (fb_format_clock)
   );
 
@@ -304,7 +308,7 @@ module g2d_blend (
   g2d_clock_gate u_active_gate (
     .clk         (gated_clock),
     .enable      (item_taken && item_setup),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (active_clock)
   );
 
@@ -348,7 +352,7 @@ module g2d_blend (
   g2d_clock_gate u_pipe_gate (
     .clk         (gated_clock),
     .enable      (advance),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (pipe_clock)
   );
 
@@ -409,7 +413,7 @@ module g2d_blend (
   g2d_fb_tags u_tags (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_clock_enable (test_clock_enable),
+    .test_mode (test_mode),
     .lookup_set        (lookup_set),
     .lookup_tag        (lookup_tag),
     .lookup_valid      (lookup_valid),
@@ -456,7 +460,7 @@ module g2d_blend (
   g2d_clock_gate u_m1_gate (
     .clk         (gated_clock),
     .enable      (m1_free),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (m1_clock)
   );
 
@@ -589,7 +593,7 @@ module g2d_blend (
     g2d_clock_gate u_read_register_gate (
       .clk         (gated_clock),
       .enable      (bypass || read_done[way]),
-      .test_enable (test_clock_enable),
+      .test_enable (test_mode),
       .gclk        (read_register_clock)
     );
 
@@ -667,7 +671,7 @@ module g2d_blend (
   g2d_fb_control u_control (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_clock_enable (test_clock_enable),
+    .test_mode (test_mode),
     .miss              (tag_miss && stages_empty),
     .miss_tag          (b1_address[23:10]),
     .miss_set          (b1_address[9:5]),
@@ -717,34 +721,65 @@ module g2d_blend (
     if (!rst_n) begin
       span_open <= 1'b0;
       span_cycles <= '0;
-      span_committed <= '0;
     end else if (perf_clear || span_close) begin
       span_open <= 1'b0;
       span_cycles <= '0;
-      span_committed <= '0;
     end else if (m6_pixel) begin
       span_open <= 1'b1;
       span_cycles <= span_elapsed;
-      span_committed <= span_elapsed;
     end else if (span_open) begin
       span_cycles <= span_elapsed;
     end
   end
 
-  always_ff @(posedge gated_clock or negedge rst_n) begin
+  g2d_clock_gate u_committed_gate (
+    .clk         (gated_clock),
+    .enable      (perf_clear || span_close || m6_pixel),
+    .test_enable (test_mode),
+    .gclk        (committed_clock)
+  );
+
+  always_ff @(posedge committed_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      span_committed <= '0;
+    end else if (perf_clear || span_close) begin
+      span_committed <= '0;
+    end else begin
+      span_committed <= span_elapsed;
+    end
+  end
+
+  g2d_clock_gate u_pixels_gate (
+    .clk         (gated_clock),
+    .enable      (perf_clear || m6_pixel),
+    .test_enable (test_mode),
+    .gclk        (pixels_clock)
+  );
+
+  always_ff @(posedge pixels_clock or negedge rst_n) begin
     if (!rst_n) begin
       perf_pixels <= '0;
-      perf_cycles <= '0;
     end else if (perf_clear) begin
       perf_pixels <= '0;
+    end else begin
+      perf_pixels <= perf_pixels + 32'd1;
+    end
+  end
+
+  g2d_clock_gate u_cycles_gate (
+    .clk         (gated_clock),
+    .enable      (perf_clear || span_close),
+    .test_enable (test_mode),
+    .gclk        (cycles_clock)
+  );
+
+  always_ff @(posedge cycles_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_cycles <= '0;
+    end else if (perf_clear) begin
       perf_cycles <= '0;
     end else begin
-      if (m6_pixel) begin
-        perf_pixels <= perf_pixels + 32'd1;
-      end
-      if (span_close) begin
-        perf_cycles <= perf_cycles + span_committed;
-      end
+      perf_cycles <= perf_cycles + span_committed;
     end
   end
 

@@ -187,7 +187,7 @@ module g2d_host (
   g2d_dl_fifo u_fifo (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_clock_enable (test_clock_enable),
+    .test_mode (test_mode),
     .push              (push),
     .overflow          (overflow),
     .out_valid         (fifo_valid),
@@ -225,7 +225,7 @@ module g2d_host (
   g2d_decoder u_decoder (
     .clk                 (gated_clock),
     .rst_n               (rst_n),
-    .test_clock_enable   (test_clock_enable),
+    .test_mode   (test_mode),
     .word_valid          (fifo_valid),
     .word                (fifo_data),
     .word_pop            (fifo_pop),
@@ -266,7 +266,7 @@ module g2d_host (
   g2d_host_regs u_regs (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_clock_enable (test_clock_enable),
+    .test_mode (test_mode),
     .capture           (capture),
     .read_address      (spi_read_address),
     .read_data         (read_data),

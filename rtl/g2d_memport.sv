@@ -187,7 +187,7 @@ module g2d_memport (
   g2d_psram_seq u_psram_seq (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_clock_enable (test_clock_enable),
+    .test_mode (test_mode),
     .start             (start),
     .start_write       (start_write),
     .start_addr        (start_addr),
@@ -228,7 +228,7 @@ module g2d_memport (
   g2d_panel_timing u_panel_timing (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_clock_enable (test_clock_enable),
+    .test_mode (test_mode),
     .cfg_we            (cfg_we),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
@@ -254,7 +254,7 @@ module g2d_memport (
   g2d_scanout u_scanout (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_clock_enable (test_clock_enable),
+    .test_mode (test_mode),
     .enable            (panel_enable),
     .frame_begin       (frame_begin),
     .scan_base         (scan_base),

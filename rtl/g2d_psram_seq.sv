@@ -1,7 +1,7 @@
 module g2d_psram_seq (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_clock_enable,
+  input  logic        test_mode,
 
   input  logic        start,
   input  logic        start_write,
@@ -83,7 +83,7 @@ module g2d_psram_seq (
   g2d_clock_gate u_step_gate (
     .clk         (clk),
     .enable      (start || busy),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (step_clock)
   );
 
@@ -100,7 +100,7 @@ module g2d_psram_seq (
   g2d_clock_gate u_start_gate (
     .clk         (clk),
     .enable      (start),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (start_clock)
   );
 
@@ -155,7 +155,7 @@ module g2d_psram_seq (
   g2d_clock_gate u_take_gate (
     .clk         (clk),
     .enable      (take),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (take_clock)
   );
 
@@ -256,7 +256,7 @@ module g2d_psram_seq (
   g2d_clock_gate u_low_gate (
     .clk         (clk),
     .enable      (read_low),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (low_clock)
   );
 
@@ -271,7 +271,7 @@ module g2d_psram_seq (
   g2d_clock_gate u_high_gate (
     .clk         (clk),
     .enable      (read_high),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (high_clock)
   );
 

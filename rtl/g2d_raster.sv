@@ -145,7 +145,7 @@ module g2d_raster #(
     g2d_clock_gate u_gate (
       .clk         (gated_clock),
       .enable      (cfg_we && (cfg_addr == 8'(a))),
-      .test_enable (test_clock_enable),
+      .test_enable (test_mode),
       .gclk        (shadow_clock[a])
     );
   end
@@ -215,7 +215,7 @@ module g2d_raster #(
     ) u_limiter (
       .clk               (gated_clock),
       .rst_n             (rst_n),
-      .test_clock_enable (test_clock_enable),
+      .test_mode (test_mode),
       .shadow_write      (shadow_write),
       .shadow_data       (cfg_wdata),
       .take              (accept),
@@ -233,7 +233,7 @@ module g2d_raster #(
   g2d_clock_gate u_take_gate (
     .clk         (gated_clock),
     .enable      (accept),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (take_clock)
   );
 
@@ -293,7 +293,7 @@ module g2d_raster #(
   g2d_clock_gate u_scan_gate (
     .clk         (gated_clock),
     .enable      (accept || step_row || step_pixel),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (scan_clock)
   );
 
@@ -323,7 +323,7 @@ module g2d_raster #(
   g2d_clock_gate u_row_gate (
     .clk         (gated_clock),
     .enable      (accept || (r0_load && (state == SCAN_RUN) && (columns_left == '0))),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (row_clock)
   );
 
@@ -365,7 +365,7 @@ module g2d_raster #(
   g2d_clock_gate u_load_gate (
     .clk         (gated_clock),
     .enable      (r0_load),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (load_clock)
   );
 
@@ -386,7 +386,7 @@ module g2d_raster #(
   g2d_clock_gate u_controls_gate (
     .clk         (gated_clock),
     .enable      (r0_load && (state == SCAN_SETUP)),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (controls_clock)
   );
 
@@ -408,7 +408,7 @@ module g2d_raster #(
   g2d_clock_gate u_pipe_gate (
     .clk         (gated_clock),
     .enable      (advance),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (pipe_clock)
   );
 
@@ -463,7 +463,7 @@ module g2d_raster #(
   g2d_clock_gate u_setup_gate (
     .clk         (gated_clock),
     .enable      (advance && r1_valid && r1_setup),
-    .test_enable (test_clock_enable),
+    .test_enable (test_mode),
     .gclk        (setup_clock)
   );
 

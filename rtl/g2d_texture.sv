@@ -235,7 +235,7 @@ module g2d_texture (
     g2d_clock_gate u_shadow_gate (
       .clk(gated_clock),
       .enable(cfg_we && cfg_addr == SHADOW_ADDRESS[a]),
-      .test_enable(test_clock_enable),
+      .test_enable(test_mode),
       .gclk(shadow_clock[a])
     );
   end
@@ -316,21 +316,21 @@ module g2d_texture (
   g2d_clock_gate u_base_gate (
     .clk(gated_clock),
     .enable(cfg_we && cfg_addr == 8'h50),
-    .test_enable(test_clock_enable),
+    .test_enable(test_mode),
     .gclk(base_clock)
   );
 
   g2d_clock_gate u_format_gate (
     .clk(gated_clock),
     .enable(cfg_we && cfg_addr == 8'h51),
-    .test_enable(test_clock_enable),
+    .test_enable(test_mode),
     .gclk(format_clock)
   );
 
   g2d_clock_gate u_size_gate (
     .clk(gated_clock),
     .enable(cfg_we && cfg_addr == 8'h52),
-    .test_enable(test_clock_enable),
+    .test_enable(test_mode),
     .gclk(size_clock)
   );
 
@@ -385,6 +385,7 @@ module g2d_texture (
   ) u_input (
     .clk(gated_clock),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data({in_setup, in_row_start, in_last, in_x, in_y, in_coverage}),
@@ -524,7 +525,7 @@ module g2d_texture (
   g2d_tex_tags u_tags (
     .clk(gated_clock),
     .rst_n(rst_n),
-    .test_clock_enable(test_clock_enable),
+    .test_mode(test_mode),
     .invalidate(tex_invalidate),
     .clear_valid(fill_tag_clear),
     .clear_set(fill_tag_clear_set),
@@ -705,7 +706,7 @@ module g2d_texture (
   g2d_clock_gate u_t3_gate (
     .clk(gated_clock),
     .enable(ready_t3 && t1_valid),
-    .test_enable(test_clock_enable),
+    .test_enable(test_mode),
     .gclk(t3_clock)
   );
 
@@ -755,7 +756,7 @@ module g2d_texture (
   g2d_clock_gate u_filter_gate (
     .clk(gated_clock),
     .enable(ready_t4 && t3_valid && t3_setup),
-    .test_enable(test_clock_enable),
+    .test_enable(test_mode),
     .gclk(filter_clock)
   );
 
@@ -780,7 +781,7 @@ module g2d_texture (
   g2d_clock_gate u_t4_gate (
     .clk(gated_clock),
     .enable(ready_t4 && t3_valid),
-    .test_enable(test_clock_enable),
+    .test_enable(test_mode),
     .gclk(t4_clock)
   );
 
@@ -810,7 +811,7 @@ module g2d_texture (
   g2d_bilinear u_bilinear (
     .clk(gated_clock),
     .rst_n(rst_n),
-    .test_clock_enable(test_clock_enable),
+    .test_mode(test_mode),
     .load_horizontal(ready_t5 && t4_valid),
     .load_vertical(ready_t6 && t5_valid),
     .texels(t4_texels),
@@ -836,14 +837,14 @@ module g2d_texture (
   g2d_clock_gate u_t5_gate (
     .clk(gated_clock),
     .enable(ready_t5 && t4_valid),
-    .test_enable(test_clock_enable),
+    .test_enable(test_mode),
     .gclk(t5_clock)
   );
 
   g2d_clock_gate u_t6_gate (
     .clk(gated_clock),
     .enable(ready_t6 && t5_valid),
-    .test_enable(test_clock_enable),
+    .test_enable(test_mode),
     .gclk(t6_clock)
   );
 
@@ -890,7 +891,7 @@ module g2d_texture (
   g2d_tex_fill u_fill (
     .clk(gated_clock),
     .rst_n(rst_n),
-    .test_clock_enable(test_clock_enable),
+    .test_mode(test_mode),
     .invalidate(tex_invalidate),
     .base(texture_base),
     .stride(texture_stride),
