@@ -113,8 +113,8 @@ Within a primitive one position leaves per clock, and consecutive primitives
 are separated by their setup item and one idle cycle.
 
 Instead of hold muxes, each register group has its own clock gate: the shadow
-registers, the copy taken at DRAW, the R0 load and the pipeline. That is 35
-gate cells at four limiters (48 at six).
+registers, the copy taken at DRAW, the R0 load, the quadratic step and the
+pipeline.
 
 Texture
 -------
@@ -577,7 +577,18 @@ No logic runs on a divided clock. PSRAM and panel logic runs on ``clk`` with
 phase enables, and the forwarded clocks come from flip-flops placed beside
 their pads. Each unit has its own clock gate (``g2d_clock_gate`` on
 sg13g2_slgcp_1) whose test enable is on in scan modes and while MBIST runs.
-The macros are thus clocked during MBIST however idle their units are. The
+The macros are thus clocked during MBIST however idle their units are.
+
+Below the unit gates, every register group that loads on a common condition
+has a gate of its own in place of a hold multiplexer on each bit: tag entries,
+shadow and configuration registers, pipeline stages that hold on a stall,
+skid buffers, address and length registers, and counters that move only on an
+event. A group of one or two bits, or one whose load condition comes late in
+the cycle (the texture unit's T0 and T1 stages and its u/v stepping, which wait
+on the tag compare), keeps its multiplexer. The group gates take ``test_mode``
+as their test enable, not the unit's, so they open for scan but not for
+MBIST, and an MBIST run leaves the functional registers exactly as the hold
+multiplexers did. The
 ``host_sclk`` branch and the TAP's data registers pass through test clock
 muxes (``g2d_clock_mux``) that select ``clk`` in test mode. All scan flops are
 then on ``clk``, spread over three trees.

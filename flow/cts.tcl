@@ -244,7 +244,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 repair_shift_hold
 detailed_placement
 check_placement -verbose

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 repair_shift_hold
 detailed_placement
 set touched {}

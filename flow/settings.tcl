@@ -96,6 +96,7 @@ set macro_clock_lead 0.6
 set macro_clock_tolerance 0.1
 set macro_clock_wire 800
 set hold_margin 0.1
+set hold_barred {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -141,7 +142,16 @@ proc repair_shift_hold {} {
   set_mode shift
   read_constraints $::root/constraints/shift.sdc
   set_propagated_clock [all_clocks]
+  repair_hold
+}
+
+# Inputs with no minimum delay miss hold by one to four ns behind the clock pads and trees. With
+# buffers alone the repair strings up to 80 of them on a pin, so it gets delay cells, which give
+# several times the delay for the same area.
+proc repair_hold {} {
+  set_dont_use $::hold_barred
   repair_timing -hold -hold_margin $::hold_margin
+  unset_dont_use $::hold_barred
 }
 
 # both corners, or one of them for a report
