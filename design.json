@@ -111,7 +111,8 @@
       "+test=hazards",
       "+test=barriers",
       "+test=blend",
-      "+test=host"
+      "+test=host",
+      "+test=pacing"
     ]
   },
   "spec": "doc/plan.rst",

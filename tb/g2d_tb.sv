@@ -38,6 +38,10 @@ module g2d_tb;
   localparam logic [7:0] OP_SEND_ONCE = 8'h1E;
   localparam logic [7:0] OP_SPI_COMMAND = 8'h1F;
   localparam logic [7:0] OP_TAP_PAUSE = 8'h20;
+  localparam logic [7:0] OP_REG_AT_LEAST = 8'h21;
+  localparam logic [7:0] OP_READ_WINDOW = 8'h22;
+  localparam logic [7:0] OP_STREAM_WATCH = 8'h23;
+  localparam logic [7:0] OP_STREAM_CHECK = 8'h24;
 
   // clocks and stimulus
 
@@ -330,6 +334,16 @@ module g2d_tb;
     end
   endtask
 
+  // stream bursts that follow one another, each no later than the limit after the previous one
+  task automatic stream_check(int longest, int pairs);
+    real gap;
+    gap = psram.gap_longest_ns / period_ns;
+    $display("stream: %0d bursts back to back, longest gap %.1f clk cycles", psram.gap_pairs, gap);
+    if (psram.gap_pairs < pairs) fail($sformatf("%0d stream bursts back to back, expected at least %0d", psram.gap_pairs, pairs));
+    if (gap > real'(longest) + 0.01) fail($sformatf("stream burst %.1f clk cycles after the previous one, limit %0d", gap, longest));
+    psram.gaps_on = 1'b0;
+  endtask
+
   // FRAME_COUNT follows the frames that the panel monitor sees, within one
   task automatic frame_count(int wanted);
     logic [31:0] earlier;
@@ -579,6 +593,24 @@ module g2d_tb;
         OP_TAP_IDCODE_ACROSS_RESET: tap_idcode_across_reset();
         OP_TAP_SCAN: tap_scan();
         OP_TAP_PAUSE: tap_pause();
+        OP_REG_AT_LEAST: begin
+          value = next_word();
+          read_register(argument[7:0], seen);
+          $display("register %02h reads %0d, at least %0d expected", argument, seen, value);
+          if (seen < value) fail($sformatf("register %02h reads %0d, below %0d", argument, seen, value));
+        end
+        OP_READ_WINDOW: begin
+          psram.window_low = int'(next_word());
+          psram.window_high = int'(next_word());
+          psram.window_on = psram.window_high > psram.window_low;
+        end
+        OP_STREAM_WATCH: begin
+          psram.gap_pairs = 0;
+          psram.gap_longest_ns = 0.0;
+          psram.previous_read = 1'b0;
+          psram.gaps_on = 1'b1;
+        end
+        OP_STREAM_CHECK: stream_check(argument, int'(next_word()));
         default: begin
           fail($sformatf("unknown script operation %08h at %0d", word, pc - 1));
           return;

@@ -36,6 +36,17 @@ module g2d_tb_psram (
   realtime     last_rise = -1000;
   int          drive_serial = 0;
 
+  // read address window and gaps between stream bursts, armed by the script
+  bit          window_on = 1'b0;
+  int          window_low = 0;
+  int          window_high = 0;
+  bit          gaps_on = 1'b0;
+  int          gap_pairs = 0;
+  real         gap_longest_ns = 0.0;
+  bit          previous_read = 1'b0;
+  int          previous_next = 0;
+  realtime     previous_rise = 0;
+
   assign dq = drive_enable ? dq_drive : 16'hzzzz;
   assign dqs = drive_enable ? dqs_drive : 2'bzz;
 
@@ -79,6 +90,24 @@ module g2d_tb_psram (
     if (edge_index < LATENCY_EDGES + 2) fail($sformatf("transaction ended after %0d CK edges, before any data", edge_index));
     else if (beats % 2 != 0) fail($sformatf("transaction ended after %0d data beats, not whole words", beats));
     if (!write_command && drive_enable && dq !== dq_drive) fail($sformatf("DQ contention on the last read beat: %h driven, %h seen", dq_drive, dq));
+    if (!write_command && beats > 0) take_read(int'(address), beats);
+    else previous_read = 1'b0;
+  endtask
+
+  // A burst of four words that continues the previous read directly is a stream burst, and its
+  // gap is counted from the previous CE_N rise to its own CE_N fall.
+  task automatic take_read(int start, int beats);
+    int bytes;
+    bytes = 2 * beats;
+    if (window_on && (start < window_low || start + bytes > window_high))
+      fail($sformatf("read of %0d bytes at %06h outside %06h to %06h", bytes, start, window_low, window_high));
+    if (gaps_on && previous_read && start == previous_next && bytes == 16) begin
+      gap_pairs++;
+      if (last_fall - previous_rise > gap_longest_ns) gap_longest_ns = last_fall - previous_rise;
+    end
+    previous_read = bytes == 16;
+    previous_next = start + bytes;
+    previous_rise = $realtime;
   endtask
 
   task automatic release_after(real delay_ns, int serial);
