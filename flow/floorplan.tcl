@@ -30,10 +30,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core holds cells and macros at the target utilization, plus the keep-out, which takes none.
-set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_size ** 2)}]
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+# The core is fixed since the RTL freeze. It was sized to hold the cells and macros at 52%
+# of the core less the keep-out, and a netlist that leaves the 50 to 56% of the plan stops here.
+set free_area [expr {$core_width * $core_height - $keepout_size ** 2}]
+set start_utilization [expr {($cell_area + $macro_area) / $free_area}]
+if {$start_utilization < 0.50 || $start_utilization > 0.56} {
+  error [format "floorplan: %.1f%% of the fixed core, outside 50 to 56%%" [expr {100 * $start_utilization}]]
+}
 
 # The die is set by the pad ring, unless the core needs more room than twenty slots leave. The
 # pitch stays a whole number of microns, so that the I/O fillers close every gap.
@@ -44,7 +47,8 @@ set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
 set core [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 
-puts [format "floorplan: %d flops, cells %.0f um2 after scan, macros %.0f um2" $flops $cell_area $macro_area]
+puts [format "floorplan: %d flops, cells %.0f um2 after scan, macros %.0f um2, %.1f%% of the core less the keep-out" \
+  $flops $cell_area $macro_area [expr {100 * $start_utilization}]]
 puts [format "floorplan: die %.0f um square, core %.2f x %.2f um at (%.2f, %.2f), pad pitch %.2f um" \
   $die $core_width $core_height $core_x $core_y $pad_pitch]
 

@@ -74,10 +74,8 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
-# The hold muxes ahead of most flops load each pipeline-advance enable with dozens of pins, and
-# the first sizes on those nets miss the period by up to 0.6 ns, so setup is repaired here
-# already rather than only after the clock tree.
-repair_timing -setup -setup_margin 0.05
+# Setup is repaired only after the clock tree. At this stage the only misses are the PSRAM
+# port paths, whose forwarded clock is still ideal, and a repair here only resized cells.
 detailed_placement
 check_placement -verbose
 

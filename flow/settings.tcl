@@ -25,8 +25,9 @@ set fast_libs [list \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dllrq_1}
 
-# floorplan
-set utilization 0.52
+# floorplan, core fixed at RTL freeze
+set core_width 1696.32
+set core_height 1697.22
 set site CoreSite
 set row_height 3.78
 set site_width 0.48

@@ -27,7 +27,6 @@ proc overlaps {a b} {
 proc corners {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 
 # flow settings against the targets
-if {$utilization < $least_utilization || $utilization > $most_utilization} { fault "target utilization $utilization" }
 if {$keepout_size != $keepout_target} { fault "keep-out set to $keepout_size um" }
 if {$macro_halo < $least_halo} { fault "macro halo set to $macro_halo um" }
 if {$east_column < $least_column} { fault "east column set to $east_column um" }
