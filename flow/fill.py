@@ -122,13 +122,23 @@ def pattern(name, boxes):
     return cell
 
 
+# Polygons too small for one cell are handed on to the next, smaller one. For per-polygon
+# placement the region is first opened by half the cell width, so that it falls apart into
+# separate slots, and then clipped to itself, because sizing can add corners outside it.
 def fill(region, cell, width, height, origin=db.Point(0, 0)):
+    target = region
+    if origin is None:
+        half = um(min(width, height) / 2)
+        target = region.sized(-half).sized(half) & region
     remaining = db.Region()
+    unfilled = db.Region()
     chip.fill_region(
-        region, cell.cell_index(), db.Box(0, 0, um(width), um(height)),
+        target, cell.cell_index(), db.Box(0, 0, um(width), um(height)),
         db.Vector(um(width), 0), db.Vector(0, um(height)), origin,
-        remaining, db.Vector(0, 0), None)
-    return remaining
+        remaining, db.Vector(0, 0), unfilled)
+    if origin is None:
+        return (remaining + unfilled + (region - target)).merged()
+    return remaining + unfilled
 
 
 # Activ and GatPoly
@@ -167,18 +177,20 @@ note("Activ and GatPoly filled")
 # Each layer takes large squares, then smaller ones and bars along its routing direction in
 # what remains. An SRAM keeps fill out only on the layers it draws.
 #
-# Metal2 holds only 14% before fill in the west half of the core, so it is filled harder than
-# the others. Its free region stands 0.21 um off the metal, and every fill cell keeps at least
-# 0.21 um of margin around its shape, which still gives the 0.42 um of M2Fil.b and M2Fil.c. The
-# bars are placed per polygon rather than on one grid, so that a 1.84 um gap between two routed
-# wires takes a bar wherever it lies. The pad cells take Metal2 fill too.
+# Metal2 to Metal4 are filled harder than the others. In the 800 um window at (400, 400) the
+# keep-out and two SRAMs take a fifth of the area, and the routed core beside them leaves its
+# free area mostly as narrow slots between wires. The free region of these layers stands 0.21 um
+# off the metal, and every fill cell keeps at least 0.21 um of margin around its shape, which
+# still gives the 0.42 um of MxFil.b and MxFil.c. The bars are placed per polygon rather than on
+# one grid, so that a 1.84 um gap between two routed wires takes a bar wherever it lies. Metal2
+# and Metal3 also take half-length bars. The pad cells take Metal2 fill too.
 squares = [(4.2, 4.2, 5.0, 5.0), (2.2, 2.2, 3.0, 3.0)]
+spaced = [(4.2, 4.2, 5.04, 5.04), (2.2, 2.2, 3.04, 3.04)]
 metals = [
     ("METAL1", 8, False, 0.0, squares + [(4.0, 1.0, 4.44, 1.44, False)]),
-    ("METAL2", 10, True, 0.21, [
-        (4.2, 4.2, 5.04, 5.04), (2.2, 2.2, 3.04, 3.04), (1.0, 4.0, 1.42, 4.42, True)]),
-    ("METAL3", 30, False, 0.0, squares + [(4.0, 1.0, 4.44, 1.44, False)]),
-    ("METAL4", 50, False, 0.0, squares + [(1.0, 4.0, 1.44, 4.44, False)]),
+    ("METAL2", 10, True, 0.21, spaced + [(1.0, 4.0, 1.42, 4.42, True), (1.0, 2.0, 1.42, 2.42, True)]),
+    ("METAL3", 30, False, 0.21, spaced + [(4.0, 1.0, 4.42, 1.42, True), (2.0, 1.0, 2.42, 1.42, True)]),
+    ("METAL4", 50, False, 0.21, spaced + [(1.0, 4.0, 1.42, 4.42, True)]),
     ("METAL5", 67, False, 0.0, squares + [(4.0, 1.0, 4.44, 1.44, False)]),
 ]
 for name, number, into_pads, margin, sizes in metals:

@@ -5,7 +5,7 @@ rm -rf build/ci
 mkdir -p build/ci
 : > build/ci/summary
 
-scripts/ci_step.sh function signoff run signoff/g2d_chip.toml --only lock,design,bench,mutants --out build/ci/function
+scripts/ci_step.sh function signoff run signoff/g2d_chip.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 scripts/ci_step.sh place make place
 scripts/ci_step.sh equivalence make equivalence
 scripts/ci_step.sh early signoff run signoff/g2d_chip.toml --early build/flow/place.def --out build/ci/early
