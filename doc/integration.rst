@@ -136,7 +136,7 @@ Scan test
 The chip has eight scan chains with 8,191 scan flops in all, 1,023 or 1,024
 in each chain. One load of the longest chain takes 41.0 us at 25 MHz. The
 order of each chain comes with the routed netlist of the hand-off views, and
-ten lockup latches are part of chains 0 to 4.
+eight lockup latches are part of chains 1 to 4, two in each.
 
 .. list-table::
    :header-rows: 1

@@ -163,7 +163,9 @@ point-sampled at 1:1 with its rows in order. Its decoder reads the compressed
 stream in 4-word bursts from TEX_BASE onwards, each one only into an empty
 buffer. It keeps its address and partial run from one line of a row to the
 next, and decodes and discards the texels left of the first
-one used. A fill of a line behind the decoder's position (a later primitive
+one used. It decodes one byte of a packet header or raw texel per clock, like
+the other formats, so while it skips texels the next burst is requested as
+soon as the buffer empties, at most 16 ``clk`` after the previous burst ends. A fill of a line behind the decoder's position (a later primitive
 higher up, a clamped row drawn again, or a wrap) restarts decoding from the
 start of the stream, which is slow but correct. Bilinear filtering or other
 stepping on an RLE texture sets an error instead, and the unit then puts out
@@ -712,8 +714,8 @@ Floorplan
 Die and pad ring
 ----------------
 
-The die is 2,480 um square with 20 pad slots on each side at a 92 um pitch (an
-80 um pad and 12 um of filler). Each side adds 180 um for the pad cells and
+The die is 2,440 um square with 20 pad slots on each side at a 90 um pitch (an
+80 um pad and 10 um of filler), fixed since the RTL freeze. Each side adds 180 um for the pad cells and
 140 um for bond pads and the seal ring. The 180 um corner cells close the ring.
 The sizes are derived in section `Die, core and utilization`_.
 
@@ -757,8 +759,8 @@ been analysed.
 Core
 ----
 
-The core is 1,737.6 x 1,738.8 um with its lower left corner at
-(371.04, 370.44), centred in the die. A 300 um square
+The core is 1,696.32 x 1,697.22 um with its lower left corner at
+(372.00, 370.44), centred in the die, and fixed since the RTL freeze. A 300 um square
 keep-out at the core's south-west corner is held for a process monitor that is
 placed later. It holds no rows, no cells and no Metal1 to Metal5 of any net.
 Only TopMetal1 and TopMetal2 straps cross it.
@@ -930,8 +932,37 @@ was made at six limiters on the first floorplan.
 Cell count
 ----------
 
-The plan's 32,000 placed cells are missed. Synthesis of a scratch copy of the
-RTL at each limiter count, without the provable option, gave these figures.
+The plan's 32,000 placed cells are missed. Three changes were made against
+the count, each from a measured cause, and the design stands at 45,126 placed
+cells (run 08).
+
+.. list-table:: Attempts on the cell count
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Change
+     - Synthesized
+     - Placed
+     - Routed
+     - Run
+   * - NUM_LIMITERS at its floor of 4
+     - 49,520
+     - 55,462
+     - 58,431
+     - 02, 05
+   * - register groups behind their own clock gates
+     - 38,981
+     - 45,314
+     - 49,839
+     - 06
+   * - hold repair with delay cells, no setup repair at placement
+     - 38,981
+     - 45,126
+     - 48,669
+     - 07, 08
+
+Synthesis of a scratch copy of the RTL at each limiter count, without the
+provable option and before the clock gates, gave these figures.
 
 .. list-table:: Synthesis by limiter count
    :header-rows: 1
@@ -956,55 +987,64 @@ RTL at each limiter count, without the provable option, gave these figures.
      - 50,237
      - 9,336
 
-Each limiter adds about 900 cells, of which 265 to 300 are flops. Even the
-smallest count leaves the design about 14,600 cells above the target, so the
-limiter count cannot close the gap. The first synthesis at six limiters
-(run 01, before the PSRAM pads had their own output-enable flops and the
-collars registered the SRAM data) gave 46,927 cells and 8,351 flops. The
-provable synthesis that the equivalence proof needs adds about 6% (51,022 cells
-at six limiters). Clock-gating inference in synthesis finds no enable to take,
-because the registers' hold muxes are written as parts of larger conditions,
-and it gains nothing.
+Each limiter adds about 900 cells, of which 265 to 300 are flops, so the
+limiter count cannot close the gap. Clock-gating inference in synthesis finds
+no enable to take, because registers kept by name for the equivalence proof
+keep their multiplexers. The RTL therefore puts each register group that
+loads on one condition behind a gate of its own (section Clocks). The 263
+gate cells removed 3,555 a22oi cells and 3,881 inverters ahead of the flops,
+and the buffers that fanned their enables out, 10,822 synthesized cells in
+all. The flow then added its hold cells as delay cells rather than strings of
+buf_1, and no longer resized cells at placement for the PSRAM ports, which
+only the clock tree closes.
 
-At six limiters the cells fall into these groups:
+What remains, in run 08:
 
-* 8,771 flops (18%).
-* About 14,800 cells in the hold muxes of the 6,332 flops that feed their own
-  output back, mostly a22oi cells and inverters.
-* 3,339 xor and xnor cells.
-* 2,533 buffers and 7,012 inverters.
+* 8,208 flops and 8 lockup latches. The flops exceed the plan's 5,600 because
+  the texture and blend units keep their tags, valid and dirty bits in flops,
+  and every unit holds a shadow and an active copy of its per-primitive
+  registers.
+* About 3,600 buffers added at placement. Under the kit's fanout limit of 8,
+  the reset net of 8,052 flops takes a tree of 1,481 buffers and the
+  scan-enable net of 8,191 flops one of 1,398.
+* 740 tie cells, one for each unused SRAM input and constant pin.
+* 1,928 clock-tree buffers and 1,505 hold cells after the tree and routing.
+  Of the hold cells, 783 end on a scan-data pin and 357 on a flop's data pin,
+  the rest on SRAM and logic pins and inside longer strings.
+* The provable synthesis that the equivalence proof needs, about 6%.
 
-The flops exceed the plan's 5,600 because the texture and blend units keep
-their tags, valid and dirty bits in flops, and every unit holds a shadow and
-an active copy of its per-primitive registers. The cell target stays open as a
-pending target for this reason.
+The cell target stays open as a pending target for these reasons.
 
 Die, core and utilization
 -------------------------
 
-The nine macros take 4 x 96,266.6 um2 (2P) + 5 x 49,488.5 um2 (1P) =
-632,509 um2. The core is sized from the standard-cell area after the scan
-swap, 890,079 um2 in run 01, at 52% utilization of the core less the
-90,000 um2 keep-out:
+The die, core and pad ring are fixed since the RTL freeze, from the netlist
+with the register-group clock gates (run 08). The nine macros take
+4 x 96,266.6 um2 (2P) + 5 x 49,488.5 um2 (1P) = 632,509 um2. The core was
+sized from the standard-cell area after the scan swap, 816,774 um2, at 52%
+utilization of the core less the 90,000 um2 keep-out:
 
-   (632,509 + 890,079) / 0.52 + 90,000 = 3,018,054 um2,
+   (632,509 + 816,774) / 0.52 + 90,000 = 2,877,083 um2,
 
-a square of 1,737.3 um. Rounded up to whole sites and rows, the core is
-1,737.6 x 1,738.8 um. After placement the cells took 933,113 um2, which is
+a square of 1,696.2 um. Rounded up to whole sites and rows, the core is
+1,696.32 x 1,697.22 um. After placement the cells took 864,776 um2, which is
 
-   (632,509 + 933,113) / (1,737.6 x 1,738.8 - 90,000) = 53.4%
+   (632,509 + 864,776) / (1,696.32 x 1,697.22 - 90,000) = 53.7%
 
 of the core less the keep-out, within the target of 50 to 56%. Note that the
-sign-off command counts the keep-out as core area, so it reports 51.8% for the
-same placement.
+sign-off command counts the keep-out as core area. The floorplan stage now
+takes the core as fixed and stops on a netlist that would fill it outside 50
+to 56%.
 
 Each side of the ring holds 20 slots, and the core needs 50 um on each side
 between the pads and the core for the core ring and the pad connections. The
-pitch is therefore (1,738.8 + 2 x 50) / 20 = 91.9 um, rounded up to a whole
-92 um so that the I/O fillers close every gap. With 180 um pad cells and
+pitch is therefore (1,697.22 + 2 x 50) / 20 = 89.9 um, rounded up to a whole
+90 um so that the I/O fillers close every gap. With 180 um pad cells and
 140 um of bond pad and seal ring at each end, the die is
-20 x 92 + 2 x (180 + 140) = 2,480 um square (6.15 mm2). The plan's 2,340 um die
-and 1,600 um core were sized from the cell estimate of 680,000 um2.
+20 x 90 + 2 x (180 + 140) = 2,440 um square (5.95 mm2), with the core at
+(372.00, 370.44). The plan's 2,340 um die and 1,600 um core were sized from the
+cell estimate of 680,000 um2; before the clock gates the core was 1,743.8 x
+1,746.4 um on a 2,500 um die.
 
 Port budgets
 ------------
@@ -1299,6 +1339,16 @@ Levels
 The chip is one level, ``g2d_chip``, with no hardened block below it. Flat
 timing across a hierarchy therefore does not apply. For the same reason the
 IR-drop limit is not shared out between levels.
+
+RTL freeze
+==========
+
+The RTL is frozen from the netlist of run 08, with the register-group clock
+gates and NUM_LIMITERS at 4. The die is 2,440 um square (5.95 mm2), the core
+1,696.32 x 1,697.22 um at (372.00, 370.44), and the pad ring 20 slots of 90 um
+on each side, as derived in section `Die, core and utilization`_. A later RTL
+change needs a reason from a report, a review or a failing test, and the
+coverage check runs at every landing from the freeze on.
 
 Sign-off status
 ===============

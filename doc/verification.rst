@@ -83,6 +83,10 @@ Runs
    * - host
      - registers over SPI, unknown commands, bad packets, FIFO overflow, IRQ,
        CLEAR, panel polarity and panel disable
+   * - pacing
+     - cycle counts and bus pacing that the drawn images cannot show:
+       performance cycles over a row of texture fills, an odd-width panel,
+       the lines that scanout reads, and the gaps between RLE stream bursts
 
 The workload and fullscreen runs set the real 800-pixel line timing, with the
 vertical sync and back porch cut to one line each so that the measurement
@@ -349,6 +353,19 @@ Checks
    * -
      - ``host_image``
      - the framebuffer in the PSRAM
+   * - pacing
+     - ``pacing_span_over_fills``
+     - a 128 x 1 RGB565 textured row over a cached framebuffer, which needs
+       eight texture fills: PERF_CYCLES at least 7 x (4 x 8 + 26) = 406
+   * -
+     - ``pacing_odd_width_lines``
+     - a 33-pixel panel (17 words a line, the last one half shown): whole
+       frames, no underflow, and every PSRAM read inside the 8 active lines
+   * -
+     - ``pacing_rle_stream``
+     - an A8 RLE row started at u = 960, so that about 60 stream bursts
+       follow one another: at most 16 ``clk`` from one burst's CE_N rise to
+       the next one's fall (9 seen)
 
 Assertions
 ----------
@@ -470,13 +487,42 @@ unreached.
 Mutants
 =======
 
-The sign-off mutant check, in the same run, caught 26 of 30 mutants over all
-modules (86.7%, bar 85%) and 14 of 20 in the control logic (70%, bar 70%).
-One more control mutant was proved equivalent and is not counted. Each
-survivor was reasoned from the RTL to find whether any test at the ports could
-show it. Mutants 90 and 92 were also simulated on a copy of the RTL. The
-whole sign-off run on the routed layout gave the same counts and the same ten
-survivors, with the collar mutant 17 numbered 18 there.
+The clock gates at the RTL freeze changed the draw. On the frozen RTL the
+sign-off mutant check caught 23 of 30 mutants over all modules and 13 of 20 in
+the control logic, under the bars of 26 and 14. The ``pacing`` run was added
+for the survivors that a user of the chip could see, and each of its checks
+was seen to fail with its mutant applied by hand to a copy of the RTL
+(mutants 0, 7, 9 and 109). With it the check catches 26 of 30 (86.7%, bar 85%)
+and 14 of 20 (70%, bar 70%), in a run of the bench and mutant checks alone.
+Each remaining survivor was reasoned from the RTL to find whether any test at
+the ports could show it.
+
+.. list-table:: Mutants caught by the pacing run
+   :header-rows: 1
+   :widths: 7 33 30 30
+
+   * - Mutant
+     - Place and change
+     - Check
+     - Without and with the mutant
+   * - 0
+     - ``g2d_blend.sv`` 788, ``span_open`` inverted in ``busy``
+     - ``pacing_span_over_fills``, PERF_CYCLES at least 406
+     - 590, 191
+   * - 7
+     - ``g2d_rle_decoder.sv`` 37, ``texel_take`` stuck at 0 in
+       ``slot_empties``
+     - ``pacing_rle_stream``, at most 16 ``clk`` between stream bursts
+     - 9, 24
+   * - 9
+     - ``g2d_scanout.sv`` 69, the constant 1 in ``h_active + 1`` inverted
+     - ``pacing_odd_width_lines``, whole frames of a 33-pixel panel
+     - pass, 232 pixels wrong and ERR_UNDERFLOW
+   * - 109
+     - ``g2d_scanout.sv`` 110, ``lines_left`` not reloaded at
+       ``frame_begin``
+     - ``pacing_odd_width_lines``, reads inside the active lines
+     - pass, reads at 0x040400 and beyond
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -485,64 +531,66 @@ survivors, with the collar mutant 17 numbered 18 there.
    * - Mutant
      - Place and change
      - Why no test at the ports shows it
-   * - 29
-     - ``g2d_memport.sv`` 118, ``cfg_addr >= 8'h40`` stuck at 1 in
-       ``panel_write``
-     - ``panel_write`` only opens the memory port's clock gate, and the panel
-       registers decode their own addresses. The extra clock edges on
-       shadow-register writes find every unit of the port idle and change no
-       pin.
-   * - 92
-     - ``g2d_decoder.sv`` 259, ``flush_done`` stuck at 1 in the logic of
-       ``flush_valid``
-     - The mutant drops ``flush_valid`` one cycle after raising it. The
-       barrier has left the framebuffer controller idle with an empty
-       pipeline, so that cycle always starts the flush, and the decoder still
-       waits for ``flush_done``. Only the controller's return to idle moves
-       one cycle earlier. The stronger fault, with the whole condition forced,
-       fails ``barriers_mem_write_behind_clean_lines`` and
-       ``barriers_texture_behind_flush`` on a copy of the RTL.
-   * - 9
-     - ``g2d_rle_decoder.sv`` 31, ``texel_take`` stuck at 0 in
-       ``slot_empties``
-     - Neither specification states an RLE decode rate, so one lost cycle per
-       RLE packet or raw texel is no failure at the ports. This is a weakness
-       of the specification.
-   * - 22
-     - ``g2d_host.sv`` 166, ``request_seen`` never reset
-     - A stale ``request_seen`` turns on the host clock and is overwritten at
-       the first gated edge during the reset. The one extra register capture
-       it can cause is replaced by the next READ before any data leaves the
-       chip.
-   * - 17
+   * - 14
+     - ``g2d_decoder.sv`` 267, ``write_done`` not cleared on
+       ``mw_req_ready``
+     - The decoder ends a MEM_WRITE a few cycles early. BUSY and every
+       barrier still wait on the memory port until the burst ends, so only
+       the spacing of MEM_WRITE bursts could change, and no pace is specified
+       for them.
+   * - 18
+     - ``g2d_fb_control.sv`` 82, ``line_set[3]`` stuck at 1 in the lookup
+       set
+     - In the netlist the fault sits in the ``line_set`` arm of the set
+       multiplexer, which is used only while the controller is busy and the
+       tag hit is masked, so no lookup result is read.
+   * - 19
      - MBIST collar of way 1 port B, ``memory_enable_hold``
      - While BIST_EN is high the macro ignores its functional pins, so the
        hold matters only in the cycle on each side of a BIST_EN change, when
        functional access is forbidden. The MEN-low rule that it protects is
        electrical and is not in the macro model.
-   * - 101
+   * - 24
+     - ``g2d_host.sv`` 166, ``request_seen`` never reset
+     - A stale ``request_seen`` turns on the host clock and is overwritten at
+       the first gated edge during the reset. The one extra register capture
+       it can cause is replaced by the next READ before any data leaves the
+       chip.
+   * - 90
+     - ``g2d_mbist_seq.sv`` 91, ``wait_count``
+     - It only lets ``wait_count`` wrap in the last LEAVE cycle, and IDLE
+       reloads it before WAKE reads it. The status reads 0x802 after 10,475
+       ``clk`` cycles, as without the mutant.
+   * - 91
+     - ``g2d_decoder.sv`` 235, ``flush_done`` stuck at 1 in the logic of
+       ``flush_valid``
+     - The mutant drops ``flush_valid`` one cycle after raising it. The
+       barrier has left the framebuffer controller idle with an empty
+       pipeline, so that cycle always starts the flush, and the decoder still
+       waits for ``flush_done``. Only the controller's return to idle moves
+       one cycle earlier.
+   * - 94
+     - ``g2d_blend.sv`` 788, clock-enable term of ``busy`` stuck at 1
+     - The term only keeps the blend unit's clock running. No register changes
+       an output without an input, a setup item, a flush or an open span, so
+       it changes power only.
+   * - 100
      - collar of texture bank 2 ignores test mode
      - It differs only while SCAN is loaded during an MBIST run, for which no
-       MBIST result is defined.
-   * - 104
+       MBIST result is specified.
+   * - 101
      - collar of texture bank 3, read compare off
      - It can only hide a fail bit on a defective macro, and the simulation
        model has no defects.
-   * - 105
+   * - 102
      - collar of way 0 port A, port select inverted
      - Port A is then tested during the port-B pass with the same addresses
        and data, which on a fault-free macro gives the same status in the same
        time.
-   * - 90
-     - ``g2d_mbist_seq.sv`` 91, ``wait_count``
-     - It only lets ``wait_count`` wrap in the last LEAVE cycle, and IDLE
-       reloads it before WAKE reads it. On a copy of the RTL the status read
-       0x802 after 10,475 ``clk`` cycles, as without the mutant.
-   * - 95
-     - ``g2d_blend.sv`` 670, clock-enable term of ``busy`` stuck at 1
-     - The term only keeps the blend unit's clock running. No register changes
-       an output without an input, a setup item, a flush or an open span, so
-       it changes power only.
+
+The check for mutant 7 rests on the RLE decode rate that the design
+specification, section Texture, states. The interface specification gives no
+rate for RLE streams.
 
 Gate-level simulation
 =====================

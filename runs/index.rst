@@ -69,3 +69,33 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 37 (density rules only)
      - 58,431
      - 984,216
+   * - 06 (register groups behind their own clock gates)
+     - b6c76ca
+     - routed, filled GDS
+     - +0.334 (psram_ck), +0.628 (clk)
+     - 0
+     - +0.114 (jtag_tck, fast)
+     - 0
+     - 0 router markers
+     - 49,839
+     - 865,808 (placed)
+   * - 07 (hold cells; whole sign-off of the clock-gated chip)
+     - 4d48f2c
+     - sign-off, all modes
+     - +0.402 (func, slow)
+     - 0
+     - +0.115 (fast)
+     - 0
+     - 0 (only the stale pending row failed)
+     - 49,249
+     - 920,100
+   * - 08 (fixed core, no setup repair at placement)
+     - db17c6b
+     - routed, filled GDS
+     - +0.279 (psram_ck), +0.999 (clk)
+     - 0
+     - +0.095 (clk, fast)
+     - 0
+     - 0 router markers
+     - 48,669
+     - 864,776 (placed)
