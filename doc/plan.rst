@@ -882,8 +882,8 @@ Scan
 
 The scan flops are ordered by placement into eight chains and stitched on the
 placed database. At four limiters the 8,191 scan flops give chains of 1,023 or
-1,024 flops (commit 2cc43d5). Ten lockup latches (sg13g2_dllrq_1) sit where
-chains 0 to 4 pass between the ``clk`` tree and the muxed ``host_sclk`` or
+1,024 flops (run 09). Eight lockup latches (sg13g2_dllrq_1) sit where
+chains 1 to 4 pass between the ``clk`` tree and the muxed ``host_sclk`` or
 ``jtag_tck`` tree, two on each of those chains. Chains start and end near the south pads. Each
 synchronizer's first stage is placed directly before its second stage in its
 chain, so no chain ends on a first stage. The TAP
@@ -1313,13 +1313,13 @@ against the limit of 50,000 cycles. The 1P macros idle during the port B
 passes. The test unit's own simulation counted 10,258 cycles. Through the
 TAP, with the status polled, the chip bench saw a passing status 10,475
 ``clk`` cycles after the start on the RTL, and the netlist simulation 10,535 on
-the stitched placed netlist and on the routed netlist.
+the stitched placed netlist and on the routed netlist (run 09).
 
 Scan chains
 -----------
 
 The stitched placement at four limiters has 8,191 scan flops in eight chains of
-1,023 or 1,024 flops (commit 2cc43d5), so the chains differ by one flop. One
+1,023 or 1,024 flops (run 09), so the chains differ by one flop. One
 shift of a chain takes 1,024 x 40 ns = 41.0 us at 25 MHz. The TAP controller and instruction register
 (about 14 flops on raw TCK) are not scanned. The plan's chains of 700 flops
 were sized from the cell estimate.
@@ -1353,57 +1353,64 @@ coverage check runs at every landing from the freeze on.
 Sign-off status
 ===============
 
-The chip has been through two whole sign-off runs on routed layouts, recorded
-as runs 04 and 05 in the run records. The second ran on a clean build of
-commit f4e0234 and wrote the record of figures. Its results:
+The chip has been through four whole sign-off runs on routed layouts, recorded
+as runs 04, 05, 07 and 09 in the run records. Run 09 ran on a clean build of
+commit 7c43f98, the frozen design, and wrote the record of figures. It gave
+SIGNOFF OPEN:
 
-.. list-table:: Whole sign-off run 05
+.. list-table:: Whole sign-off run 09
    :header-rows: 1
    :widths: 18 30 52
 
    * - Check
      - Result
      - Cause
-   * - lock, design, size, bench, structure, grid, antenna, coverage,
-       parasitics, corners, constrained, sdc, power, macros, mutants, goals,
-       routing, lvs
+   * - design, size, bench, structure, placement, grid, antenna, crossings,
+       parasitics, corners, constrained, sdc, exceptions, power, macros,
+       routing, coverage, mutants, goals
      - pass
      -
    * - slack
      - pass, 84 of 84 items (every mode at the slow, typical and fast
-       corners); worst setup +0.359 ns, worst hold +0.110 ns
+       corners); worst setup +0.349 ns, worst hold +0.087 ns
      -
    * - clocks
-     - pass, 38 of 38 items (latency 2.10 ns, skew 0.67 ns, port skew
-       0.40 ns)
+     - pass, 38 of 38 items (latency 2.37 ns, skew 0.67 ns, port skew
+       0.31 ns)
      -
    * - gatesim
-     - pass, 20 of 20 items
-     - Veneer-G2D verification manual, section Gate-level simulation
-   * - ir
-     - pass, static drop 0.911% (10.9 mV) at 100.9 mW, within the 1.6%
-       limit, each rail fed at its five core supply pads
+     - pass, 22 of 22 items
      -
-   * - placement, crossings, exceptions
-     - pass apart from pending rows left from run 04, since removed
-     - The fixes made after run 04 (pad-flop regions removed before the
-       clock tree, the crossings listed and ``rst_n`` released to TCK
-       through ``u_test.u_tap_reset_sync``, an empty bound removed) hold.
+   * - ir
+     - pass, static drop 0.521% (6.2 mV) at 84.3 mW, within the 1.6% limit,
+       each rail fed at its five core supply pads
+     -
    * - rtl, equiv
-     - open in run 05, pass in a run of their own
-     - The inserted scan hold also needs test mode held low. With both held,
-       equiv passed 6 of 6 items and rtl 7 of 7, 216 of 26,694 compare
-       points resting on 20,000 random cycles.
+     - pass, 7 of 7 and 6 of 6 items
+     - Compared with scan enable and test mode held low. 191 of 26,694
+       compare points of the blend unit's alpha path rest on 20,000 random
+       cycles instead of a proof.
+   * - drc
+     - pass, 3 of 3 items, density rules included
+     - The kit's extra rules were not run. The 955 markers where a bond pad
+       meets its I/O cell lie inside the kit's cells and are not counted.
+   * - lvs
+     - pass, 28 of 28 items
+     -
    * - electrical
      - open
-     - The 32 bidirectional and tristate pad pins (``psram_dq``,
+     - The 31 bidirectional and three-state pad pins (``psram_dq``,
        ``psram_dqs``, ``host_io``, ``panel_data[7:0]`` and ``jtag_tdo``) see
-       up to 10.39 pF, the 10 pF board load and the pad's own bond-pad metal.
-       That is past the 10 pF end of their delay tables.
-   * - drc
-     - open, density rules only
-     - The kit's metal fill leaves the Activ, GatPoly and Metal2 global
-       densities and 34 windows of 800 um short. The own fill added to the
-       flow after run 05 passes every global rule on the same layout and
-       misses Metal2, Metal3 and Metal4 coverage in one window at the
-       keep-out's corner. No spacing or width marker was found.
+       10.24 to 10.39 pF: the 10 pF board load, the pad pin's own
+       capacitance of 0.25 to 0.37 pF, which the timer adds to the load that
+       the pad drives, and 5 to 20 fF of bond-pad wiring. That is past the
+       10 pF end of their delay tables, and the kit has no bidirectional or
+       three-state pad with a longer table.
+   * - lock
+     - not applicable in the clean clone
+     - The clone had no locked limits beside it to compare. The check passed
+       in the working folder in run 07 and passes at every landing.
+
+The cell count, a target that the command does not measure, is missed
+(section `Cell count`_).
+

@@ -397,9 +397,9 @@ Figures
 =======
 
 The bench figures were measured by the sign-off bench check at commit 9bcea85
-with NUM_LIMITERS 6, and again by ``make bench`` at commit 2b41d89 with
-NUM_LIMITERS 4, and again in the whole sign-off run on the routed layout,
-each time with the same values. The ten runs took 13.6 to 15.3 s of
+with NUM_LIMITERS 6, again by ``make bench`` at commit 2b41d89 with
+NUM_LIMITERS 4, and again on the frozen RTL with its clock gates in run 09,
+each time with the same values. In run 09 the eleven runs took 14.8 s of
 simulation time, within the 40 s allowed.
 
 .. list-table:: Bench figures
@@ -453,13 +453,10 @@ design specification, section Sizes and margins, are estimates.
 Coverage
 ========
 
-The sign-off coverage check, in the same run at commit 9bcea85, counted
-99.5% of lines (2,194 of 2,206) and 98.8% of branches (998 of 1,010) over the
-ten runs, against a bar of 90% for each. No code is excluded from coverage.
-The run predates the checks ``barriers_mem_write_behind_clean_lines`` and
-``barriers_texture_behind_flush``. The whole sign-off run on the routed layout,
-at NUM_LIMITERS 4 and with both checks, passed and left the same twelve places
-unreached.
+The sign-off coverage check of run 09, on the frozen RTL, counted 99.6% of
+lines (2,351 of 2,361) and 99.1% of branches (1,048 of 1,058) over the eleven
+runs, against a bar of 90% for each. No code is excluded from coverage. Ten
+places were not reached.
 
 .. list-table:: Code not reached
    :header-rows: 1
@@ -467,21 +464,18 @@ unreached.
 
    * - Place
      - Code
-   * - ``g2d_decoder.sv`` 172, 223, 232
+   * - ``g2d_decoder.sv`` 170, 203, 212
      - a REG packet with a count of zero, a DRAW held while the pending
        queue is full, and CLUT_LOAD with a count of zero
-   * - ``g2d_fb_control.sv`` 193, ``g2d_mbist_seq.sv`` 97,
-       ``g2d_tex_expand.sv`` 104, ``g2d_tex_fill.sv`` 168
+   * - ``g2d_fb_control.sv`` 225, ``g2d_mbist_seq.sv`` 97,
+       ``g2d_tex_expand.sv`` 129, ``g2d_tex_fill.sv`` 183
      - default arms of state and format cases
    * - ``g2d_mbist_collar.sv`` 105
      - a compare that fails, which needs a defective macro
-   * - ``g2d_rle_decoder.sv`` 41, 42
-     - the third and fourth byte of an RLE texel, which no run uses
-       (ARGB8888 RLE is not drawn)
    * - ``g2d_spi_slave.sv`` 82
      - a READ whose reply has not arrived by the first data edge, which
        then shifts out zeros
-   * - ``g2d_tex_fill.sv`` 148
+   * - ``g2d_tex_fill.sv`` 163
      - an RLE restart that must wait for a burst still outstanding
 
 Mutants
@@ -595,10 +589,10 @@ rate for RLE streams.
 Gate-level simulation
 =====================
 
-The sign-off gatesim check runs the ten bench runs on the synthesized netlist
-and on the final routed netlist, each from three random initial states and
-from all ones. In the whole sign-off run on the routed layout all 20 items
-passed, and each of the 80 simulations ended with ``BENCH PASS``.
+The sign-off gatesim check runs the eleven bench runs on the synthesized
+netlist and on the final routed netlist, each from three random initial states
+and from all ones. In run 09 all 22 items passed, and each of the 88
+simulations ended with ``BENCH PASS``.
 
 ``make signoff`` also simulates the routed netlist with the kit's cell models.
 
@@ -634,10 +628,11 @@ on a bad input.
    * - ``make check-floorplan``
      - pad sides and slots, the macro-free east column, keep-out and
        utilization on the placed database
-     - a bad input, not recorded
+     - a cell moved into the keep-out
    * - ``make check-chains``
      - the stitched chains on the placed database
-     - a bad input, not recorded
+     - one scan-data pin cut from its net (an open chain, 367 flops on no
+       chain, lengths over 2% apart)
    * - ``make scan-sim``
      - shift simulation of all eight chains with the kit's cell models, 0011
        and then its complement over twice the chain length
@@ -648,28 +643,29 @@ on a bad input.
      - an SRAM model with a stuck bit (status 0x3e2)
    * - ``make equivalence``
      - the placed netlist proved equal to the RTL in functional mode, with
-       scan enable held at 0 (34 s)
-     - a bad input, not recorded
+       scan enable held at 0 (under a minute in run 09)
+     - one nand2 of the placed netlist made a nor2 (no proof within the
+       500 s budget, exit 2)
 
 ``make scan-sim`` and ``make mbist-sim`` run on the stitched placed netlist,
 and ``make signoff`` runs them again on the routed netlist (section
 `Gate-level simulation`_). ``make bench`` builds the testbench and runs the
-ten runs with their figures, as the sign-off bench check does. ``make cases`` runs the model's self-check,
+eleven runs with their figures, as the sign-off bench check does. ``make cases`` runs the model's self-check,
 generates every run again and compares the result with the committed files.
 ``make model`` runs the two protocol models outside CI, and each model was
 seen to fail with a rule broken (design specification, section Protocol
-models). The landing checks run the sign-off lock, design, bench and mutant
-checks, the placement with an early sign-off check of it, ``make equivalence``, ``make check-floorplan``,
+models). The floorplan stage itself stops on a netlist that would fill the
+fixed core outside 50 to 56%, and did so at 48.9% with the core widened to
+1,800 um. The landing checks run the sign-off lock, design, bench, coverage and
+mutant checks, the placement with an early sign-off check of it, ``make equivalence``, ``make check-floorplan``,
 ``make check-chains``, ``make scan-sim``, ``make mbist-sim`` and
 ``make xcheck``.
 
 Not run yet
 ===========
 
-* DRC and LVS of the routed layout, which had not finished in the whole
-  sign-off run.
-* A whole sign-off run after the fixes listed in the design specification,
-  section Sign-off status.
+* The kit's extra DRC rules, left out of every whole sign-off run on this
+  die, and the kit's stricter antenna deck.
 
 These cases have no check yet:
 

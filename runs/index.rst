@@ -99,3 +99,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0 router markers
      - 48,669
      - 864,776 (placed)
+   * - 09 (whole sign-off of the frozen design)
+     - 7c43f98
+     - sign-off, all modes
+     - +0.349 (func, slow)
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0
+     - 48,669
+     - 920,512
