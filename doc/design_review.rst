@@ -18,6 +18,10 @@ working concrete cases through them (area and pins, budgets over corners,
 clocks and resets, hazards) and through the test unit as first written. Those
 findings are C1 to C9.
 
+The register-group clock gates added before the RTL freeze change the clock
+structure, so the change was reviewed in the same way by a reviewer who had no
+part in it. Those findings are D1 to D6.
+
 Severity is serious where the chip would give wrong results, hang or fail a
 target, moderate where it depends on the board or on use, and minor where a
 document or a figure was wrong. Bench checks are named by run and check as the
@@ -350,3 +354,72 @@ Interface review
 
 C1 and C2 are fixed in the test unit. C6 and C8 rest on the
 integration notes.
+
+Clock-gate review
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The enable of ``g_limiter[1].u_limiter.u_xadd_gate`` stuck at 0. Every
+       gate took ``test_mode`` as its test enable, so every gate was open in
+       the capture mode, and no scan pattern could see a fault on an enable or
+       on logic that feeds only an enable. In use, limiter 1's XADD never
+       loads. About 224 group enables were unobservable in this way.
+     - moderate
+     - The group gates take scan enable as their test enable, and the unit
+       gates scan enable or a running MBIST. The gates are open only while
+       the chains shift, and capture runs on the functional enables.
+     - sign-off slack in the capture mode, ``make scan-sim``,
+       ``+test=tap: tap_scan``
+   * - D2
+     - The modes table said that all clock gates open while MBIST runs. The
+       group gates stay closed, which the bench relies on.
+     - minor
+     - The table says which gates open.
+     - document only
+   * - D3
+     - The cell-count figures disagreed: the reduction was taken from 49,803
+       cells while the table gave 49,520, 39 of the 263 gates existed before,
+       and the introduction still gave 46,600 synthesized cells.
+     - minor
+     - The figures name their runs, the gates added are given as 224, and
+       the introduction gives the frozen netlist's count.
+     - document only
+   * - D4
+     - The macro clock-lead table came from run 03. With the group gates only
+       part of each unit's flops sit directly below the unit gate, the lead is
+       measured against those, and the host unit's lead is 0.491 ns, under the
+       0.6 ns aimed at with its 0.1 ns tolerance. The tree step only shortens
+       a lead.
+     - minor
+     - The table comes from the current run and says which flops it counts.
+       The short host lead costs hold margin only, which sign-off passes.
+     - sign-off slack (hold at the fast corner), the tree step's macro-clock
+       report
+   * - D5
+     - A comment in the PSRAM sequencer said that MBIST opens a group gate.
+     - minor
+     - Reworded.
+     - none needed
+   * - D6
+     - T1 holds a pixel while the blend unit stalls, the next item misses at
+       T0, and the fill writes the banks. When T1 moves on, T3 takes the bank
+       DOUT many cycles after the read, across those writes. The
+       specification said that the design relies on DOUT only in the cycle
+       after a read. The kit's model holds DOUT through writes, and the
+       datasheet does not say what DOUT shows then. The case predates the
+       clock gates.
+     - moderate
+     - None in the RTL at the freeze. The specification states what the
+       design relies on. A fix would register the bank data at T1, or hold
+       the fill's bank writes while T1 holds an item.
+     - not covered by a check that could fail: the bench runs the kit's model
+

@@ -9,7 +9,7 @@ half-plane limiters, textures and blends them at one pixel per clock, renders
 into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to
 a panel. It is one flat chip with nine SRAM macros and 70 pads, signed off as
 the single level ``g2d_chip``. It was planned at about 32,000 placed cells and
-synthesizes to about 46,600 (section `Cell count`_).
+synthesizes to 38,981 (section `Cell count`_).
 
 The rendering model follows the half-plane rasterizer, texture path and blend
 stage described in "RA8P1 2D drawing engine: performance counters and
@@ -536,8 +536,11 @@ arrive about 0.6 ns ahead of the unit's flip-flops at the slow corner
 the same time back to the read path. The hold left after the early clock
 (about 0.43 ns at the slow corner) exceeds the clock-to-Q of a short path, and such paths get delay
 cells. The datasheet does not say what DOUT shows after a cycle without a
-read. The kit's model holds the last read data, and the design relies on that
-only for the cycle after a read, where the user's register takes it.
+read. The kit's model holds the last read data through idle and write
+cycles. The design relies on that beyond the cycle after a read in one place:
+a texture item held at T1 by a stall further on takes its bank data into T3
+only when it moves, and a fill may write the banks in between (design review,
+D6).
 
 Clocks, modes and resets
 ========================
@@ -578,8 +581,9 @@ Clocks
 No logic runs on a divided clock. PSRAM and panel logic runs on ``clk`` with
 phase enables, and the forwarded clocks come from flip-flops placed beside
 their pads. Each unit has its own clock gate (``g2d_clock_gate`` on
-sg13g2_slgcp_1) whose test enable is on in scan modes and while MBIST runs.
-The macros are thus clocked during MBIST however idle their units are.
+sg13g2_slgcp_1) whose test enable is on while the scan chains shift and while
+MBIST runs. The macros are thus clocked during MBIST however idle their units
+are, and in the capture mode the gates follow their functional enables.
 
 Below the unit gates, every register group that loads on a common condition
 has a gate of its own in place of a hold multiplexer on each bit: tag entries,
@@ -587,10 +591,11 @@ shadow and configuration registers, pipeline stages that hold on a stall,
 skid buffers, address and length registers, and counters that move only on an
 event. A group of one or two bits, or one whose load condition comes late in
 the cycle (the texture unit's T0 and T1 stages and its u/v stepping, which wait
-on the tag compare), keeps its multiplexer. The group gates take ``test_mode``
-as their test enable, not the unit's, so they open for scan but not for
-MBIST, and an MBIST run leaves the functional registers exactly as the hold
-multiplexers did. The
+on the tag compare), keeps its multiplexer. The group gates take scan enable
+as their test enable, without the MBIST term of the unit gates, so they open
+for the shift but not for MBIST, and an MBIST run leaves the functional
+registers exactly as the hold multiplexers did. A capture pattern thus sees
+the enables of every gate, as it saw the multiplexers' selects. The
 ``host_sclk`` branch and the TAP's data registers pass through test clock
 muxes (``g2d_clock_mux``) that select ``clk`` in test mode. All scan flops are
 then on ``clk``, spread over three trees.
@@ -650,7 +655,8 @@ Modes
      - ``clk`` at 25 MHz, scan enable 0, core resets held inactive
    * - ``mbist``
      - TAP instruction MBIST and a start through the MBIST register
-     - ``clk`` at 133 MHz, all clock gates open while the run lasts
+     - ``clk`` at 133 MHz, the unit clock gates and the macro clocks open
+       while the run lasts, the register-group gates on their enables
 
 Each mode has its own constraint file.
 
@@ -946,8 +952,8 @@ cells (run 08).
      - Routed
      - Run
    * - NUM_LIMITERS at its floor of 4
-     - 49,520
-     - 55,462
+     - 49,803
+     - 55,527
      - 58,431
      - 02, 05
    * - register groups behind their own clock gates
@@ -991,12 +997,15 @@ Each limiter adds about 900 cells, of which 265 to 300 are flops, so the
 limiter count cannot close the gap. Clock-gating inference in synthesis finds
 no enable to take, because registers kept by name for the equivalence proof
 keep their multiplexers. The RTL therefore puts each register group that
-loads on one condition behind a gate of its own (section Clocks). The 263
-gate cells removed 3,555 a22oi cells and 3,881 inverters ahead of the flops,
-and the buffers that fanned their enables out, 10,822 synthesized cells in
-all. The flow then added its hold cells as delay cells rather than strings of
-buf_1, and no longer resized cells at placement for the PSRAM ports, which
-only the clock tree closes.
+loads on one condition behind a gate of its own (section Clocks). The 224
+gates added to the 39 that the raster unit and its limiters had already (263
+gate cells in all) removed 3,555 a22oi cells and 3,881 inverters ahead of the
+flops, and the buffers that fanned their enables out, 10,822 synthesized cells
+in all. The flow then added its hold cells as delay cells rather than strings
+of buf_1, and no longer resized cells at placement for the PSRAM ports, which
+only the clock tree closes. The first row's synthesized and placed counts are
+those of the run 05 RTL through the same flow; run 02 gave 49,520 and 55,462
+with the flow of its time.
 
 What remains, in run 08:
 

@@ -1,7 +1,7 @@
 module g2d_bilinear (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         load_horizontal,
   input  logic         load_vertical,
   input  logic [127:0] texels,
@@ -46,14 +46,14 @@ module g2d_bilinear (
   g2d_clock_gate u_horizontal_gate (
     .clk(clk),
     .enable(load_horizontal),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(horizontal_clock)
   );
 
   g2d_clock_gate u_vertical_gate (
     .clk(clk),
     .enable(load_vertical),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(vertical_clock)
   );
 

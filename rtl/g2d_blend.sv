@@ -2,6 +2,7 @@ module g2d_blend (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        test_clock_enable,
   input  logic [13:0] mbist_cmd,
   output logic [1:0]  mbist_fail,
@@ -231,7 +232,7 @@ module g2d_blend (
   ) u_skid (
     .clk       (gated_clock),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   ({in_setup, in_x, in_y, in_coverage, in_texel}),
@@ -244,28 +245,28 @@ module g2d_blend (
   g2d_clock_gate u_pixel_ctrl_gate (
     .clk         (gated_clock),
     .enable      (cfg_we && cfg_addr == PIXEL_CTRL),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (pixel_ctrl_clock)
   );
 
   g2d_clock_gate u_const_alpha_gate (
     .clk         (gated_clock),
     .enable      (cfg_we && cfg_addr == CONST_ALPHA),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (const_alpha_clock)
   );
 
   g2d_clock_gate u_fb_base_gate (
     .clk         (gated_clock),
     .enable      (cfg_we && cfg_addr == FB_BASE),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (fb_base_clock)
   );
 
   g2d_clock_gate u_fb_format_gate (
     .clk         (gated_clock),
     .enable      (cfg_we && cfg_addr == FB_FORMAT),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (fb_format_clock)
   );
 
@@ -308,7 +309,7 @@ module g2d_blend (
   g2d_clock_gate u_active_gate (
     .clk         (gated_clock),
     .enable      (item_taken && item_setup),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (active_clock)
   );
 
@@ -352,7 +353,7 @@ module g2d_blend (
   g2d_clock_gate u_pipe_gate (
     .clk         (gated_clock),
     .enable      (advance),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (pipe_clock)
   );
 
@@ -413,7 +414,7 @@ module g2d_blend (
   g2d_fb_tags u_tags (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .lookup_set        (lookup_set),
     .lookup_tag        (lookup_tag),
     .lookup_valid      (lookup_valid),
@@ -460,7 +461,7 @@ module g2d_blend (
   g2d_clock_gate u_m1_gate (
     .clk         (gated_clock),
     .enable      (m1_free),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (m1_clock)
   );
 
@@ -593,7 +594,7 @@ module g2d_blend (
     g2d_clock_gate u_read_register_gate (
       .clk         (gated_clock),
       .enable      (bypass || read_done[way]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (read_register_clock)
     );
 
@@ -671,7 +672,7 @@ module g2d_blend (
   g2d_fb_control u_control (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .miss              (tag_miss && stages_empty),
     .miss_tag          (b1_address[23:10]),
     .miss_set          (b1_address[9:5]),
@@ -735,7 +736,7 @@ module g2d_blend (
   g2d_clock_gate u_committed_gate (
     .clk         (gated_clock),
     .enable      (perf_clear || span_close || m6_pixel),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (committed_clock)
   );
 
@@ -752,7 +753,7 @@ module g2d_blend (
   g2d_clock_gate u_pixels_gate (
     .clk         (gated_clock),
     .enable      (perf_clear || m6_pixel),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (pixels_clock)
   );
 
@@ -769,7 +770,7 @@ module g2d_blend (
   g2d_clock_gate u_cycles_gate (
     .clk         (gated_clock),
     .enable      (perf_clear || span_close),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (cycles_clock)
   );
 

@@ -1,7 +1,7 @@
 module g2d_decoder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        word_valid,
   input  logic [31:0] word,
@@ -318,7 +318,7 @@ module g2d_decoder (
   g2d_clock_gate u_operation_gate (
     .clk         (clk),
     .enable      (header_take),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (operation_clock)
   );
 
@@ -333,7 +333,7 @@ module g2d_decoder (
   g2d_clock_gate u_address_gate (
     .clk         (clk),
     .enable      (address_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (address_clock)
   );
 
@@ -352,7 +352,7 @@ module g2d_decoder (
   g2d_clock_gate u_count_gate (
     .clk         (clk),
     .enable      (count_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (count_clock)
   );
 
@@ -378,7 +378,7 @@ module g2d_decoder (
   g2d_clock_gate u_step_gate (
     .clk         (clk),
     .enable      (header_take || burst_start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (step_clock)
   );
 
@@ -395,7 +395,7 @@ module g2d_decoder (
   g2d_clock_gate u_burst_gate (
     .clk         (clk),
     .enable      (burst_start || ((state == STATE_MW_DATA) && mw_wdata_pop)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (burst_clock)
   );
 
@@ -413,7 +413,7 @@ module g2d_decoder (
   g2d_clock_gate u_cfg_gate (
     .clk         (clk),
     .enable      ((state == STATE_DATA) && word_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (cfg_clock)
   );
 
@@ -431,7 +431,7 @@ module g2d_decoder (
   g2d_clock_gate u_clut_gate (
     .clk         (clk),
     .enable      ((state == STATE_CLUT) && word_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (clut_clock)
   );
 
@@ -449,7 +449,7 @@ module g2d_decoder (
   g2d_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (burst_start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (request_clock)
   );
 

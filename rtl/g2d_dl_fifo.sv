@@ -1,7 +1,7 @@
 module g2d_dl_fifo (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        push,
   output logic        overflow,
@@ -71,7 +71,7 @@ module g2d_dl_fifo (
   g2d_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (head_clock)
   );
 
@@ -98,7 +98,7 @@ module g2d_dl_fifo (
   g2d_clock_gate u_spare_gate (
     .clk         (clk),
     .enable      (spare_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (spare_clock)
   );
 

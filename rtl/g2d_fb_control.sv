@@ -1,7 +1,7 @@
 module g2d_fb_control (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic             miss,
   input  logic [13:0]      miss_tag,
@@ -88,7 +88,7 @@ module g2d_fb_control (
   g2d_clock_gate u_line_gate (
     .clk         (clk),
     .enable      (state == IDLE && miss || state == SCAN),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (line_clock)
   );
 
@@ -111,7 +111,7 @@ module g2d_fb_control (
   g2d_clock_gate u_fill_tag_gate (
     .clk         (clk),
     .enable      (state == IDLE && miss),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (fill_tag_clock)
   );
 
@@ -274,7 +274,7 @@ module g2d_fb_control (
   g2d_clock_gate u_fill_gate (
     .clk         (clk),
     .enable      (state == FILL_DATA && fb_rdata_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (fill_clock)
   );
 

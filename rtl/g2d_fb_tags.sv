@@ -1,7 +1,7 @@
 module g2d_fb_tags (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            test_mode,
+  input  logic            scan_en,
 
   input  logic [4:0]      lookup_set,
   output logic [1:0][13:0] lookup_tag,
@@ -47,7 +47,7 @@ module g2d_fb_tags (
       g2d_clock_gate u_tag_gate (
         .clk         (clk),
         .enable      (install && updated),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (tag_clock)
       );
 

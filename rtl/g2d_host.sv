@@ -2,6 +2,7 @@ module g2d_host (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        test_clock_enable,
   input  logic [13:0] mbist_cmd,
   output logic        mbist_fail,
@@ -187,7 +188,7 @@ module g2d_host (
   g2d_dl_fifo u_fifo (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .push              (push),
     .overflow          (overflow),
     .out_valid         (fifo_valid),
@@ -225,7 +226,7 @@ module g2d_host (
   g2d_decoder u_decoder (
     .clk                 (gated_clock),
     .rst_n               (rst_n),
-    .test_mode   (test_mode),
+    .scan_en   (scan_en),
     .word_valid          (fifo_valid),
     .word                (fifo_data),
     .word_pop            (fifo_pop),
@@ -266,7 +267,7 @@ module g2d_host (
   g2d_host_regs u_regs (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .capture           (capture),
     .read_address      (spi_read_address),
     .read_data         (read_data),

@@ -1,7 +1,7 @@
 module g2d_host_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        capture,
   input  logic [7:0]  read_address,
@@ -52,7 +52,7 @@ module g2d_host_regs (
   g2d_clock_gate u_frame_gate (
     .clk         (clk),
     .enable      (frame_start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (frame_clock)
   );
 
@@ -82,7 +82,7 @@ module g2d_host_regs (
   g2d_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (capture),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (capture_clock)
   );
 

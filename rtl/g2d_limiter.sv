@@ -3,7 +3,7 @@ module g2d_limiter #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   // yadd2, quadratic and partner_value serve only the even limiter of a pair
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  shadow_write,
@@ -36,42 +36,42 @@ module g2d_limiter #(
   g2d_clock_gate u_start_gate (
     .clk         (clk),
     .enable      (shadow_write[0]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (start_clock)
   );
 
   g2d_clock_gate u_xadd_gate (
     .clk         (clk),
     .enable      (shadow_write[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (xadd_clock)
   );
 
   g2d_clock_gate u_yadd_gate (
     .clk         (clk),
     .enable      (shadow_write[2]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (yadd_clock)
   );
 
   g2d_clock_gate u_take_gate (
     .clk         (clk),
     .enable      (take),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (take_clock)
   );
 
   g2d_clock_gate u_row_gate (
     .clk         (clk),
     .enable      (take || step_row),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (row_clock)
   );
 
   g2d_clock_gate u_step_gate (
     .clk         (clk),
     .enable      (step_row || step_pixel),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (step_clock)
   );
 
@@ -137,7 +137,7 @@ module g2d_limiter #(
     g2d_clock_gate u_yadd2_gate (
       .clk         (clk),
       .enable      (shadow_write[3]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (yadd2_clock)
     );
 
@@ -161,7 +161,7 @@ module g2d_limiter #(
     g2d_clock_gate u_y_step_gate (
       .clk         (clk),
       .enable      (take || (step_row && quadratic)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (y_step_clock)
     );
 

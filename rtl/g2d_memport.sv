@@ -2,6 +2,7 @@ module g2d_memport (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        test_clock_enable,
   input  logic [13:0] mbist_cmd,
   output logic        mbist_fail,
@@ -187,7 +188,7 @@ module g2d_memport (
   g2d_psram_seq u_psram_seq (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .start             (start),
     .start_write       (start_write),
     .start_addr        (start_addr),
@@ -228,7 +229,7 @@ module g2d_memport (
   g2d_panel_timing u_panel_timing (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .cfg_we            (cfg_we),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
@@ -254,7 +255,7 @@ module g2d_memport (
   g2d_scanout u_scanout (
     .clk               (gated_clock),
     .rst_n             (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .enable            (panel_enable),
     .frame_begin       (frame_begin),
     .scan_base         (scan_base),

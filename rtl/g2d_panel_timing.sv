@@ -1,7 +1,7 @@
 module g2d_panel_timing (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        cfg_we,
   input  logic [7:0]  cfg_addr,
   input  logic [31:0] cfg_wdata,
@@ -64,7 +64,7 @@ module g2d_panel_timing (
     g2d_clock_gate u_gate (
       .clk         (clk),
       .enable      (cfg_we && (cfg_addr == 8'h40 + 8'(a))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (register_clock[a])
     );
   end
@@ -208,7 +208,7 @@ module g2d_panel_timing (
   g2d_clock_gate u_h_gate (
     .clk         (clk),
     .enable      (tick || frame_first),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (h_clock)
   );
 
@@ -230,7 +230,7 @@ module g2d_panel_timing (
   g2d_clock_gate u_v_gate (
     .clk         (clk),
     .enable      ((tick && line_end) || (frame_first && !tick)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (v_clock)
   );
 

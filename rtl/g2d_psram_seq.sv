@@ -1,7 +1,7 @@
 module g2d_psram_seq (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        start_write,
@@ -78,12 +78,12 @@ module g2d_psram_seq (
     end
   end
 
-  // busy keeps its own hold, because the test clock enable opens this gate during MBIST
-  // and a free-running busy would start a burst on the pads
+  // busy keeps its own hold, so that no gate that a test enable opens can start a burst on the
+  // pads
   g2d_clock_gate u_step_gate (
     .clk         (clk),
     .enable      (start || busy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (step_clock)
   );
 
@@ -100,7 +100,7 @@ module g2d_psram_seq (
   g2d_clock_gate u_start_gate (
     .clk         (clk),
     .enable      (start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (start_clock)
   );
 
@@ -155,7 +155,7 @@ module g2d_psram_seq (
   g2d_clock_gate u_take_gate (
     .clk         (clk),
     .enable      (take),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (take_clock)
   );
 
@@ -256,7 +256,7 @@ module g2d_psram_seq (
   g2d_clock_gate u_low_gate (
     .clk         (clk),
     .enable      (read_low),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (low_clock)
   );
 
@@ -271,7 +271,7 @@ module g2d_psram_seq (
   g2d_clock_gate u_high_gate (
     .clk         (clk),
     .enable      (read_high),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (high_clock)
   );
 

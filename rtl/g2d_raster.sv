@@ -6,6 +6,7 @@ module g2d_raster #(
   // common unit ports; the raster holds no memory
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
+  input  logic        scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_clock_enable,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -145,7 +146,7 @@ module g2d_raster #(
     g2d_clock_gate u_gate (
       .clk         (gated_clock),
       .enable      (cfg_we && (cfg_addr == 8'(a))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (shadow_clock[a])
     );
   end
@@ -215,7 +216,7 @@ module g2d_raster #(
     ) u_limiter (
       .clk               (gated_clock),
       .rst_n             (rst_n),
-      .test_mode (test_mode),
+      .scan_en (scan_en),
       .shadow_write      (shadow_write),
       .shadow_data       (cfg_wdata),
       .take              (accept),
@@ -233,7 +234,7 @@ module g2d_raster #(
   g2d_clock_gate u_take_gate (
     .clk         (gated_clock),
     .enable      (accept),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (take_clock)
   );
 
@@ -293,7 +294,7 @@ module g2d_raster #(
   g2d_clock_gate u_scan_gate (
     .clk         (gated_clock),
     .enable      (accept || step_row || step_pixel),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (scan_clock)
   );
 
@@ -323,7 +324,7 @@ module g2d_raster #(
   g2d_clock_gate u_row_gate (
     .clk         (gated_clock),
     .enable      (accept || (r0_load && (state == SCAN_RUN) && (columns_left == '0))),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (row_clock)
   );
 
@@ -365,7 +366,7 @@ module g2d_raster #(
   g2d_clock_gate u_load_gate (
     .clk         (gated_clock),
     .enable      (r0_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (load_clock)
   );
 
@@ -386,7 +387,7 @@ module g2d_raster #(
   g2d_clock_gate u_controls_gate (
     .clk         (gated_clock),
     .enable      (r0_load && (state == SCAN_SETUP)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (controls_clock)
   );
 
@@ -408,7 +409,7 @@ module g2d_raster #(
   g2d_clock_gate u_pipe_gate (
     .clk         (gated_clock),
     .enable      (advance),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (pipe_clock)
   );
 
@@ -463,7 +464,7 @@ module g2d_raster #(
   g2d_clock_gate u_setup_gate (
     .clk         (gated_clock),
     .enable      (advance && r1_valid && r1_setup),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (setup_clock)
   );
 

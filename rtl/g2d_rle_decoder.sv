@@ -1,7 +1,7 @@
 module g2d_rle_decoder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic [2:0]  texel_bytes,
   input  logic        byte_valid,
@@ -66,7 +66,7 @@ module g2d_rle_decoder (
   g2d_clock_gate u_header_gate (
     .clk(clk),
     .enable(clear || byte_take && expect_header),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(header_clock)
   );
 
@@ -86,7 +86,7 @@ module g2d_rle_decoder (
   g2d_clock_gate u_remaining_gate (
     .clk(clk),
     .enable(clear || byte_take && (expect_header || texel_complete)),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(remaining_clock)
   );
 
@@ -105,7 +105,7 @@ module g2d_rle_decoder (
   g2d_clock_gate u_assembly_gate (
     .clk(clk),
     .enable(clear || byte_take && !expect_header),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(assembly_clock)
   );
 
@@ -140,7 +140,7 @@ module g2d_rle_decoder (
   g2d_clock_gate u_slot_gate (
     .clk(clk),
     .enable(clear || slot_load),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(slot_clock)
   );
 
@@ -157,7 +157,7 @@ module g2d_rle_decoder (
   g2d_clock_gate u_repeat_gate (
     .clk(clk),
     .enable(clear || slot_load || texel_take && slot_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(repeat_clock)
   );
 

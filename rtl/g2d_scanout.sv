@@ -1,7 +1,7 @@
 module g2d_scanout (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        frame_begin,
   input  logic [23:0] scan_base,
@@ -99,7 +99,7 @@ module g2d_scanout (
   g2d_clock_gate u_line_gate (
     .clk         (clk),
     .enable      (frame_begin || (enable && fetch_grant && line_done)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (line_clock)
   );
 
@@ -119,7 +119,7 @@ module g2d_scanout (
   g2d_clock_gate u_fetch_gate (
     .clk         (clk),
     .enable      (frame_begin || (enable && fetch_grant)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (fetch_clock)
   );
 
@@ -147,7 +147,7 @@ module g2d_scanout (
   g2d_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (word_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (write_clock)
   );
 
@@ -171,7 +171,7 @@ module g2d_scanout (
   g2d_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (remove),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (read_clock)
   );
 
@@ -211,7 +211,7 @@ module g2d_scanout (
   g2d_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (read_pending),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (word_clock)
   );
 

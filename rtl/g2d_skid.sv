@@ -3,7 +3,7 @@ module g2d_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -34,7 +34,7 @@ module g2d_skid #(
   g2d_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (output_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (output_clock)
   );
 
@@ -60,7 +60,7 @@ module g2d_skid #(
   g2d_clock_gate u_spare_gate (
     .clk         (clk),
     .enable      (spare_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (spare_clock)
   );
 

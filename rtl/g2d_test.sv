@@ -215,6 +215,6 @@ module g2d_test (
     .fail           (mbist_fail)
   );
 
-  assign test_clock_enable = test_mode || mbist_running;
+  assign test_clock_enable = scan_en || mbist_running;
 
 endmodule

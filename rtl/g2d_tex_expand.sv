@@ -1,7 +1,7 @@
 module g2d_tex_expand (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [3:0]  format,
   input  logic        in_valid,
   input  logic [31:0] in_raw,
@@ -45,7 +45,7 @@ module g2d_tex_expand (
   g2d_clock_gate u_read_gate (
     .clk(clk),
     .enable(in_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(read_clock)
   );
 
@@ -83,7 +83,7 @@ module g2d_tex_expand (
   g2d_clock_gate u_merge_gate (
     .clk(clk),
     .enable(read_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(merge_clock)
   );
 

@@ -1,7 +1,7 @@
 module g2d_tex_fill (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        invalidate,
   input  logic [23:0] base,
   input  logic [15:0] stride,
@@ -199,7 +199,7 @@ module g2d_tex_fill (
   g2d_clock_gate u_offset_gate (
     .clk(clk),
     .enable(state == MULTIPLY),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(offset_clock)
   );
 
@@ -243,7 +243,7 @@ module g2d_tex_fill (
   g2d_clock_gate u_request_gate (
     .clk(clk),
     .enable(state == ADDRESS || stream_request),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(request_clock)
   );
 
@@ -263,7 +263,7 @@ module g2d_tex_fill (
   g2d_clock_gate u_stream_gate (
     .clk(clk),
     .enable(restart_ready || stream_request),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(stream_clock)
   );
 
@@ -282,7 +282,7 @@ module g2d_tex_fill (
   g2d_clock_gate u_words_gate (
     .clk(clk),
     .enable(tf_req_valid && tf_req_ready || tf_rdata_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(words_clock)
   );
 
@@ -311,7 +311,7 @@ module g2d_tex_fill (
     g2d_clock_gate u_fifo_gate (
       .clk(clk),
       .enable(fifo_push && fifo_write_pointer == 2'(i)),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk(fifo_clock[i])
     );
 
@@ -372,7 +372,7 @@ module g2d_tex_fill (
   g2d_clock_gate u_counter_gate (
     .clk(clk),
     .enable(state == ADDRESS || plain_take),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(counter_clock)
   );
 
@@ -393,7 +393,7 @@ module g2d_tex_fill (
   g2d_rle_decoder u_rle_decoder (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .clear(decoder_clear),
     .texel_bytes(texel_bytes),
     .byte_valid(stream_rle && head_valid),
@@ -407,14 +407,14 @@ module g2d_tex_fill (
   g2d_clock_gate u_column_gate (
     .clk(clk),
     .enable(decoder_clear || decoder_texel_take),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(column_clock)
   );
 
   g2d_clock_gate u_row_gate (
     .clk(clk),
     .enable(decoder_clear || decoder_texel_take && position_row_end),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(row_clock)
   );
 
@@ -464,7 +464,7 @@ module g2d_tex_fill (
   g2d_clock_gate u_x_gate (
     .clk(clk),
     .enable(emit_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(x_clock)
   );
 
@@ -483,7 +483,7 @@ module g2d_tex_fill (
   g2d_tex_expand u_expand (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .format(format),
     .in_valid(x_valid),
     .in_raw(x_raw),

@@ -1,7 +1,7 @@
 module g2d_tex_tags (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       invalidate,
   input  logic       clear_valid,
   input  logic [5:0] clear_set,
@@ -49,7 +49,7 @@ module g2d_tex_tags (
     g2d_clock_gate u_line_gate (
       .clk(clk),
       .enable(write_valid && write_set == 6'(i)),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk(line_clock[i])
     );
 

@@ -2,6 +2,7 @@ module g2d_texture (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        test_clock_enable,
   input  logic [13:0] mbist_cmd,
   output logic [4:0]  mbist_fail,
@@ -235,7 +236,7 @@ module g2d_texture (
     g2d_clock_gate u_shadow_gate (
       .clk(gated_clock),
       .enable(cfg_we && cfg_addr == SHADOW_ADDRESS[a]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk(shadow_clock[a])
     );
   end
@@ -316,21 +317,21 @@ module g2d_texture (
   g2d_clock_gate u_base_gate (
     .clk(gated_clock),
     .enable(cfg_we && cfg_addr == 8'h50),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(base_clock)
   );
 
   g2d_clock_gate u_format_gate (
     .clk(gated_clock),
     .enable(cfg_we && cfg_addr == 8'h51),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(format_clock)
   );
 
   g2d_clock_gate u_size_gate (
     .clk(gated_clock),
     .enable(cfg_we && cfg_addr == 8'h52),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(size_clock)
   );
 
@@ -385,7 +386,7 @@ module g2d_texture (
   ) u_input (
     .clk(gated_clock),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data({in_setup, in_row_start, in_last, in_x, in_y, in_coverage}),
@@ -525,7 +526,7 @@ module g2d_texture (
   g2d_tex_tags u_tags (
     .clk(gated_clock),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .invalidate(tex_invalidate),
     .clear_valid(fill_tag_clear),
     .clear_set(fill_tag_clear_set),
@@ -706,7 +707,7 @@ module g2d_texture (
   g2d_clock_gate u_t3_gate (
     .clk(gated_clock),
     .enable(ready_t3 && t1_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(t3_clock)
   );
 
@@ -756,7 +757,7 @@ module g2d_texture (
   g2d_clock_gate u_filter_gate (
     .clk(gated_clock),
     .enable(ready_t4 && t3_valid && t3_setup),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(filter_clock)
   );
 
@@ -781,7 +782,7 @@ module g2d_texture (
   g2d_clock_gate u_t4_gate (
     .clk(gated_clock),
     .enable(ready_t4 && t3_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(t4_clock)
   );
 
@@ -811,7 +812,7 @@ module g2d_texture (
   g2d_bilinear u_bilinear (
     .clk(gated_clock),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .load_horizontal(ready_t5 && t4_valid),
     .load_vertical(ready_t6 && t5_valid),
     .texels(t4_texels),
@@ -837,14 +838,14 @@ module g2d_texture (
   g2d_clock_gate u_t5_gate (
     .clk(gated_clock),
     .enable(ready_t5 && t4_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(t5_clock)
   );
 
   g2d_clock_gate u_t6_gate (
     .clk(gated_clock),
     .enable(ready_t6 && t5_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk(t6_clock)
   );
 
@@ -891,7 +892,7 @@ module g2d_texture (
   g2d_tex_fill u_fill (
     .clk(gated_clock),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .invalidate(tex_invalidate),
     .base(texture_base),
     .stride(texture_stride),
