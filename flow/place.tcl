@@ -10,7 +10,8 @@ set_routing_layers -signal $signal_layers
 
 # Each flop that drives or reads a pad directly sits in a strip of rows in front of that pad, and
 # its pad net keeps no buffer. The strip is at least three flops deep and deepens until its rows
-# hold four times the flops' area.
+# hold four times the flops' area. A synchronizer's first stage takes its pad asynchronously and
+# stays out of this: the scan modes time that port to clk, and its hold needs delay cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -25,6 +26,7 @@ foreach pad [$block getInsts] {
     set net [$iterm getNet]
     foreach other [$net getITerms] {
       set inst [$other getInst]
+      if {[string match $first_stage_pattern [$inst getName]]} continue
       if {$inst ne $pad && [[$inst getMaster] getName] in $twins} {
         lappend flops $inst
         set_dont_touch [get_nets [$net getName]]

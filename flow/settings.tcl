@@ -87,6 +87,7 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_pin u_core.u_test.u_scan_en_buf.u_cell/X
+set first_stage_pattern *sync.stage1*
 
 # placement
 set place_density 0.60

@@ -140,7 +140,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # A synchronizer's first stage is followed by its own second stage, which its output already
 # feeds, so that no chain ends on a first stage or leaves one through a lockup latch.
-set first_stage_pattern *sync.stage1*
 set first_stages [lmap inst [dict keys $flops] {
   if {![string match $first_stage_pattern [plain [$inst getName]]]} continue
   set inst
