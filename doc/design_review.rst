@@ -396,12 +396,13 @@ Clock-gate review
    * - D4
      - The macro clock-lead table came from run 03. With the group gates only
        part of each unit's flops sit directly below the unit gate, the lead is
-       measured against those, and the host unit's lead is 0.491 ns, under the
-       0.6 ns aimed at with its 0.1 ns tolerance. The tree step only shortens
-       a lead.
+       measured against those, and the host unit's lead was 0.491 ns (run 07)
+       and 0.498 ns (run 09), under the 0.6 ns aimed at with its 0.1 ns
+       tolerance. The tree step only shortens a lead.
      - minor
-     - The table comes from the current run and says which flops it counts.
-       The short host lead costs hold margin only, which sign-off passes.
+     - The table comes from run 10 and says which flops it counts. There
+       every lead lies within 0.542 to 0.574 ns. A short lead costs hold
+       margin only, which sign-off checks.
      - sign-off slack (hold at the fast corner), the tree step's macro-clock
        report
    * - D5

@@ -9,7 +9,7 @@ half-plane limiters, textures and blends them at one pixel per clock, renders
 into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to
 a panel. It is one flat chip with nine SRAM macros and 70 pads, signed off as
 the single level ``g2d_chip``. It was planned at about 32,000 placed cells and
-synthesizes to 38,981 (section `Cell count`_).
+synthesizes to 39,080 (section `Cell count`_).
 
 The rendering model follows the half-plane rasterizer, texture path and blend
 stage described in "RA8P1 2D drawing engine: performance counters and
@@ -818,8 +818,8 @@ region.
 
 The pad flops of ``psram_ck``, ``psram_ce_n`` and the DQ and DQS data and
 enable bits (38 flops) share one branch, so that CK and the data it strobes
-leave the tree together. Their clock arrivals lie within 2.478 to 2.525 ns at
-the slow corner.
+leave the tree together. Their clock arrivals lie within 2.306 to 2.365 ns at
+the slow corner (run 10).
 
 The unit clock gates sit only about 0.8 ns above their flops. SRAM clock pins
 hung below them would lead the flops by only 0.03 to 0.28 ns, short of the
@@ -829,10 +829,12 @@ unit's clock gate. The copy has the same enables, is clocked from the top of
 the tree and takes the gate's instance name with ``u_macro_cell`` in place of
 ``u_cell`` (for example ``u_core.u_blend.u_clock_gate.u_macro_cell``).
 Repeaters carry its output to a buffer beside each macro, and delay cells
-ahead of them trim the lead to 0.6 ns, within 0.1 ns. Run 03 measured these
-leads at the slow corner.
+ahead of them trim the lead to 0.6 ns, within 0.1 ns. The step only adds
+delay cells, so it can shorten a lead but not lengthen one. The lead is
+measured against the flops clocked directly by the unit gate, not those behind
+its register-group gates. Run 10 measured these leads at the slow corner.
 
-.. list-table:: Macro clock lead at the slow corner (run 03)
+.. list-table:: Macro clock lead at the slow corner (run 10)
    :header-rows: 1
    :widths: 40 12 16 16 16
 
@@ -842,25 +844,25 @@ leads at the slow corner.
      - Macro arrival (ns)
      - Lead (ns)
    * - ``u_core.u_blend.u_clock_gate``
-     - 2,425
-     - 2.464
-     - 1.948
-     - 0.516
+     - 800
+     - 2.331
+     - 1.789
+     - 0.542
    * - ``u_core.u_host.u_clock_gate``
-     - 458
-     - 2.455
-     - 1.818
-     - 0.637
+     - 175
+     - 2.262
+     - 1.690
+     - 0.572
    * - ``u_core.u_memport.u_clock_gate``
-     - 686
-     - 2.499
-     - 1.981
-     - 0.518
+     - 262
+     - 2.329
+     - 1.778
+     - 0.551
    * - ``u_core.u_texture.u_clock_gate``
-     - 2,935
-     - 2.470
-     - 1.926
-     - 0.544
+     - 882
+     - 2.323
+     - 1.749
+     - 0.574
 
 The constraints are then read again with ``clock_tree_built`` set, so that
 budgets given at the mean clock arrival follow the built tree. Setup and hold
@@ -888,7 +890,7 @@ Scan
 
 The scan flops are ordered by placement into eight chains and stitched on the
 placed database. At four limiters the 8,191 scan flops give chains of 1,023 or
-1,024 flops (run 09). Eight lockup latches (sg13g2_dllrq_1) sit where
+1,024 flops (run 10). Eight lockup latches (sg13g2_dllrq_1) sit where
 chains 1 to 4 pass between the ``clk`` tree and the muxed ``host_sclk`` or
 ``jtag_tck`` tree, two on each of those chains. Chains start and end near the south pads. Each
 synchronizer's first stage is placed directly before its second stage in its
@@ -939,8 +941,9 @@ Cell count
 ----------
 
 The plan's 32,000 placed cells are missed. Three changes were made against
-the count, each from a measured cause, and the design stands at 45,126 placed
-cells (run 08).
+the count, each from a measured cause. After the gates' test enables moved to
+scan enable (design review, D1), the design stands at 39,080 synthesized,
+45,198 placed and 49,193 routed cells (run 10).
 
 .. list-table:: Attempts on the cell count
    :header-rows: 1
@@ -1007,18 +1010,18 @@ only the clock tree closes. The first row's synthesized and placed counts are
 those of the run 05 RTL through the same flow; run 02 gave 49,520 and 55,462
 with the flow of its time.
 
-What remains, in run 08:
+What remains, in run 10:
 
 * 8,208 flops and 8 lockup latches. The flops exceed the plan's 5,600 because
   the texture and blend units keep their tags, valid and dirty bits in flops,
   and every unit holds a shadow and an active copy of its per-primitive
   registers.
-* About 3,600 buffers added at placement. Under the kit's fanout limit of 8,
-  the reset net of 8,052 flops takes a tree of 1,481 buffers and the
-  scan-enable net of 8,191 flops one of 1,398.
+* 5,467 buffers and inverters added at placement. Under the kit's fanout limit
+  of 8, the reset net of 8,052 flops takes a tree of 1,498 buffers, and the
+  scan-enable net of 8,191 flops and 258 gates one of 1,582.
 * 740 tie cells, one for each unused SRAM input and constant pin.
-* 1,928 clock-tree buffers and 1,505 hold cells after the tree and routing.
-  Of the hold cells, 783 end on a scan-data pin and 357 on a flop's data pin,
+* 2,114 clock-tree buffers and 1,399 hold cells after the tree and routing.
+  Of the hold cells, 624 end on a scan-data pin and 358 on a flop's data pin,
   the rest on SRAM and logic pins and inside longer strings.
 * The provable synthesis that the equivalence proof needs, about 6%.
 
@@ -1040,7 +1043,9 @@ a square of 1,696.2 um. Rounded up to whole sites and rows, the core is
 
    (632,509 + 864,776) / (1,696.32 x 1,697.22 - 90,000) = 53.7%
 
-of the core less the keep-out, within the target of 50 to 56%. Note that the
+of the core less the keep-out, within the target of 50 to 56%. With the gates'
+test enables on scan enable (run 10) the cells take 820,018 um2 after the scan
+swap (52.1%) and 863,018 um2 after placement (53.6%). Note that the
 sign-off command counts the keep-out as core area. The floorplan stage now
 takes the core as fixed and stops on a netlist that would fill it outside 50
 to 56%.
@@ -1322,13 +1327,13 @@ against the limit of 50,000 cycles. The 1P macros idle during the port B
 passes. The test unit's own simulation counted 10,258 cycles. Through the
 TAP, with the status polled, the chip bench saw a passing status 10,475
 ``clk`` cycles after the start on the RTL, and the netlist simulation 10,535 on
-the stitched placed netlist and on the routed netlist (run 09).
+the stitched placed netlist and on the routed netlist (run 10).
 
 Scan chains
 -----------
 
 The stitched placement at four limiters has 8,191 scan flops in eight chains of
-1,023 or 1,024 flops (run 09), so the chains differ by one flop. One
+1,023 or 1,024 flops (run 10), so the chains differ by one flop. One
 shift of a chain takes 1,024 x 40 ns = 41.0 us at 25 MHz. The TAP controller and instruction register
 (about 14 flops on raw TCK) are not scanned. The plan's chains of 700 flops
 were sized from the cell estimate.
@@ -1352,22 +1357,25 @@ IR-drop limit is not shared out between levels.
 RTL freeze
 ==========
 
-The RTL is frozen from the netlist of run 08, with the register-group clock
+The RTL was frozen with the netlist of run 08, with the register-group clock
 gates and NUM_LIMITERS at 4. The die is 2,440 um square (5.95 mm2), the core
 1,696.32 x 1,697.22 um at (372.00, 370.44), and the pad ring 20 slots of 90 um
 on each side, as derived in section `Die, core and utilization`_. A later RTL
 change needs a reason from a report, a review or a failing test, and the
-coverage check runs at every landing from the freeze on.
+coverage check runs at every landing from the freeze on. One change has
+followed, from the review of the clock gates (design review, D1): the gates'
+test enables moved from test mode to scan enable. It left the die, core and
+ring as they were, at 53.6% utilization after placement (run 10).
 
 Sign-off status
 ===============
 
-The chip has been through four whole sign-off runs on routed layouts, recorded
-as runs 04, 05, 07 and 09 in the run records. Run 09 ran on a clean build of
-commit 7c43f98, the frozen design, and wrote the record of figures. It gave
-SIGNOFF OPEN:
+The chip has been through five whole sign-off runs on routed layouts, recorded
+as runs 04, 05, 07, 09 and 10 in the run records. Run 10 ran on a clean build
+of commit be4f039, the frozen design with the review's change to the gates'
+test enables, and wrote the record of figures. It gave SIGNOFF OPEN:
 
-.. list-table:: Whole sign-off run 09
+.. list-table:: Whole sign-off run 10
    :header-rows: 1
    :widths: 18 30 52
 
@@ -1381,22 +1389,22 @@ SIGNOFF OPEN:
      -
    * - slack
      - pass, 84 of 84 items (every mode at the slow, typical and fast
-       corners); worst setup +0.349 ns, worst hold +0.087 ns
+       corners); worst setup +0.703 ns, worst hold +0.124 ns
      -
    * - clocks
-     - pass, 38 of 38 items (latency 2.37 ns, skew 0.67 ns, port skew
-       0.31 ns)
+     - pass, 38 of 38 items (latency 2.14 ns, skew 0.68 ns, port skew
+       0.54 ns)
      -
    * - gatesim
      - pass, 22 of 22 items
      -
    * - ir
-     - pass, static drop 0.521% (6.2 mV) at 84.3 mW, within the 1.6% limit,
+     - pass, static drop 0.507% (6.1 mV) at 83.7 mW, within the 1.6% limit,
        each rail fed at its five core supply pads
      -
    * - rtl, equiv
      - pass, 7 of 7 and 6 of 6 items
-     - Compared with scan enable and test mode held low. 191 of 26,694
+     - Compared with scan enable and test mode held low. 189 of 26,694
        compare points of the blend unit's alpha path rest on 20,000 random
        cycles instead of a proof.
    * - drc
@@ -1417,8 +1425,8 @@ SIGNOFF OPEN:
        three-state pad with a longer table.
    * - lock
      - not applicable in the clean clone
-     - The clone had no locked limits beside it to compare. The check passed
-       in the working folder in run 07 and passes at every landing.
+     - The clone had no locked limits beside it to compare. The check passes
+       in the working folder and at every landing.
 
 The cell count, a target that the command does not measure, is missed
 (section `Cell count`_).

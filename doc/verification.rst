@@ -398,9 +398,9 @@ Figures
 
 The bench figures were measured by the sign-off bench check at commit 9bcea85
 with NUM_LIMITERS 6, again by ``make bench`` at commit 2b41d89 with
-NUM_LIMITERS 4, and again on the frozen RTL with its clock gates in run 09,
-each time with the same values. In run 09 the eleven runs took 14.8 s of
-simulation time, within the 40 s allowed.
+NUM_LIMITERS 4, and again on the frozen RTL with its clock gates in runs 09
+and 10, each time with the same values. In run 10 the eleven runs took 19.0 s
+of simulation time, within the 40 s allowed.
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -453,7 +453,7 @@ design specification, section Sizes and margins, are estimates.
 Coverage
 ========
 
-The sign-off coverage check of run 09, on the frozen RTL, counted 99.6% of
+The sign-off coverage check of run 10, on the frozen RTL, counted 99.6% of
 lines (2,351 of 2,361) and 99.1% of branches (1,048 of 1,058) over the eleven
 runs, against a bar of 90% for each. No code is excluded from coverage. Ten
 places were not reached.
@@ -487,7 +487,8 @@ the control logic, under the bars of 26 and 14. The ``pacing`` run was added
 for the survivors that a user of the chip could see, and each of its checks
 was seen to fail with its mutant applied by hand to a copy of the RTL
 (mutants 0, 7, 9 and 109). With it the check catches 26 of 30 (86.7%, bar 85%)
-and 14 of 20 (70%, bar 70%), in a run of the bench and mutant checks alone.
+and 14 of 20 (70%, bar 70%), with the same survivors in the whole sign-off
+runs 09 and 10.
 Each remaining survivor was reasoned from the RTL to find whether any test at
 the ports could show it.
 
@@ -591,7 +592,7 @@ Gate-level simulation
 
 The sign-off gatesim check runs the eleven bench runs on the synthesized
 netlist and on the final routed netlist, each from three random initial states
-and from all ones. In run 09 all 22 items passed, and each of the 88
+and from all ones. In run 10 all 22 items passed, and each of the 88
 simulations ended with ``BENCH PASS``.
 
 ``make signoff`` also simulates the routed netlist with the kit's cell models.
@@ -643,7 +644,7 @@ on a bad input.
      - an SRAM model with a stuck bit (status 0x3e2)
    * - ``make equivalence``
      - the placed netlist proved equal to the RTL in functional mode, with
-       scan enable held at 0 (under a minute in run 09)
+       scan enable held at 0 (under a minute in run 10)
      - one nand2 of the placed netlist made a nor2 (no proof within the
        500 s budget, exit 2)
 
@@ -665,7 +666,11 @@ Not run yet
 ===========
 
 * The kit's extra DRC rules, left out of every whole sign-off run on this
-  die, and the kit's stricter antenna deck.
+  die.
+* The kit's antenna deck, made stricter so that a diode that only a higher
+  metal joins does not count, ran once on the GDS of run 09 (32 minutes) and
+  found no marker. It was not seen to fail on a bad input, and it was not run
+  on the GDS of run 10.
 
 These cases have no check yet:
 

@@ -109,3 +109,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 48,669
      - 920,512
+   * - 10 (gate test enables on scan enable; whole sign-off of the final design)
+     - be4f039
+     - sign-off, all modes
+     - +0.703 (func, slow)
+     - 0
+     - +0.124 (fast)
+     - 0
+     - 0
+     - 49,193
+     - 915,724
