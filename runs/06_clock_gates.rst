@@ -5,9 +5,8 @@ The cell count of run 05 (58,431 routed against about 32,000) came mostly from h
 multiplexers: synthesis kept an sg13g2_a22oi_1 and an inverter in front of every flop whose
 register loads on a condition, 8,329 and 7,504 of them, and fanned each enable out through
 buffer trees under the kit's fanout limit of 8. Synthesis infers no clock gate for registers
-that it keeps by name for the equivalence proof::
-
-   Note: [SEQ-011] module g2d_chip: no clock gates: no enable can be taken
+that it keeps by name for the equivalence proof: with clock gating turned on, its report found
+no enable that it could take.
 
 Commits bfb458c, 346b27f, cc07bbf and b6c76ca put every register group of three bits or more
 that loads on one condition behind its own ``g2d_clock_gate``: the 64 tag entries of each

@@ -2,10 +2,8 @@
 ============================================================
 
 Hold repair at run 06 put 1,252 buffers on 105 functional endpoints and 638 on 8 scan-mode
-endpoints after routing, up to 80 buf_1 on one pin::
-
-   [INFO RSZ-0046] Found 8 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 636 hold buffers.
+endpoints after routing, up to 80 buf_1 on one pin: the shift-mode repair found 8 endpoints
+that missed hold and inserted 636 buffers for them.
 
 The endpoints are inputs with no minimum delay behind the clock pads and trees (the limits give
 every input a minimum of 0 ns) and scan links between gated branches. Commit 4d48f2c bars the

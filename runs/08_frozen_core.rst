@@ -3,10 +3,8 @@
 
 After the clock gates, the setup repair at placement found only the 19 PSRAM port endpoints
 failing, at -3.69 ns, because the forwarded clock is ideal until the tree is built. It could not
-mend them and resized 4,169 cells and rebuilt 255 cones of logic on the way::
-
-   [INFO RSZ-0094] Found 19 endpoints with setup violations.
-   [WARNING RSZ-0062] Unable to repair all setup violations.
+mend them and resized 4,169 cells and rebuilt 255 cones of logic on the way. The repair found
+19 endpoints that missed setup and ended with all 19 still missing.
 
 Commit db17c6b leaves setup to the stage after the clock tree, and fixes the core at the size
 that the floorplan derived from this netlist (the RTL freeze): 1,696.32 x 1,697.22 um on a

@@ -16,9 +16,8 @@ stopped before drc and lvs::
 In the new netlist the synchronizer's first stage reads the ``host_cs_n`` pad directly, where
 run 09 had a buffer between them. Placement then put that flop in the pad-flop strip and kept
 its pad net free of buffers, so hold repair could not add delay to the one path that the scan
-modes time from ``host_cs_n`` to ``clk``::
-
-   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+modes time from ``host_cs_n`` to ``clk``. The shift-mode repair ended with that endpoint still
+missing by 1.75 ns.
 
 Commit be4f039 leaves synchronizer first stages out of the strips. The flow's hold after routing
 became +0.127 ns in the functional and shift modes, and a run of the slack check alone passed 84
