@@ -419,8 +419,10 @@ Clock-gate review
        datasheet does not say what DOUT shows then. The case predates the
        clock gates.
      - moderate
-     - None in the RTL at the freeze. The specification states what the
-       design relies on. A fix would register the bank data at T1, or hold
-       the fill's bank writes while T1 holds an item.
-     - not covered by a check that could fail: the bench runs the kit's model
+     - A fill request waits until T1 is empty, so no fill writes the banks
+       under an item that T3 has not yet taken. The wait is short, because
+       T0 cannot pass a miss to T1 anyway.
+     - the RTL assertion that no fill writes the banks while T1 holds an
+       item, in every bench run. Before the fix it failed in
+       ``+test=formats``.
 

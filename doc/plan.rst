@@ -537,10 +537,10 @@ the same time back to the read path. The hold left after the early clock
 (about 0.43 ns at the slow corner) exceeds the clock-to-Q of a short path, and such paths get delay
 cells. The datasheet does not say what DOUT shows after a cycle without a
 read. The kit's model holds the last read data through idle and write
-cycles. The design relies on that beyond the cycle after a read in one place:
-a texture item held at T1 by a stall further on takes its bank data into T3
-only when it moves, and a fill may write the banks in between (design review,
-D6).
+cycles. The design relies on DOUT only while no write comes between the read
+and the register that takes the data. A texture item held at T1 by a stall
+further on takes its bank data into T3 only when it moves, so a texture fill
+waits until T1 is empty before it starts (design review, D6).
 
 Clocks, modes and resets
 ========================
@@ -1362,10 +1362,10 @@ gates and NUM_LIMITERS at 4. The die is 2,440 um square (5.95 mm2), the core
 1,696.32 x 1,697.22 um at (372.00, 370.44), and the pad ring 20 slots of 90 um
 on each side, as derived in section `Die, core and utilization`_. A later RTL
 change needs a reason from a report, a review or a failing test, and the
-coverage check runs at every landing from the freeze on. One change has
-followed, from the review of the clock gates (design review, D1): the gates'
-test enables moved from test mode to scan enable. It left the die, core and
-ring as they were, at 53.6% utilization after placement (run 10).
+coverage check runs at every landing from the freeze on. Two changes have
+followed, both from the review of the clock gates: the gates' test enables
+moved from test mode to scan enable (design review, D1), and a texture fill
+waits until T1 is empty (D6). They left the die, core and ring as they were.
 
 Sign-off status
 ===============

@@ -373,7 +373,10 @@ Assertions
 The RTL assertions that guard the timing exceptions are checked in every run.
 They are listed in the design specification, section Memory port. The 2P
 wrapper asserts that no read and write reach the same word in one cycle, and
-the texture fill buffer asserts the spacing of its read words.
+the texture fill buffer asserts the spacing of its read words. The texture
+unit asserts that no fill writes the banks while T1 holds an item, whose bank
+data T3 has not yet taken. That assertion failed in the formats run before the
+fill was made to wait (design review, D6).
 
 Reference model and test cases
 ==============================

@@ -552,7 +552,10 @@ module g2d_texture (
 
   assign line_missing = texel_needed & ~tag_hit;
   assign lines_present = line_missing == '0 && !fill_busy;
-  assign miss_request = t0_valid && line_missing != '0;
+  // A fill waits until T1 is empty, because an item held there by a stall further on takes
+  // its bank data into T3 only when it moves, and the datasheet does not say that DOUT
+  // survives a write.
+  assign miss_request = t0_valid && line_missing != '0 && !t1_valid;
 
   always_comb begin
     if (line_missing[0]) begin
@@ -637,6 +640,13 @@ module g2d_texture (
       assert (!(bank_read[b] && fill_bank_write[b]))
         else $error("texture bank %0d read and filled in one cycle", b);
     end
+  end
+
+  // T3 takes the bank data of an item held at T1 only when it moves on, so no fill may
+  // write the banks before that
+  always_ff @(posedge gated_clock) begin
+    assert (!(t1_valid && fill_bank_write != '0))
+      else $error("texture banks filled under an item held at T1");
   end
 
   g2d_sram_1p256x32 u_bank0 (
