@@ -133,10 +133,11 @@ TAP.
 Scan test
 =========
 
-The chip has eight scan chains with 8,191 scan flops in all, 1,023 or 1,024
+The chip has eight scan chains with 8,191 scan flops in all, 1,023 to 1,025
 in each chain. One load of the longest chain takes 41.0 us at 25 MHz. The
 order of each chain comes with the routed netlist of the hand-off views, and
-eight lockup latches are part of chains 1 to 4, two in each.
+twelve lockup latches are part of chains 0 to 4, two in each and four in
+chain 3.
 
 .. list-table::
    :header-rows: 1

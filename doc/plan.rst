@@ -9,7 +9,7 @@ half-plane limiters, textures and blends them at one pixel per clock, renders
 into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to
 a panel. It is one flat chip with nine SRAM macros and 70 pads, signed off as
 the single level ``g2d_chip``. It was planned at about 32,000 placed cells and
-synthesizes to 39,080 (section `Cell count`_).
+synthesizes to 39,484 (section `Cell count`_).
 
 The rendering model follows the half-plane rasterizer, texture path and blend
 stage described in "RA8P1 2D drawing engine: performance counters and
@@ -818,8 +818,8 @@ region.
 
 The pad flops of ``psram_ck``, ``psram_ce_n`` and the DQ and DQS data and
 enable bits (38 flops) share one branch, so that CK and the data it strobes
-leave the tree together. Their clock arrivals lie within 2.306 to 2.365 ns at
-the slow corner (run 10).
+leave the tree together. Their clock arrivals lie within 2.409 to 2.587 ns at
+the slow corner (run 11).
 
 The unit clock gates sit only about 0.8 ns above their flops. SRAM clock pins
 hung below them would lead the flops by only 0.03 to 0.28 ns, short of the
@@ -832,9 +832,9 @@ Repeaters carry its output to a buffer beside each macro, and delay cells
 ahead of them trim the lead to 0.6 ns, within 0.1 ns. The step only adds
 delay cells, so it can shorten a lead but not lengthen one. The lead is
 measured against the flops clocked directly by the unit gate, not those behind
-its register-group gates. Run 10 measured these leads at the slow corner.
+its register-group gates. Run 11 measured these leads at the slow corner.
 
-.. list-table:: Macro clock lead at the slow corner (run 10)
+.. list-table:: Macro clock lead at the slow corner (run 11)
    :header-rows: 1
    :widths: 40 12 16 16 16
 
@@ -844,25 +844,25 @@ its register-group gates. Run 10 measured these leads at the slow corner.
      - Macro arrival (ns)
      - Lead (ns)
    * - ``u_core.u_blend.u_clock_gate``
-     - 800
-     - 2.331
-     - 1.789
-     - 0.542
+     - 802
+     - 2.511
+     - 1.935
+     - 0.576
    * - ``u_core.u_host.u_clock_gate``
-     - 175
-     - 2.262
-     - 1.690
-     - 0.572
+     - 177
+     - 2.469
+     - 1.834
+     - 0.635
    * - ``u_core.u_memport.u_clock_gate``
      - 262
-     - 2.329
-     - 1.778
-     - 0.551
+     - 2.520
+     - 1.942
+     - 0.578
    * - ``u_core.u_texture.u_clock_gate``
      - 882
-     - 2.323
-     - 1.749
-     - 0.574
+     - 2.523
+     - 1.892
+     - 0.631
 
 The constraints are then read again with ``clock_tree_built`` set, so that
 budgets given at the mean clock arrival follow the built tree. Setup and hold
@@ -890,9 +890,9 @@ Scan
 
 The scan flops are ordered by placement into eight chains and stitched on the
 placed database. At four limiters the 8,191 scan flops give chains of 1,023 or
-1,024 flops (run 10). Eight lockup latches (sg13g2_dllrq_1) sit where
-chains 1 to 4 pass between the ``clk`` tree and the muxed ``host_sclk`` or
-``jtag_tck`` tree, two on each of those chains. Chains start and end near the south pads. Each
+1,025 flops (run 11). Twelve lockup latches (sg13g2_dllrq_1) sit where
+chains 0 to 4 pass between the ``clk`` tree and the muxed ``host_sclk`` or
+``jtag_tck`` tree, two on each of those chains and four on chain 3. Chains start and end near the south pads. Each
 synchronizer's first stage is placed directly before its second stage in its
 chain, so no chain ends on a first stage. The TAP
 instruction SCAN sets test mode, provided an Update-IR has happened since the
@@ -942,8 +942,9 @@ Cell count
 
 The plan's 32,000 placed cells are missed. Three changes were made against
 the count, each from a measured cause. After the gates' test enables moved to
-scan enable (design review, D1), the design stands at 39,080 synthesized,
-45,198 placed and 49,193 routed cells (run 10).
+scan enable and the texture fill was made to wait for T1 (design review, D1
+and D6), the design stands at 39,484 synthesized, 45,402 placed and 49,137
+routed cells (run 11).
 
 .. list-table:: Attempts on the cell count
    :header-rows: 1
@@ -1010,18 +1011,18 @@ only the clock tree closes. The first row's synthesized and placed counts are
 those of the run 05 RTL through the same flow; run 02 gave 49,520 and 55,462
 with the flow of its time.
 
-What remains, in run 10:
+What remains, in run 11:
 
-* 8,208 flops and 8 lockup latches. The flops exceed the plan's 5,600 because
-  the texture and blend units keep their tags, valid and dirty bits in flops,
-  and every unit holds a shadow and an active copy of its per-primitive
+* 8,208 flops and 12 lockup latches. The flops exceed the plan's 5,600
+  because the texture and blend units keep their tags, valid and dirty bits in
+  flops, and every unit holds a shadow and an active copy of its per-primitive
   registers.
-* 5,467 buffers and inverters added at placement. Under the kit's fanout limit
-  of 8, the reset net of 8,052 flops takes a tree of 1,498 buffers, and the
-  scan-enable net of 8,191 flops and 258 gates one of 1,582.
-* 740 tie cells, one for each unused SRAM input and constant pin.
-* 2,114 clock-tree buffers and 1,399 hold cells after the tree and routing.
-  Of the hold cells, 624 end on a scan-data pin and 358 on a flop's data pin,
+* 5,264 buffers and inverters added at placement. Under the kit's fanout limit
+  of 8, the reset net of 8,052 flops takes a tree of 1,555 buffers, and the
+  scan-enable net of 8,191 flops and 258 gates one of 1,526.
+* 745 tie cells, one for each unused SRAM input and constant pin.
+* 1,848 clock-tree buffers and 1,693 hold cells after the tree and routing.
+  Of the hold cells, 897 end on a scan-data pin and 420 on a flop's data pin,
   the rest on SRAM and logic pins and inside longer strings.
 * The provable synthesis that the equivalence proof needs, about 6%.
 
@@ -1044,8 +1045,9 @@ a square of 1,696.2 um. Rounded up to whole sites and rows, the core is
    (632,509 + 864,776) / (1,696.32 x 1,697.22 - 90,000) = 53.7%
 
 of the core less the keep-out, within the target of 50 to 56%. With the gates'
-test enables on scan enable (run 10) the cells take 820,018 um2 after the scan
-swap (52.1%) and 863,018 um2 after placement (53.6%). Note that the
+test enables on scan enable and the fill change (run 11) the cells take
+822,163 um2 after the scan swap (52.2%) and 864,788 um2 after placement
+(53.7%). Note that the
 sign-off command counts the keep-out as core area. The floorplan stage now
 takes the core as fixed and stops on a netlist that would fill it outside 50
 to 56%.
@@ -1327,14 +1329,14 @@ against the limit of 50,000 cycles. The 1P macros idle during the port B
 passes. The test unit's own simulation counted 10,258 cycles. Through the
 TAP, with the status polled, the chip bench saw a passing status 10,475
 ``clk`` cycles after the start on the RTL, and the netlist simulation 10,535 on
-the stitched placed netlist and on the routed netlist (run 10).
+the stitched placed netlist and on the routed netlist (run 11).
 
 Scan chains
 -----------
 
 The stitched placement at four limiters has 8,191 scan flops in eight chains of
-1,023 or 1,024 flops (run 10), so the chains differ by one flop. One
-shift of a chain takes 1,024 x 40 ns = 41.0 us at 25 MHz. The TAP controller and instruction register
+1,023 to 1,025 flops (run 11), so the chains differ by two flops at most. One
+shift of the longest chain takes 1,025 x 40 ns = 41.0 us at 25 MHz. The TAP controller and instruction register
 (about 14 flops on raw TCK) are not scanned. The plan's chains of 700 flops
 were sized from the cell estimate.
 
@@ -1370,12 +1372,13 @@ waits until T1 is empty (D6). They left the die, core and ring as they were.
 Sign-off status
 ===============
 
-The chip has been through five whole sign-off runs on routed layouts, recorded
-as runs 04, 05, 07, 09 and 10 in the run records. Run 10 ran on a clean build
-of commit be4f039, the frozen design with the review's change to the gates'
-test enables, and wrote the record of figures. It gave SIGNOFF OPEN:
+The chip has been through six whole sign-off runs on routed layouts, recorded
+as runs 04, 05, 07, 09, 10 and 11 in the run records. Run 11 ran on a clean
+build of commit 96037b0, the frozen design with the two changes from the
+review of the clock gates, and wrote the record of figures. It gave SIGNOFF
+OPEN:
 
-.. list-table:: Whole sign-off run 10
+.. list-table:: Whole sign-off run 11
    :header-rows: 1
    :widths: 18 30 52
 
@@ -1389,22 +1392,22 @@ test enables, and wrote the record of figures. It gave SIGNOFF OPEN:
      -
    * - slack
      - pass, 84 of 84 items (every mode at the slow, typical and fast
-       corners); worst setup +0.703 ns, worst hold +0.124 ns
+       corners); worst setup +0.524 ns, worst hold +0.095 ns
      -
    * - clocks
-     - pass, 38 of 38 items (latency 2.14 ns, skew 0.68 ns, port skew
-       0.54 ns)
+     - pass, 38 of 38 items (latency 2.36 ns, skew 0.62 ns, port skew
+       0.37 ns)
      -
    * - gatesim
      - pass, 22 of 22 items
      -
    * - ir
-     - pass, static drop 0.507% (6.1 mV) at 83.7 mW, within the 1.6% limit,
+     - pass, static drop 0.502% (6.0 mV) at 83.8 mW, within the 1.6% limit,
        each rail fed at its five core supply pads
      -
    * - rtl, equiv
      - pass, 7 of 7 and 6 of 6 items
-     - Compared with scan enable and test mode held low. 189 of 26,694
+     - Compared with scan enable and test mode held low. 191 of 26,694
        compare points of the blend unit's alpha path rest on 20,000 random
        cycles instead of a proof.
    * - drc

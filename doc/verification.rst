@@ -402,7 +402,7 @@ Figures
 The bench figures were measured by the sign-off bench check at commit 9bcea85
 with NUM_LIMITERS 6, again by ``make bench`` at commit 2b41d89 with
 NUM_LIMITERS 4, and again on the frozen RTL with its clock gates in runs 09
-and 10, each time with the same values. In run 10 the eleven runs took 19.0 s
+to 11, each time with the same values. In run 11 the eleven runs took 23.0 s
 of simulation time, within the 40 s allowed.
 
 .. list-table:: Bench figures
@@ -456,7 +456,7 @@ design specification, section Sizes and margins, are estimates.
 Coverage
 ========
 
-The sign-off coverage check of run 10, on the frozen RTL, counted 99.6% of
+The sign-off coverage check of run 11, on the frozen RTL, counted 99.6% of
 lines (2,351 of 2,361) and 99.1% of branches (1,048 of 1,058) over the eleven
 runs, against a bar of 90% for each. No code is excluded from coverage. Ten
 places were not reached.
@@ -491,7 +491,7 @@ for the survivors that a user of the chip could see, and each of its checks
 was seen to fail with its mutant applied by hand to a copy of the RTL
 (mutants 0, 7, 9 and 109). With it the check catches 26 of 30 (86.7%, bar 85%)
 and 14 of 20 (70%, bar 70%), with the same survivors in the whole sign-off
-runs 09 and 10.
+runs 09 to 11.
 Each remaining survivor was reasoned from the RTL to find whether any test at
 the ports could show it.
 
@@ -595,7 +595,7 @@ Gate-level simulation
 
 The sign-off gatesim check runs the eleven bench runs on the synthesized
 netlist and on the final routed netlist, each from three random initial states
-and from all ones. In run 10 all 22 items passed, and each of the 88
+and from all ones. In run 11 all 22 items passed, and each of the 88
 simulations ended with ``BENCH PASS``.
 
 ``make signoff`` also simulates the routed netlist with the kit's cell models.
@@ -607,7 +607,7 @@ simulations ended with ``BENCH PASS``.
    * - Simulation
      - Result
    * - scan shift
-     - all eight chains pass (1,023 or 1,024 flops, 2,046 to 2,048 bits a
+     - all eight chains pass (1,023 to 1,025 flops, 2,046 to 2,050 bits a
        chain)
    * - MBIST through the TAP
      - status 0x802 after 10,535 ``clk`` cycles
@@ -647,7 +647,7 @@ on a bad input.
      - an SRAM model with a stuck bit (status 0x3e2)
    * - ``make equivalence``
      - the placed netlist proved equal to the RTL in functional mode, with
-       scan enable held at 0 (under a minute in run 10)
+       scan enable held at 0 (under a minute in run 11)
      - one nand2 of the placed netlist made a nor2 (no proof within the
        500 s budget, exit 2)
 
@@ -673,7 +673,7 @@ Not run yet
 * The kit's antenna deck, made stricter so that a diode that only a higher
   metal joins does not count, ran once on the GDS of run 09 (32 minutes) and
   found no marker. It was not seen to fail on a bad input, and it was not run
-  on the GDS of run 10.
+  on the GDS of runs 10 and 11.
 
 These cases have no check yet:
 

@@ -119,3 +119,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,193
      - 915,724
+   * - 11 (fill waits for T1; whole sign-off of the final design)
+     - 96037b0
+     - sign-off, all modes
+     - +0.524 (func, slow)
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 49,137
+     - 921,131

@@ -1,17 +1,17 @@
 name,figure,value
 g2d_chip,bench_fullscreen_mpixel_per_s,5.34
 g2d_chip,bench_hit_pixels_per_kcycle,1000
-g2d_chip,cell_area_um2,915724
+g2d_chip,cell_area_um2,921131
 g2d_chip,core_area_um2,2.87903e+06
 g2d_chip,die_area_um2,5.9536e+06
-g2d_chip,excepted_endpoints,1854
+g2d_chip,excepted_endpoints,1866
 g2d_chip,exceptions,68
-g2d_chip,hold_slack_ns,0.124242
+g2d_chip,hold_slack_ns,0.094858
 g2d_chip,max_delays_ns,67.518
 g2d_chip,multicycles,9
 g2d_chip,period_ns,7.518
-g2d_chip,power_mw,83.6929
-g2d_chip,setup_slack_ns,0.702638
-g2d_chip,synth_cells,39055
-g2d_chip,timed_endpoints,85327
-g2d_chip,wire_length_um,3.27368e+06
+g2d_chip,power_mw,83.8134
+g2d_chip,setup_slack_ns,0.523737
+g2d_chip,synth_cells,39459
+g2d_chip,timed_endpoints,85341
+g2d_chip,wire_length_um,3.15322e+06

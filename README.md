@@ -8,49 +8,50 @@ It is one flat chip, `g2d_chip`: a ring of 70 pads, nine SRAM macros and the cor
 
 ![Routed layout, 2,440 um die with seal ring](doc/layout.png)
 
-The picture is the routed design of run 10, written by `make readme-picture PICTURE_STAGE=route`
+The picture is the routed design of run 11, written by `make readme-picture PICTURE_STAGE=route`
 (flow/picture.tcl).
 
 **The design is not signed off.** The flow runs from synthesis to a routed, filled GDS with seal
-ring. The last whole sign-off run (run 10, on a clean build of commit be4f039) gave SIGNOFF
+ring. The last whole sign-off run (run 11, on a clean build of commit 96037b0) gave SIGNOFF
 OPEN: 27 checks passed, DRC, LVS and timing in every mode and corner among them, and one is
 open, the pads' electrical limit at the 10 pF board load. It stands in `signoff/pending` with
 its figure and cause, as does the cell count, a target that three attempts have missed.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
 (372.00, 370.44), and the pad ring 20 slots of 90 um on each side (specification, section RTL
-freeze). One RTL change followed the freeze, from the review of the clock gates: the gates' test
-enables moved from test mode to scan enable, so that capture patterns see their enables.
+freeze). Two RTL changes followed the freeze, both from the review of the clock gates: the gates'
+test enables moved from test mode to scan enable, so that capture patterns see their enables,
+and a texture fill waits until no item holds bank data that it could overwrite.
 
 ## Targets and results
 
-Figures come from run 10 unless a row names another source. This README is at the commit that
-records run 10. Runs are recorded in `runs/`.
+Figures come from run 11 unless a row names another source. This README is at the commit that
+records run 11. Runs are recorded in `runs/`.
 
 | Target (requirements) | Result | Source | Status |
 |---|---|---|---|
-| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.703 ns (func, slow); 84 of 84 slack items pass | run 10 | met |
-| Hold 50 ps at slow and fast | worst hold slack +0.124 ns (fast) | run 10 | met |
-| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | all port paths meet in every mode; port registers within 0.54 ns of the mean clock arrival | run 10 | met |
-| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.24 to 10.39 pF, past their 10 pF tables | run 10 | open |
-| About 32,000 placed cells | 45,198 placed, 49,193 after routing (39,080 synthesized, 8,208 flops) | run 10 | missed, see below |
-| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 10 | met |
-| Starting utilization 50 to 56%, core and ring fixed at RTL freeze | 53.6% after placement; core 1,696.32 x 1,697.22 um, die 2,440 um with seal ring | run 10, `make check-floorplan` | met |
-| 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make check-floorplan`, run 10 | met |
-| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.507% (6.1 mV) at 83.7 mW | run 10 | met |
+| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.524 ns (func, slow); 84 of 84 slack items pass | run 11 | met |
+| Hold 50 ps at slow and fast | worst hold slack +0.095 ns (fast) | run 11 | met |
+| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | all port paths meet in every mode; port registers within 0.37 ns of the mean clock arrival | run 11 | met |
+| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.24 to 10.39 pF, past their 10 pF tables | run 11 | open |
+| About 32,000 placed cells | 45,402 placed, 49,137 after routing (39,484 synthesized, 8,208 flops) | run 11 | missed, see below |
+| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 11 | met |
+| Starting utilization 50 to 56%, core and ring fixed at RTL freeze | 53.7% after placement; core 1,696.32 x 1,697.22 um, die 2,440 um with seal ring | run 11, `make check-floorplan` | met |
+| 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make check-floorplan`, run 11 | met |
+| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.502% (6.0 mV) at 83.8 mW | run 11 | met |
 | One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload` | met |
 | Full-screen blend bounded by the PSRAM | 5.34 Mpixel/s on an 800 x 8 band with scanout running | bench `+test=fullscreen` | measured |
-| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 or 1,024 flops, 8 lockup latches at the crossings between trees | `make check-chains`, run 10 | met |
-| Shift simulation of every chain on the final netlist | passes on the routed netlist, 2,046 to 2,048 bits a chain | `make scan-sim` on `route.v`, run 10 | met |
-| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the routed netlist | `make mbist-sim` on `route.v`, run 10 | met |
+| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 to 1,025 flops, 12 lockup latches at the crossings between trees | `make check-chains`, run 11 | met |
+| Shift simulation of every chain on the final netlist | passes on the routed netlist, 2,046 to 2,050 bits a chain | `make scan-sim` on `route.v`, run 11 | met |
+| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the routed netlist | `make mbist-sim` on `route.v`, run 11 | met |
 | TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 | bench `+test=tap` | met |
-| No control output unknown after reset | passes, with and without a TRST_N pulse | `make xcheck`, run 10 | met |
-| DRC with seal ring and fill | 3 of 3 items pass, density rules included; the kit's extra rules not run | run 10 | met |
-| LVS | 28 of 28 items pass | run 10 | met |
-| Coverage 90% of lines and branches | 99.6% of lines, 99.1% of branches | run 10 | met |
-| Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, electrical open | run 10 | open |
+| No control output unknown after reset | passes, with and without a TRST_N pulse | `make xcheck`, run 11 | met |
+| DRC with seal ring and fill | 3 of 3 items pass, density rules included; the kit's extra rules not run | run 11 | met |
+| LVS | 28 of 28 items pass | run 11 | met |
+| Coverage 90% of lines and branches | 99.6% of lines, 99.1% of branches | run 11 | met |
+| Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, electrical open | run 11 | open |
 
-The mutant check catches 26 of 30 and 14 of 20 control mutants (run 10). The survivors and why
+The mutant check catches 26 of 30 and 14 of 20 control mutants (run 11). The survivors and why
 no test at the ports shows them are in the verification chapter (doc/verification.rst).
 
 The electrical limit is open because the kit's bidirectional and three-state pads have delay
@@ -58,12 +59,12 @@ tables that end at 10 pF, the board load itself. The timer adds the pad pin's ow
 (0.25 to 0.37 pF) and 5 to 20 fF of bond-pad wiring to the load, and the kit has no such pad
 with a longer table.
 
-The cell target is missed by 41% after three attempts: NUM_LIMITERS at its floor of 4,
+The cell target is missed by 42% after three attempts: NUM_LIMITERS at its floor of 4,
 register groups behind their own clock gates in place of hold multiplexers (55,527 placed cells
 before, 45,314 after), and hold repair with delay cells without setup repair at placement
-(45,126; 45,198 once the gates' test enables moved to scan enable). What remains is 8,208 flops, where the plan counted 5,600 (tags, valid and dirty
-bits in flops, shadow and active copies of the per-primitive registers), buffer trees of 1,498
-and 1,582 cells on the reset and scan-enable nets under the kit's fanout limit of 8, tie cells
+(45,126; 45,402 after the two changes from the review). What remains is 8,208 flops, where the plan counted 5,600 (tags, valid and dirty
+bits in flops, shadow and active copies of the per-primitive registers), buffer trees of 1,555
+and 1,526 cells on the reset and scan-enable nets under the kit's fanout limit of 8, tie cells
 and the clock tree. It stays on the pending list (`signoff/pending`, key `placed_cells`), with
 the breakdown in the specification, section Cell count.
 
