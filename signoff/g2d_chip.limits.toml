@@ -115,3 +115,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_hit_pixels_per_kcycle"
 min = 990
+
+# the outline fixed at the RTL freeze: a 2,440 um square die with its seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 5953600
