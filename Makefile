@@ -10,6 +10,7 @@ BUILD ?= build
 -include mk/bench.mk
 -include mk/flow.mk
 -include mk/signoff.mk
+-include mk/views.mk
 -include mk/ci.mk
 
 help:

@@ -1,6 +1,4 @@
-# the whole sign-off of the chip and the hand-off views
-
-VIEWS := $(BUILD)/views
+# the whole sign-off of the chip
 
 $(FLOW)/route.v: $(FLOW)/route.odb flow/write_netlist.tcl
 	FLOW_STAGE=route $(call run_layout,flow/write_netlist.tcl,$(FLOW)/write_route_netlist.log)
@@ -18,13 +16,4 @@ signoff: $(FLOW)/$(FLOW_TOP).gds $(FLOW)/route.v
 	python3 scripts/check_cells.py $(FLOW)/place_summary.rpt || status=1; \
 	exit $$status
 
-views: $(FLOW)/$(FLOW_TOP).gds $(FLOW)/route.odb
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS)) $(call run_layout,flow/views.tcl,$(VIEWS)/views_$$corner.log); \
-	  cp $(FLOW)/route_$$corner.spef $(VIEWS)/$(FLOW_TOP)_$$corner.spef; \
-	done
-	cp $(FLOW)/$(FLOW_TOP).gds $(VIEWS)/$(FLOW_TOP).gds
-	ls -l $(VIEWS)
-
-.PHONY: signoff views
+.PHONY: signoff
