@@ -11,6 +11,7 @@ BUILD ?= build
 -include mk/flow.mk
 -include mk/signoff.mk
 -include mk/views.mk
+-include mk/pads.mk
 -include mk/ci.mk
 
 help:
