@@ -25,22 +25,29 @@ part in it. Those findings are D1 to D6.
 Severity is serious where the chip would give wrong results, hang or fail a
 target, moderate where it depends on the board or on use, and minor where a
 document or a figure was wrong. Bench checks are named by run and check as the
-bench prints them (``+test=RUN: check``), and the project's own checks by
-their make target. The checks are described in the Veneer-G2D verification
-manual.
+bench prints them (``+test=RUN: check``), the project's own checks by their
+make target, and sign-off checks by their name in the sign-off report. The
+checks are described in the Veneer-G2D verification manual.
+
+The Run column gives the whole sign-off run, as listed in Runs, whose bench,
+sign-off checks and own checks included the row's covering checks and passed
+them. It reads none where no check covers the fix or the check failed, and
+not applicable where the fix was to a document. Figures in the rows name
+the runs that gave them.
 
 Plan review
 ===========
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 29 8 27 23 8
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Run
    * - R1
      - Triangle (31,0), (31,31), (0,31) with du/dx = 1. Row 10 starts at
        x = 21, but T0 stepped only the covered pixels and gives the u of
@@ -50,6 +57,7 @@ Plan review
        Positions with zero coverage are dropped after T0.
      - ``+test=hazards: hazards_textured_triangle``,
        ``hazards_textured_circle``
+     - 11
    * - R2
      - A 2x2 dot at x = 11 to 12, then one at x = 9 to 10 on the same rows.
        Pixel (10,20) of the second dot reads word {10,11} in the cycle that
@@ -59,9 +67,12 @@ Plan review
      - A read that meets a write of its word in the same cycle is held for one
        cycle. The 2P wrapper asserts that no read and write reach one word in
        one cycle.
-     - ``+test=hazards: hazards_adjacent_dots``. With the hold removed the
-       wrapper assertion fires, and the read-modify-write model finds the
-       case (design specification, section Protocol models).
+     - ``+test=hazards: hazards_adjacent_dots``, and the 2P wrapper assertion
+       in every bench run. With the hold removed the assertion fires. The
+       read-modify-write model also finds the case (design specification,
+       section Protocol models), but it runs outside the sign-off and is part
+       of no run in Runs.
+     - 11
    * - R3
      - TEX_SETUP, CLUT_LOAD(P1), a rectangle A that misses on each line,
        CLUT_LOAD(P2), rectangle B. A's late fills expand with P2, and B hits a
@@ -72,6 +83,7 @@ Plan review
        texture cache.
      - ``+test=barriers: barriers_palette_swap``,
        ``barriers_clut_behind_miss``, ``barriers_render_to_texture``
+     - 11
    * - R4
      - A 75-texel-wide texture with wrap, bilinear at u = 74.5. Texels 74 and 0
        are both even and lie in bank 0, which can serve one read.
@@ -79,6 +91,7 @@ Plan review
      - Wrap only on power-of-two sizes. Wrap on another size sets ERR_WRAP and
        clamps.
      - ``+test=formats: formats_wrap_pow2``, ``formats_wrap_odd_error``
+     - 11
    * - R5
      - RLE 64x64 texture, bilinear at 1:1 with a half-texel offset. A fill of
        row 1 needs the stream position of row 1, which depends on row 0 not yet
@@ -88,9 +101,9 @@ Plan review
      - RLE is point-sampled at 1:1. The decoder reads its own stream bursts,
        keeps its position from line to line and discards texels left of the
        first one used. Any other use sets ERR_RLE.
-     - ``+test=formats: formats_rle_clipped`` (left-clipped boxes, runs
-       across lines, a raw packet of 100 texels),
-       ``formats_rle_bilinear_error``
+     - ``+test=formats: formats_rle_clipped`` (left-clipped boxes, runs across
+       lines, a raw packet of 100 texels), ``formats_rle_bilinear_error``
+     - 11
    * - R6
      - ``rst_n`` rises while CS_N is high. The SPI side leaves reset only on
        SCLK edges, and the first transfer loses two nibbles. A read aborted after
@@ -100,9 +113,12 @@ Plan review
        released by CS_N falling. The ``clk`` side drops words until it has seen
        CS_N high after its own reset, and answers a read pending at CS_N high
        without data.
-     - ``+test=resets: resets_first_read_after_rst``,
-       ``resets_read_abort``, ``resets_rst_mid_traffic``,
-       ``resets_spi_partial_word``
+     - ``+test=resets: resets_first_read_after_rst``, ``resets_read_abort``,
+       ``resets_rst_mid_traffic``, ``resets_spi_partial_word``. Two parts have
+       no check. The bench releases ``rst_n`` only after CS_N has risen, so no
+       run sends words that the ``clk`` side must drop, and no read is aborted
+       between its request and its answer (C3).
+     - 11
    * - R7
      - ``rst_n``, then an MBIST start with all units idle. The macros hang
        below idle functional clock gates. No macro is clocked and all nine
@@ -111,8 +127,11 @@ Plan review
      - BIST_CLK tied to CLK in the wrapper, and each gate's test enable on
        while MBIST runs. The collar holds MEN and BIST_MEN low around BIST_EN
        changes. Scan modes force MEN, BIST_MEN and BIST_EN low.
-     - MBIST netlist simulation straight after reset (``make mbist-sim``),
-       ``+test=tap: tap_mbist`` with all units idle since reset
+     - no check. ``make mbist-sim`` and ``+test=tap: tap_mbist`` run MBIST
+       straight after reset with all units idle and read 0x802 (run 11), but
+       the collars that compare the reads run on the same gated clocks as the
+       macros, so unclocked macros would read the same status.
+     - none
    * - R8
      - ``jtag_trst_n`` held high and TCK idle. The instruction register powers
        up holding SCAN, CS_N becomes the scan enable and the core resets are
@@ -121,19 +140,25 @@ Plan review
      - First fixed by resetting the TAP with ``rst_n``. S5 reversed that, and the
        board now holds ``jtag_trst_n`` low at power-up (integration notes), and
        test mode also needs an Update-IR since the last ``rst_n`` (C1).
-     - ``+test=tap: tap_idcode_after_trst``, ``tap_idcode_across_rst``.
-       Power-up with TRST_N high is not covered, because the four-state
-       check (``make xcheck``) pulses TRST_N.
+     - ``+test=tap: tap_idcode_after_trst``, ``tap_idcode_across_rst``, and the
+       four-state check (``make xcheck``), whose second simulation leaves
+       TRST_N high from power-up, so that the TAP state and instruction stay
+       unknown.
+     - 11
    * - R9
      - A 2,160 um die less 2 x (180 um pad + 140 um bond pad and seal ring)
        leaves 1,520 um of pad row, which is 19 slots, and a core of at most
        1,485 um at 58% utilization.
      - serious
      - Die 2,340 um for 20 slots at 85 um, core about 1,600 um, cells about
-       680,000 um2. The measured cell area later gave a 2,480 um die and a
-       1,737.6 um core (design specification, section Die, core and
-       utilization).
-     - placement run 01, ``make check-floorplan`` (utilization)
+       680,000 um2. The measured cell area gave a 2,480 um die and a
+       1,737.6 um core in run 01. The core fixed at the RTL freeze is
+       1,696.32 x 1,697.22 um in a 2,440 um die (run 08, design
+       specification, section Die, core and utilization).
+     - ``make check-floorplan`` (utilization 53.7% in run 11), and the
+       floorplan stage, which stops on a netlist that would fill the core
+       outside 50 to 56%
+     - 11
    * - R10
      - PSRAM data and CK leave through like paths. Hold checked on the same
        edge fails by 0.58 ns at the fast corner, and delay cells to mend it
@@ -143,8 +168,9 @@ Plan review
      - A one-cycle hold multicycle on the DQ and DQS output flops, proved by an
        assertion on the phase enable. CK and data flops at their pads on one
        balanced branch. Mismatch budget 0.48 ns after pad mismatch.
-     - assertion ``output_load_phase`` in every bench run. Sign-off timing
-       in func at both corners has not been run.
+     - assertion ``output_load_phase`` in every bench run, and sign-off slack
+       in func at the slow, typical and fast corners
+     - 11
    * - R11
      - Counted to the rising edge, TDO has 25 - 20 - 0.2 = 4.8 ns, and the tri-
        state pad at 10 pF alone takes more than 4.3 ns before any TCK tree or
@@ -152,7 +178,10 @@ Plan review
      - serious
      - The tester strobes TDO on the falling edge, a 30 ns budget. The figure
        against the rising edge is also reported.
-     - not covered until sign-off timing runs (TDO rising-edge report)
+     - sign-off slack on ``jtag_tdo`` against the falling edge in every mode
+       (output setup +21.624 ns at the slow corner, run 11). No run reports the
+       figure against the rising edge.
+     - 11
    * - R12
      - The display-list FIFO and framebuffer way 0 on the north edge fill 1,446
        of 1,560 um. CK and the northern DQ flops land 300 to 700 um from
@@ -160,8 +189,10 @@ Plan review
      - serious
      - Framebuffer ways set back from the north and east edges. A macro-free
        column at least 80 um wide along the east edge and round the corner.
-     - ``make check-floorplan`` (east column). Sign-off port timing has not
-       been run.
+     - ``make check-floorplan`` (east column), and sign-off slack on the PSRAM
+       ports in func at all three corners (worst output setup +0.524 ns,
+       ``psram_dq[0]`` at the slow corner, run 11)
+     - 11
    * - R13
      - 64-byte bursts imply 10.8 CK of overhead, and 32-byte render lines plus
        texture rows give about 5.5 to 5.9 Mpixel/s, not 8.
@@ -169,34 +200,39 @@ Plan review
      - Rates derived from the device's command and latency cycles for each
        source (design specification, section PSRAM bandwidth and blend rate).
      - ``+test=fullscreen: fullscreen_band_800x8``
-       (``FIGURE fullscreen_mpixel_per_s``)
+       (``FIGURE fullscreen_mpixel_per_s``, 5.34 in run 11)
+     - 11
    * - R14
      - The comment on the locked cell bar allowed 1.5 x 64,000 = 96,000 cells,
        three times the target.
      - minor
      - Comment corrected. The placed-cell count is measured by the project's
        own script.
-     - synthesis and placement cell counts (design specification, section
-       Cell count)
+     - the placed-cell check in ``make signoff``, which counted 45,402 placed
+       cells in run 11 and failed against about 32,000. The target stays
+       pending (design specification, section Cell count).
+     - none (fails in 11)
    * - R15
      - The south I/O supply pair was placed both at the south-west corner and
        at the south side's east end.
      - minor
      - I/O pair at the east end, core VDD and VSS in front of the keep-out.
      - ``make check-floorplan`` (pad sides and slots)
+     - 11
 
 Second review
 =============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 29 8 27 23 8
 
    * - ID
      - Failing case (held for the plan)
      - Severity
      - Fix
      - Covered by
+     - Run
    * - S1
      - CS_N rises half an SCLK period after the last edge of a WRITE. The plan
        held the whole SCLK side in reset while CS_N was high, which cleared the
@@ -208,6 +244,7 @@ Second review
        resets only the shifter and nibble counter.
      - ``+test=resets: resets_last_word_early_cs``,
        ``+test=host: host_last_word_early_cs``
+     - 11
    * - S2
      - DRAW, then FLUSH at once. The plan's barrier waited only until the
        pixels had passed the texture tag stage. Pixels still in the filter and
@@ -220,7 +257,9 @@ Second review
        last write-back has completed at the PSRAM.
      - ``+test=barriers: barriers_flush_complete``,
        ``barriers_texture_behind_flush``,
-       ``barriers_mem_write_behind_clean_lines``, and the message model
+       ``barriers_mem_write_behind_clean_lines``. The message model also checks
+       the fix, but it runs outside the sign-off and is part of no run in Runs.
+     - 11
    * - S3
      - Load an I8 texture and its palette at power-up. The plan had no way to
        write the PSRAM except framebuffer write-backs in RGB565 or ARGB8888,
@@ -231,6 +270,7 @@ Second review
      - ``+test=formats: formats_mem_write``,
        ``+test=barriers: barriers_mem_write_texture``,
        ``barriers_mem_write_over_dirty``
+     - 11
    * - S4
      - Draw texture A, then TEX_SETUP texture B of the same size at another
        base. Texture tags hold coordinates only, and TEX_SETUP did not
@@ -240,6 +280,7 @@ Second review
      - TEX_SETUP is a barrier and invalidates the texture cache and the RLE
        decoder.
      - ``+test=barriers: barriers_tex_setup_invalidates``
+     - 11
    * - S5
      - A board tester holds the TAP in MBIST, and a supervisor pulses ``rst_n``.
        The plan reset the TAP with ``rst_n``. The instruction returned to
@@ -250,19 +291,21 @@ Second review
      - The TAP is reset by ``jtag_trst_n`` alone (or TMS high for five TCK).
        The board holds ``jtag_trst_n`` low at power-up.
      - ``+test=tap: tap_idcode_across_rst``
+     - 11
 
 Interface review
 ================
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 29 8 27 23 8
 
    * - ID
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Run
    * - C1
      - A board that pulls TRST_N up, as many debug headers expect, with TCK
        idle. At power-up the instruction register can hold 0b0100 (SCAN). Test
@@ -275,8 +318,12 @@ Interface review
        the tester loads an instruction. The TAP itself stays independent of
        ``rst_n``. The integration notes still ask for TRST_N held low at
        power-up.
-     - not covered. No run powers up with TRST_N high and the instruction
-       register at SCAN.
+     - the four-state check (``make xcheck``), whose second simulation leaves
+       TRST_N high from power-up. The TAP state and instruction stay unknown,
+       so a test mode decoded from them alone would leave outputs unknown after
+       ``rst_n``. No run powers up with the instruction register holding SCAN
+       as a known value.
+     - 11
    * - C2
      - MBIST run to done (start flag now 1), ``rst_n``, drawing starts, then a
        debugger pulses ``jtag_trst_n``. The start flag returns to 0, the
@@ -286,7 +333,8 @@ Interface review
      - The ``clk`` side starts a run only on the rising edge of a request that
        Update-DR raises and that stays high until the synchronized running
        flag is seen. A TAP reset can then only withdraw a request.
-     - not covered. No run pulses ``jtag_trst_n`` after an MBIST run.
+     - no check. No run pulses ``jtag_trst_n`` after an MBIST run.
+     - none
    * - C3
      - READ of STATUS, CS_N high after address edge 4, before the reply. If
        the ``clk`` side cancels the reply without answering, the request flag
@@ -295,7 +343,11 @@ Interface review
      - serious
      - The ``clk`` side answers each request it sees, without data once CS_N
        has risen, and the flags stay paired.
-     - ``+test=resets: resets_read_abort``
+     - no check. ``+test=resets: resets_read_abort`` aborts reads after 3, 15
+       and 1 edges. The request is raised at the fourth edge, and after 15
+       edges it has long been answered, so the ``clk`` side never sees a
+       request after CS_N has risen.
+     - none
    * - C4
      - RLE 128x64 texture, a DRAW of rows 32 to 47, then a DRAW of rows 0 to 15
        with the same texture. Both pass the ERR_RLE check, but the forward-only
@@ -304,9 +356,12 @@ Interface review
      - serious
      - A fill of a line behind the decoder's position restarts decoding from
        TEX_BASE. The result is correct and slower.
-     - ``+test=formats: formats_rle_clipped`` (the same RLE texture drawn
-       again from its first row). A box taller than the texture is not
-       covered.
+     - no check. ``+test=formats: formats_rle_clipped`` draws the same RLE
+       texture again from its first row, but after another TEX_SETUP, whose
+       invalidation restarts the decoder (S4). No run fills a line behind the
+       decoder within one TEX_SETUP, and no run draws a box taller than the
+       texture.
+     - none
    * - C5
      - The reset panel timing is 928 x 525 pixel clocks at 33.25 MHz, which is
        68.25 Hz, not 60 Hz. Scanout then takes 54.2% of the PSRAM instead of
@@ -316,8 +371,9 @@ Interface review
      - The reset values stay, because the registers are programmable. The
        specification gives the 60 Hz setting (H_FRONT = 168) and the rates for
        both timings.
-     - ``+test=fullscreen: fullscreen_band_800x8`` measures at the reset
-       line timing with vertical sync and back porch of one line
+     - ``+test=fullscreen: fullscreen_band_800x8`` measures at the reset line
+       timing with vertical sync and back porch of one line
+     - 11
    * - C6
      - A texture fill of 64 bytes from 0x0003F0 crosses a 1 KB boundary. A
        PSRAM that adds latency at page boundaries then delivers late beats
@@ -327,7 +383,8 @@ Interface review
        integration notes make it a device requirement, and keeping base
        addresses and strides at multiples of 64 bytes keeps each burst inside
        one 64-byte block.
-     - not testable on the bench's device
+     - no check, because the bench's PSRAM model has fixed latency
+     - none
    * - C7
      - The MBIST register was given both as {fail, pass, done, running} and as
        running [0], done [1], fail [10:2]. A tester written to one layout
@@ -335,7 +392,10 @@ Interface review
      - minor
      - Running [0], done [1], fail [10:2], pass [11]. A passing run reads
        0x802.
-     - ``+test=tap: tap_mbist``
+     - ``make mbist-sim``, which compares the whole status with 0x802, and
+       ``+test=tap: tap_mbist``, which checks the running, done and fail bits
+       but not the pass bit
+     - 11
    * - C8
      - The host draws, MBIST runs through the TAP, and drawing continues. The
        framebuffer tags still mark lines valid and dirty whose words now hold
@@ -343,14 +403,16 @@ Interface review
      - moderate
      - None in the design, because MBIST is a test-floor step. The integration
        notes require the chip idle before MBIST and ``rst_n`` after it.
-     - not covered by a check, an integration rule only
+     - no check, because the fix is a rule of use in the integration notes
+     - none
    * - C9
      - RASTER_CTRL with quadratic pair 0 and union pair 0 both set. One rule
        drops limiter 1 as a term and the other uses it inside
        max(e0, e1). The model and the RTL can disagree.
      - minor
      - The interface specification makes the combination unsupported.
-     - not covered (host rule)
+     - no check, because the combination is unsupported (a host rule)
+     - none
 
 C1 and C2 are fixed in the test unit. C6 and C8 rest on the
 integration notes.
@@ -360,13 +422,14 @@ Clock-gate review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 29 8 27 23 8
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Run
    * - D1
      - The enable of ``g_limiter[1].u_limiter.u_xadd_gate`` stuck at 0. Every
        gate took ``test_mode`` as its test enable, so every gate was open in
@@ -377,14 +440,17 @@ Clock-gate review
      - The group gates take scan enable as their test enable, and the unit
        gates scan enable or a running MBIST. The gates are open only while
        the chains shift, and capture runs on the functional enables.
-     - sign-off slack in the capture mode, ``make scan-sim``,
-       ``+test=tap: tap_scan``
+     - ``make scan-sim`` (every gate open while the chains shift), and sign-off
+       slack in the capture mode. No check shows that capture runs on the
+       functional enables, or that a running MBIST opens the unit gates (R7).
+     - 11
    * - D2
      - The modes table said that all clock gates open while MBIST runs. The
        group gates stay closed, which the bench relies on.
      - minor
      - The table says which gates open.
      - document only
+     - not applicable
    * - D3
      - The cell-count figures disagreed: the reduction was taken from 49,803
        cells while the table gave 49,520, 39 of the 263 gates existed before,
@@ -393,6 +459,7 @@ Clock-gate review
      - The figures name their runs, the gates added are given as 224, and
        the introduction gives the frozen netlist's count.
      - document only
+     - not applicable
    * - D4
      - The macro clock-lead table came from run 03. With the group gates only
        part of each unit's flops sit directly below the unit gate, the lead is
@@ -403,13 +470,16 @@ Clock-gate review
      - The table comes from run 10 and says which flops it counts. There
        every lead lies within 0.542 to 0.574 ns. A short lead costs hold
        margin only, which sign-off checks.
-     - sign-off slack (hold at the fast corner), the tree step's macro-clock
-       report
+     - sign-off slack (hold +0.095 ns at the fast corner, run 11), and the tree
+       step's macro-clock report, which warns of a lead outside 0.5 to 0.7 ns
+       and gave 0.576 to 0.635 ns in run 11 without a warning
+     - 11
    * - D5
      - A comment in the PSRAM sequencer said that MBIST opens a group gate.
      - minor
      - Reworded.
      - none needed
+     - not applicable
    * - D6
      - T1 holds a pixel while the blend unit stalls, the next item misses at
        T0, and the fill writes the banks. When T1 moves on, T3 takes the bank
@@ -422,7 +492,8 @@ Clock-gate review
      - A fill request waits until T1 is empty, so no fill writes the banks
        under an item that T3 has not yet taken. The wait is short, because
        T0 cannot pass a miss to T1 anyway.
-     - the RTL assertion that no fill writes the banks while T1 holds an
-       item, in every bench run. Before the fix it failed in
-       ``+test=formats``.
+     - the RTL assertion that no fill writes the banks while T1 holds an item,
+       in every bench run. Before the fix it failed in ``+test=formats`` (run
+       11).
+     - 11
 
