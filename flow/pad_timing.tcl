@@ -40,5 +40,11 @@ foreach port [get_ports -quiet {host_io[*] psram_dq[*] psram_dqs[*] panel_data[*
   set early [lindex [find_timing_paths -to $port -path_delay min -group_path_count 1] 0]
   if {$early eq ""} { error "no timed hold path to $name" }
   puts $report [format "%-16s %-24s %9.3f %9.3f %9.3f %9.3f" $name $cell $delay [get_property $path arrival] [get_property $path slack] [get_property $early arrival]]
+  if {$name eq "jtag_tdo"} { set tdo_slack [get_property $path slack] }
 }
+
+# TDO is timed to the falling TCK edge; a tester strobing on the rising edge gains nothing and
+# loses half a period
+set half_period [expr {[get_property [get_clocks jtag_tck] period] / 2.0}]
+puts $report [format "jtag_tdo against the rising TCK edge: slack %.3f ns" [expr {$tdo_slack - $half_period}]]
 close $report

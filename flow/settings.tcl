@@ -18,6 +18,11 @@ set slow_libs [list \
   $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set typ_libs [list \
+  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]
 set fast_libs [list \
   $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
