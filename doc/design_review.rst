@@ -114,11 +114,12 @@ Plan review
        CS_N high after its own reset, and answers a read pending at CS_N high
        without data.
      - ``+test=resets: resets_first_read_after_rst``, ``resets_read_abort``,
-       ``resets_rst_mid_traffic``, ``resets_spi_partial_word``. Two parts have
-       no check. The bench releases ``rst_n`` only after CS_N has risen, so no
-       run sends words that the ``clk`` side must drop, and no read is aborted
-       between its request and its answer (C3).
-     - 11
+       ``resets_rst_mid_traffic``, ``resets_spi_partial_word``, and
+       ``resets_rst_release_in_transfer``, which releases ``rst_n`` five
+       nibbles into a WRITE whose later nibbles frame IRQ packets that must be
+       dropped. A read answered without data after CS_N has risen has no check
+       that can see it (C3).
+     - 13
    * - R7
      - ``rst_n``, then an MBIST start with all units idle. The macros hang
        below idle functional clock gates. No macro is clocked and all nine
@@ -127,11 +128,13 @@ Plan review
      - BIST_CLK tied to CLK in the wrapper, and each gate's test enable on
        while MBIST runs. The collar holds MEN and BIST_MEN low around BIST_EN
        changes. Scan modes force MEN, BIST_MEN and BIST_EN low.
-     - no check. ``make mbist-sim`` and ``+test=tap: tap_mbist`` run MBIST
-       straight after reset with all units idle and read 0x802 (run 11), but
-       the collars that compare the reads run on the same gated clocks as the
-       macros, so unclocked macros would read the same status.
-     - none
+     - ``make bench-macros`` (``+test=mbist: mbist_macros``), which runs
+       MBIST straight after reset with all units idle, counts the BIST reads
+       and writes at the clock pin of every macro port and requires at least
+       2,560 of each. The collars alone cannot show the fault, because they
+       compare the reads on the same gated clocks as the macros. The target
+       runs at every landing and in ``make signoff``.
+     - 13
    * - R8
      - ``jtag_trst_n`` held high and TCK idle. The instruction register powers
        up holding SCAN, CS_N becomes the scan enable and the core resets are
@@ -333,8 +336,12 @@ Interface review
      - The ``clk`` side starts a run only on the rising edge of a request that
        Update-DR raises and that stays high until the synchronized running
        flag is seen. A TAP reset can then only withdraw a request.
-     - no check. No run pulses ``jtag_trst_n`` after an MBIST run.
-     - none
+     - ``+test=tap: tap_trst_after_mbist`` pulses ``jtag_trst_n`` during
+       drawing after a passing run and ``rst_n``, and requires an MBIST
+       register of 0x000 and the drawn boxes in the PSRAM.
+       ``make bench-macros`` (``+test=mbist: mbist_trst_after_run``) also
+       finds no BIST operation on any macro port after the pulse.
+     - 13
    * - C3
      - READ of STATUS, CS_N high after address edge 4, before the reply. If
        the ``clk`` side cancels the reply without answering, the request flag
@@ -356,12 +363,11 @@ Interface review
      - serious
      - A fill of a line behind the decoder's position restarts decoding from
        TEX_BASE. The result is correct and slower.
-     - no check. ``+test=formats: formats_rle_clipped`` draws the same RLE
-       texture again from its first row, but after another TEX_SETUP, whose
-       invalidation restarts the decoder (S4). No run fills a line behind the
-       decoder within one TEX_SETUP, and no run draws a box taller than the
-       texture.
-     - none
+     - ``+test=formats: formats_rle_restart`` (rows 32 to 47, then rows 0 to
+       15 with no TEX_SETUP between) and ``formats_rle_clamped_rows`` (a
+       72-texel-wide texture in a box taller than the texture), whose pixels
+       ``formats_image`` compares. Wrap is not run on RLE.
+     - 13
    * - C5
      - The reset panel timing is 928 x 525 pixel clocks at 33.25 MHz, which is
        68.25 Hz, not 60 Hz. Scanout then takes 54.2% of the PSRAM instead of
@@ -392,10 +398,9 @@ Interface review
      - minor
      - Running [0], done [1], fail [10:2], pass [11]. A passing run reads
        0x802.
-     - ``make mbist-sim``, which compares the whole status with 0x802, and
-       ``+test=tap: tap_mbist``, which checks the running, done and fail bits
-       but not the pass bit
-     - 11
+     - ``make mbist-sim`` and ``+test=tap: tap_mbist``, which both compare
+       the whole status with 0x802
+     - 13
    * - C8
      - The host draws, MBIST runs through the TAP, and drawing continues. The
        framebuffer tags still mark lines valid and dirty whose words now hold

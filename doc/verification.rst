@@ -42,6 +42,17 @@ check of its run. The RTL assertions are active in every run, and a failing
 assertion stops the run. A watchdog ends a run that gives no verdict in its
 time limit.
 
+The testbench looks inside the chip at one place only, the SRAM macros, and
+only in the build of ``make bench-macros``. There a probe is bound to every
+port of the kit's macro models by module name, and it counts the reads and
+writes that each port takes on its BIST clock pin while BIST_EN is high. The
+collars compare the reads on the same gated clocks as the macros, so a macro
+that is never clocked still gives a passing status, and only these counts
+show it. The sign-off bench check refuses a bench that reaches inside the
+design, so the probes and their ``mbist`` run are kept out of the bench files
+and runs in ``design.json``. Without the probes, a script that asks for
+their counts fails.
+
 Runs
 ----
 
@@ -61,10 +72,11 @@ Runs
        the full-screen figure
    * - resets
      - ``rst_n`` and ``jtag_trst_n`` alone in mid-traffic, an access at the
-       first edge after each, and the SPI framing cases
+       first edge after each, ``rst_n`` released inside a transfer, and the
+       SPI framing cases
    * - tap
-     - IDCODE, BYPASS, the pause states, MBIST, IDCODE across ``rst_n``, scan
-       mode and function after it
+     - IDCODE, BYPASS, the pause states, MBIST, a TAP reset after MBIST,
+       IDCODE across ``rst_n``, scan mode and function after it
    * - formats
      - every texture format, RLE, the CLUT, color key, wrap and clamp, and
        the error flags, with textures loaded by MEM_WRITE
@@ -87,6 +99,8 @@ Runs
      - cycle counts and bus pacing that the drawn images cannot show:
        performance cycles over a row of texture fills, an odd-width panel,
        the lines that scanout reads, and the gaps between RLE stream bursts
+   * - mbist
+     - MBIST seen at the macro ports, run only by ``make bench-macros``
 
 The workload and fullscreen runs set the real 800-pixel line timing, with the
 vertical sync and back porch cut to one line each so that the measurement
@@ -145,6 +159,11 @@ Checks
    * -
      - ``resets_last_word_early_cs``
      - CS_N raised right after the last edge of a WRITE
+   * -
+     - ``resets_rst_release_in_transfer``
+     - ``rst_n`` released five nibbles into a WRITE, whose later nibbles
+       frame a WRITE of three IRQ packets: all are dropped, so STATUS shows no
+       IRQ, ``host_irq`` stays low and FIFO_FREE reads 256
    * - tap
      - ``tap_idcode_after_trst``
      - instruction capture and IDCODE after ``jtag_trst_n``
@@ -156,7 +175,14 @@ Checks
      - IR and DR scans through Pause-IR and Pause-DR
    * -
      - ``tap_mbist``
-     - MBIST from the TAP with status 0x802 within 50,000 ``clk`` cycles
+     - MBIST straight after reset with all units idle, started from the TAP:
+       the whole status reads 0x802 (done and pass, no fail bit) within
+       50,000 ``clk`` cycles
+   * -
+     - ``tap_trst_after_mbist``
+     - after the passing run and ``rst_n``, ``jtag_trst_n`` pulsed while two
+       blended boxes are drawn: the MBIST register then reads 0x000, and the
+       boxes are in the PSRAM
    * -
      - ``tap_idcode_across_rst``
      - an IDCODE shift that ``rst_n`` interrupts midway
@@ -203,8 +229,28 @@ Checks
      - ``formats_rle_bilinear_error``
      - bilinear and scaled RLE set ERR_RLE
    * -
+     - ``formats_rle_restart``
+     - a 16 x 48 RLE texture drawn from rows 32 to 47 and then from rows 0
+       to 15 without a TEX_SETUP between, so that the decoder starts again
+       from TEX_BASE
+   * -
+     - ``formats_rle_clamped_rows``
+     - a 72 x 4 RLE texture in a 64 x 12 box from row -3, whose repeated
+       first and last rows miss behind the decoder
+   * -
      - ``formats_image``
      - all of the above in the PSRAM and on the panel
+   * - mbist
+     - ``mbist_macros``
+     - MBIST straight after reset with all units idle, seen at the 13 macro
+       ports (nine macros, four of them with two ports): at least 2,560 BIST
+       reads and 2,560 BIST writes on each, which is March C- with two
+       backgrounds on 256 words, and status 0x802
+   * -
+     - ``mbist_trst_after_run``
+     - ``rst_n`` after the run, then ``jtag_trst_n``: no BIST operation on
+       any macro port over the next 12,000 ``clk`` cycles, and the MBIST
+       register reads 0x000
    * - raster
      - ``raster_setup``
      - small panel and blend setup
@@ -625,9 +671,16 @@ on a bad input.
    * - Target
      - Check
      - Seen to fail on
+   * - ``make bench-macros``
+     - the testbench built with the macro probes, and its ``mbist`` run
+     - the MBIST term removed from the unit clock gates' test enable (no
+       macro port clocked, status still 0x802)
    * - ``make xcheck``
      - four-state simulation of the RTL from power-up, with both resets
-       pulsed: no control output is unknown after reset
+       pulsed: no control output is unknown after reset. A second simulation
+       leaves TRST_N high from power-up, so that the TAP state and
+       instruction stay unknown, and checks every control output but
+       ``jtag_tdo``
      - a pad driven unknown
    * - ``make check-floorplan``
      - pad sides and slots, the macro-free east column, keep-out and
@@ -680,8 +733,14 @@ These cases have no check yet:
 * RGB565 and ARGB8888 pixels blended into one framebuffer word (the
   read-modify-write model's bypass counterexample).
 * Power-up with ``jtag_trst_n`` high and the instruction register at SCAN.
-* ``jtag_trst_n`` pulsed after an MBIST run.
-* An RLE texture drawn in a box taller than the texture.
+* A READ cut by CS_N after its request (address edge 4) and before its
+  reply. The ``clk`` side must answer such a request without data to keep
+  the request and reply flags paired, but at 133 MHz it loads every reply
+  long before edge 12, so an unanswered request changes no later read at the
+  pins. Only a reply that is late, which the specified clocks never give,
+  would show it.
+* An RLE texture drawn with wrap, which also sends the decoder back to
+  TEX_BASE.
 * RLE textures with 3 or 4 bytes per texel.
 * A PSRAM with extra latency at page boundaries, which the bench's PSRAM model
   cannot show.

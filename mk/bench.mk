@@ -83,21 +83,39 @@ $(BENCH_DIR):
 $(BENCH_DIR)/cells.sv: | $(BENCH_DIR)
 	$(file >$@,$(bench_cells))
 
-# built and run as the sign-off bench check does: Verilator, one binary, each run from the project root
-bench: $(BENCH_DIR)/cells.sv
+# one bench binary in $(1)/obj: $(2) extra options and files, read ahead of the bench's own
+define bench_build
+	mkdir -p $(1)
 	verilator --cc --main --exe --prefix Vbench --top-module g2d_tb -o bench --timing --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-	  --Mdir $(BENCH_DIR)/obj -Irtl $(BENCH_MODELS) $(BENCH_DIR)/cells.sv $(bench_sources) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
-	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(BENCH_DIR)/compile.log 2>&1
-	status=0; for run in $(bench_runs); do \
-	  $(BENCH_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/run.$$run.log 2>&1; \
-	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $(BENCH_DIR)/run.$$run.log | tail -n 1); \
-	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BENCH_DIR)/run.$$run.log); \
-	  printf '%-12s %-40s %s s\n' $$run "$$verdict" "$$seconds"; \
-	  grep -h '^FIGURE ' $(BENCH_DIR)/run.$$run.log || true; \
-	  if [ "$$verdict" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_DIR)/run.$$run.log; then status=1; fi; \
-	done; exit $$status
+	  --Mdir $(1)/obj -Irtl $(BENCH_MODELS) $(BENCH_DIR)/cells.sv $(2) $(bench_sources) > $(1)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(1)/build.log; exit 1; }
+	$(MAKE) -s -C $(1)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(1)/compile.log 2>&1
+endef
 
-.PHONY: cases bench
+# the runs $(2) of the binary in $(1)/obj, each from the project root
+define bench_run
+	status=0; for run in $(2); do \
+	  $(1)/obj/bench +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $(1)/run.$$run.log 2>&1; \
+	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $(1)/run.$$run.log | tail -n 1); \
+	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(1)/run.$$run.log); \
+	  printf '%-12s %-40s %s s\n' $$run "$$verdict" "$$seconds"; \
+	  grep -h '^FIGURE ' $(1)/run.$$run.log || true; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' $(1)/run.$$run.log; then status=1; fi; \
+	done; exit $$status
+endef
+
+# built and run as the sign-off bench check does: Verilator, one binary, each run from the project root
+bench: $(BENCH_DIR)/cells.sv
+	$(call bench_build,$(BENCH_DIR))
+	$(call bench_run,$(BENCH_DIR),$(bench_runs))
+
+# The same bench with probes bound to the SRAM macro models, which the sign-off bench may not hold
+# because they reach inside the design. Its one run is not among the sign-off runs.
+BENCH_MACROS_DIR := $(BUILD)/bench_macros
+bench-macros: $(BENCH_DIR)/cells.sv
+	$(call bench_build,$(BENCH_MACROS_DIR),-DG2D_MACRO_PROBES tb/g2d_tb_macros.sv)
+	$(call bench_run,$(BENCH_MACROS_DIR),mbist)
+
+.PHONY: cases bench bench-macros

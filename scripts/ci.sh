@@ -14,6 +14,7 @@ scripts/ci_step.sh placed_cells python3 scripts/check_cells.py build/flow/place_
 scripts/ci_step.sh chains make check-chains
 scripts/ci_step.sh scan-shift make scan-sim
 scripts/ci_step.sh mbist make mbist-sim
+scripts/ci_step.sh bench-macros make bench-macros
 scripts/ci_step.sh xcheck make xcheck
 
 passed=$(grep -c '^pass ' build/ci/summary)

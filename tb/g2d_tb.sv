@@ -42,6 +42,11 @@ module g2d_tb;
   localparam logic [7:0] OP_READ_WINDOW = 8'h22;
   localparam logic [7:0] OP_STREAM_WATCH = 8'h23;
   localparam logic [7:0] OP_STREAM_CHECK = 8'h24;
+  localparam logic [7:0] OP_RESET_IN_WRITE = 8'h25;
+  localparam logic [7:0] OP_MACRO_MARK = 8'h26;
+  localparam logic [7:0] OP_MACRO_CHECK = 8'h27;
+  localparam logic [7:0] OP_TAP_MBIST_STATUS = 8'h28;
+  localparam int MACRO_PORTS = 13;
 
   // clocks and stimulus
 
@@ -449,8 +454,74 @@ module g2d_tb;
     $display("MBIST status %03h after %0d clk cycles", seen[11:0], cycle_count - start);
     if (!seen[1]) fail("MBIST not done after 500 polls");
     else if (cycle_count - start > 50000) fail($sformatf("MBIST took %0d clk cycles, over 50,000", cycle_count - start));
-    if (seen[0]) fail("MBIST still running when done");
-    if (seen[10:2] != 9'b0) fail($sformatf("MBIST fail bits %b", seen[10:2]));
+    if (seen[11:0] !== 12'h802) fail($sformatf("MBIST status %03h, a pass reads 802", seen[11:0]));
+  endtask
+
+  // a status read shifts in zero, so it starts no run
+  task automatic tap_mbist_status(logic [11:0] wanted);
+    logic [3:0]    captured;
+    logic [1023:0] seen;
+    jtag.shift_ir(4'b0101, captured);
+    jtag.shift_dr(12, '0, seen);
+    $display("MBIST status %03h", seen[11:0]);
+    if (seen[11:0] !== wanted) fail($sformatf("MBIST status %03h, expected %03h", seen[11:0], wanted));
+  endtask
+
+  // BIST operations on each macro port since the last mark: none at all for a minimum of zero
+`ifdef G2D_MACRO_PROBES
+  task automatic macro_check(int minimum);
+    int total;
+    int short_ports;
+    if (g2d_tb_macros::ports != MACRO_PORTS) begin
+      fail($sformatf("%0d macro ports probed, expected %0d", g2d_tb_macros::ports, MACRO_PORTS));
+      return;
+    end
+    total = 0;
+    short_ports = 0;
+    for (int index = 0; index < MACRO_PORTS; index++) begin
+      total += g2d_tb_macros::reads[index] + g2d_tb_macros::writes[index];
+      if (minimum > 0) begin
+        $display("macro %s: %0d BIST reads, %0d BIST writes", g2d_tb_macros::names[index],
+                 g2d_tb_macros::reads[index], g2d_tb_macros::writes[index]);
+        if (g2d_tb_macros::reads[index] < minimum || g2d_tb_macros::writes[index] < minimum) begin
+          short_ports++;
+          fail($sformatf("%s took %0d BIST reads and %0d writes, at least %0d of each expected",
+                         g2d_tb_macros::names[index], g2d_tb_macros::reads[index], g2d_tb_macros::writes[index], minimum));
+        end
+      end
+    end
+    if (minimum == 0 && total != 0) fail($sformatf("%0d BIST operations on the macros where no MBIST run was started", total));
+    if (minimum > 0) $display("macros: %0d of %0d ports exercised", MACRO_PORTS - short_ports, MACRO_PORTS);
+  endtask
+
+  function automatic void macro_mark();
+    g2d_tb_macros::zero();
+  endfunction
+`else
+  task automatic macro_check(int minimum);
+    fail("macro probes not built into this bench (make bench-macros builds them)");
+  endtask
+
+  function automatic void macro_mark();
+    fail("macro probes not built into this bench (make bench-macros builds them)");
+  endfunction
+`endif
+
+  // rst_n released inside a WRITE transfer, which the SPI side then frames from the nibble after the release
+  task automatic reset_in_write(int nibbles, int count);
+    logic [31:0] words[$];
+    for (int index = 0; index < count; index++) words.push_back(next_word());
+    core_reset_start();
+    repeat (20) @(posedge clk);
+    wait (!spi.busy);
+    spi.abort = 1'b0;
+    spi.select();
+    spi.put_byte(8'h02);
+    for (int index = 0; index < nibbles; index++) spi.put_nibble(4'h0);
+    rst_n = 1'b1;
+    spi.put_byte(8'h02);
+    foreach (words[index]) spi.put_word(words[index]);
+    spi.deselect();
   endtask
 
   task automatic tap_idcode_across_reset();
@@ -611,6 +682,10 @@ module g2d_tb;
           psram.gaps_on = 1'b1;
         end
         OP_STREAM_CHECK: stream_check(argument, int'(next_word()));
+        OP_RESET_IN_WRITE: reset_in_write(argument, int'(next_word()));
+        OP_MACRO_MARK: macro_mark();
+        OP_MACRO_CHECK: macro_check(argument);
+        OP_TAP_MBIST_STATUS: tap_mbist_status(argument[11:0]);
         default: begin
           fail($sformatf("unknown script operation %08h at %0d", word, pc - 1));
           return;

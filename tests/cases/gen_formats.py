@@ -40,6 +40,31 @@ rle565, _ = rle_stream([("run", 50, 0xF81F), ("raw", [noise.getrandbits(16) for 
 rle_i8_base = 0x100600
 rle_i8, _ = rle_stream([("run", 10, 0x11), ("raw", [noise.getrandbits(8) for _ in range(70)]), ("run", 16, 0xEE)], 1)
 
+# RLE textures drawn out of raster order, preloaded, and the surface they are drawn into
+behind_noise = random.Random(29)
+
+
+def rle_packets(count, noise):
+    packets = []
+    while count > 0:
+        length = min(count, noise.randint(1, 24))
+        if noise.random() < 0.5:
+            packets.append(("run", length, noise.getrandbits(16)))
+        else:
+            packets.append(("raw", [noise.getrandbits(16) for _ in range(length)]))
+        count -= length
+    return packets
+
+
+rle_tall_base = 0x101000
+rle_tall, _ = rle_stream(rle_packets(16 * 48, behind_noise), 2)
+rle_wide_base = 0x101800
+rle_wide, _ = rle_stream(rle_packets(72 * 4, behind_noise), 2)
+behind_base = 0x028000
+case.preload(rle_tall_base, rle_tall + bytes(len(rle_tall) % 2))
+case.preload(rle_wide_base, rle_wide + bytes(len(rle_wide) % 2))
+case.preload(behind_base, texel_bytes([behind_noise.getrandbits(32) for _ in range(64 * 28)], 4))
+
 case.check("formats_mem_write")
 for base, _, data in textures.values():
     case.send(mem_write(base, words_of(data)))
@@ -120,9 +145,24 @@ case.check_status()
 case.check_irq()
 case.clear()
 
+# rows 0 to 15 lie behind the decoder after rows 32 to 47, with no TEX_SETUP between the two
+case.check("formats_rle_restart")
+case.send(surface(behind_base, surface_stride, argb=True), reg(model.PIXEL_CTRL, copy),
+          use(model.FORMAT_RGB565, width=16, height=48, rle=True, base=rle_tall_base, stride=32),
+          mapping(0.0, 32.0), box(0, 0, 16, 16), draw(), mapping(0.0, 0.0), box(16, 0, 16, 16), draw())
+
+# Clamped rows repeat the first and last rows. Texels 64 to 71 of a row share cache sets with
+# texels 0 to 7, so every repeated row misses again behind the decoder.
+case.check("formats_rle_clamped_rows")
+case.send(use(model.FORMAT_RGB565, width=72, height=4, rle=True, base=rle_wide_base, stride=144),
+          mapping(8.0, -3.0), box(0, 16, 64, 12), draw(), surface(surface_base, surface_stride, argb=True))
+case.idle()
+case.check_status()
+
 case.check("formats_image")
 case.send(flush())
 case.idle()
+case.check_memory(behind_base, 28 * surface_stride)
 case.check_memory(surface_base, 64 * surface_stride)
 case.check_memory(panel_base, 16 * panel_stride)
 case.check_frame()

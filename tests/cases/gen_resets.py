@@ -85,4 +85,13 @@ case.idle()
 case.check_memory(framebuffer + 48 * stride, 16 * stride)
 case.check_status()
 
+# rst_n rises five nibbles into a WRITE, and the nibbles after it frame a WRITE of IRQ packets
+case.check("resets_rst_release_in_transfer")
+case.op(OP_RESET_IN_WRITE, 5, 3, *(irq() * 3))
+case.chip.reset_keeping_memory()
+case.idle()
+case.check_status()
+case.check_irq()
+case.check_register(0x01)
+
 main(case, "gen_resets.py")

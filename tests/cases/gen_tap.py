@@ -27,6 +27,18 @@ case.op(OP_TAP_MBIST)
 case.reset_core(5, 20)
 case.wait_reset()
 
+# after rst_n the MBIST register reads zero, and a TAP reset during drawing must not start a run
+case.check("tap_trst_after_mbist")
+case.send(surface(framebuffer, stride), reg(model.RASTER_CTRL, raster_ctrl()),
+          reg(model.PIXEL_CTRL, pixel_ctrl(color=(CONST_ALPHA, INV_CONST_ALPHA)), 0xFF3060C0, 0xB0),
+          box(0, 12, 32, 2), draw())
+case.op(OP_TRST, 40, 30)
+case.send(reg(model.CONST_COLOR, 0xFFC06030), box(4, 13, 24, 3), draw(), flush())
+case.wait_reset(core=False)
+case.idle()
+case.op(OP_TAP_MBIST_STATUS, 0x000)
+case.check_memory(framebuffer + 12 * stride, 4 * stride)
+
 case.check("tap_idcode_across_rst")
 case.op(OP_TAP_IDCODE_ACROSS_RESET)
 case.chip.reset_keeping_memory()
