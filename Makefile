@@ -15,7 +15,7 @@ BUILD ?= build
 -include mk/ci.mk
 
 help:
-	@echo "targets: model bench flow signoff views clean"
+	@echo "targets: model bench flow eco signoff views pinout pad-timing antenna-strict clean"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -884,6 +884,28 @@ rows without decap cells, which break rule M1.b beside wires. In run 03 global
 routing left no overflow, and the router and antenna checks reported no
 violation.
 
+ECO stage
+---------
+
+The routed design passes through an ECO stage before the GDS is streamed. On
+the extracted wires of both corners, slew and capacitance, setup and then hold
+are repaired, hold in the functional and shift modes with a 0.05 ns margin.
+On the extracted wires the flow's hold slack lies within 1 ps of sign-off's
+(run 11), so half the route stage's 0.1 ns margin is kept in hand. Cells that
+the repairs leave as they are stay in place, and only the nets whose pins
+changed or moved are routed again. The stage stops if the router or the
+antenna check reports a violation. When the repairs change no cell and no
+connection, the routed database is passed on unchanged and nothing is routed
+again. Every mode is timed at both corners before and after the stage. The
+GDS, the sign-off DEF and the netlist of the scan and MBIST simulations are
+taken from its result.
+
+On the frozen design the stage changes two cells (run 12). The delay cell
+that the route stage's hold repair puts on the ``host_cs_n`` net to the SPI
+resets drives 227 um of wire, which only the final extraction shows, and the
+design repair gives that net a stronger edge with one buffer and one resized
+cell. Five nets are routed again.
+
 Test
 ====
 

@@ -111,6 +111,11 @@ set diode_cell sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_setup_floor -0.3
 
+# eco
+# On the extracted wires the flow's hold slack was within 1 ps of sign-off's (run 11), so the
+# ECO keeps 0.05 ns in hand. The route stage's 0.1 ns covers the estimates before extraction.
+set eco_hold_margin 0.05
+
 # Flops clocked straight from the jtag_tck pad, through buffers and inverters but not through the
 # TCK clock mux, hold the TAP state, the instruction and test mode, and are never scanned.
 proc tck_flops {} {

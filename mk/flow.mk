@@ -5,7 +5,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 # Each stage keeps a digest of its inputs and reruns only when their content changes, so the
 # digest file is rewritten, and its date moves, only then. Upstream checkpoints enter by their DEF.
-digest = @mkdir -p $(dir $(1)); sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+# Files of the build folder are named as under build/, so that a copy of the folder elsewhere
+# (BUILD=...) keeps its digests.
+digest = @mkdir -p $(dir $(1)); sum=$$(sha256sum $(2) | sed 's|  $(FLOW)/|  build/flow/|' | sha256sum | cut -c1-64); \
   [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] || echo $$sum > $(1)
 
 $(FLOW)/synth.sum: FORCE
@@ -74,17 +76,37 @@ $(FLOW)/route.odb: $(FLOW)/route.sum
 $(FLOW)/route.png: $(FLOW)/route.odb
 	FLOW_BUILD=$(FLOW) FLOW_STAGE=route QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW)/route_picture.log 2>&1
 
-# The routed cells take the kit's layouts and the seal ring in KLayout, and flow/fill.py adds
-# Activ, GatPoly and metal fill inside the ring. The fill takes its keep-out from the placement
-# blockage in the routed DEF.
+# The ECO repairs what is left on the extracted wires of the routed design and routes the nets
+# that it touched. The test modes are timed on the same wires, before and after it.
+TEST_MODES := shift capture mbist
+mode_timing = for corner in slow fast; do for mode in $(TEST_MODES); do \
+  export FLOW_STAGE=$(1) FLOW_CORNER=$$corner FLOW_MODE=$$mode; \
+  $(call run_layout,flow/mode_timing.tcl,$(FLOW)/$(1)_$${mode}_timing_$$corner.log); done; done
+
+$(FLOW)/eco.sum: $(FLOW)/route.odb FORCE
+	$(call digest,$@,flow/settings.tcl flow/eco.tcl flow/timing.tcl flow/mode_timing.tcl flow/eco_summary.py \
+	  $(FLOW_SDC) $(TEST_MODES:%=constraints/%.sdc) $(FLOW)/route.def)
+
+$(FLOW)/eco.odb: $(FLOW)/eco.sum
+	$(call mode_timing,route)
+	$(call run_layout,flow/eco.tcl,$(FLOW)/eco.log)
+	$(call layout_timing,eco)
+	$(call mode_timing,eco)
+	python3 flow/eco_summary.py $(FLOW)
+
+$(FLOW)/eco.def $(FLOW)/eco.v: $(FLOW)/eco.odb ;
+
+# The cells of the routed design after its ECO take the kit's layouts and the seal ring in KLayout,
+# and flow/fill.py adds Activ, GatPoly and metal fill inside the ring. The fill takes its keep-out
+# from the placement blockage in the same DEF.
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-$(FLOW)/$(FLOW_TOP)_unfilled.gds: $(FLOW)/route.odb flow/gds.py
-	$(KLAYOUT_KIT) -r flow/gds.py -rd def_file=$(FLOW)/route.def -rd out=$@ -rd top=$(FLOW_TOP) > $(FLOW)/gds.log 2>&1 \
+$(FLOW)/$(FLOW_TOP)_unfilled.gds: $(FLOW)/eco.odb flow/gds.py
+	$(KLAYOUT_KIT) -r flow/gds.py -rd def_file=$(FLOW)/eco.def -rd out=$@ -rd top=$(FLOW_TOP) > $(FLOW)/gds.log 2>&1 \
 	  || { grep -v '^Warning' $(FLOW)/gds.log | tail -20; exit 1; }
 
 $(FLOW)/$(FLOW_TOP).gds: $(FLOW)/$(FLOW_TOP)_unfilled.gds flow/fill.py
-	$(KLAYOUT_KIT) -r flow/fill.py -rd input=$< -rd output=$@ -rd top=$(FLOW_TOP) -rd def_file=$(FLOW)/route.def \
+	$(KLAYOUT_KIT) -r flow/fill.py -rd input=$< -rd output=$@ -rd top=$(FLOW_TOP) -rd def_file=$(FLOW)/eco.def \
 	  > $(FLOW)/fill.log 2>&1 \
 	  || { tail -20 $(FLOW)/fill.log; exit 1; }
 
@@ -129,6 +151,7 @@ place: $(FLOW)/place.odb
 stitch: $(FLOW)/stitch.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb $(FLOW)/route.png
+eco: $(FLOW)/eco.odb
 gds: $(FLOW)/$(FLOW_TOP).gds
 flow: place
 
@@ -138,7 +161,7 @@ check-floorplan: $(FLOW)/place.odb
 check-chains: $(FLOW)/stitch.odb
 	FLOW_BUILD=$(FLOW) openroad -exit scripts/check_chains.tcl
 
-.PHONY: synth floorplan pdn place stitch cts route gds flow check-floorplan check-chains scan-sim mbist-sim equivalence FORCE
+.PHONY: synth floorplan pdn place stitch cts route eco gds flow check-floorplan check-chains scan-sim mbist-sim equivalence FORCE
 FORCE:
 
 # four-state simulation of the RTL from power-up: no control output may be unknown after reset

@@ -129,3 +129,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,137
      - 921,131
+   * - 12 (ECO stage after routing, copies of the run 11 build)
+     - working tree
+     - ECO, filled GDS
+     - +0.003 (host_io in the flow's extraction), +0.835 (clk)
+     - 0
+     - +0.096 (clk, fast)
+     - 0
+     - 0 router markers
+     - 49,138
+     - 921,131

@@ -69,7 +69,7 @@ reason = "10 pF board load on the pad's outside pin, beyond the pad cell's Liber
 
 [files]
 synth = "build/flow/synth/g2d_chip.v"
-def = "build/flow/route.def"
+def = "build/flow/eco.def"
 gds = "build/flow/g2d_chip.gds"
 
 # The kit's extra rules run on one core and take over an hour on this die; they are left out as at

@@ -80,15 +80,31 @@ sign-off run on the placed DEF, and the project's own checks (`check-floorplan`,
 `check-chains`, `scan-sim`, `mbist-sim`, `xcheck`). A failing own check passes only when
 `signoff/pending` lists its key with its figure.
 
-`make signoff` rebuilds the chip from a clean checkout to the filled GDS, runs the whole sign-off
-and then the project's own checks, the scan and MBIST simulations on the routed netlist among
-them; `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `make views` writes the hand-off views to `build/views/`: GDS, LEF, Liberty and SPEF for
-the slow and fast corners, the routed netlist and the SDC.
+`make signoff` rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
+on the routed database, runs the whole sign-off and then the project's own checks, the scan and
+MBIST simulations on the netlist after the ECO among them. `make signoff SIGNOFF_ARGS=--record`
+also writes `runs/signoff.csv`. After it, `make pad-timing` reports the pads' output timing at
+the board load on the sign-off parasitics, and `make antenna-strict` runs the stricter antenna
+check on the GDS (about half an hour on one core).
 
-Other targets: `make synth floorplan pdn place stitch cts route gds` (stages, each redone when the content of
-its inputs changes), `make bench` (the eleven testbench runs as sign-off builds them), `make cases`
-(regenerates the test inputs from their generators and compares), `make model` (the protocol
-models, outside CI), `make equivalence`. Results go to `build/`.
+`make views` writes the hand-off views of the database after the ECO:
+
+| View | Path |
+|---|---|
+| layout with seal ring and fill | `build/views/g2d_chip.gds` |
+| abstract | `build/views/g2d_chip.lef` |
+| timing models, one session per corner | `build/views/g2d_chip_slow.lib`, `_typ.lib`, `_fast.lib` |
+| routed netlist (no bond pads, corners or pad fillers) | `build/views/g2d_chip.v` |
+| extracted parasitics per corner | `build/views/g2d_chip_slow.spef`, `_typ.spef`, `_fast.spef` |
+| constraints per mode | `build/views/g2d_chip_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_mbist.sdc` |
+| scan chains traced from the database, flush pattern | `build/views/scan/` (`chains.txt`, `chain0.txt` to `chain7.txt`, `flush.txt`, `flush_vectors.txt`) |
+
+`make pinout` writes the pinout page (doc/pinout.rst) from the DEF after the ECO.
+
+Other targets: `make synth floorplan pdn place stitch cts route eco gds` (stages, each redone when
+the content of its inputs changes), `make bench` (the testbench runs as sign-off builds them),
+`make cases` (regenerates the test inputs from their generators and compares), `make model` (the
+protocol models, outside CI), `make equivalence`. Results go to `build/`.
 
 ## Tools
 
@@ -102,6 +118,7 @@ versions are described in tools/README.rst. The protocol models need the `rumur`
 - doc/plan.rst: the specification, with floorplan, clocking, sizes and margins
 - doc/interface.rst: ports, protocol, packets, registers and the outcome of colliding requests
 - doc/design_review.rst: the review table
-- doc/integration.rst: notes for the board and the test house
+- doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
+- doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
 - runs/index.rst: the table of runs and a record of each
