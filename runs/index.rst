@@ -130,7 +130,7 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 49,137
      - 921,131
    * - 12 (ECO stage after routing, copies of the run 11 build)
-     - working tree
+     - 19a196c
      - ECO, filled GDS
      - +0.003 (host_io in the flow's extraction), +0.835 (clk)
      - 0
