@@ -821,7 +821,7 @@ region.
 The pad flops of ``psram_ck``, ``psram_ce_n`` and the DQ and DQS data and
 enable bits (38 flops) share one branch, so that CK and the data it strobes
 leave the tree together. Their clock arrivals lie within 2.409 to 2.587 ns at
-the slow corner (run 11).
+the slow corner (run 13).
 
 The unit clock gates sit only about 0.8 ns above their flops. SRAM clock pins
 hung below them would lead the flops by only 0.03 to 0.28 ns, short of the
@@ -836,7 +836,7 @@ delay cells, so it can shorten a lead but not lengthen one. The lead is
 measured against the flops clocked directly by the unit gate, not those behind
 its register-group gates. Run 11 measured these leads at the slow corner.
 
-.. list-table:: Macro clock lead at the slow corner (run 11)
+.. list-table:: Macro clock lead at the slow corner (run 13)
    :header-rows: 1
    :widths: 40 12 16 16 16
 
@@ -900,7 +900,7 @@ again. Every mode is timed at both corners before and after the stage. The
 GDS, the sign-off DEF and the netlist of the scan and MBIST simulations are
 taken from its result.
 
-On the frozen design the stage changes two cells (run 12). The delay cell
+On the frozen design the stage changes two cells (runs 12 and 13). The delay cell
 that the route stage's hold repair puts on the ``host_cs_n`` net to the SPI
 resets drives 227 um of wire, which only the final extraction shows, and the
 design repair gives that net a stronger edge with one buffer and one resized
@@ -914,7 +914,7 @@ Scan
 
 The scan flops are ordered by placement into eight chains and stitched on the
 placed database. At four limiters the 8,191 scan flops give chains of 1,023 or
-1,025 flops (run 11). Twelve lockup latches (sg13g2_dllrq_1) sit where
+1,025 flops (run 13). Twelve lockup latches (sg13g2_dllrq_1) sit where
 chains 0 to 4 pass between the ``clk`` tree and the muxed ``host_sclk`` or
 ``jtag_tck`` tree, two on each of those chains and four on chain 3. Chains start and end near the south pads. Each
 synchronizer's first stage is placed directly before its second stage in its
@@ -971,7 +971,8 @@ placed cells, derived from its parts below. The project's placed-cell check
 (``check_cells.py``) holds each placement to within 5% of it, so that growth
 or loss shows. With the gates' test enables on scan enable and the texture
 fill waiting for T1 (design review, D1 and D6), the design stands at 39,484
-synthesized, 45,402 placed and 49,137 routed cells (run 11).
+synthesized, 45,402 placed and 49,137 routed cells (run 11), and the ECO stage
+adds one (49,138 in run 13, with the same placement).
 
 .. list-table:: Planned size, corrected (run 11)
    :header-rows: 1
@@ -1418,15 +1419,15 @@ against the limit of 50,000 cycles. The 1P macros idle during the port B
 passes. The test unit's own simulation counted 10,258 cycles. Through the
 TAP, with the status polled, the chip bench saw a passing status 10,475
 ``clk`` cycles after the start on the RTL, and the netlist simulation 10,535 on
-the stitched placed netlist and on the routed netlist (run 11).
+the stitched placed netlist and on the netlist after the ECO (run 13).
 
 Scan chains
 -----------
 
 The stitched placement at four limiters has 8,191 scan flops in eight chains of
-1,023 to 1,025 flops (run 11), so the chains differ by two flops at most. One
+1,023 to 1,025 flops (run 13), so the chains differ by two flops at most. One
 shift of the longest chain takes 1,025 x 40 ns = 41.0 us at 25 MHz. The TAP controller and instruction register
-(about 14 flops on raw TCK) are not scanned. The plan's chains of 700 flops
+(17 flops on raw TCK) are not scanned. The plan's chains of 700 flops
 were sized from the cell estimate.
 
 IR-drop budget
@@ -1461,13 +1462,13 @@ waits until T1 is empty (D6). They left the die, core and ring as they were.
 Sign-off status
 ===============
 
-The chip has been through six whole sign-off runs on routed layouts, recorded
-as runs 04, 05, 07, 09, 10 and 11 in the run records. Run 11 ran on a clean
-build of commit 96037b0, the frozen design with the two changes from the
-review of the clock gates, and wrote the record of figures. It gave SIGNOFF
-OPEN:
+The chip has been through seven whole sign-off runs on routed layouts,
+recorded as runs 04, 05, 07, 09, 10, 11 and 13 in the run records. Run 13 ran
+on a clean clone of commit 1fba250, the frozen design with the ECO stage after
+routing, and wrote the record of figures. It gave SIGNOFF OPEN, with only the
+twelve listed capacitance items of the pads open:
 
-.. list-table:: Whole sign-off run 11
+.. list-table:: Whole sign-off run 13
    :header-rows: 1
    :widths: 18 30 52
 
@@ -1501,25 +1502,31 @@ OPEN:
        cycles instead of a proof.
    * - drc
      - pass, 3 of 3 items, density rules included
-     - The kit's extra rules were not run. The 955 markers where a bond pad
-       meets its I/O cell lie inside the kit's cells and are not counted.
+     - The kit's extra rules ran separately with no counted marker (run 13
+       record). The 955 markers where a bond pad meets its I/O cell lie
+       inside the kit's cells and are not counted.
    * - lvs
      - pass, 28 of 28 items
      -
    * - electrical
-     - open
+     - open, 25 of 37 items; the capacitance item of each mode and corner
+       fails and is listed
      - The 31 bidirectional and three-state pad pins (``psram_dq``,
        ``psram_dqs``, ``host_io``, ``panel_data[7:0]`` and ``jtag_tdo``) see
        10.24 to 10.39 pF: the 10 pF board load, the pad pin's own
-       capacitance of 0.25 to 0.37 pF, which the timer adds to the load that
-       the pad drives, and 5 to 20 fF of bond-pad wiring. That is past the
-       10 pF end of their delay tables, and the kit has no bidirectional or
-       three-state pad with a longer table.
+       capacitance, which the timer adds to the load that the pad drives, and
+       up to 22 fF of the pad net. That is past the 10 pF end of their delay
+       tables, and every bidirectional and three-state pad of the kit has a
+       pad pin capacitance of at least 0.16 pF (Veneer-G2D integration notes,
+       section Board load).
    * - lock
      - not applicable in the clean clone
      - The clone had no locked limits beside it to compare. The check passes
        in the working folder and at every landing.
 
-The cell count, a target that the command does not measure, is missed
-(section `Cell count`_).
-
+The project's own checks in the same run all passed: the scan shift and MBIST
+simulations on the netlist after the ECO, the four-state check, the floorplan
+and chain checks, the equivalence proof of the placed netlist, the macro-probe
+bench run and the placed-cell count against the corrected plan
+(section `Cell count`_). The stricter antenna deck found no marker on the
+final GDS.

@@ -447,9 +447,9 @@ Figures
 
 The bench figures were measured by the sign-off bench check at commit 9bcea85
 with NUM_LIMITERS 6, again by ``make bench`` at commit 2b41d89 with
-NUM_LIMITERS 4, and again on the frozen RTL with its clock gates in runs 09
-to 11, each time with the same values. In run 11 the eleven runs took 23.0 s
-of simulation time, within the 40 s allowed.
+NUM_LIMITERS 4, and again on the frozen RTL with its clock gates in runs 09,
+10, 11 and 13, each time with the same values. In run 13 the eleven runs took
+18.3 s of simulation time, within the 40 s allowed.
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -502,10 +502,12 @@ design specification, section Sizes and margins, are estimates.
 Coverage
 ========
 
-The sign-off coverage check of run 11, on the frozen RTL, counted 99.6% of
-lines (2,351 of 2,361) and 99.1% of branches (1,048 of 1,058) over the eleven
-runs, against a bar of 90% for each. No code is excluded from coverage. Ten
-places were not reached.
+The sign-off coverage check of run 13, on the frozen RTL, counted 99.6% of
+lines (2,351 of 2,361) and 99.1% of branches (1,049 of 1,058) over the eleven
+runs, against a bar of 90% for each. No code is excluded from coverage. Nine
+places were not reached. The RLE restart that waits for an outstanding burst
+(``g2d_tex_fill.sv`` 163), not reached in run 11, is reached by
+``formats_rle_restart``.
 
 .. list-table:: Code not reached
    :header-rows: 1
@@ -524,8 +526,6 @@ places were not reached.
    * - ``g2d_spi_slave.sv`` 82
      - a READ whose reply has not arrived by the first data edge, which
        then shifts out zeros
-   * - ``g2d_tex_fill.sv`` 163
-     - an RLE restart that must wait for a burst still outstanding
 
 Mutants
 =======
@@ -537,7 +537,8 @@ for the survivors that a user of the chip could see, and each of its checks
 was seen to fail with its mutant applied by hand to a copy of the RTL
 (mutants 0, 7, 9 and 109). With it the check catches 26 of 30 (86.7%, bar 85%)
 and 14 of 20 (70%, bar 70%), with the same survivors in the whole sign-off
-runs 09 to 11.
+runs 09, 10, 11 and 13. The checks added for the design review in run 13 caught no
+further mutant of the draw.
 Each remaining survivor was reasoned from the RTL to find whether any test at
 the ports could show it.
 
@@ -641,10 +642,11 @@ Gate-level simulation
 
 The sign-off gatesim check runs the eleven bench runs on the synthesized
 netlist and on the final routed netlist, each from three random initial states
-and from all ones. In run 11 all 22 items passed, and each of the 88
+and from all ones. In run 13 all 22 items passed, and each of the 88
 simulations ended with ``BENCH PASS``.
 
-``make signoff`` also simulates the routed netlist with the kit's cell models.
+``make signoff`` also simulates the routed netlist after its ECO stage (``eco.v``)
+with the kit's cell models.
 
 .. list-table:: Routed-netlist simulations
    :header-rows: 1
@@ -700,12 +702,12 @@ on a bad input.
      - an SRAM model with a stuck bit (status 0x3e2)
    * - ``make equivalence``
      - the placed netlist proved equal to the RTL in functional mode, with
-       scan enable held at 0 (under a minute in run 11)
+       scan enable held at 0 (under a minute in run 13)
      - one nand2 of the placed netlist made a nor2 (no proof within the
        500 s budget, exit 2)
 
 ``make scan-sim`` and ``make mbist-sim`` run on the stitched placed netlist,
-and ``make signoff`` runs them again on the routed netlist (section
+and ``make signoff`` runs them again on the routed netlist after the ECO (section
 `Gate-level simulation`_). ``make bench`` builds the testbench and runs the
 eleven runs with their figures, as the sign-off bench check does. ``make cases`` runs the model's self-check,
 generates every run again and compares the result with the committed files.

@@ -139,3 +139,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0 router markers
      - 49,138
      - 921,131
+   * - 13 (closing sign-off with the ECO stage; stricter antenna deck and extra DRC rules on the final GDS)
+     - 1fba250
+     - sign-off, all modes
+     - +0.524 (func, slow)
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 49,138
+     - 921,131

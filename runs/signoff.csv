@@ -14,4 +14,4 @@ g2d_chip,power_mw,83.8134
 g2d_chip,setup_slack_ns,0.523737
 g2d_chip,synth_cells,39459
 g2d_chip,timed_endpoints,85341
-g2d_chip,wire_length_um,3.15322e+06
+g2d_chip,wire_length_um,3.15323e+06

@@ -6,16 +6,20 @@ primitives with half-plane limiters, textures and blends them at one pixel per c
 renders into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to a panel.
 It is one flat chip, `g2d_chip`: a ring of 70 pads, nine SRAM macros and the core `g2d_core`.
 
-![Routed layout, 2,440 um die with seal ring](doc/layout.png)
+![Floorplan of the routed chip after its ECO: nine SRAM macros with their halos, the 300 um keep-out at the south-west corner of the core, and the pad ring inside the seal ring](doc/layout.png)
 
-The picture is the routed design of run 11, written by `make readme-picture PICTURE_STAGE=route`
-(flow/picture.tcl).
+The picture is the chip of run 13 after its ECO stage, written by `make readme-picture
+PICTURE_STAGE=eco` (flow/picture.tcl) with the wires and upper metal layers hidden. The macros
+are the blue blocks in hatched halos, the dark square at the core's lower left is the keep-out,
+and the pads line the four sides.
 
-**The design is not signed off.** The flow runs from synthesis to a routed, filled GDS with seal
-ring. The last whole sign-off run (run 11, on a clean build of commit 96037b0) gave SIGNOFF
-OPEN: 27 checks passed, DRC, LVS and timing in every mode and corner among them, and one is
-open, the pads' electrical limit at the 10 pF board load. Its twelve failing items (the
-capacitance item of each mode and corner) stand in `signoff/pending` with their figure and cause.
+**The design is not signed off.** The flow runs from synthesis through routing and an ECO stage
+to a filled GDS with seal ring. The closing sign-off run (run 13, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 1fba250) gave SIGNOFF OPEN: 27 checks passed,
+DRC, LVS and timing in every mode and corner among them, and the only open items are the pads'
+capacitance at the 10 pF board load in each of the four modes and three corners. These twelve
+items stand in `signoff/pending` with their figure and cause. The project's own checks all
+passed in the same run.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
 (372.00, 370.44), and the pad ring 20 slots of 90 um on each side (specification, section RTL
@@ -25,39 +29,43 @@ and a texture fill waits until no item holds bank data that it could overwrite.
 
 ## Targets and results
 
-Figures come from run 11 unless a row names another source. This README is at the commit that
-records run 11. Runs are recorded in `runs/`.
+Figures come from run 13 (commit 1fba250) unless a row names another source. This README is at
+a later commit that differs from 1fba250 only in documents and run records. Runs are recorded in
+`runs/`.
 
 | Target (requirements) | Result | Source | Status |
 |---|---|---|---|
-| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.524 ns (func, slow); 84 of 84 slack items pass | run 11 | met |
-| Hold 50 ps at slow and fast | worst hold slack +0.095 ns (fast) | run 11 | met |
-| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | all port paths meet in every mode; port registers within 0.37 ns of the mean clock arrival | run 11 | met |
-| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.24 to 10.39 pF, past their 10 pF tables | run 11 | open |
-| About 32,000 placed cells (estimate); planned size corrected to 45,400 placed, within 5% | 45,402 placed, 49,137 after routing (39,484 synthesized, 8,208 flops) | run 11, `check_cells.py` | corrected plan met; estimate missed |
-| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 11 | met |
-| Starting utilization 50 to 56%, core and ring fixed at RTL freeze | 53.7% after placement; core 1,696.32 x 1,697.22 um, die 2,440 um with seal ring | run 11, `make check-floorplan` | met |
-| 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make check-floorplan`, run 11 | met |
-| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.502% (6.0 mV) at 83.8 mW | run 11 | met |
-| One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload` | met |
-| Full-screen blend bounded by the PSRAM | 5.34 Mpixel/s on an 800 x 8 band with scanout running | bench `+test=fullscreen` | measured |
-| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 to 1,025 flops, 12 lockup latches at the crossings between trees | `make check-chains`, run 11 | met |
-| Shift simulation of every chain on the final netlist | passes on the routed netlist, 2,046 to 2,050 bits a chain | `make scan-sim` on `route.v`, run 11 | met |
-| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the routed netlist | `make mbist-sim` on `route.v`, run 11 | met |
-| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 | bench `+test=tap` | met |
-| No control output unknown after reset | passes, with and without a TRST_N pulse | `make xcheck`, run 11 | met |
-| DRC with seal ring and fill | 3 of 3 items pass, density rules included; the kit's extra rules not run | run 11 | met |
-| LVS | 28 of 28 items pass | run 11 | met |
-| Coverage 90% of lines and branches | 99.6% of lines, 99.1% of branches | run 11 | met |
-| Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, electrical open | run 11 | open |
+| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.524 ns (func, slow); 84 of 84 slack items pass | run 13 | met |
+| Hold 50 ps at slow and fast | worst hold slack +0.095 ns (fast) | run 13 | met |
+| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | all port paths meet in every mode; port registers within 0.37 ns of the mean clock arrival | run 13 | met |
+| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.24 to 10.39 pF, past their 10 pF tables, in every mode and corner (12 items); slew and fanout pass | run 13 | open |
+| About 32,000 placed cells (estimate); planned size corrected to 45,400 placed, within 5% | 45,402 placed, 49,138 after routing and ECO (39,459 synthesized, 8,208 flops) | run 13, `check_cells.py` | corrected plan met; estimate missed |
+| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 13 | met |
+| Starting utilization 50 to 56%, core and ring fixed at RTL freeze | 53.7% after placement; core 1,696.32 x 1,697.22 um, die 2,440 um with seal ring (5,953,600 um2, the locked goal) | run 13, `make check-floorplan` | met |
+| 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make check-floorplan`, run 13 | met |
+| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.502% (6.0 mV) at 83.8 mW | run 13 | met |
+| One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload`, run 13 | met |
+| Full-screen blend bounded by the PSRAM | 5.34 Mpixel/s on an 800 x 8 band with scanout running | bench `+test=fullscreen`, run 13 | measured |
+| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 to 1,025 flops, 12 lockup latches at the crossings between trees | `make check-chains`, run 13 | met |
+| Shift simulation of every chain on the final netlist | passes on the netlist after the ECO, 2,046 to 2,050 bits a chain | `make scan-sim` on `eco.v`, run 13 | met |
+| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the netlist after the ECO; every macro port exercised (RTL bench with macro probes) | `make mbist-sim` on `eco.v`, `make bench-macros`, run 13 | met |
+| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 | bench `+test=tap`, run 13 | met |
+| No control output unknown after reset | passes, with and without a TRST_N pulse | `make xcheck`, run 13 | met |
+| DRC with seal ring and fill | 3 of 3 items pass, density rules included; the kit's extra rules pass separately (below) | run 13 | met |
+| LVS | 28 of 28 items pass | run 13 | met |
+| Antennas | sign-off antenna check passes; the stricter antenna deck finds no marker on the final GDS | run 13, `make antenna-strict` | met |
+| Coverage 90% of lines and branches | 99.6% of lines, 99.1% of branches | run 13 | met |
+| Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, only the 12 listed electrical items open | run 13 | open |
 
-The mutant check catches 26 of 30 and 14 of 20 control mutants (run 11). The survivors and why
+The mutant check catches 26 of 30 and 14 of 20 control mutants (run 13). The survivors and why
 no test at the ports shows them are in the verification chapter (doc/verification.rst).
 
-The electrical limit is open because the kit's bidirectional and three-state pads have delay
+The electrical items are open because the kit's bidirectional and three-state pads have delay
 tables that end at 10 pF, the board load itself. The timer adds the pad pin's own capacitance
-(0.25 to 0.37 pF) and 5 to 20 fF of bond-pad wiring to the load, and the kit has no such pad
-with a longer table.
+(0.23 to 0.37 pF) and up to 22 fF of the pad net to the load, and every such pad of the kit has
+a pad pin capacitance of at least 0.16 pF, so no choice of pad passes. A board that keeps these
+pins at or below 9.61 to 9.74 pF stays inside the tables, and the port timing at 10 pF, read
+beyond the tables, meets every budget (integration notes, section Board load).
 
 The estimate of about 32,000 placed cells was missed by 42% after three attempts: NUM_LIMITERS
 at its floor of 4, register groups behind their own clock gates in place of hold multiplexers
