@@ -1528,5 +1528,6 @@ The project's own checks in the same run all passed: the scan shift and MBIST
 simulations on the netlist after the ECO, the four-state check, the floorplan
 and chain checks, the equivalence proof of the placed netlist, the macro-probe
 bench run and the placed-cell count against the corrected plan
-(section `Cell count`_). The stricter antenna deck found no marker on the
-final GDS.
+(section `Cell count`_). The stricter antenna deck and the kit's extra DRC
+rules found no marker on the final GDS. The release run on the same clone
+(run 14) failed on the same twelve capacitance items and on nothing else.

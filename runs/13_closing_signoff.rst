@@ -57,10 +57,14 @@ folder at the same commit, so the two checks below ran on that copy while the si
   On a small layout with a gate under a 100 um square Metal1 plate it reported 7 markers and
   failed. The same deck on run 11's GDS found no marker either.
 * The kit's extra DRC rules (``[decks] extra_rules = true`` in a scratch copy of the
-  configuration, ``--only drc``) ran on run 11's GDS for 56 minutes: 863 rules with density, no
-  counted marker (the 955 markers where a bond pad meets its I/O cell lie inside the kit's
-  cells and are not counted, as in every drc run). The same run on this run's GDS is recorded
-  below.
+  configuration, ``--only drc`` with its own output folder) ran on this GDS for 50 minutes::
+
+     PASS  drc          3 of 3 items passed, 3003 s
+          pass deck: ran 863 KLayout rules, density
+
+  No marker was counted. The 955 markers where a bond pad meets its I/O cell lie inside the
+  kit's cells and are not counted, as in every drc run. The same run on run 11's GDS, before the
+  ECO, also passed (56 minutes).
 
 .. list-table:: Run 11 and run 13
    :header-rows: 1
@@ -100,7 +104,7 @@ folder at the same commit, so the two checks below ran on that copy while the si
      - 0 markers
    * - extra DRC rules
      - not run in the sign-off
-     - 0 counted markers on run 11's GDS
+     - 863 rules, 0 counted markers
 
 Not run or not covered here: the 191 compare points of the blend unit's alpha path that the
 ``rtl`` check settles by random simulation, the macro-level antenna check of the pad inputs

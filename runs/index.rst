@@ -149,3 +149,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,138
      - 921,131
+   * - 14 (release run, ``--release`` on the run 13 clone)
+     - 1fba250
+     - sign-off, all modes
+     - +0.524 (func, slow)
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 49,138
+     - 921,131
