@@ -153,6 +153,8 @@ def main():
     parser.add_argument('--design', required=True)
     parser.add_argument('--reset-cycles', type=int, default=4)
     parser.add_argument('--scan-enable', required=True)
+    parser.add_argument('--hold', action='append', default=[],
+                        help='another anchor pin whose net is held at 0, in both designs')
     parser.add_argument('--hints')
     parser.add_argument('--wall', type=int, default=600)
     parser.add_argument('--threads', type=int, default=4)
@@ -167,12 +169,17 @@ def main():
     ports = top_ports(args.top, args.files, f'{work}/ports.log')
     golden = reference(args, ports, work)
     golden = cut_scan_enable(golden, args.top, args.scan_enable, 'scan_en')
+    held = [f'held_{index}' for index in range(len(args.hold))]
+    for anchor, port in zip(args.hold, held):
+        golden = cut_scan_enable(golden, args.top, anchor, port)
     with open(f'{work}/in/reference.v', 'w') as out:
         out.write(golden)
     shutil.copy(f'{work}/raw.v.boxes', f'{work}/in/reference.v.boxes')
 
     candidate = open(args.netlist).read()
     candidate = tie_scan_data(cut_scan_enable(candidate, args.top, args.scan_enable, 'scan_en'))
+    for anchor, port in zip(args.hold, held):
+        candidate = cut_scan_enable(candidate, args.top, anchor, port)
     with open(f'{work}/in/netlist.v', 'w') as out:
         out.write(candidate)
 
@@ -193,7 +200,7 @@ def main():
         'three_state: logic',
         f'clock: {quoted(clocks)}',
         'control_rule: off',
-        'constants: {scan_en: 0}',
+        'constants: {' + ', '.join(f'{port}: 0' for port in ['scan_en', *held]) + '}',
         f'threads: {args.threads}',
         f'budget_wall_s: {args.wall}',
         "report_json: 'report.json'",

@@ -24,3 +24,18 @@ run_simulation = poppy sim -f $(1) --top $(2) --seed $(3)
 # checks: $(1) file list, $(2) top, $(3) plusargs, $(4) log
 run_netlist_simulation = poppy sim -f $(1) --top $(2) --seed 1 -nospecify --threads 4 $(3) > $(4) 2>&1 \
   || { tail -20 $(4); exit 1; }
+
+# the same steps on named inputs, for the functional ECO
+# synthesis: $(1) netlist folder, $(2) RTL files
+run_synthesis_of = FLOW_TOP=$(FLOW_TOP) RTL_FILES="$(2)" FLOW_SDC=$(FLOW_SDC) \
+  gatesyn tools/synth.tcl $(1) > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+
+# one layout stage in another build folder: $(1) folder, $(2) script, $(3) log
+run_layout_at = FLOW_BUILD=$(1) FLOW_SDC=$(FLOW_SDC) laypnr -threads 4 -exit $(2) > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
+
+# equivalence with named RTL: $(1) netlist, $(2) work folder, $(3) scan enable anchor pin,
+# $(4) RTL files, $(5) more anchor pins held at 0
+run_equivalence_of = python3 tools/equivalence.py --netlist $(1) --work $(2) --top $(FLOW_TOP) --design design.json \
+  $(addprefix --lib ,$(equivalence_libs)) --scan-enable $(3) $(addprefix --hold ,$(5)) --wall $(EQUIVALENCE_WALL) $(4)
