@@ -12,6 +12,7 @@ BUILD ?= build
 -include mk/signoff.mk
 -include mk/views.mk
 -include mk/pads.mk
+-include mk/eco.mk
 -include mk/ci.mk
 
 help:

@@ -41,8 +41,10 @@ set_input_delay -clock clk -min 0.0 [get_ports {panel_data[*] host_cs_n}]
 set_output_delay -clock clk -max 16.0 [get_ports {panel_data[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {panel_data[*]}]
 
-# The other pads are neither driven nor strobed by the tester during scan, so one test clock
-# period bounds them.
+# The tester strobes none of the other pads during scan. From revision 1.1 on it may drive
+# host_io, psram_dq and psram_dqs, which test mode holds as inputs, but it changes them only
+# after the last shift edge and holds them past the capture edge. One test clock period bounds
+# them, and that rule keeps their hold.
 set idle_inputs [get_ports {host_io[*] psram_dq[*] psram_dqs[*]}]
 set idle_outputs [get_ports {host_io[*] host_irq psram_ck psram_ce_n psram_dq[*] psram_dqs[*] panel_pclk panel_hsync panel_vsync panel_de}]
 set_max_delay 40.0 -from $idle_inputs

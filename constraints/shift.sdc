@@ -41,7 +41,8 @@ set_input_delay -clock clk -min 0.0 [get_ports {panel_data[*] host_cs_n}]
 set_output_delay -clock clk -max 16.0 [get_ports {panel_data[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {panel_data[*]}]
 
-# The other pads are neither driven nor strobed by the tester during scan, so one test clock
+# The tester strobes none of the other pads during scan and, from revision 1.1 on, changes
+# host_io, psram_dq and psram_dqs only after the last shift edge of a load. One test clock
 # period bounds them.
 set idle_inputs [get_ports {host_io[*] psram_dq[*] psram_dqs[*]}]
 set idle_outputs [get_ports {host_io[*] host_irq psram_ck psram_ce_n psram_dq[*] psram_dqs[*] panel_pclk panel_hsync panel_vsync panel_de}]

@@ -1,25 +1,27 @@
-# hand-off views of the final database
+# hand-off views of the final database, revision 1.1 after its functional ECO; for the release
+# 1.0 database give VIEWS_BUILD=build/flow VIEWS_STAGE=eco
 
 VIEWS := $(BUILD)/views
-VIEWS_STAGE ?= eco
+VIEWS_BUILD ?= $(BUILD)/eco
+VIEWS_STAGE ?= patch
 VIEWS_MODES := func shift capture mbist
 
-views: $(FLOW)/$(VIEWS_STAGE).odb $(FLOW)/$(FLOW_TOP).gds $(FLOW)/chains.rpt
+views: $(VIEWS_BUILD)/$(VIEWS_STAGE).odb $(VIEWS_BUILD)/$(FLOW_TOP).gds $(FLOW)/chains.rpt
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
 	for corner in slow typ fast; do \
 	  FLOW_STAGE=$(VIEWS_STAGE) FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS)) \
-	    $(call run_layout,flow/views.tcl,$(VIEWS)/logs/views_$$corner.log); \
+	    $(call run_layout_at,$(VIEWS_BUILD),flow/views.tcl,$(VIEWS)/logs/views_$$corner.log); \
 	done
 	FLOW_STAGE=$(VIEWS_STAGE) FLOW_VIEWS=$(abspath $(VIEWS)) \
-	  $(call run_layout,flow/scan_chains.tcl,$(VIEWS)/logs/scan_chains.log)
+	  $(call run_layout_at,$(VIEWS_BUILD),flow/scan_chains.tcl,$(VIEWS)/logs/scan_chains.log)
 	for mode in $(VIEWS_MODES); do cp constraints/$$mode.sdc $(VIEWS)/$(FLOW_TOP)_$$mode.sdc; done
-	cp $(FLOW)/$(FLOW_TOP).gds $(VIEWS)/$(FLOW_TOP).gds
+	cp $(VIEWS_BUILD)/$(FLOW_TOP).gds $(VIEWS)/$(FLOW_TOP).gds
 	tail -1 $(VIEWS)/logs/scan_chains.log
 	ls -l $(VIEWS) $(VIEWS)/scan
 
 # the pinout page, from the DEF of the final stage that exists
-PINOUT_DEF ?= $(firstword $(wildcard $(FLOW)/eco.def) $(FLOW)/route.def)
+PINOUT_DEF ?= $(firstword $(wildcard $(BUILD)/eco/patch.def $(FLOW)/eco.def) $(FLOW)/route.def)
 
 pinout: $(PINOUT_DEF)
 	python3 scripts/pinout.py --def $(PINOUT_DEF) \

@@ -17,6 +17,11 @@ scripts/ci_step.sh mbist make mbist-sim
 scripts/ci_step.sh bench-macros make bench-macros
 scripts/ci_step.sh xcheck make xcheck
 
+# revision 1.1: the patched sources, their bench, coverage and mutants, and the four-state check
+scripts/ci_step.sh eco-src make eco-src
+scripts/ci_step.sh function-r11 signoff run signoff/g2d_chip_r11.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r11
+scripts/ci_step.sh eco-xcheck make eco-xcheck
+
 passed=$(grep -c '^pass ' build/ci/summary)
 failed=$(grep -c '^fail ' build/ci/summary)
 listed=$(grep -c '^listed ' build/ci/summary)

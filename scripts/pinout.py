@@ -7,7 +7,8 @@ import sys
 SIDES = ["north", "east", "south", "west"]
 
 NOT_STROBED = "not strobed"
-OPEN_BUS = "left open, not strobed"
+HELD_INPUT = "input, not driven by the chip"
+TESTER_INPUT = "input, may be driven by the tester"
 SUPPLY = "supply"
 
 
@@ -24,14 +25,14 @@ def signal_functions(port):
     table = {
         "host_sclk": ("SPI clock, up to 50 MHz", "low", "low", "low"),
         "host_cs_n": ("SPI select, active low", "scan enable, high", "scan enable, low", "high"),
-        "host_io": ("SPI data", OPEN_BUS, OPEN_BUS, "idle"),
+        "host_io": ("SPI data", HELD_INPUT, TESTER_INPUT, "idle"),
         "host_irq": ("interrupt, active high", NOT_STROBED, NOT_STROBED, "low"),
         "clk": ("core clock, 133 MHz", "scan clock, 25 MHz", "capture clock, 25 MHz", "core clock, 133 MHz"),
         "rst_n": ("reset, active low", "high", "high", "high"),
-        "psram_ck": ("PSRAM clock, CLK/4", NOT_STROBED, NOT_STROBED, "low"),
-        "psram_ce_n": ("PSRAM chip enable, active low", NOT_STROBED, NOT_STROBED, "high"),
-        "psram_dq": ("PSRAM data", OPEN_BUS, OPEN_BUS, "idle"),
-        "psram_dqs": ("PSRAM write mask", OPEN_BUS, OPEN_BUS, "idle"),
+        "psram_ck": ("PSRAM clock, CLK/4", "low", "low", "low"),
+        "psram_ce_n": ("PSRAM chip enable, active low", "high", "high", "high"),
+        "psram_dq": ("PSRAM data", HELD_INPUT, TESTER_INPUT, "idle"),
+        "psram_dqs": ("PSRAM write mask", HELD_INPUT, TESTER_INPUT, "idle"),
         "panel_pclk": ("pixel clock, CLK/4", NOT_STROBED, NOT_STROBED, "CLK/4"),
         "panel_hsync": ("horizontal sync", NOT_STROBED, NOT_STROBED, "inactive level"),
         "panel_vsync": ("vertical sync", NOT_STROBED, NOT_STROBED, "inactive level"),
@@ -210,8 +211,9 @@ def main():
         "Shift and capture are the scan modes, which the TAP instruction SCAN selects, and MBIST is",
         "the memory test through the TAP with the chip otherwise idle. Levels given for inputs are",
         "held by the tester or the board. In the scan modes, outputs that are not strobed can toggle",
-        "with the scan data. The bidirectional pins left open there can be driven by the chip,",
-        "because their output enables come from scan flops, so the tester must not drive them.",
+        "with the scan data. From revision 1.1 on, test mode holds the host and PSRAM data pads as",
+        "inputs and psram_ce_n high, so the tester may drive those pins in capture. In release 1.0",
+        "their output enables came from scan flops, and the tester had to leave them open.",
         "Idle bidirectional pins are driven by neither side and take the board's pull resistors.",
     ]
     for side in SIDES:
