@@ -140,6 +140,20 @@ def tie_scan_data(text):
     return re.sub(r'sg13g2_sdf\w+ \\?\S+\s+\([^;]*?\);', tie, text)
 
 
+# A pin that the layout wired after synthesis, such as a scan-out mux input that the RTL ties low,
+# is tied low again in the netlist copy.
+def tie_pin(text, anchor):
+    instance, pin = anchor.rsplit('/', 1)
+    cell = re.search(r'\\' + re.escape(instance) + r' \s*\((.*?)\);', text, re.S)
+    if not cell:
+        sys.exit(f'equivalence: no instance {instance} to tie')
+    connection = re.search(r'\.' + pin + r'\(([^()]*)\)', cell.group(1))
+    if not connection:
+        sys.exit(f'equivalence: no pin {anchor} to tie')
+    pins = cell.group(1)[:connection.start()] + f".{pin}(1'b0)" + cell.group(1)[connection.end():]
+    return text[:cell.start(1)] + pins + text[cell.end(1):]
+
+
 def quoted(items):
     return '[' + ', '.join(f"'{item}'" for item in items) + ']'
 
@@ -153,6 +167,8 @@ def main():
     parser.add_argument('--design', required=True)
     parser.add_argument('--reset-cycles', type=int, default=4)
     parser.add_argument('--scan-enable', required=True)
+    parser.add_argument('--tie', action='append', default=[],
+                        help='a netlist pin tied low again, as the RTL ties it')
     parser.add_argument('--hold', action='append', default=[],
                         help='another anchor pin whose net is held at 0, in both designs')
     parser.add_argument('--hints')
@@ -180,6 +196,8 @@ def main():
     candidate = tie_scan_data(cut_scan_enable(candidate, args.top, args.scan_enable, 'scan_en'))
     for anchor, port in zip(args.hold, held):
         candidate = cut_scan_enable(candidate, args.top, anchor, port)
+    for anchor in args.tie:
+        candidate = tie_pin(candidate, anchor)
     with open(f'{work}/in/netlist.v', 'w') as out:
         out.write(candidate)
 

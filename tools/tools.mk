@@ -36,6 +36,7 @@ run_layout_at = FLOW_BUILD=$(1) FLOW_SDC=$(FLOW_SDC) laypnr -threads 4 -exit $(2
   || { tail -20 $(3); exit 1; }
 
 # equivalence with named RTL: $(1) netlist, $(2) work folder, $(3) scan enable anchor pin,
-# $(4) RTL files, $(5) more anchor pins held at 0
+# $(4) RTL files, $(5) more anchor pins held at 0, $(6) netlist pins tied low as in the RTL
 run_equivalence_of = python3 tools/equivalence.py --netlist $(1) --work $(2) --top $(FLOW_TOP) --design design.json \
-  $(addprefix --lib ,$(equivalence_libs)) --scan-enable $(3) $(addprefix --hold ,$(5)) --wall $(EQUIVALENCE_WALL) $(4)
+  $(addprefix --lib ,$(equivalence_libs)) --scan-enable $(3) $(addprefix --hold ,$(5)) $(addprefix --tie ,$(6)) \
+  --wall $(EQUIVALENCE_WALL) $(4)
