@@ -76,7 +76,7 @@
      driven = 0;
      repeat (3000) begin
        @(posedge clk);
-@@ -574,6 +585,166 @@
+@@ -574,6 +585,168 @@
      scan_in_enable = 1'b0;
    endtask
  
@@ -86,8 +86,8 @@
 +  localparam real TEST_PERIOD = 40.0;
 +  localparam logic [3:0] SCAN_INSTRUCTION = 4'b0100;
 +
-+  int    pad_faults[4][3];
-+  string pad_names[4] = '{"host_io", "psram_dq", "psram_dqs", "psram_ce_n"};
++  int    pad_faults[5][3];
++  string pad_names[5] = '{"host_io", "psram_dq", "psram_dqs", "psram_ce_n", "psram_ck"};
 +  string tester_states[3] = '{"released", "held low", "driven"};
 +
 +  function automatic void pad_fault(int group, int state, string text);
@@ -112,6 +112,8 @@
 +      pad_fault(2, state, $sformatf("psram_dqs[%0d] reads %b %s", first_difference(16'(psram_dqs), 16'(wanted[21:20])), psram_dqs, where));
 +    if (psram_ce_n !== 1'b1)
 +      pad_fault(3, state, $sformatf("psram_ce_n is %b %s", psram_ce_n, where));
++    if (psram_ck !== 1'b0)
++      pad_fault(4, state, $sformatf("psram_ck is %b %s", psram_ck, where));
 +  endfunction
 +
 +  // One clk cycle of test mode. The simulator resolves two drivers on a pad to a one wherever
@@ -205,7 +207,7 @@
 +    cycle++;
 +    wait (!jtag.busy);
 +    $display("test mode: %0d clk cycles, %0d of them capture", cycle, rounds);
-+    for (int group = 0; group < 4; group++)
++    for (int group = 0; group < 5; group++)
 +      if (pad_faults[group].sum() > 0)
 +        fail($sformatf("%s wrong over %0d test mode cycles: %0d times released, %0d held low, %0d driven in capture", pad_names[group],
 +                       cycle, pad_faults[group][0], pad_faults[group][1], pad_faults[group][2]));
@@ -243,7 +245,7 @@
    // script
  
    task automatic run_script();
-@@ -686,6 +857,7 @@
+@@ -686,6 +859,7 @@
          OP_MACRO_MARK: macro_mark();
          OP_MACRO_CHECK: macro_check(argument);
          OP_TAP_MBIST_STATUS: tap_mbist_status(argument[11:0]);
@@ -251,7 +253,7 @@
          default: begin
            fail($sformatf("unknown script operation %08h at %0d", word, pc - 1));
            return;
-@@ -703,6 +875,8 @@
+@@ -703,6 +877,8 @@
      end
      if ($value$plusargs("tck_ns=%f", tck_ns)) begin
      end
@@ -260,7 +262,7 @@
      if (!$value$plusargs("test=%s", test)) begin
        $display("BENCH FAIL: no +test=NAME");
        $finish;
-@@ -725,7 +899,7 @@
+@@ -725,7 +901,7 @@
      psram.clk_ns = period_ns;
      panel.clk_ns = period_ns;
  
@@ -322,7 +324,7 @@
 +main(case, "gen_testmode.py")
 --- a/tests/scan/g2d_scan_tb.sv
 +++ b/tests/scan/g2d_scan_tb.sv
-@@ -6,16 +6,23 @@
+@@ -6,16 +6,24 @@
    localparam real CLK_PERIOD = 40.0;
    localparam real INPUT_DELAY = 5.0;
    localparam real OUTPUT_STROBE = 35.0;
@@ -343,15 +345,16 @@
    wire  [15:0] psram_dq;
    wire  [1:0]  psram_dqs;
 +  wire         psram_ce_n;
++  wire         psram_ck;
    wire         jtag_tck;
    wire         jtag_tms;
    wire         jtag_tdi;
-@@ -24,10 +31,17 @@
+@@ -24,10 +32,17 @@
  
    int lengths [CHAINS];
    int errors = 0;
 +  int pad_checks = 0;
-+  int pad_errors [3] = '{0, 0, 0};
++  int pad_errors [4] = '{0, 0, 0, 0};
  
    pullup (jtag_tdo);
    assign panel_data[7:0] = drive_scan_in ? scan_in : 8'bz;
@@ -364,16 +367,18 @@
    g2d_chip dut (
      .clk         (clk),
      .rst_n       (rst_n),
-@@ -36,7 +50,7 @@
+@@ -35,8 +50,8 @@
+     .host_cs_n   (host_cs_n),
      .host_io     (host_io),
      .host_irq    (),
-     .psram_ck    (),
+-    .psram_ck    (),
 -    .psram_ce_n  (),
++    .psram_ck    (psram_ck),
 +    .psram_ce_n  (psram_ce_n),
      .psram_dq    (psram_dq),
      .psram_dqs   (psram_dqs),
      .panel_data  (panel_data),
-@@ -74,10 +88,66 @@
+@@ -74,10 +89,70 @@
      return base[index % 4];
    endfunction
  
@@ -403,6 +408,10 @@
 +    if (psram_ce_n !== 1'b1) begin
 +      pad_errors[2]++;
 +      if (pad_errors[2] <= 4) fail($sformatf("psram_ce_n is %b %s", psram_ce_n, when));
++    end
++    if (psram_ck !== 1'b0) begin
++      pad_errors[3]++;
++      if (pad_errors[3] <= 4) fail($sformatf("psram_ck is %b %s", psram_ck, when));
 +    end
 +  endfunction
 +
@@ -443,7 +452,7 @@
  
      longest = 0;
      for (int chain = 0; chain < CHAINS; chain++) begin
-@@ -85,6 +155,7 @@
+@@ -85,6 +160,7 @@
        longest = lengths[chain] > longest ? lengths[chain] : longest;
        checked[chain] = 0;
      end
@@ -451,7 +460,7 @@
  
      // reset, then SCAN through the TAP with rst_n high
      #1 jtag.trst_n = 1'b0;
-@@ -105,6 +176,7 @@
+@@ -105,6 +181,7 @@
        #(INPUT_DELAY);
        for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern(chain, cycle);
        #(OUTPUT_STROBE - INPUT_DELAY);
@@ -459,7 +468,7 @@
        for (int chain = 0; chain < CHAINS; chain++) begin
          logic seen;
          logic expected;
-@@ -117,6 +189,47 @@
+@@ -117,6 +194,47 @@
      end
  
      for (int chain = 0; chain < CHAINS; chain++) $display("chain %0d: %0d flops, %0d bits checked", chain, lengths[chain], checked[chain]);
@@ -500,8 +509,8 @@
 +      fewest = followers[index] < fewest ? followers[index] : fewest;
 +      most = followers[index] > most ? followers[index] : most;
 +    end
-+    $display("PINS %0d checks in shift and capture: %0d wrong with the pads released, %0d driven, %0d on psram_ce_n",
-+             pad_checks, pad_errors[0], pad_errors[1], pad_errors[2]);
++    $display("PINS %0d checks in shift and capture: %0d wrong with the pads released, %0d driven, %0d on psram_ce_n, %0d on psram_ck",
++             pad_checks, pad_errors[0], pad_errors[1], pad_errors[2], pad_errors[3]);
 +    $display("PINS %0d to %0d scan flops captured each of the %0d pads that the core reads", fewest, most, READ_PADS);
 +
      errors += jtag.errors;

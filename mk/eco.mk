@@ -37,13 +37,14 @@ $(ECO)/synth/$(FLOW_TOP).v: $(ECO)/synth.sum
 	$(call run_synthesis_of,$(ECO)/synth,$(ECO_RTL))
 
 # the cones that changed, rebuilt from nets of the released database
+# The anchors are the kept buffers where the constraints set scan enable and test mode.
 $(ECO)/plan.sum: $(ECO)/synth/$(FLOW_TOP).v $(FLOW)/eco.odb FORCE
-	$(call digest,$@,mk/eco.mk scripts/functional_eco.py $(ECO)/synth/$(FLOW_TOP).v $(FLOW)/synth/$(FLOW_TOP).v $(FLOW)/eco.v)
+	$(call digest,$@,eco/anchors scripts/functional_eco.py $(ECO)/synth/$(FLOW_TOP).v $(FLOW)/synth/$(FLOW_TOP).v $(FLOW)/eco.v)
 
 $(ECO)/patch_edits.tcl: $(ECO)/plan.sum
 	python3 scripts/functional_eco.py --database $(FLOW)/eco.v --original $(FLOW)/synth/$(FLOW_TOP).v \
 	  --changed $(ECO)/synth/$(FLOW_TOP).v $(addprefix --lib ,$(equivalence_libs)) --prefix $(ECO_PREFIX) \
-	  $(foreach pin,$(SCAN_ENABLE_PIN) $(TEST_MODE_PIN),--anchor $(firstword $(subst /, ,$(pin)))) \
+	  $(addprefix --anchor ,$(file <eco/anchors)) \
 	  --tcl $@ --report $(ECO)/patch_plan.rpt
 
 # the patch on the released database, then every mode timed at both corners
@@ -116,12 +117,25 @@ eco-xcheck: $(ECO_SRC)/design.json
 	grep -q '^XCHECK PASS' $(ECO)/xcheck/xcheck.log
 	grep -q '^XCHECK PASS' $(ECO)/xcheck/xcheck_no_trst.log
 
-# The patched netlist against the patched RTL, with scan held off, and in functional mode (test
-# mode held off too) against the released RTL with only the identification codes changed.
+# The netlist after the ECO against the patched RTL, with scan enable held off, test mode free
+# and the scan-out muxes' chain inputs tied low as the RTL has them. The routed netlist's blend
+# path, which layout repair restructured, leaves this proof undecided (a listed miss), so the
+# patch is also proved in two steps: the patched synthesized netlist against the patched RTL here,
+# test mode free, and the final netlist against that synthesized netlist in sign-off's equiv
+# check. In functional mode the synthesized netlist is proved against the released RTL with only
+# the identification codes changed, test mode held off.
+SCAN_OUT_PINS := $(foreach bit,0 1 2 3 4 5 6 7,u_core.u_test.g_scan_out[$(bit)].u_scan_out_mux.u_cell/A1)
+ECO_EQUIVALENCE_WALL ?= 600
+
 eco-equivalence: $(ECO)/patch.v $(ECO_SRC)/design.json
-	$(call run_equivalence_of,$(ECO)/patch.v,$(ECO)/equivalence,$(SCAN_ENABLE_PIN),$(ECO_RTL))
+	$(call run_equivalence_of,$(ECO)/patch.v,$(ECO)/equivalence,$(SCAN_ENABLE_PIN),$(ECO_RTL),,$(SCAN_OUT_PINS))
 
-eco-functional: $(ECO)/patch.v $(ECO_SRC)/design.json
-	$(call run_equivalence_of,$(ECO)/patch.v,$(ECO)/functional,$(SCAN_ENABLE_PIN),$(ECO_ID_RTL),$(TEST_MODE_PIN))
+eco-equivalence-synth: $(ECO)/synth/$(FLOW_TOP).v $(ECO_SRC)/design.json
+	$(call run_equivalence_of,$(ECO)/synth/$(FLOW_TOP).v,$(ECO)/equivalence_synth,$(SCAN_ENABLE_PIN),$(ECO_RTL))
 
-.PHONY: eco-src eco eco-gds eco-scan-sim eco-mbist-sim eco-xcheck eco-equivalence eco-functional
+eco-functional: $(ECO)/synth/$(FLOW_TOP).v $(ECO_SRC)/design.json
+	$(call run_equivalence_of,$(ECO)/synth/$(FLOW_TOP).v,$(ECO)/functional,$(SCAN_ENABLE_PIN),$(ECO_ID_RTL),$(TEST_MODE_PIN))
+
+eco-equivalence: EQUIVALENCE_WALL = $(ECO_EQUIVALENCE_WALL)
+
+.PHONY: eco-src eco eco-gds eco-scan-sim eco-mbist-sim eco-xcheck eco-equivalence eco-equivalence-synth eco-functional

@@ -48,11 +48,11 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/held_pads.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/capture.sdc", "constraints/held_pads.sdc"]
 
 [[mode]]
 name = "mbist"
@@ -63,6 +63,13 @@ sdc = ["constraints/mbist.sdc"]
 name = ["panel_data*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.0]
+
+# Test mode holds the host and PSRAM data pads as inputs. Their output side has no path in the
+# scan modes and keeps the scan pads' budget (constraints/held_pads.sdc).
+[[timing.port]]
+name = ["host_io*", "psram_dq*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 16.0]
 
 # Each pad's outside pin carries the 10 pF board load, beyond the pad's own Liberty limits. The
 # output pads' delay tables reach 15 or 30 pF; the bidirectional and three-state pads' end at
