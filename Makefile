@@ -9,10 +9,10 @@ BUILD ?= build
 -include mk/model.mk
 -include mk/bench.mk
 -include mk/flow.mk
+-include mk/eco.mk
 -include mk/signoff.mk
 -include mk/views.mk
 -include mk/pads.mk
--include mk/eco.mk
 -include mk/ci.mk
 
 help:
