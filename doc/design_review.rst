@@ -22,6 +22,12 @@ The register-group clock gates added before the RTL freeze change the clock
 structure, so the change was reviewed in the same way by a reviewer who had no
 part in it. Those findings are D1 to D6.
 
+Revision 1.1, the functional ECO that holds the host and PSRAM pads in test
+mode, was reviewed by a reviewer who had no part in it and received the
+requirements and the ECO plan, with the first ECO database. The review looked
+at mode changes, port timing and the test program. Those findings are E1 to
+E11. Shown by simulation or timing where the row says so, else by reading.
+
 Severity is serious where the chip would give wrong results, hang or fail a
 target, moderate where it depends on the board or on use, and minor where a
 document or a figure was wrong. Bench checks are named by run and check as the
@@ -505,3 +511,129 @@ Clock-gate review
        11).
      - 13
 
+Revision 1.1 review
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - E1
+     - Timing on the release database: ``u_spi.io_oe`` reaches the four
+       ``host_io`` enables through one ``sg13g2_buf_2`` with +0.003 ns of
+       setup slack at the slow corner in the functional and MBIST modes. The
+       synthesized AND gate in series gave -0.208 ns in the first ECO trial.
+     - serious
+     - Each new AND or OR gate that drives pads becomes a NAND or NOR with a
+       strong inverter, and the buffer that the patch leaves without loads is
+       taken off the flop's net (its input tied low), which removed 370 um of
+       wire from it. The host_sclk group then has +0.233 ns.
+     - sign-off slack in the functional and MBIST modes of ``g2d_chip-r11``,
+       and the ECO's timing summary (run 15)
+     - 15
+   * - E2
+     - Twelve of the new DQ-enable gates took test mode from the net ahead of
+       the kept buffer ``u_test_mode_buf``, which has the same value. The
+       modes set test mode at the buffer's output, so those enables were not
+       constant in shift and capture, and TCK flops got timed paths to
+       ``psram_dq`` (-10.048 ns of setup in the first ECO trial).
+     - serious
+     - The ECO takes the scan enable and test mode buffers as anchors. Their
+       outputs are used as they are, and no net ahead of them is reused.
+     - ``make eco-functional`` with test mode held at the anchor, and
+       sign-off slack and constrained in every mode (run 15)
+     - 15
+   * - E3
+     - Simulation: after a scan load that leaves CE_N low and the DQ enables
+       on, a TAP reset ends test mode and the pins are driven at once, against
+       the tester. The core runs on from the loaded state until ``rst_n``.
+       Leaving through ``rst_n`` can pulse the pins between test mode falling
+       and the core reset.
+     - moderate
+     - Test program: a park load that puts the reset values into the pad
+       flops, then the 22 pins released, then an ``rst_n`` pulse, then a TAP
+       reset (integration notes, section Test mode). No RTL change. The pulse
+       width on the ``rst_n`` exit was not measured and stays open.
+     - ``+test=testmode`` leaves test mode through ``jtag_trst_n``, TMS and
+       ``rst_n`` and checks the pins and functional use after ``rst_n``
+     - 15
+   * - E4
+     - ``psram_ck`` toggled with the scan data while CE_N was held high,
+       against the rule that CK is low while CE_N is high, and could be high
+       when CE_N fell at the exit.
+     - moderate
+     - ``psram_ck`` is held low in test mode as well.
+     - the pin checks on ``psram_ck`` in every shift and capture cycle of
+       ``make eco-scan-sim`` and ``+test=testmode``, which fail on release
+       1.0 (7,345 and ``psram_ck is 1 in shift cycle 1``)
+     - 15
+   * - E5
+     - Timing: driven by the tester in capture with a minimum input delay of
+       0 ns, ``psram_dq`` to ``psram_dq_in_q`` misses hold by 1.708 ns at the
+       fast corner. The capture constraints bound these pins by one test
+       clock and cut their hold, for pads that nobody drove in release 1.0.
+     - moderate
+     - Tester rule: the 22 pins change only after the last shift edge of a
+       load and hold past the capture edge, which the capture constraints'
+       reason now states. No new exception.
+     - sign-off exceptions and slack in the capture mode (run 15)
+     - 15
+   * - E6
+     - Simulation: with the RTL patch alone, ``+test=tap`` failed with 9
+       errors, since the testbench, the model and the test cases still
+       expected 0x6D2D0001.
+     - serious
+     - The bench patch steps CHIP_ID in the testbench and the model, and the
+       build regenerates the cases in the patched copy.
+     - ``+test=tap``, ``+test=host``, ``+test=resets`` and
+       ``+test=workload`` on the patched RTL
+     - 15
+   * - E7
+     - The plan's bench check was not yet written. The existing scan-mode
+       test checked ``panel_data[7:0]`` only.
+     - moderate
+     - ``+test=testmode`` and the pin checks of the scan simulation. Both
+       fail on release 1.0.
+     - ``+test=testmode``, ``make eco-scan-sim``
+     - 15
+   * - E8
+     - The plan gave idle units as the reason for leaving MBIST unchanged, but
+       MBIST during operation is a legal case, and MBIST right after a scan
+       session starts from the loaded pad flops.
+     - moderate
+     - Reason reworded: holding the pins in MBIST would cut a burst in
+       progress. The MBIST procedure starts with an ``rst_n`` pulse after a
+       scan session.
+     - none; a document change
+     - not applicable
+   * - E9
+     - The SCAN decode is not registered, so an Update-IR between two codes
+       around 0100 (0110 to 0101) could glitch test mode, and now CE_N, for a
+       few gate delays.
+     - minor
+     - Not fixed. Listed as a known weakness in the interface specification,
+       section TAP. It was present in release 1.0 for the clock and reset
+       muxes as well.
+     - none
+     - none
+   * - E10
+     - Integration notes, SDC comments, pinout and specification described
+       release 1.0's pins in test mode.
+     - minor
+     - Updated for revision 1.1.
+     - none needed
+     - not applicable
+   * - E11
+     - The first ECO run stopped when a pad pin was rewired under a
+       dont_touch.
+     - minor
+     - Released cells are dont_touch only around repair, and a kept net takes
+       a new pin with its flag lifted for the edit.
+     - the ECO stage itself (run 15)
+     - 15

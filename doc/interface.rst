@@ -7,7 +7,9 @@ through a quad-SPI port, the chip reads and writes an external x16 DDR PSRAM,
 drives an RGB565 panel, and offers an IEEE 1149.1 TAP for scan and memory test.
 This document specifies everything that can be observed at those pads and
 through the registers, closely enough to verify the chip from it. The
-implementation is described in the Veneer-G2D design specification.
+implementation is described in the Veneer-G2D design specification. This
+edition specifies revision 1.1, and where release 1.0 behaved otherwise the
+difference is stated.
 
 Numbers are decimal unless written with ``0x``. Bit ranges are inclusive.
 ``clk`` cycles are 7.518 ns.
@@ -47,7 +49,7 @@ bus bits, inside ``g2d_chip``.
      - sg13g2_IOPadInOut16mA
      - N
      - 5 to 8
-     - SPI data (``g_host_io[i]``)
+     - SPI data (``g_host_io[i]``). Input only in test mode.
    * - ``host_irq``
      - out
      - sg13g2_IOPadOut4mA
@@ -71,37 +73,39 @@ bus bits, inside ``g2d_chip``.
      - sg13g2_IOPadOut30mA
      - N
      - 17
-     - PSRAM clock, CLK/4, forwarded
+     - PSRAM clock, CLK/4, forwarded. Low in test mode.
    * - ``psram_ce_n``
      - out
      - sg13g2_IOPadOut30mA
      - N
      - 18
-     - PSRAM chip enable, active low
+     - PSRAM chip enable, active low. High in test mode.
    * - ``psram_dq[0]`` to ``psram_dq[7]``
      - inout
      - sg13g2_IOPadInOut30mA
      - E
      - 1 to 8
-     - PSRAM data, low byte (``g_dq[i]``)
+     - PSRAM data, low byte (``g_dq[i]``). Input only in test mode.
    * - ``psram_dqs[0]``
      - inout
      - sg13g2_IOPadInOut30mA
      - E
      - 9
      - write mask for ``psram_dq[7:0]`` (``g_dqs[0]``). Ignored as an input.
+       Not driven in test mode.
    * - ``psram_dqs[1]``
      - inout
      - sg13g2_IOPadInOut30mA
      - E
      - 12
      - write mask for ``psram_dq[15:8]`` (``g_dqs[1]``). Ignored as an input.
+       Not driven in test mode.
    * - ``psram_dq[8]`` to ``psram_dq[15]``
      - inout
      - sg13g2_IOPadInOut30mA
      - E
      - 13 to 20
-     - PSRAM data, high byte (``g_dq[i]``)
+     - PSRAM data, high byte (``g_dq[i]``). Input only in test mode.
    * - ``panel_data[0]`` to ``panel_data[7]``
      - inout
      - sg13g2_IOPadInOut16mA
@@ -340,8 +344,8 @@ Read registers
        words can wait ahead of the decoder and are not counted.
    * - 0x02
      - CHIP_ID
-     - 0x6D2D0001
-     - constant
+     - 0x7D2D0001
+     - constant, equal to the IDCODE (section `TAP`_)
    * - 0x03
      - FRAME_COUNT
      - 0
@@ -361,6 +365,10 @@ Read registers
      - none
      - 0
      - reads zero
+
+CHIP_ID holds the same value as the IDCODE, so the host's software can tell the
+revision from its version field, bits [31:28]. Revision 1.1 reads 0x7D2D0001
+(version 0x7), and release 1.0 read 0x6D2D0001 (version 0x6).
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -990,6 +998,121 @@ The reset values give 928 x 525 pixel clocks a frame, which is 68.25 Hz.
 Setting H_FRONT to 168 gives 1056 x 525, which is 59.97 Hz for an 800x480
 panel.
 
+Pins in each mode
+=================
+
+The TAP selects the mode (section `TAP`_). Shift and capture are the two scan
+modes, together called test mode. The instruction SCAN sets test mode once an
+Update-IR has followed the last low ``rst_n``, and ``host_cs_n`` then selects
+shift (high) or capture (low). MBIST runs in functional mode, started through
+the instruction MBIST. The table gives the pins of revision 1.1.
+
+.. list-table:: Pins in each mode
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pins
+     - Functional
+     - Shift
+     - Capture
+     - MBIST
+   * - ``clk``
+     - core clock, 133 MHz
+     - scan clock, 25 MHz
+     - one pulse at 25 MHz
+     - core clock, 133 MHz
+   * - ``rst_n``
+     - reset
+     - high
+     - high
+     - high
+   * - ``host_sclk``
+     - SPI clock
+     - low, not used
+     - low, not used
+     - as functional
+   * - ``host_cs_n``
+     - SPI select
+     - scan enable, high
+     - scan enable, low
+     - as functional
+   * - ``host_io[3:0]``
+     - SPI data, driven by the chip in the data phase of a READ
+     - input, not driven by the chip
+     - input, not driven by the chip, may be driven by the tester
+     - as functional
+   * - ``host_irq``
+     - interrupt
+     - follows the scan data
+     - follows the scan data
+     - as functional
+   * - ``psram_ck``
+     - CLK/4 during a burst, low between bursts
+     - low
+     - low
+     - as functional
+   * - ``psram_ce_n``
+     - low during a burst
+     - high
+     - high
+     - as functional
+   * - ``psram_dq[15:0]``, ``psram_dqs[1:0]``
+     - driven by the chip for the command of each burst and through a write
+     - input, not driven by the chip
+     - input, not driven by the chip, may be driven by the tester
+     - as functional
+   * - ``panel_data[7:0]``
+     - pixel bits 0 to 7
+     - scan inputs, not driven by the chip
+     - not driven by the chip, not used
+     - as functional
+   * - ``panel_data[15:8]``
+     - pixel bits 8 to 15
+     - scan outputs
+     - scan outputs
+     - as functional
+   * - ``panel_pclk``, ``panel_hsync``, ``panel_vsync``, ``panel_de``
+     - panel timing
+     - follow the scan data
+     - follow the scan data
+     - as functional
+   * - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``
+     - TAP
+     - TCK and TMS low, TDI at either level
+     - TCK and TMS low, TDI at either level
+     - TAP
+   * - ``jtag_trst_n``
+     - TAP reset
+     - high
+     - high
+     - high
+   * - ``jtag_tdo``
+     - driven in Shift-IR and Shift-DR
+     - not driven
+     - not driven
+     - as functional
+
+In test mode the output enables of ``host_io``, ``psram_dq`` and ``psram_dqs``
+are held off, ``psram_ce_n`` is held high and ``psram_ck`` low, whatever the
+scan flops hold. These 22 pins are inputs, and a PSRAM on the board stays
+deselected with CK low for as long as test mode lasts. The tester's rule for
+driving them is given in the Veneer-G2D integration notes, section Shift and
+capture. In release 1.0 the three output enables came from scan flops in test
+mode, so the chip could drive these pins in shift and capture, and
+``psram_ck`` and ``psram_ce_n`` followed the scan data.
+
+When test mode ends, the pins return to the functional logic, which holds what
+the last scan load left until ``rst_n`` is pulsed. The exit that keeps the
+pins quiet is given in the integration notes, section Test mode.
+
+In MBIST the pins follow the functional logic. With the units idle, as MBIST
+requires, ``host_io``, ``psram_dq`` and ``psram_dqs`` are not driven,
+``psram_ce_n`` is high, ``psram_ck`` is low and the panel outputs are at their
+disabled levels with PCLK running. Test mode does not hold the pins here, because MBIST may be
+started during operation (section `Requests that meet`_), when a PSRAM burst
+or a host transfer can be in progress. Holding CE_N high or the enables off
+would then cut a burst midway and break the PSRAM protocol.
+
 TAP
 ===
 
@@ -1013,8 +1136,9 @@ four bits, shifted least significant bit first, and captures 0b0001.
    * - 0b0100
      - SCAN
      - BYPASS
-     - test mode (scan), from Update-IR until another instruction is loaded
-       or the TAP is reset
+     - test mode (scan) from Update-IR, provided an Update-IR has followed the
+       last low ``rst_n``, until another instruction is loaded, the TAP is
+       reset or ``rst_n`` goes low
    * - 0b0101
      - MBIST
      - MBIST, 12 bits
@@ -1024,8 +1148,18 @@ four bits, shifted least significant bit first, and captures 0b0001.
      - BYPASS, 1 bit
      - none
 
-IDCODE captures 0x6D2D0001, which is version 0x6, part number 0xD2D0,
-manufacturer code 0x000 and bit 0 set. BYPASS captures 0.
+IDCODE captures 0x7D2D0001, which is version 0x7, part number 0xD2D0,
+manufacturer code 0x000 and bit 0 set. Release 1.0 captured 0x6D2D0001
+(version 0x6). The host reads the same value from CHIP_ID. BYPASS captures 0.
+
+The decode of SCAN is not registered. An Update-IR that changes the
+instruction between two codes around 0b0100, such as 0b0110 to 0b0101, can
+therefore set test mode for a few gate delays. For that time ``psram_ce_n``
+can rise, ``psram_ck`` fall and the output enables of ``host_io``,
+``psram_dq`` and ``psram_dqs`` turn off. A change between two codes with bit 0
+set (IDCODE, MBIST and 0b1111) cannot pass through 0b0100. The weakness was
+present in release 1.0, where the same pulse reached the clock and reset muxes
+of test mode, and is not fixed.
 
 .. list-table:: MBIST register
    :header-rows: 1
@@ -1131,9 +1265,19 @@ Requests that meet
        visible.
    * - SCAN instruction during operation
      - Test mode starts at Update-IR and functional operation stops.
+       ``psram_ce_n`` goes high and ``psram_ck`` low at once, and a PSRAM
+       burst in progress is cut off. The words of a write burst cut off this
+       way are undefined in the PSRAM. The chip stops driving ``host_io``, so
+       the host reads the level that the board gives these pins for the rest
+       of a READ. ``host_cs_n`` is the scan enable in test mode, and the host
+       port takes no transfer until test mode has ended and ``rst_n`` has
+       been pulsed. ``host_irq`` follows the scan data.
    * - MBIST during operation
      - Functional accesses to the macros are dropped and their contents lost.
-       ``rst_n`` must be pulsed before functional use.
+       The PSRAM and host pins keep following the functional logic, so a
+       burst or transfer in progress keeps to its protocol, but the data that
+       it moves through a macro is lost. ``rst_n`` must be pulsed before
+       functional use.
    * - MBIST start while a run is in progress
      - Ignored.
    * - ``jtag_trst_n`` during an MBIST run

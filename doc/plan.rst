@@ -17,7 +17,8 @@ stage described in "RA8P1 2D drawing engine: performance counters and
 pipeline", sections 3 and 4. What is seen at the pins and registers is
 specified in the Veneer-G2D interface specification. This document covers the
 implementation, its floorplan and clocking, and the sizes and margins behind
-them.
+them. It describes revision 1.1, a functional ECO on the layout of release 1.0
+(section `Revisions`_).
 
 Design
 ======
@@ -267,8 +268,10 @@ The pad flops are ``psram_ck_q``, ``psram_ce_n_q``, ``psram_dq_q``,
 ``psram_dq_oe_q``, ``psram_dqs_q``, ``psram_dqs_oe_q`` and ``psram_dq_in_q``
 in ``u_memport.u_psram_seq``. Each of the 18 data and mask pads has its own
 output-enable flop (``psram_dq_oe_q`` is 16 bits and ``psram_dqs_oe_q`` 2 bits),
-so that every pad flop can be placed beside its pad. Every output flop but CK
-loads only at even steps. ``psram_dq_in_q`` samples on every clock, and a beat
+so that every pad flop can be placed beside its pad. From revision 1.1 on, the
+CK, CE_N and enable outputs pass through the test-mode gates of section
+`Scan`_ between these flops and the pads. Every output flop but CK loads only
+at even steps. ``psram_dq_in_q`` samples on every clock, and a beat
 is used two edges after the edge that made its CK edge. The path from
 ``psram_dq`` to that flop is therefore a two-cycle path (setup 2, hold 1).
 
@@ -651,14 +654,17 @@ Modes
      - ``clk`` at 133 MHz, SCLK and TCK asynchronous
    * - ``shift``
      - TAP instruction SCAN, ``host_cs_n`` high
-     - ``clk`` at 25 MHz, scan enable 1, core resets held inactive
+     - ``clk`` at 25 MHz, scan enable 1, core resets held inactive, host and
+       PSRAM pins held as inputs, PSRAM deselected with CK low
    * - ``capture``
      - TAP instruction SCAN, ``host_cs_n`` low
-     - ``clk`` at 25 MHz, scan enable 0, core resets held inactive
+     - ``clk`` at 25 MHz, scan enable 0, core resets held inactive, host and
+       PSRAM pins held as inputs, PSRAM deselected with CK low
    * - ``mbist``
      - TAP instruction MBIST and a start through the MBIST register
      - ``clk`` at 133 MHz, the unit clock gates and the macro clocks open
-       while the run lasts, the register-group gates on their enables
+       while the run lasts, the register-group gates on their enables, pins
+       on the functional logic
 
 Each mode has its own constraint file.
 
@@ -695,7 +701,8 @@ reset does when it is asserted alone.
        IDCODE) and the data registers. TDO stops driving. Test mode ends.
      - All ``clk`` and SCLK flops. An MBIST run continues and its status can
        be read later. After leaving test mode the core holds whatever the
-       last scan left, and ``rst_n`` must be pulsed before functional use.
+       last scan left, the host and PSRAM pins included, and ``rst_n`` must be
+       pulsed before functional use.
    * - ``host_cs_n`` high
      - The SPI shifter and nibble counter, asynchronously for as long as CS_N
        is high. A partial command or word is dropped and the next transfer
@@ -762,7 +769,8 @@ and south I/O pairs, which sit at those sides' east ends. The south side's core
 VDD and VSS pads sit in front of the keep-out, where the TopMetal mesh crosses
 it. The west side's supply pads are spread along its northern part, and its
 empty slots face the keep-out. Simultaneous switching on the east side has not
-been analysed.
+been analysed. From revision 1.1 on, its drivers are held off in test mode, so
+they switch only in functional operation and MBIST.
 
 Core
 ----
@@ -935,6 +943,40 @@ scan inputs, ``panel_data[15:8]`` the eight scan outputs (through the muxes
 at most 8). Shift hold at
 the fast corner through the test clock muxes is repaired with delay cells.
 
+From revision 1.1 on, test mode also holds the host and PSRAM pins.
+``g2d_core`` gates the outputs of the host unit and the PSRAM sequencer ahead
+of the pads. The output enables of ``host_io[3:0]``, ``psram_dq[15:0]`` and
+``psram_dqs[1:0]`` and the output ``psram_ck`` are ANDed with the inverse of
+test mode, and ``psram_ce_n`` is ORed with test mode. In shift and capture
+these 22 pins are therefore inputs, which the tester may drive in capture, and
+a PSRAM on the board stays deselected with CK low. The capture constraints
+bound the paths from these pins by one 40 ns test clock period and rely for
+hold on the tester's rule (integration notes, section Shift and capture). In
+release 1.0 the enables came from scan flops, so the chip could drive these
+pins in both scan modes, and CK and CE_N followed the scan data.
+
+Leaving test mode hands the pins back to the functional logic, which holds
+whatever the last scan load left until ``rst_n`` is pulsed. A test program
+therefore ends with a park load that puts the reset values into
+``psram_ck_q`` (0), ``psram_ce_n_q`` (1), ``psram_dq_oe_q``,
+``psram_dqs_oe_q`` and ``u_host.u_spi.io_oe`` (0). It then releases the pins
+and leaves test mode with an ``rst_n`` pulse (integration notes, section Test
+mode). Without the park load, the exit through ``rst_n`` can put a pulse of a
+few gate delays on these pins between the fall of test mode and the core
+reset. Its width has not been measured.
+
+The SCAN decode (instruction equal to SCAN and ``scan_loaded``) is not
+registered, which is a known weakness. An Update-IR that changes the
+instruction between two codes around 0b0100, such as 0b0110 to 0b0101, can
+pulse test mode for a few gate delays. The pulse reaches the core reset mux
+and the test clock muxes, as it did in release 1.0, and from revision 1.1 on
+also ``psram_ce_n``, ``psram_ck`` and the output enables. A change between
+codes with bit 0 set (IDCODE, MBIST and 0b1111) cannot pass through 0b0100.
+The same race arises when an Update-IR replaces a SCAN left in the register
+after an exit through ``rst_n``, because it sets ``scan_loaded`` on the same
+TCK edge, and the test program resets the TAP first to avoid it. The weakness
+is not fixed.
+
 TAP
 ---
 
@@ -942,7 +984,9 @@ The TAP has a 4-bit instruction register with IDCODE, BYPASS, SCAN and MBIST.
 Unused codes select BYPASS. There is no boundary-scan register. The part is
 therefore not an IEEE 1149.1 board-test device, as the integration notes
 state. The instructions and data registers are specified in the interface
-specification, section TAP.
+specification, section TAP. The IDCODE of revision 1.1 is 0x7D2D0001
+(version 0x7, part number 0xD2D0, manufacturer 0x000), and the host's CHIP_ID
+register holds the same value. Release 1.0 used 0x6D2D0001 (version 0x6).
 
 MBIST
 -----
@@ -954,12 +998,24 @@ each collar registers, expands into the macro's BIST pins and checks locally,
 so only a few wires run to each macro. Functional accesses are dropped while
 BIST_EN is on, so the units must be idle during MBIST.
 
+MBIST runs with test mode low, and the PSRAM and host pins follow the
+functional logic throughout. Revision 1.1 keeps this on purpose. MBIST may be
+started during operation (interface specification, section Requests that
+meet), when a PSRAM burst or a host transfer can be in progress, and holding
+CE_N high or the output enables off there would cut a burst midway and break
+the PSRAM protocol. After a scan session the MBIST procedure therefore starts
+with an ``rst_n`` pulse, which leaves the PSRAM sequencer idle (CE_N high, CK
+low, DQ released) and the host interface idle (integration notes, section
+MBIST).
+
 Sizes and margins
 =================
 
 Figures marked as estimates rest on the plan's cell estimate or on Liberty
-arithmetic. Measured figures name the run that gave them. Placement run 01
-was made at six limiters on the first floorplan.
+arithmetic. Measured figures name the run that gave them, and all of them are
+figures of release 1.0. Placement run 01 was made at six limiters on the first
+floorplan. Revision 1.1 changes the released layout only by its functional
+ECO, whose cells, timing and checks are given in the run record Run 15.
 
 Cell count
 ----------
@@ -1458,11 +1514,14 @@ coverage check runs at every landing from the freeze on. Two changes have
 followed, both from the review of the clock gates: the gates' test enables
 moved from test mode to scan enable (design review, D1), and a texture fill
 waits until T1 is empty (D6). They left the die, core and ring as they were.
+Release 1.0 was made from this RTL. Revision 1.1 changes it again as a
+functional ECO on the released layout database, which keeps the die, core and
+ring (section `Revisions`_).
 
 Sign-off status
 ===============
 
-The chip has been through seven whole sign-off runs on routed layouts,
+Release 1.0 has been through seven whole sign-off runs on routed layouts,
 recorded as runs 04, 05, 07, 09, 10, 11 and 13 in the run records. Run 13 ran
 on a clean clone of commit 1fba250, the frozen design with the ECO stage after
 routing, and wrote the record of figures. It gave SIGNOFF OPEN, with only the
@@ -1530,4 +1589,66 @@ and chain checks, the equivalence proof of the placed netlist, the macro-probe
 bench run and the placed-cell count against the corrected plan
 (section `Cell count`_). The stricter antenna deck and the kit's extra DRC
 rules found no marker on the final GDS. The release run on the same clone
-(run 14) failed on the same twelve capacitance items and on nothing else.
+(run 14) failed on the same twelve capacitance items and on nothing else. The
+sign-off of revision 1.1 is given in the run record Run 15.
+
+Revisions
+=========
+
+Release 1.0 (commit 6fa6564) is frozen, and the run figures of this document
+are its own. Revision 1.1 is a functional ECO on the released layout
+database. Its RTL changes and its testbench, model and test changes are kept
+as patches that the build applies to a copy of the sources, so the sources of
+release 1.0 still build as they were.
+
+.. list-table:: Changes in revision 1.1
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.0
+     - Revision 1.1
+   * - ``host_io``, ``psram_dq``, ``psram_dqs`` in shift and capture
+     - output enables from scan flops, so the chip could drive the 22 pins
+       and the tester had to leave them undriven
+     - output enables held off, so the pins are inputs and the tester may
+       drive them in capture
+   * - ``psram_ce_n``, ``psram_ck`` in shift and capture
+     - followed the scan data
+     - CE_N held high and CK held low, so a PSRAM on the board stays
+       deselected
+   * - Pins in MBIST
+     - functional logic
+     - unchanged
+   * - IDCODE and CHIP_ID
+     - 0x6D2D0001 (version 0x6)
+     - 0x7D2D0001 (version 0x7)
+
+Functional mode is proved unchanged in two steps. Equivalence checking proves
+the synthesized netlist of revision 1.1, with test mode and scan enable held
+off, equal to the RTL of release 1.0 with only the two identification codes
+changed, and sign-off's equivalence check proves the final netlist equal to
+that synthesized netlist in functional mode. The gates sit in ``g2d_core``
+(section `Scan`_), and MBIST is left as it was for the reason given in section
+`MBIST`_. The chip bench gains a test, ``+test=testmode``, that enters test
+mode during a PSRAM write and a held READ and leaves it through
+``jtag_trst_n``, TMS and ``rst_n`` in turn. The scan simulation checks the 22
+pins, ``psram_ce_n`` and ``psram_ck`` in every shift and capture cycle.
+
+A test program for revision 1.1 may drive the 22 pins in capture and must end
+a scan session with a park load, the release of the pins and an ``rst_n``
+pulse. MBIST after a scan session starts with an ``rst_n`` pulse (integration
+notes, sections Scan test and MBIST). In test mode the 18 PSRAM drivers on the
+east side no longer switch. In release 1.0 up to 18 drivers of 30 mA could switch there at 25 MHz on one
+I/O segment.
+
+Two items stay open in revision 1.1. The width of the pulse that an exit
+through ``rst_n`` without a park load can put on the 22 pins and on CE_N and
+CK has not been measured. The SCAN decode is still not registered (section
+`Scan`_).
+
+The port budgets of section `Port budgets`_ are estimates made for release
+1.0. In revision 1.1 a gate sits between the pad flop and the pad on
+``psram_ck``, ``psram_ce_n`` and every output enable, but not on the DQ and DQS
+data, so the mismatch that those budgets count has changed. The cells, timing
+and sign-off of the patched layout are given in the run record Run 15.

@@ -720,6 +720,82 @@ mutant checks, the placement with an early sign-off check of it, ``make equivale
 ``make check-chains``, ``make scan-sim``, ``make mbist-sim`` and
 ``make xcheck``.
 
+Revision 1.1
+============
+
+Revision 1.1 is verified on a patched copy of the sources (``make eco-src``):
+the RTL patch, the bench patch, the model with CHIP_ID 0x7D2D0001 and every
+test case generated again from it. The sign-off configuration ``g2d_chip-r11``
+runs the bench, coverage, mutants and gate-level simulation on that copy. The
+bench gains a twelfth run.
+
+``+test=testmode`` starts a long fill and holds a CHIP_ID read open, so that
+the chip drives every pad, loads SCAN during a PSRAM write and runs eight
+rounds of 23 shift cycles and one capture cycle at 25 MHz. In every cycle the
+22 pads are read once released, where the pull-ups show a chip driving 0, and
+once held low by the testbench, which shows a chip driving 1, because the
+simulator resolves two drivers to 1. ``psram_ce_n`` must be high and
+``psram_ck`` low in every cycle. In capture the testbench drives a random
+pattern and reads it back. The run leaves test mode three times, through
+``jtag_trst_n``, TMS and ``rst_n``, and after each exit reads CHIP_ID, draws,
+checks memory and a frame, and reads the IDCODE. On the release 1.0 RTL it
+fails with 41 errors, the first ``host_io[0] reads 0010 in shift cycle 0 with
+the pads released``.
+
+.. list-table:: Checks of revision 1.1
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Target
+     - Check
+     - Seen to fail on
+   * - ``+test=testmode``
+     - the pins in every test-mode cycle and after each exit, as above
+     - the release 1.0 RTL (35 errors), an RTL that drives the data pads in
+       capture, one that holds the pads until ``rst_n`` and one where the
+       instruction alone sets test mode
+   * - ``make eco-scan-sim``
+     - the chain flush of ``make scan-sim`` on the netlist after the
+       functional ECO, and in every shift and capture cycle the 22 pads at
+       ``z`` when released, ``psram_ce_n`` high and ``psram_ck`` low; in
+       capture from loads of ones the pads driven by the testbench go to no X,
+       and each of the 20 pads that the core reads is captured by a scan flop
+     - the release 1.0 netlist (``SCAN FAIL``, 164,320 released-pad errors,
+       7,702 on ``psram_ce_n`` and 7,345 on ``psram_ck``), and a netlist with
+       the input from ``psram_dq[5]`` cut
+   * - ``make eco-mbist-sim``
+     - MBIST on the netlist after the functional ECO
+     - as ``make mbist-sim``
+   * - ``make eco-xcheck``
+     - the four-state check of ``make xcheck`` on the patched RTL
+     - as ``make xcheck``
+   * - ``make eco-equivalence-synth``
+     - the synthesized netlist of the patched RTL against the patched RTL,
+       scan enable held at 0 and test mode free
+     - the RTL of release 1.0 with only the identification codes changed
+       (undecided, exit 2)
+   * - ``make eco-functional``
+     - the same netlist in functional mode (scan enable and test mode held at
+       0) against the RTL of release 1.0 with only the identification codes
+       changed
+     - the unchanged RTL of release 1.0 (not equivalent at exactly
+       ``idcode_register[27]``, ``idcode_register[28]`` and
+       ``read_data[28]``)
+   * - ``make eco-equivalence``
+     - the netlist after the functional ECO against the patched RTL, scan
+       enable held at 0, test mode free, the scan-out muxes' chain inputs tied
+       low as the RTL has them
+     - does not pass: 216 register inputs of the blend unit (the
+       ``b0_row_offset`` register among them), which layout repair
+       restructured, stay undecided within 600 s and within 1,800 s. A listed
+       miss in ``signoff/pending``
+
+The final netlist is proved equal to the patched synthesized netlist in
+functional mode by sign-off's equivalence check, so with
+``make eco-equivalence-synth`` and ``make eco-functional`` the patch is proved
+in two steps. The test-mode gates of the final netlist are covered by
+``make eco-scan-sim`` (simulation) and not by a proof.
+
 Not run yet
 ===========
 

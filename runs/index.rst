@@ -159,3 +159,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,138
      - 921,131
+   * - 15 (revision 1.1: functional ECO on the release database, both levels signed off)
+     - 55317fc
+     - sign-off, all modes, both levels
+     - +0.255 (func, slow, revision 1.1); +0.524 (release 1.0)
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 49,185 (47 added by the ECO)
+     - 921,575

@@ -15,3 +15,19 @@ g2d_chip,setup_slack_ns,0.523737
 g2d_chip,synth_cells,39459
 g2d_chip,timed_endpoints,85341
 g2d_chip,wire_length_um,3.15323e+06
+g2d_chip-r11,bench_fullscreen_mpixel_per_s,5.34
+g2d_chip-r11,bench_hit_pixels_per_kcycle,1000
+g2d_chip-r11,cell_area_um2,921575
+g2d_chip-r11,core_area_um2,2.87903e+06
+g2d_chip-r11,die_area_um2,5.9536e+06
+g2d_chip-r11,excepted_endpoints,1770
+g2d_chip-r11,exceptions,68
+g2d_chip-r11,hold_slack_ns,0.096144
+g2d_chip-r11,max_delays_ns,67.518
+g2d_chip-r11,multicycles,9
+g2d_chip-r11,period_ns,7.518
+g2d_chip-r11,power_mw,83.8284
+g2d_chip-r11,setup_slack_ns,0.255221
+g2d_chip-r11,synth_cells,39257
+g2d_chip-r11,timed_endpoints,85293
+g2d_chip-r11,wire_length_um,3.15996e+06

@@ -212,8 +212,8 @@ def main():
         "the memory test through the TAP with the chip otherwise idle. Levels given for inputs are",
         "held by the tester or the board. In the scan modes, outputs that are not strobed can toggle",
         "with the scan data. From revision 1.1 on, test mode holds the host and PSRAM data pads as",
-        "inputs and psram_ce_n high, so the tester may drive those pins in capture. In release 1.0",
-        "their output enables came from scan flops, and the tester had to leave them open.",
+        "inputs, psram_ce_n high and psram_ck low, so the tester may drive those pins in capture. In",
+        "release 1.0 their output enables came from scan flops, and the tester had to leave them open.",
         "Idle bidirectional pins are driven by neither side and take the board's pull resistors.",
     ]
     for side in SIDES:

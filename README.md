@@ -6,6 +6,12 @@ primitives with half-plane limiters, textures and blends them at one pixel per c
 renders into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to a panel.
 It is one flat chip, `g2d_chip`: a ring of 70 pads, nine SRAM macros and the core `g2d_core`.
 
+The current revision is 1.1, a functional ECO on the layout database of release 1.0. In test mode
+it holds the host and PSRAM data pads as inputs, `psram_ce_n` high and `psram_ck` low, so that a
+tester may drive those pins in capture, and it reads IDCODE and CHIP_ID 0x7D2D0001. Its RTL and
+testbench changes are the patches in `eco/`, which the build applies to a copy of the sources, so
+`rtl/` and `tb/` are still those of release 1.0.
+
 ![Floorplan of the routed chip after its ECO: nine SRAM macros with their halos, the 300 um keep-out at the south-west corner of the core, and the pad ring inside the seal ring](doc/layout.png)
 
 The picture is the chip of run 13 after its ECO stage, written by `make readme-picture
@@ -14,12 +20,13 @@ are the blue blocks in hatched halos, the dark square at the core's lower left i
 and the pads line the four sides.
 
 **The design is not signed off.** The flow runs from synthesis through routing and an ECO stage
-to a filled GDS with seal ring. The closing sign-off run (run 13, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit 1fba250) gave SIGNOFF OPEN: 27 checks passed,
-DRC, LVS and timing in every mode and corner among them, and the only open items are the pads'
-capacitance at the 10 pF board load in each of the four modes and three corners. These twelve
-items stand in `signoff/pending` with their figure and cause. The project's own checks all
-passed in the same run.
+to a filled GDS with seal ring, and revision 1.1 adds its functional ECO on that database. The
+closing sign-off of release 1.0 (run 13, `make signoff SIGNOFF_ARGS=--record` on a clean clone of
+commit 1fba250) gave SIGNOFF OPEN: 27 checks passed, DRC, LVS and timing in every mode and corner
+among them, and the only open items are the pads' capacitance at the 10 pF board load in each of
+the four modes and three corners. Run 15 signed off both levels again on a clean clone (section
+Release 1.1), with the same result for each. The twelve items of each level stand in
+`signoff/pending` with their figure and cause.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
 (372.00, 370.44), and the pad ring 20 slots of 90 um on each side (specification, section RTL
@@ -29,8 +36,8 @@ and a texture fill waits until no item holds bank data that it could overwrite.
 
 ## Targets and results
 
-Figures come from run 13 (commit 1fba250) unless a row names another source. This README is at
-a later commit that differs from 1fba250 only in documents and run records. Runs are recorded in
+The table gives release 1.0. Its figures come from run 13 (commit 1fba250) unless a row names
+another source, and those of revision 1.1 are in section Release 1.1. Runs are recorded in
 `runs/`.
 
 | Target (requirements) | Result | Source | Status |
@@ -49,7 +56,7 @@ a later commit that differs from 1fba250 only in documents and run records. Runs
 | Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 to 1,025 flops, 12 lockup latches at the crossings between trees | `make check-chains`, run 13 | met |
 | Shift simulation of every chain on the final netlist | passes on the netlist after the ECO, 2,046 to 2,050 bits a chain | `make scan-sim` on `eco.v`, run 13 | met |
 | MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the netlist after the ECO; every macro port exercised (RTL bench with macro probes) | `make mbist-sim` on `eco.v`, `make bench-macros`, run 13 | met |
-| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 | bench `+test=tap`, run 13 | met |
+| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 (0x7D2D0001 from revision 1.1) | bench `+test=tap`, run 13 | met |
 | No control output unknown after reset | passes, with and without a TRST_N pulse | `make xcheck`, run 13 | met |
 | DRC with seal ring and fill | 3 of 3 items pass, density rules included; the kit's extra rules pass separately (below) | run 13 | met |
 | LVS | 28 of 28 items pass | run 13 | met |
@@ -78,9 +85,9 @@ The placed-cell check (`scripts/check_cells.py`) holds every placement to 45,400
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from two runs on a clean clone of commit
-1fba250, whose tree differs from the tagged commit only in documents, run records and the
-picture script:
+Release 1.0 is commit 6fa6564. The repository carries no tag for it. Its figures come from two
+runs on a clean clone of commit 1fba250, whose tree differs from 6fa6564 only in documents, run
+records and the picture script:
 
 - run 13, `make signoff SIGNOFF_ARGS=--record`: SIGNOFF OPEN, 27 checks passed, the twelve
   listed capacitance items of the pads open, every project check passed;
@@ -106,6 +113,44 @@ kit's extra rules, LVS, antennas (sign-off check and the stricter deck), IR drop
 gate-level simulation, equivalence, crossings, coverage, mutant bars, the scan shift and MBIST
 simulations on the final netlist, the floorplan and chain checks, and the hand-off views.
 
+## Release 1.1
+
+Release 1.1 is the commit that adds this section and run 15. Its figures come from run 15, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 8d98e30 brought to 55317fc (the order of two
+make includes), whose tree differs from release 1.1 only in documents, run records and the
+pinout generator's text. The run rebuilt the release database, applied the functional ECO and
+signed off both levels:
+
+- `g2d_chip` (release 1.0, `signoff/g2d_chip.toml`): SIGNOFF OPEN, 27 checks passed, the twelve
+  listed capacitance items open, every figure as in run 13, every project check passed;
+- `g2d_chip-r11` (revision 1.1, `signoff/g2d_chip_r11.toml`): SIGNOFF OPEN, 28 checks passed,
+  the frozen check among them, and only the same twelve capacitance items open.
+
+| Figure | Revision 1.1 (run 15) |
+|---|---|
+| ECO on the release database | 27 pins changed; 47 cells added (goal at most 60), none removed, resized or moved; 6 cells left without loads and tied as spares; 105 nets routed again; no router marker or antenna |
+| Frozen against the release database | ports, pins, pin order, outline, placement and clock tree unchanged |
+| Timing, every mode and corner | worst setup +0.255 ns (func, slow, a DQ output enable against `psram_ck`), worst hold +0.096 ns; 84 of 84 slack items pass |
+| IR drop, power | 0.502% (6.03 mV) at 83.83 mW |
+| Test mode pins | 22 pads undriven and `psram_ce_n` high, `psram_ck` low in all 11,289 checked shift and capture cycles of the scan simulation on the final netlist; `+test=testmode` passes on the patched RTL and fails on release 1.0 |
+| Scan and MBIST on the final netlist | 8 chains flushed; MBIST status 0x802 after 10,535 cycles |
+| IDCODE and CHIP_ID | 0x7D2D0001 |
+| Equivalence | patched synthesis equal to the patched RTL (test mode free) and, in functional mode, to the release RTL with only the identification codes changed; sign-off's equiv check proves the final netlist equal to that synthesis |
+| Coverage, mutants | 99.7% of lines, 99.2% of branches; 26 of 30 and 14 of 20 control mutants, the same survivors as release 1.0 |
+
+What is open at release 1.1:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Pads' capacitance, 12 sign-off items at each level | 31 pad pins at 10.24 to 10.39 pF against the 10 pF end of their tables | as in release 1.0 |
+| Direct proof of the final netlist against the patched RTL (`make eco-equivalence`) | 216 register inputs of the blend unit undecided within 600 s (and 1,800 s) | layout repair restructured that logic; the patch is proved in two steps instead, and the test-mode gates of the final netlist are covered by simulation only |
+| Exit from test mode through `rst_n` without a park load | pulse on the 22 pins, CE_N and CK not measured | the test program parks the pad flops first (integration notes, section Test mode) |
+| SCAN decode not registered | an Update-IR between codes around 0b0100 can pulse test mode, and now CE_N | present in release 1.0 for the clock and reset muxes; not fixed |
+| Placed-cell estimate, design review C3, `rtl` check, simultaneous switching in functional mode, lock in a clone | as release 1.0 | as release 1.0; in test mode the PSRAM drivers no longer switch |
+| Stricter antenna deck and the kit's extra DRC rules | not run on the GDS of revision 1.1 | run on release 1.0 only |
+
+The release 1.0 item "outputs during scan" is closed by revision 1.1.
+
 ## Building and checking
 
 The test command, which CI runs at every landing through `.ci/run`:
@@ -115,18 +160,25 @@ The test command, which CI runs at every landing through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 placement and scan stitching, the equivalence proof of the placed netlist against the RTL, the
 early sign-off run on the placed DEF, and the project's own checks (`check-floorplan`, the
-placed-cell count, `check-chains`, `scan-sim`, `mbist-sim`, `bench-macros`, `xcheck`). A failing
-own check passes only when `signoff/pending` lists its key with its figure. It took 7 minutes 51
-seconds on commit 1fba250 from a clean clone with an empty HOME.
+placed-cell count, `check-chains`, `scan-sim`, `mbist-sim`, `bench-macros`, `xcheck`). For
+revision 1.1 it builds the patched sources (`make eco-src`) and runs the lock, design, bench,
+coverage and mutant checks of `g2d_chip-r11` and `make eco-xcheck`. A failing own check passes
+only when `signoff/pending` lists its key with its figure. It took 9 minutes 17 seconds on
+commit 8d98e30 from a clean clone with an empty HOME.
 
 `make signoff` rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
-on the routed database, runs the whole sign-off and then the project's own checks, the scan and
-MBIST simulations on the netlist after the ECO among them. `make signoff SIGNOFF_ARGS=--record`
-also writes `runs/signoff.csv`. After it, `make pad-timing` reports the pads' output timing at
-the board load on the sign-off parasitics, and `make antenna-strict` runs the stricter antenna
-check on the GDS (about half an hour on one core).
+on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
+scan and MBIST simulations on the netlist after the ECO among them. It then applies the
+functional ECO of revision 1.1 (`make eco`: patched sources, their synthesis, the plan of
+`scripts/functional_eco.py` and `flow/patch.tcl` on the release database) and its GDS, runs the
+whole sign-off of `g2d_chip-r11` and the revision's own checks (`eco-scan-sim`, `eco-mbist-sim`,
+`eco-xcheck`, `eco-equivalence-synth`, `eco-functional`, and `eco-equivalence`, a listed miss).
+`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. After it, `make pad-timing`
+reports the pads' output timing at the board load on the sign-off parasitics, and `make
+antenna-strict` runs the stricter antenna check on the GDS (about half an hour on one core).
 
-`make views` writes the hand-off views of the database after the ECO:
+`make views` writes the hand-off views of the database after the functional ECO of revision 1.1
+(`VIEWS_BUILD=build/flow VIEWS_STAGE=eco` gives those of release 1.0):
 
 | View | Path |
 |---|---|
@@ -138,10 +190,10 @@ check on the GDS (about half an hour on one core).
 | constraints per mode | `build/views/g2d_chip_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_mbist.sdc` |
 | scan chains traced from the database, flush pattern | `build/views/scan/` (`chains.txt`, `chain0.txt` to `chain7.txt`, `flush.txt`, `flush_vectors.txt`) |
 
-`make pinout` writes the pinout page (doc/pinout.rst) from the DEF after the ECO.
+`make pinout` writes the pinout page (doc/pinout.rst) from the DEF after the functional ECO.
 
 Other targets: `make synth floorplan pdn place stitch cts route eco gds` (stages, each redone when
-the content of its inputs changes), `make bench` (the testbench runs as sign-off builds them),
+the content of its inputs changes), `make eco-src eco eco-gds` (the stages of revision 1.1), `make bench` (the testbench runs as sign-off builds them),
 `make cases` (regenerates the test inputs from their generators and compares), `make model` (the
 protocol models, outside CI), `make equivalence`. Results go to `build/`.
 
@@ -156,8 +208,8 @@ versions are described in tools/README.rst. The protocol models need the `rumur`
 
 - doc/plan.rst: the specification, with floorplan, clocking, sizes and margins
 - doc/interface.rst: ports, protocol, packets, registers and the outcome of colliding requests
-- doc/design_review.rst: the review table
+- doc/design_review.rst: the review tables, revision 1.1 among them
 - doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
 - doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
-- runs/index.rst: the table of runs and a record of each
+- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1
