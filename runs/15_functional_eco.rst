@@ -222,4 +222,5 @@ Not checked
   listed miss. The test-mode gates of the final netlist are covered by the scan simulation only.
 * The width of the pulse that an exit through ``rst_n`` without a park load can put on the 22
   pins, CE_N and CK was not measured (review E3).
-* The stricter antenna deck and the kit's extra DRC rules were not run on the GDS of revision 1.1.
+* ``make pad-timing``, the pads' output timing at the 10 pF board load read beyond the pads'
+  tables, was not run on revision 1.1. Sign-off's slack check times every port budget there.
