@@ -118,8 +118,8 @@ simulations on the final netlist, the floorplan and chain checks, and the hand-o
 Release 1.1 is commit 0ef193a. Its figures come from run 15, `make signoff SIGNOFF_ARGS=--record`
 on a clean clone of commit 8d98e30 brought to 55317fc (the order of two make includes), whose
 tree differs from 0ef193a only in documents, run records and the pinout generator's text. This
-README is at a later commit that names the release and changes nothing else. The run rebuilt the release database, applied the functional ECO and
-signed off both levels:
+README is at a later commit that differs from 0ef193a only in documents and run records. The
+run rebuilt the release database, applied the functional ECO and signed off both levels:
 
 - `g2d_chip` (release 1.0, `signoff/g2d_chip.toml`): SIGNOFF OPEN, 27 checks passed, the twelve
   listed capacitance items open, every figure as in run 13, every project check passed;
