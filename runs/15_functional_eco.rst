@@ -211,9 +211,12 @@ in functional mode to the released RTL with only the identification codes change
 sign-off's equiv check proves the final netlist equal to that synthesized netlist in functional
 mode. Together they prove that revision 1.1 changes nothing in functional mode but the two codes.
 The direct proof of the final netlist against the patched RTL stays undecided on 216 register
-inputs of the blend unit (``b0_row_offset`` and others), within 600 s here and within 1,800 s
-on the working build, where layout repair restructured the logic. Release 1.0's rtl check rests
-on random simulation for the same path.
+inputs of the blend unit (``b0_row_offset`` and others), where layout repair restructured the
+logic. Release 1.0's rtl check rests on random simulation for the same path. Four other attempts
+on the working build missed as well: a wall of 1,800 s, registers that no reset sets taken as
+chosen after reset (900 s), the settled mode without a reset sequence (600 s), each undecided
+with no relation found between the registers, and registers paired by name, which the checker
+refused because the lockup latches' clocks pass through logic.
 
 Not checked
 -----------

@@ -143,7 +143,7 @@ What is open at release 1.1:
 | Item | Figure | Cause |
 |---|---|---|
 | Pads' capacitance, 12 sign-off items at each level | 31 pad pins at 10.24 to 10.39 pF against the 10 pF end of their tables | as in release 1.0 |
-| Direct proof of the final netlist against the patched RTL (`make eco-equivalence`) | 216 register inputs of the blend unit undecided within 600 s (and 1,800 s) | layout repair restructured that logic; the patch is proved in two steps instead, and the test-mode gates of the final netlist are covered by simulation only |
+| Direct proof of the final netlist against the patched RTL (`make eco-equivalence`) | 216 register inputs of the blend unit undecided within 600 s, and in four more attempts (run 15) | layout repair restructured that logic; the patch is proved in two steps instead, and the test-mode gates of the final netlist are covered by simulation only |
 | Exit from test mode through `rst_n` without a park load | pulse on the 22 pins, CE_N and CK not measured | the test program parks the pad flops first (integration notes, section Test mode) |
 | SCAN decode not registered | an Update-IR between codes around 0b0100 can pulse test mode, and now CE_N | present in release 1.0 for the clock and reset muxes; not fixed |
 | Placed-cell estimate, design review C3, `rtl` check, simultaneous switching in functional mode, lock in a clone | as release 1.0 | as release 1.0; in test mode the PSRAM drivers no longer switch |
