@@ -5,10 +5,13 @@
 set -euo pipefail
 gds=$1
 top=$2
-out=$3
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-mkdir -p "$out"
 [ -f "$gds" ] || { echo "antenna: no layout $gds"; exit 1; }
+
+# KLayout resolves a relative report path from the layout's folder, so both are made absolute
+mkdir -p "$3"
+out=$(cd "$3" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$out/strict.drc"
 for pattern in 'area(d) > 0.16 ? 0 :' '"d" => diode' "script_dir = '$decks'"; do
