@@ -218,6 +218,18 @@ chosen after reset (900 s), the settled mode without a reset sequence (600 s), e
 with no relation found between the registers, and registers paired by name, which the checker
 refused because the lockup latches' clocks pass through logic.
 
+Checks on the final GDS
+-----------------------
+
+After run 15, on the working build's GDS of revision 1.1 (the same ``patch.def`` as the clone's,
+byte for byte): the stricter antenna deck (``make antenna-strict
+ANTENNA_GDS=build/eco/g2d_chip.gds``) found 0 markers in 31 rule categories in 26 minutes, and
+sign-off's drc check with the kit's extra rules (a copy of the tree with ``extra_rules = true``,
+``--only drc``) ran 863 rules with no counted marker in 46 minutes, 3 of 3 items passed. The
+first attempt at the antenna deck ran to its end and then could not write its report, because
+KLayout took the relative report path from the layout's folder; the check failed as it should,
+and the script now passes absolute paths.
+
 Not checked
 -----------
 

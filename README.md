@@ -137,6 +137,7 @@ run rebuilt the release database, applied the functional ECO and signed off both
 | IDCODE and CHIP_ID | 0x7D2D0001 |
 | Equivalence | patched synthesis equal to the patched RTL (test mode free) and, in functional mode, to the release RTL with only the identification codes changed; sign-off's equiv check proves the final netlist equal to that synthesis |
 | Coverage, mutants | 99.7% of lines, 99.2% of branches; 26 of 30 and 14 of 20 control mutants, the same survivors as release 1.0 |
+| Checks on the final GDS | the stricter antenna deck finds no marker; the kit's extra DRC rules (863) find no counted marker (run 15 record) |
 
 What is open at release 1.1:
 
@@ -147,7 +148,6 @@ What is open at release 1.1:
 | Exit from test mode through `rst_n` without a park load | pulse on the 22 pins, CE_N and CK not measured | the test program parks the pad flops first (integration notes, section Test mode) |
 | SCAN decode not registered | an Update-IR between codes around 0b0100 can pulse test mode, and now CE_N | present in release 1.0 for the clock and reset muxes; not fixed |
 | Placed-cell estimate, design review C3, `rtl` check, simultaneous switching in functional mode, lock in a clone | as release 1.0 | as release 1.0; in test mode the PSRAM drivers no longer switch |
-| Stricter antenna deck and the kit's extra DRC rules | not run on the GDS of revision 1.1 | run on release 1.0 only |
 
 The release 1.0 item "outputs during scan" is closed by revision 1.1.
 
