@@ -163,8 +163,8 @@ early sign-off run on the placed DEF, and the project's own checks (`check-floor
 placed-cell count, `check-chains`, `scan-sim`, `mbist-sim`, `bench-macros`, `xcheck`). For
 revision 1.1 it builds the patched sources (`make eco-src`) and runs the lock, design, bench,
 coverage and mutant checks of `g2d_chip-r11` and `make eco-xcheck`. A failing own check passes
-only when `signoff/pending` lists its key with its figure. It took 9 minutes 17 seconds on
-commit 8d98e30 from a clean clone with an empty HOME.
+only when `signoff/pending` lists its key with its figure. It took 8 minutes 4 seconds on
+commit 9e08a9c from a clean clone with an empty HOME.
 
 `make signoff` rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
 on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
