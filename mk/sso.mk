@@ -1,0 +1,30 @@
+# simultaneous switching of the pad ring, in the circuit simulator, on each level's final DEF
+# A level passes when every group meets its budgets. make sso runs the last release and also
+# solves for the largest package inductance that still meets them, which takes longer.
+SSO := $(BUILD)/sso
+SSO_JOBS ?= 3
+SSO_ARGS ?=
+SSO_INPUTS := scripts/sso.py sso/ring.toml
+
+$(IO_ACTIVITY)/activity.json: $(ECO_SRC)/design.json scripts/io_activity.py tests/io_activity/g2d_io_activity.sv
+	$(MAKE) io-activity
+
+sso-g2d_chip: $(FLOW)/eco.def $(SSO_INPUTS)
+	python3 scripts/sso.py --def $(FLOW)/eco.def --level g2d_chip --work $(SSO)/g2d_chip --jobs $(SSO_JOBS) $(SSO_ARGS)
+
+sso-r11: $(ECO)/patch.def $(SSO_INPUTS)
+	python3 scripts/sso.py --def $(ECO)/patch.def --level g2d_chip-r11 --work $(SSO)/g2d_chip-r11 --jobs $(SSO_JOBS) $(SSO_ARGS)
+
+sso-r12: $(R12)/eco.def $(SSO_INPUTS)
+	python3 scripts/sso.py --def $(R12)/eco.def --level g2d_chip-r12 --work $(SSO)/g2d_chip-r12 --jobs $(SSO_JOBS) $(SSO_ARGS)
+
+sso: $(R12)/eco.def $(SSO_INPUTS) $(IO_ACTIVITY)/activity.json
+	python3 scripts/sso.py --def $(R12)/eco.def --level g2d_chip-r12 --work $(SSO)/release --jobs $(SSO_JOBS) --solve \
+	  --activity $(IO_ACTIVITY)/activity.json $(SSO_ARGS)
+
+# the same check with the east I/O ground pad left unbonded, which must fail
+sso-drop-pad: $(R12)/eco.def $(SSO_INPUTS)
+	! python3 scripts/sso.py --def $(R12)/eco.def --level g2d_chip-r12 --work $(SSO)/drop_pad --jobs $(SSO_JOBS) \
+	  --drop-pad u_pad_iovss_e0.u_cell
+
+.PHONY: sso sso-g2d_chip sso-r11 sso-r12 sso-drop-pad
