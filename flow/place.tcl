@@ -33,6 +33,30 @@ foreach pad [$block getInsts] {
       }
     }
   }
+  # A derivative may gate a pad's data after its flop (strip_through_gates). The gate then joins
+  # the strip with the flop behind it, so the forwarded clock keeps its short path to the pad.
+  if {[info exists strip_through_gates] && $strip_through_gates} {
+    set iterm [$pad findITerm c2p]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net ne "NULL" && ![llength $flops]} {
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set gate [$other getInst]
+        if {[[$gate getMaster] getName] in $twins || [[$gate getMaster] isPad]} continue
+        foreach input [$gate getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          foreach source [[$input getNet] getITerms] {
+            set flop [$source getInst]
+            if {[$source isOutputSignal] && [[$flop getMaster] getName] in $twins} { lappend flops $flop }
+          }
+        }
+        if {[llength $flops]} {
+          lappend flops $gate
+          set_dont_touch [get_nets [$net getName]]
+        }
+      }
+    }
+  }
   if {![llength $flops]} continue
   set need 0
   set widest 0

@@ -67,6 +67,9 @@ set pad_sides {
          jtag_tdi jtag_tdo iovdd_w0 iovss_w0 jtag_trst_n vss_w1}
 }
 
+# a derivative's own slot table
+if {[info exists ::env(FLOW_PADS)] && $::env(FLOW_PADS) ne ""} { source $::env(FLOW_PADS) }
+
 # macros
 set macro_halo 40.0
 set east_column 100.0

@@ -3,6 +3,10 @@ FLOW_TOP := g2d_chip
 FLOW_SDC := constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
+ifneq ($(FLOW_PADS),)
+export FLOW_PADS
+endif
+
 # Each stage keeps a digest of its inputs and reruns only when their content changes, so the
 # digest file is rewritten, and its date moves, only then. Upstream checkpoints enter by their DEF.
 # Files of the build folder are named as under build/, so that a copy of the folder elsewhere
@@ -17,8 +21,10 @@ $(FLOW)/synth/$(FLOW_TOP).v: $(FLOW)/synth.sum
 	@mkdir -p $(FLOW)/synth
 	$(call run_synthesis,$(FLOW)/synth)
 
+# A derivative names its own settings in FLOW_PADS: its slot table, read by the floorplan, and how
+# placement keeps gated pad flops in front of their pads.
 $(FLOW)/floorplan.sum: $(FLOW)/synth/$(FLOW_TOP).v FORCE
-	$(call digest,$@,flow/settings.tcl flow/floorplan.tcl $(FLOW_SDC) $(FLOW)/synth/$(FLOW_TOP).v)
+	$(call digest,$@,flow/settings.tcl flow/floorplan.tcl $(FLOW_PADS) $(FLOW_SDC) $(FLOW)/synth/$(FLOW_TOP).v)
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,$(FLOW)/floorplan.log)
@@ -36,7 +42,7 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.sum
 	$(call run_layout,flow/pdn.tcl,$(FLOW)/pdn.log)
 
 $(FLOW)/place.sum: $(FLOW)/pdn.odb FORCE
-	$(call digest,$@,flow/settings.tcl flow/place.tcl $(FLOW_SDC) $(FLOW)/pdn.def)
+	$(call digest,$@,flow/settings.tcl flow/place.tcl $(FLOW_PADS) $(FLOW_SDC) $(FLOW)/pdn.def)
 
 $(FLOW)/place.odb: $(FLOW)/place.sum
 	$(call run_layout,flow/place.tcl,$(FLOW)/place.log)

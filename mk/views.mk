@@ -1,30 +1,35 @@
-# hand-off views of the final database, revision 1.1 after its functional ECO; for the release
-# 1.0 database give VIEWS_BUILD=build/flow VIEWS_STAGE=eco
+# hand-off views of the final database, revision 1.2 after its ECO stage; for revision 1.1 give
+# VIEWS_BUILD=build/eco VIEWS_STAGE=patch, for the release 1.0 database VIEWS_BUILD=build/flow
+# VIEWS_STAGE=eco
 
 VIEWS := $(BUILD)/views
-VIEWS_BUILD ?= $(BUILD)/eco
-VIEWS_STAGE ?= patch
+VIEWS_BUILD ?= $(BUILD)/r12
+VIEWS_STAGE ?= eco
 VIEWS_MODES := func shift capture mbist
 
-views: $(VIEWS_BUILD)/$(VIEWS_STAGE).odb $(VIEWS_BUILD)/$(FLOW_TOP).gds $(FLOW)/chains.rpt
+# the slot table that the database was placed with
+VIEWS_PADS ?= $(if $(filter $(R12),$(VIEWS_BUILD)),$(abspath $(R12_PADS)))
+
+views: $(VIEWS_BUILD)/$(VIEWS_STAGE).odb $(VIEWS_BUILD)/$(FLOW_TOP).gds $(VIEWS_BUILD)/chains.rpt
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
 	for corner in slow typ fast; do \
-	  FLOW_STAGE=$(VIEWS_STAGE) FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS)) \
+	  FLOW_STAGE=$(VIEWS_STAGE) FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_PADS=$(VIEWS_PADS) \
 	    $(call run_layout_at,$(VIEWS_BUILD),flow/views.tcl,$(VIEWS)/logs/views_$$corner.log); \
 	done
-	FLOW_STAGE=$(VIEWS_STAGE) FLOW_VIEWS=$(abspath $(VIEWS)) \
+	FLOW_STAGE=$(VIEWS_STAGE) FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_PADS=$(VIEWS_PADS) \
 	  $(call run_layout_at,$(VIEWS_BUILD),flow/scan_chains.tcl,$(VIEWS)/logs/scan_chains.log)
 	for mode in $(VIEWS_MODES); do cp constraints/$$mode.sdc $(VIEWS)/$(FLOW_TOP)_$$mode.sdc; done
 	cp $(VIEWS_BUILD)/$(FLOW_TOP).gds $(VIEWS)/$(FLOW_TOP).gds
 	tail -1 $(VIEWS)/logs/scan_chains.log
 	ls -l $(VIEWS) $(VIEWS)/scan
 
-# the pinout page, from the DEF of the final stage that exists
-PINOUT_DEF ?= $(firstword $(wildcard $(BUILD)/eco/patch.def $(FLOW)/eco.def) $(FLOW)/route.def)
+# the pinout page, from the DEF of the final stage that exists and the slot table of its revision
+PINOUT_DEF ?= $(firstword $(wildcard $(R12)/eco.def $(ECO)/patch.def $(FLOW)/eco.def) $(FLOW)/route.def)
+PINOUT_PADS ?= $(if $(filter $(R12)/%,$(PINOUT_DEF)),$(R12_PADS),flow/settings.tcl)
 
 pinout: $(PINOUT_DEF)
-	python3 scripts/pinout.py --def $(PINOUT_DEF) \
+	python3 scripts/pinout.py --def $(PINOUT_DEF) --settings $(PINOUT_PADS) \
 	  --bondpad-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef --output doc/pinout.rst
 
 .PHONY: views pinout
