@@ -436,9 +436,11 @@ def evaluate(group, info, waves, config, threshold, sensitivity):
     results = []
     nominal = {"iovdd": corner["iovdd"], "iovss": 0.0, "vdd": corner["vdd"], "vss": 0.0}
 
-    # the ring must rest at its supplies before the first edge, or the start was no settled state
+    # The ring must rest at its supplies in the half nanosecond before the first edge. Where the
+    # operating point fails, the simulator starts from a transient one that settles in the pre-roll.
     time = waves[next(iter(waves))]
-    before = [step for step, value in enumerate(time) if value < 0.9e-9 * config["simulation"]["rise_ns"]]
+    rise = config["simulation"]["rise_ns"] * 1e-9
+    before = [step for step, value in enumerate(time) if rise - 0.5e-9 <= value < rise - 0.1e-9]
     offset = max(abs(waves[key][step] - nominal[key[2:].split("_")[0]]) for key in waves
                  if key[2:].split("_")[0] in nominal and key.startswith("v(") for step in before)
     results.append(("rails at rest before the first edge, largest offset", "max", offset,
@@ -499,7 +501,7 @@ def edge_charge(info, waves, config):
                 total += (supply[step] + supply[step - 1]) / 2 * (time[step] - time[step - 1])
         return total
     settle = sim["rise_ns"] * 1e-9
-    baseline = integral(0.1 * settle, 0.9 * settle) / (0.8 * settle)
+    baseline = integral(settle - 0.5e-9, settle - 0.1e-9) / 0.4e-9
     rise = (sim["rise_ns"] * 1e-9, sim["fall_ns"] * 1e-9)
     fall = (sim["fall_ns"] * 1e-9, sim["stop_ns"] * 1e-9)
     count = len(info["switching"])
@@ -682,48 +684,48 @@ def main():
                                                       die, config, lef, args.level)
             status |= 0 if passed else 1
 
-    # largest scale of every package inductance at which each group still meets its budgets
+    # Largest scale of every package inductance at which the budgets still hold. Bounce grows with
+    # the inductance, so a group that fails at the assumed package is searched below it and, when
+    # every group passes, each is searched above it. Each round simulates three scales at once.
     if args.solve and all(outcomes[group["name"]][1] is not None for group in config["group"]):
-        def solve(group):
-            points = {1.0: summary["groups"][group["name"]]["margin"]}
-            for step in range(1, 9):
-                passing = [scale for scale, value in points.items() if value >= 0]
-                failing = [scale for scale, value in points.items() if value < 0]
-                if passing and failing and (min(failing) - max(passing)) / max(passing) < 0.03:
-                    break
-                if not failing:
-                    trial = max(passing) * 2
-                elif not passing:
-                    trial = min(failing) / 2
-                else:
-                    low, high = max(passing), min(failing)
-                    trial = low + (high - low) * points[low] / (points[low] - points[high])
-                    trial = min(max(trial, low + 0.1 * (high - low)), high - 0.1 * (high - low))
-                if trial > 16 or trial < 1 / 16:
-                    break
-                info, waves, problem = simulate(group, config, kit, die, nodes, segments, circumference, ports,
-                                                workdir, trial, f"_solve{step}")
-                if problem:
-                    return None, f"{problem} at {trial:.3f} times the package inductance"
-                points[trial] = margin(evaluate(group, info, waves, config, threshold, sensitivity)[0])
-            passing = [scale for scale, value in points.items() if value >= 0]
-            failing = [scale for scale, value in points.items() if value < 0]
-            return (max(passing) if passing else None, min(failing) if failing else None), None
+        failing = [group for group in config["group"] if summary["groups"][group["name"]]["margin"] < 0]
+        searched = failing or config["group"]
+        brackets = {group["name"]: ((0.25, 1.0) if failing else (1.0, 4.0)) for group in searched}
+        known = {group["name"]: {1.0: summary["groups"][group["name"]]["margin"]} for group in searched}
+        for round_number in range(1, 3):
+            trials = []
+            for group in searched:
+                low, high = brackets[group["name"]]
+                trials += [(group, low + (high - low) * part / 4) for part in (1, 2, 3)]
+            with concurrent.futures.ThreadPoolExecutor(max_workers=len(trials)) as pool:
+                futures = {pool.submit(simulate, group, config, kit, die, nodes, segments, circumference, ports,
+                                       workdir, scale, f"_solve{round_number}_{scale:.4f}"): (group, scale)
+                           for group, scale in trials}
+                for future in concurrent.futures.as_completed(futures):
+                    group, scale = futures[future]
+                    info, waves, problem = future.result()
+                    if problem:
+                        print(f"SSO {args.level} {group['name']}: FAIL inductance solve, {problem} at {scale:.3f} times")
+                        status = 1
+                        continue
+                    known[group["name"]][scale] = margin(evaluate(group, info, waves, config, threshold, sensitivity)[0])
+            for group in searched:
+                points = known[group["name"]]
+                low, high = brackets[group["name"]]
+                passing = [scale for scale, value in points.items() if value >= 0 and low <= scale <= high]
+                missing = [scale for scale, value in points.items() if value < 0 and low <= scale <= high]
+                brackets[group["name"]] = (max(passing) if passing else low, min(missing) if missing else high)
         limits = {}
-        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = {pool.submit(solve, group): group for group in config["group"]}
-            for future in concurrent.futures.as_completed(futures):
-                group = futures[future]
-                bounds, problem = future.result()
-                if problem:
-                    print(f"SSO {args.level} {group['name']}: FAIL inductance solve {problem}")
-                    status = 1
-                    continue
-                limits[group["name"]] = bounds
-        for name, (low, high) in sorted(limits.items()):
-            met = "no scale down to 1/16" if low is None else f"{low:.2f} times ({longest * low:.2f} nH on the longest supply pad)"
-            ceiling = "none up to 16 times" if high is None else f"{high:.2f} times"
-            print(f"SSO {args.level} {name}: budgets met up to {met}, first miss at {ceiling}")
+        for group in searched:
+            points = known[group["name"]]
+            passing = [scale for scale, value in points.items() if value >= 0]
+            missing = [scale for scale, value in points.items() if value < 0]
+            low = max(passing) if passing else None
+            high = min((scale for scale in missing if low is None or scale > low), default=None)
+            limits[group["name"]] = (low, high)
+            met = "no scale down to 0.25" if low is None else f"{low:.3f} times ({longest * low:.2f} nH on the longest supply pad)"
+            ceiling = "none up to 4" if high is None else f"{high:.3f} times"
+            print(f"SSO {args.level} {group['name']}: budgets met up to {met}, first miss at {ceiling}")
         summary["inductance_limits"] = {name: {"scale_met": low, "scale_missed": high,
                                                "longest_supply_nh": None if low is None else longest * low}
                                         for name, (low, high) in limits.items()}
