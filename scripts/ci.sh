@@ -22,6 +22,11 @@ scripts/ci_step.sh eco-src make eco-src
 scripts/ci_step.sh function-r11 signoff run signoff/g2d_chip_r11.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r11
 scripts/ci_step.sh eco-xcheck make eco-xcheck
 
+# revision 1.2: its sources, their bench, coverage and mutants, and the four-state check
+scripts/ci_step.sh r12-src make r12-src
+scripts/ci_step.sh function-r12 signoff run signoff/g2d_chip_r12.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r12
+scripts/ci_step.sh r12-xcheck make r12-xcheck
+
 passed=$(grep -c '^pass ' build/ci/summary)
 failed=$(grep -c '^fail ' build/ci/summary)
 listed=$(grep -c '^listed ' build/ci/summary)
