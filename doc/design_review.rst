@@ -28,6 +28,12 @@ requirements and the ECO plan, with the first ECO database. The review looked
 at mode changes, port timing and the test program. Those findings are E1 to
 E11. Shown by simulation or timing where the row says so, else by reading.
 
+The analysis of simultaneous switching in the pad ring and the first fix that
+it proposed were reviewed by a reviewer who had no part in them and received
+the requirements, the pad plan and the analysis plan, with the first
+simulation decks. The review reran decks and small circuits of its own. Those
+findings are P1 to P15.
+
 Severity is serious where the chip would give wrong results, hang or fail a
 target, moderate where it depends on the board or on use, and minor where a
 document or a figure was wrong. Bench checks are named by run and check as the
@@ -637,3 +643,151 @@ Revision 1.1 review
        a new pin with its flag lifted for the edit.
      - the ECO stage itself (run 15)
      - 15
+
+Revision 1.2 review
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - P1
+     - The first fix, PSRAM pads at 16 mA and panel pads at 4 mA on the pad
+       ring of revision 1.1, had not been simulated. Its east group left a
+       quiet PSRAM data pin at 0.667 V against the 0.6 V budget.
+     - serious
+     - Drive strength alone is not enough, so revision 1.2 also moves an I/O
+       ground pad to the middle of the east side (slot E11) in exchange for the
+       east core ground pad, as a derivative built by the release flow.
+     - ``make sso`` on the final DEF of ``g2d_chip-r12`` (run 16)
+     - none
+   * - P2
+     - The east decks did not start from a settled state. The operating point
+       failed and the transient start left the I/O ground 0.133 V high, with
+       about 1.5 A in the ground wires, because the resistors' substrate node
+       was tied to one ring node through 1 ohm.
+     - serious
+     - The substrate node goes to the board ground through 1 Mohm. The edges
+       follow a 2 ns pre-roll, and the check fails unless every rail node is
+       within 20 mV of its supply in the last 0.5 ns before the first edge.
+     - the rest item of ``make sso`` (run 16)
+     - none
+   * - P3
+     - Only neighbouring wires were coupled, and the input wires not at all.
+       Coupling every pair of a side raised the quiet-low pin from 0.688 to
+       0.832 V in the reviewer's deck, and ``jtag_tck`` picked up 0.26 to 0.31
+       V from the panel wires.
+     - serious
+     - Every pair of wires on a side is coupled, inputs included, and the
+       threshold shift counts the pad's own bounce and crosstalk.
+     - ``make sso`` (run 16)
+     - none
+   * - P4
+     - Only the east group had quiet pins. A forwarded clock that glitches
+       while its data change gives a false edge at the memory or the panel.
+     - serious
+     - ``psram_ck`` is a quiet low pin of the east group and ``panel_pclk`` a
+       quiet high pin of the south-west group, at the levels they hold while
+       their data change.
+     - ``make sso`` (run 16)
+     - none
+   * - P5
+     - The groups are simulated one at a time, but PSRAM write bursts and panel
+       scanout can switch on the same ``clk`` edge, and the south I/O pair
+       feeds both.
+     - serious
+     - Not fixed. A deck of both groups did not finish in the review's time,
+       and the analysis lists it as not modelled.
+     - none
+     - none
+   * - P6
+     - The static check could never fail: the charge per edge selected its
+       currents by a name that no vector had, so it was always zero.
+     - serious
+     - The charge is read from the IOVDD wires' currents, and the check fails
+       when no such current is in the waveforms.
+     - the static lines of ``make sso`` (run 16)
+     - none
+   * - P7
+     - The reported figures did not come from the committed script (the core
+       capacitance and the probes differed), and the clock of one group was
+       never reported although every input saw the same shift.
+     - moderate
+     - Every run is made from the committed script and settings, and every
+       clock is checked in every group.
+     - ``make sso`` (run 16)
+     - none
+   * - P8
+     - The jitter figure was the peak shift. Setup uncertainty covers period
+       jitter, which can reach the spread from the highest to the lowest shift.
+     - moderate
+     - The budget is applied to the spread. When in the bounce a ``clk`` edge
+       arrives is not used, so the figure is an upper bound for ``clk``.
+     - ``make sso`` (run 16)
+     - none
+   * - P9
+     - The trip point's direct current sensitivity misses the receiver's delay
+       change with the core supply: a 0.2 V step of VSS moved the delay by 31.5
+       ps where the sensitivity predicts 17.8 ps.
+     - moderate
+     - Not fixed. Listed as a limit of the analysis; a simulation of clock
+       edges through the pad at several offsets would replace it.
+     - none
+     - none
+   * - P10
+     - The board edge's slope used the fast corner's 3.6 V swing, and the board
+       requirements gave the clock the whole 0.2 ns of uncertainty with no edge
+       rate.
+     - moderate
+     - The slope uses the 3.0 V swing of the lowest I/O supply, and the
+       integration notes require 0.10 ns of source jitter and 0.31 ns edges on
+       ``clk``, ``host_sclk`` and ``jtag_tck``.
+     - none, a document and setting change
+     - not applicable
+   * - P11
+     - Input flips were judged against a fixed 0.66 V, which the local ground's
+       bounce alone can pass or hide.
+     - moderate
+     - The core-side output is judged against half of its own pad's local core
+       supply at every time step.
+     - ``make sso`` (run 16)
+     - none
+   * - P12
+     - The 4 mA panel pads have edges of about 14 ns at 10 pF at the slow
+       corner, and their delay rises to 8.6 to 8.7 ns.
+     - moderate
+     - Port timing and sign-off are run on revision 1.2: the panel budget
+       holds, and the 13 output pads at 4 mA carry the board load inside their
+       tables. The slow edges are stated in the integration notes.
+     - sign-off slack and ``make pad-timing-r12`` (run 16)
+     - none
+   * - P13
+     - The core is modelled as 440 pF and a constant current. The core pads'
+       wires and that capacitance ring near 165 to 200 MHz, and the core's own
+       switching current is not in the decks.
+     - moderate
+     - Not fixed. Listed as a limit of the analysis.
+     - none
+     - none
+   * - P14
+     - ``host_irq``, ``jtag_tdo`` and the other groups' drivers are in no deck,
+       and the receivers of the bidirectional pads are not checked for flips.
+     - moderate
+     - Not fixed. Listed as a limit of the analysis.
+     - none
+     - none
+   * - P15
+     - The rail stress between IOVDD and IOVSS has no budget, the check with a
+       supply pad left out passes on any failure, and each input was modelled
+       twice at its slot.
+     - minor
+     - Inputs are modelled once, held low. The rail stress and the dropped-pad
+       check are reported in the run record with their figures.
+     - none
+     - not applicable

@@ -70,77 +70,77 @@ bus bits, inside ``g2d_chip``.
      - reset, asynchronous, active low
    * - ``psram_ck``
      - out
-     - sg13g2_IOPadOut30mA
+     - sg13g2_IOPadOut16mA
      - N
      - 17
      - PSRAM clock, CLK/4, forwarded. Low in test mode.
    * - ``psram_ce_n``
      - out
-     - sg13g2_IOPadOut30mA
+     - sg13g2_IOPadOut16mA
      - N
      - 18
      - PSRAM chip enable, active low. High in test mode.
    * - ``psram_dq[0]`` to ``psram_dq[7]``
      - inout
-     - sg13g2_IOPadInOut30mA
+     - sg13g2_IOPadInOut16mA
      - E
      - 1 to 8
      - PSRAM data, low byte (``g_dq[i]``). Input only in test mode.
    * - ``psram_dqs[0]``
      - inout
-     - sg13g2_IOPadInOut30mA
+     - sg13g2_IOPadInOut16mA
      - E
      - 9
      - write mask for ``psram_dq[7:0]`` (``g_dqs[0]``). Ignored as an input.
        Not driven in test mode.
    * - ``psram_dqs[1]``
      - inout
-     - sg13g2_IOPadInOut30mA
+     - sg13g2_IOPadInOut16mA
      - E
      - 12
      - write mask for ``psram_dq[15:8]`` (``g_dqs[1]``). Ignored as an input.
        Not driven in test mode.
    * - ``psram_dq[8]`` to ``psram_dq[15]``
      - inout
-     - sg13g2_IOPadInOut30mA
+     - sg13g2_IOPadInOut16mA
      - E
      - 13 to 20
      - PSRAM data, high byte (``g_dq[i]``). Input only in test mode.
    * - ``panel_data[0]`` to ``panel_data[7]``
      - inout
-     - sg13g2_IOPadInOut16mA
+     - sg13g2_IOPadInOut4mA
      - S
      - 3 to 10
      - pixel bits 0 to 7 (``g_panel_data_low[i]``). Scan inputs 0 to 7 in test
        mode, with the output disabled.
    * - ``panel_data[8]`` to ``panel_data[15]``
      - out
-     - sg13g2_IOPadOut16mA
+     - sg13g2_IOPadOut4mA
      - S
      - 11 to 18
      - pixel bits 8 to 15 (``g_panel_data_high[i]``). Scan outputs 0 to 7 in
        test mode.
    * - ``panel_pclk``
      - out
-     - sg13g2_IOPadOut16mA
+     - sg13g2_IOPadOut4mA
      - W
      - 7
      - pixel clock, CLK/4, forwarded
    * - ``panel_hsync``
      - out
-     - sg13g2_IOPadOut16mA
+     - sg13g2_IOPadOut4mA
      - W
      - 8
      - horizontal sync, polarity set by PANEL_CTRL
    * - ``panel_vsync``
      - out
-     - sg13g2_IOPadOut16mA
+     - sg13g2_IOPadOut4mA
      - W
      - 9
      - vertical sync, polarity set by PANEL_CTRL
    * - ``panel_de``
      - out
-     - sg13g2_IOPadOut16mA
+     - sg13g2_IOPadOut4mA
      - W
      - 10
      - data enable, active high
@@ -184,10 +184,10 @@ bus bits, inside ``g2d_chip``.
      - Empty slots
    * - N
      - ``u_pad_vdd_n0`` (2), ``u_pad_vss_n0`` (10), ``u_pad_vdd_n1`` (13),
-       ``u_pad_iovdd_n0`` (19), ``u_pad_iovss_n0`` (20)
+       ``u_pad_iovdd_n0`` (19), ``u_pad_vss_n1`` (20)
      - 1, 14, 15, 16
    * - E
-     - ``u_pad_vdd_e0`` (10), ``u_pad_vss_e0`` (11)
+     - ``u_pad_vdd_e0`` (10), ``u_pad_iovss_e0`` (11)
      - none
    * - S
      - ``u_pad_vdd_s0`` (1), ``u_pad_vss_s0`` (2), ``u_pad_iovdd_s0`` (19),
@@ -199,7 +199,11 @@ bus bits, inside ``g2d_chip``.
      - 1 to 6
 
 The core supply pads are sg13g2_IOPadVdd and sg13g2_IOPadVss (1.2 V). The I/O
-supply pads are sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss (3.3 V). South slots 1
+supply pads are sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss (3.3 V). The tables
+give revision 1.2. Releases 1.0 and 1.1 had ``u_pad_vss_e0`` in east slot 11
+and ``u_pad_iovss_n0`` in north slot 20, 30 mA pads for the PSRAM pins and
+16 mA pads for the panel pins, as the design specification explains in its
+section I/O power integrity. South slots 1
 to 4 and west slots 1 to 4 face the keep-out at the core's south-west corner.
 
 Port timing

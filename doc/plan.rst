@@ -17,8 +17,9 @@ stage described in "RA8P1 2D drawing engine: performance counters and
 pipeline", sections 3 and 4. What is seen at the pins and registers is
 specified in the Veneer-G2D interface specification. This document covers the
 implementation, its floorplan and clocking, and the sizes and margins behind
-them. It describes revision 1.1, a functional ECO on the layout of release 1.0
-(section `Revisions`_).
+them. It describes revision 1.2, a derivative of revision 1.1, the functional
+ECO on the layout of release 1.0, with its own pad ring (section
+`Revisions`_).
 
 Design
 ======
@@ -583,6 +584,13 @@ Clocks
      - 30.072 ns
      - forwarded
 
+The setup uncertainty of 0.2 ns on every clock is divided as follows: 0.10 ns
+for the jitter of the board's clock source, 0.05 ns for the shift of the input
+pad's threshold while the pad ring switches (section `I/O power integrity`_)
+and 0.05 ns for supply noise on the clock tree. The hold uncertainty of 50 ps
+covers the tree's own noise only, because a threshold shift moves the launching
+and the capturing edge of a hold check together.
+
 No logic runs on a divided clock. PSRAM and panel logic runs on ``clk`` with
 phase enables, and the forwarded clocks come from flip-flops placed beside
 their pads. Each unit has its own clock gate (``g2d_clock_gate`` on
@@ -768,9 +776,11 @@ side is full, and its drivers take I/O supply through the ring from the north
 and south I/O pairs, which sit at those sides' east ends. The south side's core
 VDD and VSS pads sit in front of the keep-out, where the TopMetal mesh crosses
 it. The west side's supply pads are spread along its northern part, and its
-empty slots face the keep-out. Simultaneous switching on the east side has not
-been analysed. From revision 1.1 on, its drivers are held off in test mode, so
-they switch only in functional operation and MBIST.
+empty slots face the keep-out. From revision 1.1 on, the east side's drivers
+are held off in test mode, so they switch only in functional operation and
+MBIST. Revision 1.2 exchanges the east core ground pad and the north I/O
+ground pad (slots E11 and N20), because the east side's switching otherwise
+bounces the I/O ground beyond its budget (section `I/O power integrity`_).
 
 Core
 ----
@@ -1007,6 +1017,166 @@ the PSRAM protocol. After a scan session the MBIST procedure therefore starts
 with an ``rst_n`` pulse, which leaves the PSRAM sequencer idle (CE_N high, CK
 low, DQ released) and the host interface idle (integration notes, section
 MBIST).
+
+I/O power integrity
+===================
+
+The signal pads draw their output current from one I/O ring, the ``iovdd`` and
+``iovss`` rails that every pad, filler and corner cell carries round the die
+(integration notes, section Pads and I/O supplies). The I/O supply pads feed
+the ring from the board through their bond wires and package leads, so a group
+of drivers that switches on one edge bounces the ring by the inductance of
+those wires. The bounce reaches the board as noise on quiet pins and shifts the
+switching threshold of the input pads. ``make sso`` simulates it in the circuit
+simulator for each switching group and checks the budgets below. It also
+computes the average I/O supply current of the bench's workload.
+
+Circuit model
+-------------
+
+Each group is one transient simulation of the whole ring, built by
+``scripts/sso.py`` from the final DEF of a level and the kit's views, with the
+settings in ``sso/ring.toml``:
+
+* The kit's SPICE netlists of the I/O cells and its device models, included by
+  path when the simulation runs, at the corner that draws the most current.
+* The four rails of the ring as resistors between neighbouring pads. Each
+  cell's resistance comes from the strips of the rail that cross it in the
+  kit's LEF and the sheet resistance of their layers in the technology LEF,
+  with all layers of a rail in parallel. A corner cell counts as an L of the
+  filler's cross-section at the rail's depth.
+* Every supply pad cell at its slot, with its clamps, and a bond wire and lead
+  to an ideal board supply. Board decoupling at the leads is assumed.
+* The core behind the core supply pads, joined to them by 0.05 ohm straps: its
+  capacitance between VDD and VSS, taken as 440 pF, which is the total net
+  capacitance of the routed core (443 pF in the typical parasitics of
+  run 15), and its average current of 70 mA. The core's switching current is
+  not modelled.
+* The group's drivers, each with its bond wire and lead and the 10 pF board
+  load. The drivers' core-side inputs rise at 1 ns and fall at 16 ns, with
+  output enables on, so both directions are simulated.
+* Every input pad of the ring at its slot, held low by a 33 ohm board driver
+  through its own bond wire. A held-high input sits about 3 V above the pad's
+  threshold, which no bounce approaches.
+* Mutual inductance between every two wires of a side, signal and supply.
+
+On-die capacitance between the I/O rails other than the pad cells' own
+devices is not modelled, which adds to the bounce. The ring's inductance is
+left out, as it is small against the wires'.
+
+The corner is the fast one (fast n and p, VDD 1.32 V, IOVDD 3.6 V, -40 C),
+which has the fastest edges and the largest driver currents. The slow corner
+is not simulated. The kit's own notes report that its I/O cells do not
+simulate at elevated temperature, and at 25 C one driver had not finished in
+ten minutes. The simulator runs with a minimum conductance of 1e-7 S on every
+junction, because with 1e-8 S or less the run stopped at a quiet instant near
+the gate diode of the N clamp. On one driver the bounce was the same with 1e-8
+and 1e-7 S to within 0.3%.
+
+Package assumption
+------------------
+
+The requirements give no package. The analysis assumes an 80-lead QFN with a
+10 mm body and 0.4 mm lead pitch, whose 20 leads on a side are bonded in slot
+order, with 25 um gold wire. Chip integration must confirm it, or give the real
+package's figures. The wires run from the bond pads to the lead tips, assumed
+4.3 mm from the package centre, and their length includes 15% for the loop.
+Their self inductance is that of a straight round wire, 0.2 l (ln(2l/r) - 0.75)
+nH for l in mm, and the mutual inductance of two neighbours is
+0.2 l (ln(2l/d) - 1 + d/l) nH, with d the mean of the die and lead pitch. Each
+lead and its board via add 0.6 nH and 0.02 ohm.
+
+.. list-table:: Bond wires of the supply pads (run 16)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Shortest
+     - Longest
+   * - wire length (mm)
+     - 3.67
+     - 4.99
+   * - wire and lead inductance (nH)
+     - 4.73
+     - 6.52
+   * - wire and lead resistance (ohm)
+     - 0.202
+     - 0.268
+   * - coupling factor of neighbours
+     - 0.14 (five slots apart)
+     - 0.42 (neighbours)
+
+Budgets
+-------
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Figure
+     - Budget
+     - Derivation
+   * - quiet pin held low, at the board
+     - 0.6 V or less
+     - 3.3 V LVCMOS input low level of 0.8 V at the receiver, with 0.2 V left
+       for the board
+   * - quiet pin held high, at the board
+     - 2.2 V or more
+     - 3.3 V LVCMOS input high level of 2.0 V, with 0.2 V left for the board
+   * - core-side output of every input pad held low
+     - stays below half its local core supply
+     - an input that crosses it flips
+   * - ring at rest before the first edge
+     - within 20 mV of its supplies
+     - else the simulation did not start from a settled state
+   * - spread of the threshold shift of ``clk``, ``host_sclk`` and
+       ``jtag_tck``, as time
+     - 50 ps or less
+     - the share of the 0.2 ns setup uncertainty given to the pad ring
+       (section `Clocks`_), at the 0.31 ns (20 to 80%) board edge of the
+       constraints over the 3.0 V swing of the lowest I/O supply, 5.8 V/ns
+   * - current in the ring's I/O rail
+     - the metal's direct current limit
+     - the technology LEF's limits per um of width, summed over the rail's
+       strips
+
+The kit's input pad switches at 0.61 V at the fast corner, below the 0.8 V
+input low level of 3.3 V LVCMOS, because its first inverter runs from the core
+supply. The input threshold therefore follows the ring's VDD and VSS rails,
+not its I/O rails. The shift is the pad's threshold seen from the board, from
+its sensitivity to each of its four rails (a direct current sweep of the input
+pad in the same run) times the simulated rail bounce at its slot, less the
+pad's own bounce and crosstalk. Its spread from highest to lowest is converted
+to time at the board edge, because two edges of a clock can meet the shift at
+its two extremes, and the period between them changes by the whole spread.
+
+Groups
+------
+
+.. list-table:: Switching groups
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Group
+     - Drivers
+     - Quiet pins
+   * - east
+     - ``psram_dq[15:0]``, ``psram_dqs[1:0]``, as in a write burst
+     - ``psram_dq[7]`` and ``psram_ck`` held low, ``psram_dq[8]`` held high
+   * - north
+     - ``psram_ck``, ``psram_ce_n``, ``host_io[3:0]``
+     - none
+   * - south_west
+     - ``panel_data[15:0]``, ``panel_hsync``, ``panel_vsync``,
+       ``panel_de``
+     - ``panel_pclk`` held high
+
+Every group is checked against every budget. The data quiet pins sit at the
+middle of the east side, between the strobes, where the ring is farthest from
+the I/O supply pads of release 1.0. The forwarded clocks are quiet while their
+data change: the PSRAM data change one ``clk`` before a CK edge and the panel
+outputs one ``clk`` after a rising PCLK edge, so a glitch on either clock would
+be a false edge at the memory or the panel.
 
 Sizes and margins
 =================
@@ -1652,3 +1822,37 @@ The port budgets of section `Port budgets`_ are estimates made for release
 ``psram_ck``, ``psram_ce_n`` and every output enable, but not on the DQ and DQS
 data, so the mismatch that those budgets count has changed. The cells, timing
 and sign-off of the patched layout are given in the run record Run 15.
+
+Revision 1.2 is a derivative of revision 1.1 with its own pad ring, made
+because the analysis of section `I/O power integrity`_ found the pad ring of
+revisions 1.0 and 1.1 beyond its budgets. The release flow builds it from
+synthesis on, from the sources of revision 1.1 with the changes below, in its
+own build folder, so releases 1.0 and 1.1 still build as they were.
+
+.. list-table:: Changes in revision 1.2
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision 1.1
+     - Revision 1.2
+   * - east slot 11, north slot 20
+     - ``u_pad_vss_e0`` (core ground), ``u_pad_iovss_n0`` (I/O ground)
+     - ``u_pad_iovss_e0`` (I/O ground), ``u_pad_vss_n1`` (core ground)
+   * - ``psram_dq``, ``psram_dqs``, ``psram_ck``, ``psram_ce_n``
+     - 30 mA pads
+     - 16 mA pads
+   * - ``panel_data``, ``panel_pclk``, ``panel_hsync``, ``panel_vsync``,
+       ``panel_de``
+     - 16 mA pads
+     - 4 mA pads
+   * - placement of the ``psram_ck`` and ``psram_ce_n`` flops
+     - in the strip in front of the pad, placed by the ECO of revision 1.1
+     - flop and test-mode gate in the strip in front of the pad
+       (``strip_through_gates`` in the derivative's settings)
+
+The identification codes stay at 0x7D2D0001, because the logic is that of
+revision 1.1, so software and the tester cannot tell revisions 1.1 and 1.2
+apart. The pad counts, the sides of every signal and the die, core and pad
+slots are those of release 1.0. The cells, timing, sign-off and the figures of
+the pad ring are given in the run record Run 16.

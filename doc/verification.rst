@@ -796,6 +796,55 @@ functional mode by sign-off's equivalence check, so with
 in two steps. The test-mode gates of the final netlist are covered by
 ``make eco-scan-sim`` (simulation) and not by a proof.
 
+Revision 1.2
+============
+
+Revision 1.2 is verified on a copy of the sources of revision 1.1 (``make
+r12-src``) with the two supply pads renamed by their new sides and the pad
+drives of ``eco/r12_drives``. Its bench, model and test cases are those of
+revision 1.1, with the same twelve runs. The sign-off configuration
+``g2d_chip-r12`` runs the bench, coverage, mutants and gate-level simulation
+on that copy. The pad wrappers changed, so the sign-off's draw of mutants
+shifted by one slot and now holds a fifth survivor, ``cfg_addr >= 8'h40``
+stuck at 1 in the memory port's ``panel_write``. It opens the port's clock
+gate only while the port is idle, which reloads its flops with their own
+values, so no behaviour that the specification defines changes. A search of
+all five survivors with extra scenarios (resets across READ transfers, the
+panel disabled mid-frame, MBIST started while drawing) found no difference at
+any pin. The score of 25 of 30 is a listed miss.
+
+.. list-table:: Checks of revision 1.2
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Target
+     - Check
+     - Seen to fail on
+   * - ``make r12-scan-sim``, ``r12-mbist-sim``, ``r12-xcheck``,
+       ``r12-check-floorplan``, ``r12-check-chains``, ``r12-cells``,
+       ``r12-equivalence``
+     - the checks of release 1.0 and revision 1.1 on the derivative's own
+       netlist, layout and RTL, the floorplan check against its slot table
+     - as the checks they repeat
+   * - ``make pad-timing-r12``
+     - every signal port at 10 pF against its budget, on the sign-off
+       parasitics of ``g2d_chip-r12``, at the slow and fast corners
+     - the first layout of the derivative (ten PSRAM read inputs, up to
+       -0.053 ns)
+   * - ``make io-activity``
+     - the workload run with a monitor bound into the chip, counting each
+       output pad's driven transitions and enable edges
+     - a pin that the chip does not have, a pin left out, a missing monitor
+       line, all counts zero, a failed run
+   * - ``make sso``, ``make sso-g2d_chip``, ``sso-r11``, ``sso-r12``
+     - simultaneous switching of the pad ring against the budgets of the
+       specification, section I/O power integrity, and the I/O supply's
+       average current of the workload run
+     - the pad ring of revision 1.1 (budgets missed), an unsettled start
+       (0.051 V before the first edge), a kit file that is missing, a supply
+       pad that the ring does not hold, and a simulation that did not finish
+       in its time
+
 Not run yet
 ===========
 

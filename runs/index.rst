@@ -169,3 +169,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,185 (47 added by the ECO)
      - 921,575
+   * - 16 (pad ring switching analysis; revision 1.2, a derivative with its own pad ring, signed off in the working build)
+     - 9dfa5f5 to the release 1.2 commit
+     - sign-off of ``g2d_chip-r12``, all modes
+     - +0.103 (revision 1.2, a PSRAM data output)
+     - 0
+     - +0.111 (fast)
+     - 0
+     - 0
+     - 48,864
+     - 917,756
