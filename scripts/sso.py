@@ -601,9 +601,15 @@ def main():
     parser.add_argument("--drop-pad", action="append", default=[], help="leave a supply pad out of the ring")
     parser.add_argument("--swap", help="file of pad instances and the masters that replace theirs")
     parser.add_argument("--activity", help="pin activity of a bench run, for the average I/O supply current")
+    parser.add_argument("--groups", nargs="+", help="simulate only these switching groups")
     args = parser.parse_args()
 
     config = tomllib.loads(Path(args.config).read_text())
+    if args.groups:
+        unknown = set(args.groups) - {group["name"] for group in config["group"]}
+        if unknown:
+            fail(f"no switching group {' '.join(sorted(unknown))} in {args.config}")
+        config["group"] = [group for group in config["group"] if group["name"] in args.groups]
     kit = kit_paths()
     workdir = Path(args.work).resolve()
     if workdir.exists():
