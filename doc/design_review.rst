@@ -665,7 +665,9 @@ Revision 1.2 review
      - Drive strength alone is not enough, so revision 1.2 also moves an I/O
        ground pad to the middle of the east side (slot E11) in exchange for the
        east core ground pad, as a derivative built by the release flow.
-     - ``make sso`` on the final DEF of ``g2d_chip-r12`` (run 16)
+     - ``make sso`` on the final DEF of ``g2d_chip-r12`` (run 16), whose east
+       group did not finish in the check's time; its rising edge was
+       simulated apart from the check
      - none
    * - P2
      - The east decks did not start from a settled state. The operating point

@@ -1178,6 +1178,115 @@ data change: the PSRAM data change one ``clk`` before a CK edge and the panel
 outputs one ``clk`` after a rising PCLK edge, so a glitch on either clock would
 be a false edge at the memory or the panel.
 
+Results
+-------
+
+.. list-table:: Simultaneous switching at the assumed package (run 16)
+   :header-rows: 1
+   :widths: 14 38 16 16 16
+
+   * - Group
+     - Figure
+     - Releases 1.0 and 1.1
+     - Revision 1.2
+     - Budget
+   * - east
+     - quiet ``psram_dq[7]``, low
+     - 1.174 V
+     - no result
+     - 0.6 V
+   * - east
+     - quiet ``psram_ck``, low
+     - 0.956 V
+     - no result
+     - 0.6 V
+   * - east
+     - quiet ``psram_dq[8]``, high
+     - 2.467 V
+     - no result
+     - 2.2 V
+   * - east
+     - threshold shift of the clocks
+     - 34.5 to 35.1 ps
+     - no result
+     - 50 ps
+   * - north
+     - threshold shift, ``clk``, ``jtag_tck``
+     - 35.2, 27.9 ps
+     - 39.3, 27.0 ps
+     - 50 ps
+   * - north
+     - threshold shift, ``host_sclk``
+     - 64.1 ps
+     - 67.7 ps
+     - 50 ps
+   * - south_west
+     - quiet ``panel_pclk``, high
+     - 3.016 V
+     - 3.507 V
+     - 2.2 V
+   * - south_west
+     - threshold shift of the clocks
+     - 56.2 to 71.8 ps
+     - 36.6 to 43.6 ps
+     - 50 ps
+   * - every group
+     - inputs held low, margin to half the local core supply
+     - 0.62 V or more
+     - 0.63 V or more (north, south-west)
+     - above 0
+   * - every group
+     - ring at rest before the first edge
+     - 4 mV or less
+     - 3 mV (north, south-west)
+     - 20 mV
+
+The east group's quiet pins follow the I/O ground of the east side, which in
+releases 1.0 and 1.1 reaches the board only through the I/O ground pads at the
+ends of its segment, behind the longest wires of the package (6.2 to 6.5 nH in
+the corner slots). The clocks' threshold shift is mostly the bounce of the
+ring's core rails, which the kit's supply pads couple to the I/O rails, and
+the crosstalk of neighbouring wires. ``host_sclk`` sits two to five slots from
+the four ``host_io`` drivers.
+
+The fixes were taken in the order that the requirements give. Drive strength
+came first: with the PSRAM pads at 16 mA and the panel pads at 4 mA on the pad
+ring of revision 1.1, the south-west group's clock shift fell from 66 to 32 ps
+in the first model, but a quiet PSRAM pin still reached 0.667 V, and the final
+model couples more wires (run record Run 16). Lower PSRAM drive is not
+possible, because 4 mA pads add about 4 ns at 10 pF against 0.1 to 0.5 ns of
+PSRAM port slack, and ``host_io`` keeps 16 mA for the same reason (2.4 ns of
+slack against about 4.4 ns more). The supply pads came second: the north I/O
+ground pad moves to east slot 11, beside the middle of the PSRAM drivers and
+on a short wire (4.73 nH), and the east core ground pad takes its north slot.
+Every side keeps a core supply pad, and the counts stay at five VDD, five VSS,
+three IOVDD and three IOVSS. Revision 1.2 carries both fixes.
+
+Revision 1.2 meets every budget of the south-west group and every budget of
+the north group but one: the threshold shift of ``host_sclk`` stays at
+67.7 ps against 50 ps, from the crosstalk of the ``host_io`` wires and the
+bounce of the ring's core rails. Neither fix of the requirements' pad plan
+reaches it, and both are in. The simulation of revision 1.2's east group did
+not finish within the check's 5,400 s, so the check fails on it without a
+figure. Its rising edge alone was simulated apart from the check for the
+figures in the table (run record Run 16).
+
+The average I/O supply current of the bench's workload run (282 us, blend and
+scanout) is 7.08 mA in the pad ring of revision 1.1 (``make sso-r11``), 2.24 to 2.53 mA on each IOVDD pad. Revision 1.2 has no figure of its own, because the check needs the charge of every group and its east group did not finish. Each switching driver draws 39 to 40 pC from the I/O
+supply on a rising edge at the fast corner. The kit gives no current rating
+for its I/O supply pads. The ring's rails carry the current with a drop under
+1 mV, far inside their metal's direct current limit of about 1 A.
+
+The largest package inductance that still meets the budgets was solved for
+the north group of revision 1.2, the one group that finished and missed, by
+scaling every wire and lead inductance of the package together and
+simulating three scales a round: its budgets hold up to 0.766 times the
+assumed package (4.99 nH on the longest supply wire, against 6.52 nH) and the
+first miss is at 0.812 times (run 16, ``scripts/sso.py --groups north
+--solve``). The south-west group meets its budgets at the assumed package. The
+east group was not solved, because its simulation did not finish.
+
+
 Sizes and margins
 =================
 
