@@ -855,6 +855,13 @@ Not run yet
   found no marker. It was not seen to fail on a bad input, and it was not run
   on the GDS of runs 10 and 11.
 
+The chip bench's frame check is forked with ``join_none`` inside the script
+loop and reads its argument after the loop has read the next script word. The
+bench runs in Verilator, which copies the argument at the fork, so it checks
+the right frame there. In the four-state simulator the workload run fails with
+``frame 12 missing``, so ``make io-activity`` runs the bench in Verilator as
+sign-off does.
+
 These cases have no check yet:
 
 * RGB565 and ARGB8888 pixels blended into one framebuffer word (the
