@@ -6,16 +6,22 @@ primitives with half-plane limiters, textures and blends them at one pixel per c
 renders into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to a panel.
 It is one flat chip, `g2d_chip`: a ring of 70 pads, nine SRAM macros and the core `g2d_core`.
 
-The current revision is 1.1, a functional ECO on the layout database of release 1.0. In test mode
-it holds the host and PSRAM data pads as inputs, `psram_ce_n` high and `psram_ck` low, so that a
-tester may drive those pins in capture, and it reads IDCODE and CHIP_ID 0x7D2D0001. Its RTL and
-testbench changes are the patches in `eco/`, which the build applies to a copy of the sources, so
-`rtl/` and `tb/` are still those of release 1.0.
+The current revision is 1.2, a derivative of revision 1.1 with its own pad ring: the east side's
+core ground pad and the north side's I/O ground pad change slots, the PSRAM pads drop from 30 to
+16 mA and the panel pads from 16 to 4 mA, and the release flow builds it from synthesis on. It
+follows an analysis of simultaneous switching in the pad ring (`make sso`), which found the ring
+of releases 1.0 and 1.1 beyond its budgets. Revision 1.2 meets most of them but not all (section
+Release 1.2). Revision 1.1 is a functional ECO on the layout database of release 1.0. In test
+mode it holds the host and PSRAM data pads as inputs, `psram_ce_n` high and `psram_ck` low, so
+that a tester may drive those pins in capture, and it reads IDCODE and CHIP_ID 0x7D2D0001, as
+does revision 1.2. Their RTL and testbench changes are the patches in `eco/`, which the build
+applies to copies of the sources, so `rtl/` and `tb/` are still those of release 1.0.
 
 ![Floorplan of the routed chip after its ECO: nine SRAM macros with their halos, the 300 um keep-out at the south-west corner of the core, and the pad ring inside the seal ring](doc/layout.png)
 
-The picture is the chip of run 13 after its ECO stage, written by `make readme-picture
-PICTURE_STAGE=eco` (flow/picture.tcl) with the wires and upper metal layers hidden. The macros
+The picture is revision 1.2 after its ECO stage (run 16), written by `make readme-picture
+PICTURE_STAGE=eco` with the derivative's folder and settings (`FLOW=build/r12`, its RTL files and
+`FLOW_PADS=flow/pads_r12.tcl`; flow/picture.tcl) with the wires and upper metal layers hidden. The macros
 are the blue blocks in hatched halos, the dark square at the core's lower left is the keep-out,
 and the pads line the four sides.
 
@@ -25,8 +31,9 @@ closing sign-off of release 1.0 (run 13, `make signoff SIGNOFF_ARGS=--record` on
 commit 1fba250) gave SIGNOFF OPEN: 27 checks passed, DRC, LVS and timing in every mode and corner
 among them, and the only open items are the pads' capacitance at the 10 pF board load in each of
 the four modes and three corners. Run 15 signed off both levels again on a clean clone (section
-Release 1.1), with the same result for each. The twelve items of each level stand in
-`signoff/pending` with their figure and cause.
+Release 1.1), with the same result for each. Run 16 signed off revision 1.2 in the working build
+with SIGNOFF OPEN, its twelve capacitance items and its mutant score open (section Release 1.2).
+The items of each level stand in `signoff/pending` with their figure and cause.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
 (372.00, 370.44), and the pad ring 20 slots of 90 um on each side (specification, section RTL
@@ -151,6 +158,54 @@ What is open at release 1.1:
 
 The release 1.0 item "outputs during scan" is closed by revision 1.1.
 
+## Release 1.2
+
+Release 1.2 is commit f0378c0; later commits change only this README. Its figures come from run
+16, made in the working build: the whole sign-off of `g2d_chip-r12` with `--record`, its own
+checks, its port timing, and the pad ring's switching analysis on the final DEF of every level. `make signoff` was not run whole on a clean clone for this
+release, so releases 1.0 and 1.1 were not signed off again. Their layouts were rebuilt in the
+working build after the flow changes of revision 1.2, and release 1.0's final DEF came out byte
+for byte as before (sha256 ff04c8bb...), as did revision 1.1's (d8d0f92f...).
+
+- `g2d_chip-r12` (revision 1.2, `signoff/g2d_chip_r12.toml`): SIGNOFF OPEN, 27 checks passed,
+  open only the twelve listed capacitance items and the listed mutant score;
+- the switching analysis (`make sso-g2d_chip`, `sso-r11`, `sso-r12`): fails on every level, a
+  listed miss of each. On the ring of releases 1.0 and 1.1 a quiet PSRAM pin reaches 1.174 V and
+  `psram_ck` 0.956 V against 0.6 V, and the clocks' threshold shift reaches 56 to 72 ps against
+  50 ps. Revision 1.2 meets the south-west group's budgets and misses `host_sclk` in the north
+  group; its east group did not finish.
+
+The package is an assumption for chip integration to confirm: an 80-lead QFN with a 10 mm body
+and 0.4 mm pitch, bonded in slot order with 25 um gold wire, giving 4.7 to 6.5 nH and 0.20 to
+0.27 ohm per wire and lead, with a coupling factor of about 0.4 between neighbours
+(specification, section I/O power integrity).
+
+| Figure | Revision 1.2 (run 16) |
+|---|---|
+| Layout | 39,222 synthesized cells, 45,491 placed (+0.2% against the planned 45,400), 53.7% utilization, 48,864 after routing and the ECO stage (which added 1 cell and resized 1); no router marker or antenna |
+| Timing, every mode and corner | worst setup +0.103 ns (a PSRAM data output against `psram_ck`, slow), worst hold +0.111 ns; 84 of 84 slack items pass |
+| Port timing at 10 pF | every port meets its budget at both corners: PSRAM data out +0.104 ns, DQS +0.246, CE_N +1.110, data in +1.620; host +2.409; panel +7.564 with the 4 mA pads at 9.1 to 9.5 ns; JTAG +21.477 |
+| IR drop, power | 0.90% on VDD (10.8 mV) and 0.38% on VSS (4.5 mV) at 75.2 mW, against 1.6% |
+| Scan and MBIST on the final netlist | 8 chains of 1,022 to 1,026 flops flushed, the test-mode pins checked in 11,300 cycles; MBIST status 0x802 after 10,535 cycles |
+| Equivalence | the placed netlist equal to the RTL of revision 1.2; sign-off's equiv check proves the final netlist equal to its synthesis |
+| Coverage, mutants | coverage passes; 25 of 30 mutants caught, a listed miss (below) |
+| Simultaneous switching, east group | no result: the simulation of both edges did not finish in the check's 5,400 s, so the check fails on it; in a second run of the same deck the operating point alone took about 27 minutes |
+| Simultaneous switching, north group | threshold shift of `clk` 39.3 ps and of `jtag_tck` 27.0 ps; `host_sclk` 67.7 ps against 50 ps (release 1.1: 64.1 ps) |
+| Simultaneous switching, south-west group | every budget met: `panel_pclk` quiet at 3.51 V, threshold shifts 36.6 to 43.6 ps (release 1.1: 56.2 to 71.8 ps) |
+| I/O supply, workload | not computed for revision 1.2, since the east group did not finish; 7.08 mA on the ring of revision 1.1, 2.24 to 2.53 mA per IOVDD pad, 0.92 mV of ring drop (`make sso-r11`) |
+| Largest package inductance that meets the budgets | north group: 0.766 times the assumed package (4.99 nH on the longest supply wire, against 6.52 nH), first miss at 0.812 times; east group not solved |
+
+What is open at release 1.2:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Switching budgets of the pad ring (`make sso`, `sso-r12`) | `host_sclk` threshold shift 67.7 ps against 50 ps; the east group's simulation did not finish in 5,400 s, so the check fails on it without a figure | the host data wires two to five slots from `host_sclk` couple into it through the assumed package; drive strength and the exchanged ground pad are the fixes that the requirements' pad plan allows, and both are in |
+| Pads' capacitance, 12 sign-off items | 31 pad pins at 10.21 to 10.29 pF against the 10 pF end of their tables | as in release 1.0; the 13 output pads at 4 mA carry exactly 10 pF and stay inside |
+| Mutant score | 25 of 30 (83.3%, at least 85%) | the draw moved by one slot with the new pad wrappers; its fifth survivor only opens the memory port's clock gate while the port is idle, and no test at the pins can see it |
+| Parts of the switching analysis not modelled | PSRAM writes and panel scanout on one edge, the core's switching current, the slow and typical corners, the receiver's dynamic delay change | design review P5, P9, P13 and P14 |
+| Identification codes | 0x7D2D0001, as revision 1.1 | the derivative keeps the logic of revision 1.1 |
+| Items of releases 1.0 and 1.1 | as listed there | not changed by revision 1.2 |
+
 ## Building and checking
 
 The test command, which CI runs at every landing through `.ci/run`:
@@ -161,10 +216,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 placement and scan stitching, the equivalence proof of the placed netlist against the RTL, the
 early sign-off run on the placed DEF, and the project's own checks (`check-floorplan`, the
 placed-cell count, `check-chains`, `scan-sim`, `mbist-sim`, `bench-macros`, `xcheck`). For
-revision 1.1 it builds the patched sources (`make eco-src`) and runs the lock, design, bench,
-coverage and mutant checks of `g2d_chip-r11` and `make eco-xcheck`. A failing own check passes
-only when `signoff/pending` lists its key with its figure. It took 8 minutes 4 seconds on
-commit 9e08a9c from a clean clone with an empty HOME.
+revisions 1.1 and 1.2 it builds their sources (`make eco-src`, `make r12-src`) and runs the
+lock, design, bench, coverage and mutant checks of `g2d_chip-r11` and `g2d_chip-r12` and their
+four-state checks. A failing own check passes only when `signoff/pending` lists its key with its
+figure. On commit b892a7e, from a clean clone with an empty HOME, its 17 steps passed in 12
+minutes 6 seconds, while simulations of the pad ring ran beside it.
 
 `make signoff` rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
 on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
@@ -173,12 +229,21 @@ functional ECO of revision 1.1 (`make eco`: patched sources, their synthesis, th
 `scripts/functional_eco.py` and `flow/patch.tcl` on the release database) and its GDS, runs the
 whole sign-off of `g2d_chip-r11` and the revision's own checks (`eco-scan-sim`, `eco-mbist-sim`,
 `eco-xcheck`, `eco-equivalence-synth`, `eco-functional`, and `eco-equivalence`, a listed miss).
-`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. After it, `make pad-timing`
+It then builds revision 1.2 with the release flow (`make r12`: its sources, synthesis, layout in
+`build/r12` and GDS), runs the whole sign-off of `g2d_chip-r12` and its own checks
+(`r12-scan-sim`, `r12-mbist-sim`, `r12-xcheck`, `r12-check-floorplan`, `r12-check-chains`,
+`r12-cells`, `r12-equivalence`, `pad-timing-r12`), and last the pad ring's switching analysis
+on the final DEF of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, each about 45 minutes).
+`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `make sso` runs the switching
+analysis of the last release with the I/O supply current of the bench's workload (`make
+io-activity`) and solves for the largest package inductance that meets the budgets, which takes
+two to three hours. After it, `make pad-timing`
 reports the pads' output timing at the board load on the sign-off parasitics, and `make
 antenna-strict` runs the stricter antenna check on the GDS (about half an hour on one core).
 
-`make views` writes the hand-off views of the database after the functional ECO of revision 1.1
-(`VIEWS_BUILD=build/flow VIEWS_STAGE=eco` gives those of release 1.0):
+`make views` writes the hand-off views of revision 1.2's final database (`VIEWS_BUILD=build/eco
+VIEWS_STAGE=patch` gives those of revision 1.1, `VIEWS_BUILD=build/flow VIEWS_STAGE=eco` those of
+release 1.0). Run 16 wrote them for revision 1.2:
 
 | View | Path |
 |---|---|
@@ -190,10 +255,11 @@ antenna-strict` runs the stricter antenna check on the GDS (about half an hour o
 | constraints per mode | `build/views/g2d_chip_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_mbist.sdc` |
 | scan chains traced from the database, flush pattern | `build/views/scan/` (`chains.txt`, `chain0.txt` to `chain7.txt`, `flush.txt`, `flush_vectors.txt`) |
 
-`make pinout` writes the pinout page (doc/pinout.rst) from the DEF after the functional ECO.
+`make pinout` writes the pinout page (doc/pinout.rst) from the final DEF of revision 1.2.
 
 Other targets: `make synth floorplan pdn place stitch cts route eco gds` (stages, each redone when
-the content of its inputs changes), `make eco-src eco eco-gds` (the stages of revision 1.1), `make bench` (the testbench runs as sign-off builds them),
+the content of its inputs changes), `make eco-src eco eco-gds` (the stages of revision 1.1), `make r12-src r12 r12-gds` (those of
+revision 1.2), `make bench` (the testbench runs as sign-off builds them),
 `make cases` (regenerates the test inputs from their generators and compares), `make model` (the
 protocol models, outside CI), `make equivalence`. Results go to `build/`.
 
@@ -201,15 +267,15 @@ protocol models, outside CI), `make equivalence`. Results go to `build/`.
 
 The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS
 counts as signed off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, KLayout,
-Verilator and Python 3. The synthesis, layout, simulation and equivalence tools and their
+Verilator, the circuit simulator ngspice (45 or later, for `make sso`) and Python 3. The synthesis, layout, simulation and equivalence tools and their
 versions are described in tools/README.rst. The protocol models need the `rumur` package.
 
 ## Documents
 
 - doc/plan.rst: the specification, with floorplan, clocking, sizes and margins
 - doc/interface.rst: ports, protocol, packets, registers and the outcome of colliding requests
-- doc/design_review.rst: the review tables, revision 1.1 among them
+- doc/design_review.rst: the review tables, revisions 1.1 and 1.2 among them
 - doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
 - doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
-- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1
+- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2
