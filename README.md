@@ -160,7 +160,7 @@ The release 1.0 item "outputs during scan" is closed by revision 1.1.
 
 ## Release 1.2
 
-Release 1.2 is commit f0378c0; later commits change only this README. Its figures come from run
+Release 1.2 is commit f0378c0; later commits change only this README and its picture. Its figures come from run
 16, made in the working build: the whole sign-off of `g2d_chip-r12` with `--record`, its own
 checks, its port timing, and the pad ring's switching analysis on the final DEF of every level. `make signoff` was not run whole on a clean clone for this
 release, so releases 1.0 and 1.1 were not signed off again. Their layouts were rebuilt in the
@@ -219,8 +219,8 @@ placed-cell count, `check-chains`, `scan-sim`, `mbist-sim`, `bench-macros`, `xch
 revisions 1.1 and 1.2 it builds their sources (`make eco-src`, `make r12-src`) and runs the
 lock, design, bench, coverage and mutant checks of `g2d_chip-r11` and `g2d_chip-r12` and their
 four-state checks. A failing own check passes only when `signoff/pending` lists its key with its
-figure. On commit b892a7e, from a clean clone with an empty HOME, its 17 steps passed in 12
-minutes 6 seconds, while simulations of the pad ring ran beside it.
+figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
+minutes 50 seconds, while simulations of the pad ring ran beside it.
 
 `make signoff` rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
 on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
