@@ -1053,14 +1053,16 @@ settings in ``sso/ring.toml``:
   run 15), and its average current of 70 mA. The core's switching current is
   not modelled.
 * The group's drivers, each with its bond wire and lead and the 10 pF board
-  load. The drivers' core-side inputs rise at 1 ns and fall at 16 ns, with
-  output enables on, so both directions are simulated.
+  load. The drivers' core-side inputs rise at 2 ns and fall at 17 ns, with
+  output enables on, so both directions are simulated, and the run ends at
+  23 ns. The first 2 ns are a pre-roll in which the ring must come to rest.
 * Every input pad of the ring at its slot, held low by a 33 ohm board driver
   through its own bond wire. A held-high input sits about 3 V above the pad's
   threshold, which no bounce approaches.
 * Mutual inductance between every two wires of a side, signal and supply.
 
-On-die capacitance between the I/O rails other than the pad cells' own
+The substrate node of the pads' resistors is tied to the board ground through
+1 Mohm. On-die capacitance between the I/O rails other than the pad cells' own
 devices is not modelled, which adds to the bounce. The ring's inductance is
 left out, as it is small against the wires'.
 
