@@ -160,7 +160,7 @@ The release 1.0 item "outputs during scan" is closed by revision 1.1.
 
 ## Release 1.2
 
-Release 1.2 is commit f0378c0; later commits change only this README and its picture. Its figures come from run
+Release 1.2 is commit f0378c0; later commits change only documents. Its figures come from run
 16, made in the working build: the whole sign-off of `g2d_chip-r12` with `--record`, its own
 checks, its port timing, and the pad ring's switching analysis on the final DEF of every level. `make signoff` was not run whole on a clean clone for this
 release, so releases 1.0 and 1.1 were not signed off again. Their layouts were rebuilt in the
