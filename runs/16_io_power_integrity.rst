@@ -159,9 +159,9 @@ the exchanged ground pad was made for, are therefore not shown, and the
 check fails on that group.
 
 ``make sso-drop-pad`` runs revision 1.2 with the new east I/O ground pad left
-unbonded and must fail. Its east group ran into the same time limit. Its north
-and south-west groups, read with the check's own evaluation from that run's
-waveforms, show the lost pad: the I/O ground bounces by 1.005 V in the north
+unbonded and must fail, and it failed (exit 0 of the inverted target). Its
+east group ran into the same time limit. Its north and south-west groups show
+the lost pad: the I/O ground bounces by 1.005 V in the north
 group (0.709 V with the pad) and 1.104 V in the south-west group (0.826 V),
 ``host_sclk`` shifts by 72.5 ps (67.7 ps) and ``jtag_tck`` by 44.9 ps
 (43.6 ps). The check was also seen to fail on a missing kit file (``SSO FAIL
