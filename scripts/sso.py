@@ -227,6 +227,9 @@ def mutual(first, second, slots):
 def expand(patterns, ports):
     names = []
     for pattern in patterns:
+        if pattern in ports:
+            names.append(pattern)
+            continue
         found = sorted((name for name in ports if fnmatch.fnmatchcase(name, pattern.replace("[*]", "[[]*[]]"))),
                        key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
         if not found:
@@ -240,13 +243,15 @@ def spice_name(text):
 
 
 # one deck: the whole ring's rails, every supply pad, the group's drivers, quiet pins and inputs
-def write_deck(path, group, config, kit, die, nodes, segments, circumference, ports, inductance_scale):
+def write_deck(path, group, config, kit, die, nodes, segments, circumference, ports, inductance_scale,
+               analysis="tran", nodeset=()):
     corner, package, board = config["corner"], config["package"], config["board"]
     core, sim = config["core"], config["simulation"]
     by_cell = {node["cell"]: node for node in nodes}
     pad_of = {port: by_cell[cell] for port, cell in ports.items() if cell in by_cell}
     drivers = expand(group["drivers"], pad_of)
     quiet_low, quiet_high = group["quiet_low"], group["quiet_high"]
+    stop_ns = group.get("stop_ns", sim["stop_ns"])
     switching = [name for name in drivers if name not in quiet_low + quiet_high]
     inputs = sorted(port for port, node in pad_of.items() if node["master"] == "sg13g2_IOPadIn")
 
@@ -254,7 +259,7 @@ def write_deck(path, group, config, kit, die, nodes, segments, circumference, po
     for library in corner["libraries"]:
         lines.append(f".lib {library}")
     lines += [f".include {kit['io_spice']}", f".temp {corner['temperature']}", ".global sub!",
-              f".option {sim['options']}",
+              f".option {'klu ' if analysis == 'op' else ''}{sim['options']}",
               f"vboard_iovdd board_iovdd 0 {corner['iovdd']}", f"vboard_vdd board_vdd 0 {corner['vdd']}"]
 
     # ring rails between neighbouring pads
@@ -296,13 +301,21 @@ def write_deck(path, group, config, kit, die, nodes, segments, circumference, po
 
     # drivers, quiet pins and their board loads
     stimulus = (f"pulse(0 {corner['vdd']} {sim['rise_ns']}n {sim['edge_ns']}n {sim['edge_ns']}n "
-                f"{sim['fall_ns'] - sim['rise_ns'] - sim['edge_ns']}n {2 * sim['stop_ns']}n)")
+                f"{sim['fall_ns'] - sim['rise_ns'] - sim['edge_ns']}n {2 * stop_ns}n)")
     lines += [f"vswitch switch 0 {stimulus}", f"venable enable 0 {corner['vdd']}"]
+    # drivers of a lane switch a fixed time after the others, on both edges
+    lane_of = {}
+    for number, lane in enumerate(group.get("lane", [])):
+        late = (f"pulse(0 {corner['vdd']} {sim['rise_ns'] + lane['delay_ns']}n {sim['edge_ns']}n {sim['edge_ns']}n "
+                f"{sim['fall_ns'] - sim['rise_ns'] - sim['edge_ns']}n {2 * stop_ns}n)")
+        lines.append(f"vswitch_lane{number} switch_lane{number} 0 {late}")
+        for name in expand(lane["drivers"], pad_of):
+            lane_of[name] = f"switch_lane{number}"
     probes = []
     for name in drivers:
         node = pad_of[name]
         index, cell = node["index"], spice_name(name)
-        data = "switch" if name in switching else ("0" if name in quiet_low else "enable")
+        data = lane_of.get(name, "switch") if name in switching else ("0" if name in quiet_low else "enable")
         supplies = f"vss_{index} vdd_{index} iovss_{index} iovdd_{index}"
         master = node["master"]
         if "InOut" in master:
@@ -352,15 +365,29 @@ def write_deck(path, group, config, kit, die, nodes, segments, circumference, po
         for rail in RAILS:
             probes.append(f"v({rail}_{node['index']})")
     probes = list(dict.fromkeys(probes)) + currents
-    lines += [f".tran {sim['step_ps']}p {sim['stop_ns']}n 0 {sim['step_ps']}p",
-              ".control", "set wr_singlescale", "set wr_vecnames", "run",
-              f"wrdata {path.with_suffix('.dat').name} {' '.join(probes)}", ".endc", ".end"]
+    if analysis == "op":
+        # a first guess for the operating point: the rails at their supplies, every pin at its level
+        guess = {f"{rail}_{node['index']}": (corner[rail] if rail in ("iovdd", "vdd") else 0.0)
+                 for node in ordered for rail in RAILS}
+        guess.update({"core_vdd": corner["vdd"], "core_vss": 0.0})
+        for name in drivers:
+            guess[f"pin_{spice_name(name)}"] = corner["iovdd"] if name in quiet_high else 0.0
+        nodeset = list(guess.items())
+    for start in range(0, len(nodeset), 8):
+        lines.append((".nodeset " if not start else "+ ")
+                     + " ".join(f"v({node})={value:.7g}" for node, value in nodeset[start:start + 8]))
+    if analysis == "op":
+        lines += [".control", "set width=400", "op", f"print all > {path.with_suffix('.op').name}", ".endc", ".end"]
+    else:
+        lines += [f".tran {sim['step_ps']}p {stop_ns}n 0 {sim['step_ps']}p",
+                  ".control", "set wr_singlescale", "set wr_vecnames", "run",
+                  f"wrdata {path.with_suffix('.dat').name} {' '.join(probes)}", ".endc", ".end"]
     path.write_text("\n".join(lines) + "\n")
     return {"drivers": drivers, "switching": switching, "inputs": inputs, "currents": currents,
-            "index": {name: pad_of[name]["index"] for name in pad_of}, "nodes": len(ordered)}
+            "index": {name: pad_of[name]["index"] for name in pad_of}, "nodes": len(ordered), "stop_ns": stop_ns}
 
 
-def run_deck(path, timeout):
+def run_deck(path, timeout, output=".dat"):
     env = dict(os.environ, PDK="ihp-sg13g2", HOME=str(path.parent))
     try:
         result = subprocess.run(["ngspice", "-b", path.name], cwd=path.parent, env=env, timeout=timeout,
@@ -375,8 +402,8 @@ def run_deck(path, timeout):
         return "did not converge"
     if result.returncode != 0:
         return f"simulator exit {result.returncode}"
-    if not path.with_suffix(".dat").exists():
-        return "no waveform written"
+    if not path.with_suffix(output).exists():
+        return f"no {output[1:]} output written"
     return None
 
 
@@ -431,7 +458,20 @@ def threshold_sensitivity(workdir, config, kit):
     return trip["base"], sensitivity
 
 
-def evaluate(group, info, waves, config, threshold, sensitivity):
+def shift_trace(name, info, waves, sensitivity, nominal):
+    cell, index = spice_name(name), info["index"][name]
+    pad = waves[f"v(pad_{cell})"]
+    return [sum(sensitivity[rail] * (waves[f"v({rail}_{index})"][step] - nominal[rail]) for rail in RAILS)
+            - pad[step] for step in range(len(pad))]
+
+
+def held_variant(group):
+    """The group with the drivers that a clock launches held low, for that clock's own edge."""
+    held = [name for entry in group.get("launched", []) for name in entry["drivers"]]
+    return dict(group, name=f"{group['name']}_held", quiet_low=group["quiet_low"] + held, clocks=[], launched=[])
+
+
+def evaluate(group, info, waves, config, threshold, sensitivity, held=None):
     corner, budget, board = config["corner"], config["budget"], config["board"]
     results = []
     nominal = {"iovdd": corner["iovdd"], "iovss": 0.0, "vdd": corner["vdd"], "vss": 0.0}
@@ -470,16 +510,38 @@ def evaluate(group, info, waves, config, threshold, sensitivity):
     slope = board["input_slew_fraction"] * board["swing_v"] / board["input_slew_ns"]
     shifts = {}
     for name in info["inputs"]:
-        cell, index = spice_name(name), info["index"][name]
-        pad = waves[f"v(pad_{cell})"]
-        trace = [sum(sensitivity[rail] * (waves[f"v({rail}_{index})"][step] - nominal[rail]) for rail in RAILS)
-                 - pad[step] for step in range(len(pad))]
+        trace = shift_trace(name, info, waves, sensitivity, nominal)
         shifts[name] = max(trace) - min(trace)
+    launched = {entry["clock"]: entry for entry in group.get("launched", [])}
+    sim = config["simulation"]
     for name in info["inputs"]:
         jitter = shifts[name] / slope * 1000.0
-        if name in group["clocks"]:
+        if name not in group["clocks"]:
+            continue
+        if name not in launched:
             results.append((f"threshold shift {name}, peak to peak", "max", jitter, budget["clock_jitter_ps"], "ps",
                             jitter <= budget["clock_jitter_ps"]))
+            continue
+        # Drivers that this clock's own edge launches switch only after that edge, and the next one
+        # comes no earlier than opens_ns after them: the clock's edge meets the other drivers'
+        # fresh noise (the held run, whole) and only the tail of its own drivers' noise (this run,
+        # from opens_ns after each edge of the stimulus). The two add.
+        entry, opens = launched[name], launched[name]["opens_ns"]
+        if held is None:
+            fail(f"{group['name']}: no run with {' '.join(entry['drivers'])} held for {name}")
+        windows = [(sim["rise_ns"] + opens, sim["fall_ns"]), (sim["fall_ns"] + opens, info["stop_ns"])]
+        if any(stop - start < 1.0 for start, stop in windows):
+            fail(f"{group['name']}: the run ends less than 1 ns after {name}'s window opens")
+        trace = shift_trace(name, info, waves, sensitivity, nominal)
+        tail = [trace[step] for step, value in enumerate(time)
+                if any(start * 1e-9 <= value < stop * 1e-9 for start, stop in windows)]
+        held_trace = shift_trace(name, held[0], held[1], sensitivity, nominal)
+        fresh = (max(held_trace) - min(held_trace)) / slope * 1000.0
+        residue = (max(tail) - min(tail)) / slope * 1000.0
+        results.append((f"threshold shift {name} at its own edge ({' '.join(entry['drivers'])} held {fresh:.1f} ps "
+                        f"+ their tail from {opens:g} ns {residue:.1f} ps; all on one edge {jitter:.1f} ps)",
+                        "max", fresh + residue, budget["clock_jitter_ps"], "ps",
+                        fresh + residue <= budget["clock_jitter_ps"]))
     rails = {}
     for rail in RAILS:
         columns = [key for key in waves if key.startswith(f"v({rail}_")]
@@ -503,7 +565,7 @@ def edge_charge(info, waves, config):
     settle = sim["rise_ns"] * 1e-9
     baseline = integral(settle - 0.5e-9, settle - 0.1e-9) / 0.4e-9
     rise = (sim["rise_ns"] * 1e-9, sim["fall_ns"] * 1e-9)
-    fall = (sim["fall_ns"] * 1e-9, sim["stop_ns"] * 1e-9)
+    fall = (sim["fall_ns"] * 1e-9, info["stop_ns"] * 1e-9)
     count = len(info["switching"])
     return ((integral(*rise) - baseline * (rise[1] - rise[0])) / count,
             (integral(*fall) - baseline * (fall[1] - fall[0])) / count)
@@ -580,14 +642,43 @@ def margin(results):
     return worst
 
 
+# The ring's clamps leave the simulator's own operating-point search (gmin and source stepping)
+# taking up to half an hour, and on some rings not finishing. The sparse KLU solver finds the
+# operating point in about a minute from a guess of the rails; its node voltages are then only
+# the starting guess (.nodeset) of the transient's own operating point, which the default solver
+# still solves to its tolerances. KLU is not used for the transient itself.
+def seed_operating_point(group, config, kit, die, nodes, segments, circumference, ports, workdir, scale, tag):
+    deck = workdir / f"{group['name']}{tag}_op.sp"
+    write_deck(deck, group, config, kit, die, nodes, segments, circumference, ports, scale, analysis="op")
+    problem = run_deck(deck, config["simulation"]["timeout_s"], output=".op")
+    if problem:
+        return [], f"seed operating point: {problem}"
+    seed = []
+    for line in deck.with_suffix(".op").read_text().splitlines():
+        name, equals, value = line.partition(" = ")
+        name = name.strip()
+        if not equals or "#" in name or name in ("board_iovdd", "board_vdd", "enable", "switch"):
+            continue
+        try:
+            seed.append((name, float(value)))
+        except ValueError:
+            return [], f"seed operating point: unparsed line {line[:80]}"
+    if not seed:
+        return [], "seed operating point: no node voltages"
+    return seed, None
+
+
 def simulate(group, config, kit, die, nodes, segments, circumference, ports, workdir, scale, tag):
+    seed, note = seed_operating_point(group, config, kit, die, nodes, segments, circumference, ports, workdir,
+                                      scale, tag)
     deck = workdir / f"{group['name']}{tag}.sp"
-    info = write_deck(deck, group, config, kit, die, nodes, segments, circumference, ports, scale)
+    info = write_deck(deck, group, config, kit, die, nodes, segments, circumference, ports, scale, nodeset=seed)
     info["supply_currents"] = info["currents"]
+    info["seed"] = note or f"seeded from the KLU operating point ({len(seed)} nodes)"
     problem = run_deck(deck, config["simulation"]["timeout_s"])
     if problem:
         return info, None, problem
-    return info, read_waves(deck.with_suffix(".dat"), config["simulation"]["stop_ns"]), None
+    return info, read_waves(deck.with_suffix(".dat"), info["stop_ns"]), None
 
 
 def main():
@@ -598,6 +689,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--solve", action="store_true", help="largest package inductance that meets every budget")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--solve-jobs", type=int, default=8, help="simulations at once while solving")
     parser.add_argument("--drop-pad", action="append", default=[], help="leave a supply pad out of the ring")
     parser.add_argument("--swap", help="file of pad instances and the masters that replace theirs")
     parser.add_argument("--activity", help="pin activity of a bench run, for the average I/O supply current")
@@ -605,11 +697,27 @@ def main():
     args = parser.parse_args()
 
     config = tomllib.loads(Path(args.config).read_text())
+    # A lane table holds for the levels that it names. A lane whose delay is a range is simulated
+    # at each of its delays, as a group of its own.
+    expanded = []
+    for group in config["group"]:
+        lanes = [lane for lane in group.get("lane", []) if args.level in lane["levels"]]
+        if len(lanes) > 1:
+            fail(f"group {group['name']} has more than one lane for {args.level}")
+        delays = lanes[0]["delay_ns"] if lanes else None
+        if isinstance(delays, list):
+            for delay in delays:
+                expanded.append(dict(group, name=f"{group['name']}_lane{delay:g}ns", lane=[dict(lanes[0], delay_ns=delay)]))
+        else:
+            expanded.append(dict(group, lane=lanes))
+    config["group"] = expanded
     if args.groups:
-        unknown = set(args.groups) - {group["name"] for group in config["group"]}
+        known = {group["name"] for group in config["group"]} | {group["name"].split("_lane")[0] for group in config["group"]}
+        unknown = set(args.groups) - known
         if unknown:
             fail(f"no switching group {' '.join(sorted(unknown))} in {args.config}")
-        config["group"] = [group for group in config["group"] if group["name"] in args.groups]
+        config["group"] = [group for group in config["group"]
+                           if group["name"] in args.groups or group["name"].split("_lane")[0] in args.groups]
     kit = kit_paths()
     workdir = Path(args.work).resolve()
     if workdir.exists():
@@ -649,19 +757,45 @@ def main():
     print(f"SSO {args.level}: supply-pad wire and lead {min(w['self_nh'] for w in wires.values()):.2f} to "
           f"{longest:.2f} nH, {min(w['ohm'] for w in wires.values()):.3f} to {max(w['ohm'] for w in wires.values()):.3f} ohm")
 
+    # every group's run, and for a group whose clock launches some of its drivers, a second run with
+    # those held
+    def runs_of(groups):
+        return [run for group in groups for run in ([group, held_variant(group)] if group.get("launched") else [group])]
+
+    def held_of(group, outcomes, tag=""):
+        if not group.get("launched"):
+            return None
+        info, waves, _ = outcomes[held_variant(group)["name"] + tag]
+        return (info, waves) if waves is not None else None
+
+    # a group's results, with those of its held run, whose quiet pins are the held drivers
+    def judge(group, outcomes, tag=""):
+        info, waves, _ = outcomes[group["name"] + tag]
+        results, shifts, rails, slope = evaluate(group, info, waves, config, threshold, sensitivity,
+                                                 held_of(group, outcomes, tag))
+        if group.get("launched"):
+            held_group = held_variant(group)
+            held_info, held_waves, _ = outcomes[held_group["name"] + tag]
+            results += [(f"{label} ({held_group['name']})",) + tuple(rest) for label, *rest in
+                        evaluate(held_group, held_info, held_waves, config, threshold, sensitivity)[0]]
+        return results, shifts, rails, slope
+
     status = 0
     charges, group_of = {}, {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(simulate, group, config, kit, die, nodes, segments, circumference, ports,
-                               workdir, 1.0, ""): group for group in config["group"]}
+        futures = {pool.submit(simulate, run, config, kit, die, nodes, segments, circumference, ports,
+                               workdir, 1.0, ""): run for run in runs_of(config["group"])}
         outcomes = {futures[future]["name"]: future.result() for future in concurrent.futures.as_completed(futures)}
     for group in config["group"]:
-        info, waves, problem = outcomes[group["name"]]
-        if problem:
-            print(f"SSO {args.level} {group['name']}: FAIL simulation {problem}")
+        for run in runs_of([group]):
+            print(f"SSO {args.level} {run['name']}: operating point {outcomes[run['name']][0]['seed']}")
+        problems = [f"{run['name']} {outcomes[run['name']][2]}" for run in runs_of([group]) if outcomes[run["name"]][2]]
+        if problems:
+            print(f"SSO {args.level} {group['name']}: FAIL simulation {'; '.join(problems)}")
             status = 1
             continue
-        results, shifts, rails, slope = evaluate(group, info, waves, config, threshold, sensitivity)
+        info, waves, _ = outcomes[group["name"]]
+        results, shifts, rails, slope = judge(group, outcomes)
         for label, sense, value, limit, unit, passed in results:
             bound = "<=" if sense == "max" else ">="
             print(f"SSO {args.level} {group['name']}: {label} {value:.3f} {unit} (budget {bound} {limit:g} {unit}) "
@@ -693,7 +827,7 @@ def main():
     # Largest scale of every package inductance at which the budgets still hold. Bounce grows with
     # the inductance, so a group that fails at the assumed package is searched below it and, when
     # every group passes, each is searched above it. Each round simulates three scales at once.
-    if args.solve and all(outcomes[group["name"]][1] is not None for group in config["group"]):
+    if args.solve and all(outcomes[run["name"]][1] is not None for run in runs_of(config["group"])):
         failing = [group for group in config["group"] if summary["groups"][group["name"]]["margin"] < 0]
         searched = failing or config["group"]
         brackets = {group["name"]: ((0.25, 1.0) if failing else (1.0, 4.0)) for group in searched}
@@ -703,18 +837,21 @@ def main():
             for group in searched:
                 low, high = brackets[group["name"]]
                 trials += [(group, low + (high - low) * part / 4) for part in (1, 2, 3)]
-            with concurrent.futures.ThreadPoolExecutor(max_workers=len(trials)) as pool:
-                futures = {pool.submit(simulate, group, config, kit, die, nodes, segments, circumference, ports,
-                                       workdir, scale, f"_solve{round_number}_{scale:.4f}"): (group, scale)
-                           for group, scale in trials}
-                for future in concurrent.futures.as_completed(futures):
-                    group, scale = futures[future]
-                    info, waves, problem = future.result()
-                    if problem:
-                        print(f"SSO {args.level} {group['name']}: FAIL inductance solve, {problem} at {scale:.3f} times")
-                        status = 1
-                        continue
-                    known[group["name"]][scale] = margin(evaluate(group, info, waves, config, threshold, sensitivity)[0])
+            runs = [(run, group, scale) for group, scale in trials for run in runs_of([group])]
+            with concurrent.futures.ThreadPoolExecutor(max_workers=min(len(runs), args.solve_jobs)) as pool:
+                futures = {pool.submit(simulate, run, config, kit, die, nodes, segments, circumference, ports,
+                                       workdir, scale, f"_solve{round_number}_{scale:.4f}"):
+                           run["name"] + f"_solve{round_number}_{scale:.4f}" for run, group, scale in runs}
+                found = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
+            for group, scale in trials:
+                tag = f"_solve{round_number}_{scale:.4f}"
+                problems = [found[run["name"] + tag][2] for run in runs_of([group]) if found[run["name"] + tag][2]]
+                if problems:
+                    print(f"SSO {args.level} {group['name']}: FAIL inductance solve, {'; '.join(problems)} "
+                          f"at {scale:.3f} times")
+                    status = 1
+                    continue
+                known[group["name"]][scale] = margin(judge(group, found, tag)[0])
             for group in searched:
                 points = known[group["name"]]
                 low, high = brackets[group["name"]]
