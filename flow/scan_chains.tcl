@@ -106,15 +106,18 @@ proc pad_after {net} {
   return NULL
 }
 
-# clock tree of a flop, named by the port behind its clock mux or clock pad
+# clock tree of a flop, named by the port behind its clock mux or clock pad, with ' where the
+# mux takes the port through an odd number of inverters (as stitching names it)
 set tree_of {}
 proc port_behind {net} {
+  set inverted 0
   for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    if {[llength [$net getBTerms]]} { return "[[lindex [$net getBTerms] 0] getName][expr {$inverted ? {'} : {}}]" }
     set iterm [driver $net]
     if {$iterm eq "NULL"} break
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isPad]} { return [port_of_pad $inst] }
+    if {[[$inst getMaster] isPad]} { return "[port_of_pad $inst][expr {$inverted ? {'} : {}}]" }
+    if {[regexp {^sg13g2_inv_} [master_of $inst]]} { set inverted [expr {!$inverted}] }
     set net [input_net $inst]
   }
   return "?"

@@ -26,16 +26,20 @@ proc driver {net} {
   }
   return NULL
 }
+# A port reached through an odd number of inverters names an inverted tree of its own (PORT'),
+# such as revision 1.2's PSRAM lane behind its mux, which a chain then crosses with a lockup latch.
 proc port_behind {net} {
+  set inverted 0
   while {1} {
-    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    if {[llength [$net getBTerms]]} { return "[[lindex [$net getBTerms] 0] getName][expr {$inverted ? {'} : {}}]" }
     set iterm [driver $net]
     if {$iterm eq "NULL"} { error "clock net [$net getName] has no driver" }
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isPad]} {
       set net [[$inst findITerm pad] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName] -> kind]} {
+      if {$kind eq "inv"} { set inverted [expr {!$inverted}] }
       set net [[$inst findITerm A] getNet]
     } else {
       error "clock net [$net getName] comes from [plain [$inst getName]] ([$master getName])"

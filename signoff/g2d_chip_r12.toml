@@ -42,10 +42,11 @@ gds = [
   "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
 ]
 
-# modes, each with its own constraints
+# modes, each with its own constraints; where test mode is off, the upper PSRAM byte lane loads on
+# the falling clk edge and its exceptions are added (constraints/lane.sdc)
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/lane.sdc"]
 
 [[mode]]
 name = "shift"
@@ -57,7 +58,17 @@ sdc = ["constraints/capture.sdc", "constraints/held_pads.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/mbist.sdc", "constraints/lane.sdc"]
+
+# The upper PSRAM byte lane's flops are clocked apart on purpose: through the lane mux and its
+# inverter, on the falling clk edge, so that their pins change half a clk before the lower lane's
+# and the east side's drivers do not switch together (specification, sections Memory port and
+# I/O power integrity). The tree reaches them through the mux, about 0.5 ns after the mean of the
+# port registers at the slow corner. Their pins are judged against psram_ck by the slack check
+# with the lane's constraints (constraints/lane.sdc).
+[[timing.offset]]
+name = ["u_core.u_memport.u_psram_seq.lane_*"]
+reason = "the upper PSRAM byte lane is clocked on the falling clk edge through its lane mux, so that its pins change half a clk before the lower lane's (specification, section I/O power integrity); its pin timing against psram_ck is checked by slack with constraints/lane.sdc"
 
 # the panel_data pads only drive in these modes; their input side reaches nothing but the scan chains
 [[timing.port]]
