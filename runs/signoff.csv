@@ -33,17 +33,17 @@ g2d_chip-r11,timed_endpoints,85293
 g2d_chip-r11,wire_length_um,3.15996e+06
 g2d_chip-r12,bench_fullscreen_mpixel_per_s,5.34
 g2d_chip-r12,bench_hit_pixels_per_kcycle,1000
-g2d_chip-r12,cell_area_um2,917756
+g2d_chip-r12,cell_area_um2,925678
 g2d_chip-r12,core_area_um2,2.87903e+06
 g2d_chip-r12,die_area_um2,5.9536e+06
-g2d_chip-r12,excepted_endpoints,1750
-g2d_chip-r12,exceptions,68
-g2d_chip-r12,hold_slack_ns,0.11064
+g2d_chip-r12,excepted_endpoints,1780
+g2d_chip-r12,exceptions,69
+g2d_chip-r12,hold_slack_ns,0.100308
 g2d_chip-r12,max_delays_ns,67.518
 g2d_chip-r12,multicycles,9
 g2d_chip-r12,period_ns,7.518
-g2d_chip-r12,power_mw,75.2466
-g2d_chip-r12,setup_slack_ns,0.10293
-g2d_chip-r12,synth_cells,39222
-g2d_chip-r12,timed_endpoints,85275
-g2d_chip-r12,wire_length_um,3.2544e+06
+g2d_chip-r12,power_mw,75.6954
+g2d_chip-r12,setup_slack_ns,0.30548
+g2d_chip-r12,synth_cells,39261
+g2d_chip-r12,timed_endpoints,85293
+g2d_chip-r12,wire_length_um,3.27267e+06
