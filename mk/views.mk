@@ -10,6 +10,11 @@ VIEWS_MODES := func shift capture mbist
 # the slot table that the database was placed with
 VIEWS_PADS ?= $(if $(filter $(R12),$(VIEWS_BUILD)),$(abspath $(R12_PADS)))
 
+# Revision 1.2's timing models read its own functional constraints, and its functional and MBIST
+# constraints carry the upper PSRAM lane's exceptions (constraints/lane.sdc).
+VIEWS_LANE := $(if $(filter $(R12),$(VIEWS_BUILD)),constraints/lane.sdc)
+views: FLOW_SDC := $(if $(VIEWS_LANE),constraints/func_r12.sdc,$(FLOW_SDC))
+
 views: $(VIEWS_BUILD)/$(VIEWS_STAGE).odb $(VIEWS_BUILD)/$(FLOW_TOP).gds $(VIEWS_BUILD)/chains.rpt
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
@@ -20,6 +25,7 @@ views: $(VIEWS_BUILD)/$(VIEWS_STAGE).odb $(VIEWS_BUILD)/$(FLOW_TOP).gds $(VIEWS_
 	FLOW_STAGE=$(VIEWS_STAGE) FLOW_VIEWS=$(abspath $(VIEWS)) FLOW_PADS=$(VIEWS_PADS) \
 	  $(call run_layout_at,$(VIEWS_BUILD),flow/scan_chains.tcl,$(VIEWS)/logs/scan_chains.log)
 	for mode in $(VIEWS_MODES); do cp constraints/$$mode.sdc $(VIEWS)/$(FLOW_TOP)_$$mode.sdc; done
+	$(if $(VIEWS_LANE),for mode in func mbist; do cat $(VIEWS_LANE) >> $(VIEWS)/$(FLOW_TOP)_$$mode.sdc; done)
 	cp $(VIEWS_BUILD)/$(FLOW_TOP).gds $(VIEWS)/$(FLOW_TOP).gds
 	tail -1 $(VIEWS)/logs/scan_chains.log
 	ls -l $(VIEWS) $(VIEWS)/scan
