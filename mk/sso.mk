@@ -19,7 +19,7 @@ sso-r12: $(R12)/eco.def $(SSO_INPUTS)
 	python3 scripts/sso.py --def $(R12)/eco.def --level g2d_chip-r12 --work $(SSO)/g2d_chip-r12 --jobs $(SSO_JOBS) $(SSO_ARGS)
 
 sso: $(R12)/eco.def $(SSO_INPUTS) $(IO_ACTIVITY)/activity.json
-	python3 scripts/sso.py --def $(R12)/eco.def --level g2d_chip-r12 --work $(SSO)/release --jobs $(SSO_JOBS) --solve \
+	python3 scripts/sso.py --def $(R12)/eco.def --level g2d_chip-r12 --work $(SSO)/release --jobs $(SSO_JOBS) --solve --solve-jobs $(SSO_JOBS) \
 	  --activity $(IO_ACTIVITY)/activity.json $(SSO_ARGS)
 
 # the same check with the east I/O ground pad left unbonded, which must fail

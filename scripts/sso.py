@@ -824,54 +824,56 @@ def main():
                                                       die, config, lef, args.level)
             status |= 0 if passed else 1
 
-    # Largest scale of every package inductance at which the budgets still hold. Bounce grows with
-    # the inductance, so a group that fails at the assumed package is searched below it and, when
-    # every group passes, each is searched above it. Each round simulates three scales at once.
+    # Largest scale of every package inductance at which every group still meets every budget.
+    # Bounce grows with the inductance, so when the chip passes at the assumed package the scale is
+    # searched from 1 to 2, and when it fails, from 0.25 to 1. Each round simulates every group at
+    # three scales at once and keeps the bracket between the highest scale that met and the lowest
+    # that did not. A run that gives no result shows nothing met at its scale, so it counts as a
+    # miss there, and is printed as such.
     if args.solve and all(outcomes[run["name"]][1] is not None for run in runs_of(config["group"])):
-        failing = [group for group in config["group"] if summary["groups"][group["name"]]["margin"] < 0]
-        searched = failing or config["group"]
-        brackets = {group["name"]: ((0.25, 1.0) if failing else (1.0, 4.0)) for group in searched}
-        known = {group["name"]: {1.0: summary["groups"][group["name"]]["margin"]} for group in searched}
+        at_package = min(summary["groups"][group["name"]]["margin"] for group in config["group"])
+        low, high = (1.0, 2.0) if at_package >= 0 else (0.25, 1.0)
+        known = {1.0: (at_package, min(config["group"], key=lambda g: summary["groups"][g["name"]]["margin"])["name"])}
         for round_number in range(1, 3):
-            trials = []
-            for group in searched:
-                low, high = brackets[group["name"]]
-                trials += [(group, low + (high - low) * part / 4) for part in (1, 2, 3)]
-            runs = [(run, group, scale) for group, scale in trials for run in runs_of([group])]
+            scales = [low + (high - low) * part / 4 for part in (1, 2, 3)]
+            runs = [(run, scale) for scale in scales for run in runs_of(config["group"])]
             with concurrent.futures.ThreadPoolExecutor(max_workers=min(len(runs), args.solve_jobs)) as pool:
                 futures = {pool.submit(simulate, run, config, kit, die, nodes, segments, circumference, ports,
                                        workdir, scale, f"_solve{round_number}_{scale:.4f}"):
-                           run["name"] + f"_solve{round_number}_{scale:.4f}" for run, group, scale in runs}
+                           run["name"] + f"_solve{round_number}_{scale:.4f}" for run, scale in runs}
                 found = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
-            for group, scale in trials:
+            for scale in scales:
                 tag = f"_solve{round_number}_{scale:.4f}"
-                problems = [found[run["name"] + tag][2] for run in runs_of([group]) if found[run["name"] + tag][2]]
-                if problems:
-                    print(f"SSO {args.level} {group['name']}: FAIL inductance solve, {'; '.join(problems)} "
-                          f"at {scale:.3f} times")
-                    status = 1
-                    continue
-                known[group["name"]][scale] = margin(judge(group, found, tag)[0])
-            for group in searched:
-                points = known[group["name"]]
-                low, high = brackets[group["name"]]
-                passing = [scale for scale, value in points.items() if value >= 0 and low <= scale <= high]
-                missing = [scale for scale, value in points.items() if value < 0 and low <= scale <= high]
-                brackets[group["name"]] = (max(passing) if passing else low, min(missing) if missing else high)
-        limits = {}
-        for group in searched:
-            points = known[group["name"]]
-            passing = [scale for scale, value in points.items() if value >= 0]
-            missing = [scale for scale, value in points.items() if value < 0]
-            low = max(passing) if passing else None
-            high = min((scale for scale in missing if low is None or scale > low), default=None)
-            limits[group["name"]] = (low, high)
-            met = "no scale down to 0.25" if low is None else f"{low:.3f} times ({longest * low:.2f} nH on the longest supply pad)"
-            ceiling = "none up to 4" if high is None else f"{high:.3f} times"
-            print(f"SSO {args.level} {group['name']}: budgets met up to {met}, first miss at {ceiling}")
-        summary["inductance_limits"] = {name: {"scale_met": low, "scale_missed": high,
-                                               "longest_supply_nh": None if low is None else longest * low}
-                                        for name, (low, high) in limits.items()}
+                worst = (math.inf, None)
+                for group in config["group"]:
+                    problems = [found[run["name"] + tag][2] for run in runs_of([group]) if found[run["name"] + tag][2]]
+                    if problems:
+                        print(f"SSO {args.level} {group['name']}: inductance solve, no result at {scale:.3f} times "
+                              f"({'; '.join(problems)}), counted as a miss there")
+                        value = -math.inf
+                    else:
+                        value = margin(judge(group, found, tag)[0])
+                    if value < worst[0]:
+                        worst = (value, group["name"])
+                known[scale] = worst
+                print(f"SSO {args.level}: inductance solve at {scale:.3f} times: worst margin {worst[0]:+.3f} "
+                      f"({worst[1]}), {'met' if worst[0] >= 0 else 'missed'}")
+            passing = [scale for scale, (value, _) in known.items() if value >= 0 and low <= scale <= high]
+            missing = [scale for scale, (value, _) in known.items() if value < 0 and low <= scale <= high]
+            low, high = (max(passing) if passing else low), (min(missing) if missing else high)
+        passing = [scale for scale, (value, _) in known.items() if value >= 0]
+        met = max(passing) if passing else None
+        missed = min((scale for scale, (value, _) in known.items() if value < 0 and (met is None or scale > met)),
+                     default=None)
+        text_met = ("no scale down to 0.25" if met is None
+                    else f"{met:.3f} times ({longest * met:.2f} nH on the longest supply pad)")
+        text_missed = ("none up to 2" if missed is None
+                       else f"{missed:.3f} times ({known[missed][1]} first)")
+        print(f"SSO {args.level}: every budget met up to {text_met}, first miss at {text_missed}")
+        summary["inductance_limit"] = {"scale_met": met, "scale_missed": missed,
+                                       "limiting_group": None if missed is None else known[missed][1],
+                                       "longest_supply_nh": None if met is None else longest * met,
+                                       "trials": {f"{scale:.4f}": (value if math.isfinite(value) else None) for scale, (value, _) in known.items()}}
 
     (workdir / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"SSO {args.level}: {'PASS' if not status else 'FAIL'}")
