@@ -667,8 +667,12 @@ Revision 1.2 review
        east core ground pad, as a derivative built by the release flow.
      - ``make sso`` on the final DEF of ``g2d_chip-r12`` (run 16), whose east
        group did not finish in the check's time; its rising edge was
-       simulated apart from the check
-     - none
+       simulated apart from the check. In run 17, with the operating point
+       seeded, that layout left the quiet pin at 0.825 V, and the upper PSRAM
+       byte lane was moved half a ``clk`` ahead (specification, section I/O
+       power integrity); the second build meets the budget at 0.364 to
+       0.532 V
+     - 17
    * - P2
      - The east decks did not start from a settled state. The operating point
        failed and the transient start left the I/O ground 0.133 V high, with

@@ -348,7 +348,7 @@ Read registers
        words can wait ahead of the decoder and are not counted.
    * - 0x02
      - CHIP_ID
-     - 0x7D2D0001
+     - 0x8D2D0001
      - constant, equal to the IDCODE (section `TAP`_)
    * - 0x03
      - FRAME_COUNT
@@ -371,8 +371,9 @@ Read registers
      - reads zero
 
 CHIP_ID holds the same value as the IDCODE, so the host's software can tell the
-revision from its version field, bits [31:28]. Revision 1.1 reads 0x7D2D0001
-(version 0x7), and release 1.0 read 0x6D2D0001 (version 0x6).
+revision from its version field, bits [31:28]. Revision 1.2 reads 0x8D2D0001
+(version 0x8), revision 1.1 read 0x7D2D0001 (version 0x7), and release 1.0
+read 0x6D2D0001 (version 0x6).
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -924,7 +925,12 @@ on, rising and falling, counted from the first CK rising edge of a burst.
 4. In a write the chip drives DQ and DQS[1:0], changing one ``clk`` before each
    CK edge. DQS[0] = 1 masks DQ[7:0] of that beat and DQS[1] = 1 masks
    DQ[15:8]. DQS is driven low during the command and latency of a write and
-   is not driven otherwise.
+   is not driven otherwise. From revision 1.2 on, the upper byte lane
+   (DQ[15:8], DQS[1] and their output enables) changes half a ``clk`` earlier,
+   on the falling ``clk`` edge, one and a half ``clk`` before the CK edge and
+   half a ``clk`` after the one before it, so that the two lanes of the east
+   side never switch on one edge (specification, section I/O power
+   integrity). The lower lane keeps the timing above.
 5. In a read the device drives beat n after CK edge n, valid at most 6.5 ns
    after the edge, and holds it until after the next edge. The chip samples it
    two ``clk`` edges after the ``clk`` edge that made CK edge n. DQS is not
@@ -1152,9 +1158,9 @@ four bits, shifted least significant bit first, and captures 0b0001.
      - BYPASS, 1 bit
      - none
 
-IDCODE captures 0x7D2D0001, which is version 0x7, part number 0xD2D0,
-manufacturer code 0x000 and bit 0 set. Release 1.0 captured 0x6D2D0001
-(version 0x6). The host reads the same value from CHIP_ID. BYPASS captures 0.
+IDCODE captures 0x8D2D0001, which is version 0x8, part number 0xD2D0,
+manufacturer code 0x000 and bit 0 set. Revision 1.1 captured 0x7D2D0001
+(version 0x7) and release 1.0 0x6D2D0001 (version 0x6). The host reads the same value from CHIP_ID. BYPASS captures 0.
 
 The decode of SCAN is not registered. An Update-IR that changes the
 instruction between two codes around 0b0100, such as 0b0110 to 0b0101, can

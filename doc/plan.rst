@@ -276,6 +276,27 @@ at even steps. ``psram_dq_in_q`` samples on every clock, and a beat
 is used two edges after the edge that made its CK edge. The path from
 ``psram_dq`` to that flop is therefore a two-cycle path (setup 2, hold 1).
 
+From revision 1.2 on, the data pads leave in two byte lanes. ``psram_dq_q``,
+``psram_dq_oe_q`` (8 bits each), ``psram_dqs_q`` and ``psram_dqs_oe_q`` (one
+bit each) hold the lower lane, DQ[7:0] and DQS[0], and load on the rising
+``clk`` edge as above. ``lane_dq_q``, ``lane_dq_oe_q``, ``lane_dqs_q`` and
+``lane_dqs_oe_q`` hold the upper lane, DQ[15:8] and DQS[1], with the same
+load conditions, but load on the falling ``clk`` edge inside the same load
+cycle, half a ``clk`` earlier, so that no more than nine of the east side's 18
+drivers switch on one edge (section `I/O power integrity`_). Their clock is
+the memory port's clock ahead of its gate, inverted by ``u_lane_mux`` while
+test mode is off and passed as it is in test mode, where they shift on the
+rising edge with every other scan flop. Their data paths from the sequencer
+are half-cycle paths. Their outputs leave one and a half ``clk`` before the
+CK edge that takes them and half a ``clk`` after the one before, which
+``constraints/lane.sdc`` states as a setup multicycle of two launch cycles;
+the hold multicycle of the lower lane then checks them against the CK edge
+before. The same file adds 0.376 ns of setup uncertainty between the two
+edges of ``clk`` (5% of the period, for a duty cycle of 45 to 55%), and to
+the hold check of the lane's outputs. Revision 1.2's layout flow reads it
+through ``constraints/func_r12.sdc``; its sign-off reads it in the functional
+and MBIST modes.
+
 The timing exceptions of the PSRAM and panel outputs rest on phase rules
 inside one clock domain. Each rule is an assertion in the RTL and is checked in
 every bench run.
@@ -291,6 +312,15 @@ every bench run.
      - ``g2d_psram_seq``
      - PSRAM output flops other than CK load only in the cycle before a CK
        edge
+   * - ``lane_load_phase`` (revision 1.2)
+     - ``g2d_psram_seq``
+     - the upper lane's flops load only on the falling edge inside a load
+       cycle, the cycle before a CK edge (on the rising edge after it in
+       test mode)
+   * - ``lane_follows_lower`` (revision 1.2)
+     - ``g2d_psram_seq``
+     - through an edge phase, the upper lane's output enables equal the lower
+       lane's
    * - ``read_beat_phase_low``, ``read_beat_phase_high``
      - ``g2d_psram_seq``
      - a beat is taken from ``psram_dq_in_q`` exactly two ``clk`` edges after
@@ -994,9 +1024,10 @@ The TAP has a 4-bit instruction register with IDCODE, BYPASS, SCAN and MBIST.
 Unused codes select BYPASS. There is no boundary-scan register. The part is
 therefore not an IEEE 1149.1 board-test device, as the integration notes
 state. The instructions and data registers are specified in the interface
-specification, section TAP. The IDCODE of revision 1.1 is 0x7D2D0001
-(version 0x7, part number 0xD2D0, manufacturer 0x000), and the host's CHIP_ID
-register holds the same value. Release 1.0 used 0x6D2D0001 (version 0x6).
+specification, section TAP. The IDCODE of revision 1.2 is 0x8D2D0001
+(version 0x8, part number 0xD2D0, manufacturer 0x000), and the host's CHIP_ID
+register holds the same value. Revision 1.1 used 0x7D2D0001 (version 0x7) and
+release 1.0 0x6D2D0001 (version 0x6).
 
 MBIST
 -----
@@ -1055,7 +1086,10 @@ settings in ``sso/ring.toml``:
 * The group's drivers, each with its bond wire and lead and the 10 pF board
   load. The drivers' core-side inputs rise at 2 ns and fall at 17 ns, with
   output enables on, so both directions are simulated, and the run ends at
-  23 ns. The first 2 ns are a pre-roll in which the ring must come to rest.
+  23 ns (27 ns for the east group and 30 ns for the north group, whose
+  windows below need it). The first 2 ns are a pre-roll in which the ring
+  must come to rest. From revision 1.2 on, the east group's lower byte lane
+  switches a delay after its upper lane (section `Groups`_).
 * Every input pad of the ring at its slot, held low by a 33 ohm board driver
   through its own bond wire. A held-high input sits about 3 V above the pad's
   threshold, which no bounce approaches.
@@ -1074,6 +1108,20 @@ ten minutes. The simulator runs with a minimum conductance of 1e-7 S on every
 junction, because with 1e-8 S or less the run stopped at a quiet instant near
 the gate diode of the N clamp. On one driver the bounce was the same with 1e-8
 and 1e-7 S to within 0.3%.
+
+The simulator's own search for the operating point, through gmin and source
+stepping, took up to half an hour on the supply pads' clamps, and on the east
+group of revision 1.2 it had not reached the transient after 27 minutes
+(run 16). Each group therefore first solves its operating point in a run of
+its own with the simulator's KLU solver, from the rails at their supplies and
+every pin at its level, which takes about a minute. The node voltages of that
+run are only the starting guess (``.nodeset``) of the transient run, which
+solves its own operating point with the default solver to its own
+tolerances; KLU is not used for the transient, where it stopped at the first
+time step. The figures of the north and south-west groups of revision 1.2
+came out as in run 16 to the last digit printed, and those of revision 1.1's
+east group within 6 mV (run 17). A group whose first run fails starts its
+transient without the guess, and the check says so.
 
 Package assumption
 ------------------
@@ -1163,11 +1211,14 @@ Groups
      - Drivers
      - Quiet pins
    * - east
-     - ``psram_dq[15:0]``, ``psram_dqs[1:0]``, as in a write burst
+     - ``psram_dq[15:0]``, ``psram_dqs[1:0]``, as in a write burst; from
+       revision 1.2 on, the lower lane (``psram_dq[7:0]``, ``psram_dqs[0]``)
+       2.72 to 4.43 ns after the upper lane, in five runs
      - ``psram_dq[7]`` and ``psram_ck`` held low, ``psram_dq[8]`` held high
    * - north
-     - ``psram_ck``, ``psram_ce_n``, ``host_io[3:0]``
-     - none
+     - ``psram_ck``, ``psram_ce_n``, ``host_io[3:0]``; for ``host_sclk``
+       also a second run with ``host_io[3:0]`` held low
+     - none (``host_io[3:0]`` in the second run)
    * - south_west
      - ``panel_data[15:0]``, ``panel_hsync``, ``panel_vsync``,
        ``panel_de``
@@ -1180,10 +1231,36 @@ data change: the PSRAM data change one ``clk`` before a CK edge and the panel
 outputs one ``clk`` after a rising PCLK edge, so a glitch on either clock would
 be a false edge at the memory or the panel.
 
+The lower PSRAM lane of revision 1.2 changes on the rising ``clk`` edge after
+the falling edge that changes the upper lane (section `Memory port`_). At the
+fast corner on the sign-off parasitics of revision 1.2 its pins change 3.09
+to 4.06 ns after the upper lane's (``make pad-timing-r12``, setup and hold
+arrivals, run 17), and a duty cycle of 45 to 55% moves that by 0.376 ns
+either way. The check runs the east group at 2.72, 3.15, 3.57, 4.00 and
+4.43 ns, each as a group of its own with every budget; delays between these
+points are not simulated.
+
+``host_sclk`` is judged at the only edge of it that the design uses, the
+rising edge, which also launches ``host_io[3:0]``. Those drivers switch only
+after that edge has passed the input pad, since their flops are clocked
+through it, and their pins change at most 10 ns after it: the host output
+budget of the functional constraints (20 ns period, 10 ns output delay),
+which sign-off's slack check holds. The next rising edge therefore comes at
+least 10 ns after their core-side inputs switch. The edge meets the other
+drivers of the group at any phase, since ``psram_ck`` and ``psram_ce_n``
+run on ``clk``, which is asynchronous to ``host_sclk``, and it meets only the
+tail of the ``host_io`` drivers' own noise. Its threshold shift is therefore
+the peak-to-peak shift of a second run with ``host_io[3:0]`` driven and held
+low, plus the peak-to-peak shift of the full run from 10 ns after each edge
+of the stimulus to the next edge or the end (from 12 to 17 ns and from 27 to
+30 ns). The two add, as a bound. The full run's shift over its whole length
+is printed as well. ``clk`` and ``jtag_tck`` keep the shift of the full run,
+because every driver of the group can switch at their edges.
+
 Results
 -------
 
-.. list-table:: Simultaneous switching at the assumed package (run 16)
+.. list-table:: Simultaneous switching at the assumed package (run 17)
    :header-rows: 1
    :widths: 14 38 16 16 16
 
@@ -1194,23 +1271,23 @@ Results
      - Budget
    * - east
      - quiet ``psram_dq[7]``, low
-     - 1.174 V
-     - no result
+     - 1.180 V
+     - 0.364 to 0.532 V
      - 0.6 V
    * - east
      - quiet ``psram_ck``, low
-     - 0.956 V
-     - no result
+     - 0.960 V
+     - 0.364 to 0.367 V
      - 0.6 V
    * - east
      - quiet ``psram_dq[8]``, high
-     - 2.467 V
-     - no result
+     - 2.466 V
+     - 3.106 V
      - 2.2 V
    * - east
      - threshold shift of the clocks
-     - 34.5 to 35.1 ps
-     - no result
+     - 34.6 to 35.3 ps
+     - 14.9 to 21.4 ps
      - 50 ps
    * - north
      - threshold shift, ``clk``, ``jtag_tck``
@@ -1218,10 +1295,15 @@ Results
      - 39.3, 27.0 ps
      - 50 ps
    * - north
-     - threshold shift, ``host_sclk``
-     - 64.1 ps
-     - 67.7 ps
+     - threshold shift, ``host_sclk``, at its own edge (whole run)
+     - 20.1 ps (64.1 ps)
+     - 24.5 ps (67.7 ps)
      - 50 ps
+   * - north
+     - quiet ``host_io[3:0]``, low, in the second run
+     - 0.152 to 0.157 V
+     - 0.111 to 0.113 V
+     - 0.6 V
    * - south_west
      - quiet ``panel_pclk``, high
      - 3.016 V
@@ -1235,13 +1317,19 @@ Results
    * - every group
      - inputs held low, margin to half the local core supply
      - 0.62 V or more
-     - 0.63 V or more (north, south-west)
+     - 0.58 V or more
      - above 0
    * - every group
      - ring at rest before the first edge
      - 4 mV or less
-     - 3 mV (north, south-west)
+     - 3 mV
      - 20 mV
+
+The revision 1.2 column holds the worst of the east group's five runs, with
+the lower lane 2.65 to 4.41 ns after the upper; the quiet ``psram_dq[7]``
+rises from 0.364 V at 2.65 ns to 0.532 V at 3.97 ns and is 0.518 V at
+4.41 ns. Releases 1.0 and 1.1 have one run of the east group, every driver on
+one edge.
 
 The east group's quiet pins follow the I/O ground of the east side, which in
 releases 1.0 and 1.1 reaches the board only through the I/O ground pads at the
@@ -1249,7 +1337,9 @@ ends of its segment, behind the longest wires of the package (6.2 to 6.5 nH in
 the corner slots). The clocks' threshold shift is mostly the bounce of the
 ring's core rails, which the kit's supply pads couple to the I/O rails, and
 the crosstalk of neighbouring wires. ``host_sclk`` sits two to five slots from
-the four ``host_io`` drivers.
+the four ``host_io`` drivers, which give most of its shift over the whole
+north run, but they switch only after the edge of ``host_sclk`` that the
+design uses (section `Groups`_).
 
 The fixes were taken in the order that the requirements give. Drive strength
 came first: with the PSRAM pads at 16 mA and the panel pads at 4 mA on the pad
@@ -1262,32 +1352,51 @@ slack against about 4.4 ns more). The supply pads came second: the north I/O
 ground pad moves to east slot 11, beside the middle of the PSRAM drivers and
 on a short wire (4.73 nH), and the east core ground pad takes its north slot.
 Every side keeps a core supply pad, and the counts stay at five VDD, five VSS,
-three IOVDD and three IOVSS. Revision 1.2 carries both fixes.
+three IOVDD and three IOVSS. With both fixes the east group still left the
+quiet ``psram_dq[7]`` at 0.825 V (run 17, on the layout of run 16), about half
+of it the east I/O ground's own bounce and half the coupling of the
+neighbouring wires. The requirements' pad plan allows no further I/O supply
+pad on the east side, whose 20 slots the PSRAM pads and its two supply pads
+fill, so the third fix is the output timing: the upper byte lane leaves half a
+``clk`` ahead of the lower (section `Memory port`_). It cannot leave later,
+since the PSRAM outputs have 0.3 to 0.8 ns of setup slack, nor a whole
+``clk`` earlier, which would take 7.5 ns off their 4.5 ns of hold slack; half a
+``clk`` leaves the upper lane +2.9 ns of setup and +0.77 ns of hold slack at
+the slow corner, with the duty cycle's 0.376 ns counted (run 17). Splitting
+by byte keeps each lane's mask bit with its data. Revision 1.2 carries all
+three fixes and meets every budget of every group.
 
-Revision 1.2 meets every budget of the south-west group and every budget of
-the north group but one: the threshold shift of ``host_sclk`` stays at
-67.7 ps against 50 ps, from the crosstalk of the ``host_io`` wires and the
-bounce of the ring's core rails. Neither fix of the requirements' pad plan
-reaches it, and both are in. The simulation of revision 1.2's east group did
-not finish within the check's 5,400 s, so the check fails on it without a
-figure. Its rising edge alone was simulated apart from the check for the
-figures in the table (run record Run 16).
+``host_sclk`` missed its budget in run 16 only because the check then took
+the shift over the whole north run as jitter, while the ``host_io`` drivers
+that cause most of it cannot switch at the edge that the design uses. Neither
+drive strength nor the ground pad reached it (67.7 ps), and the windowed
+figure is not a change of the design: the host outputs were launched on that
+edge from release 1.0 on.
 
 The average I/O supply current of the bench's workload run (282 us, blend and
-scanout) is 7.08 mA in the pad ring of revision 1.1 (``make sso-r11``), 2.24 to 2.53 mA on each IOVDD pad. Revision 1.2 has no figure of its own, because the check needs the charge of every group and its east group did not finish. Each switching driver draws 39 to 40 pC from the I/O
-supply on a rising edge at the fast corner. The kit gives no current rating
-for its I/O supply pads. The ring's rails carry the current with a drop under
-1 mV, far inside their metal's direct current limit of about 1 A.
+scanout) is 6.47 mA in the pad ring of revision 1.2 (``make sso``), 2.05 to
+2.31 mA on each IOVDD pad, and 7.08 mA in that of releases 1.0 and 1.1 (2.24
+to 2.53 mA), whose 30 mA PSRAM drivers draw more charge on a falling edge.
+Each switching driver draws 38 to 40 pC from the I/O supply on a rising edge
+at the fast corner. The kit gives no current rating for its I/O supply pads.
+The ring's rails carry the current with a drop under 1 mV, far inside their
+metal's direct current limit of about 1 A.
 
-The largest package inductance that still meets the budgets was solved for
-the north group of revision 1.2, the one group that finished and missed, by
-scaling every wire and lead inductance of the package together and
-simulating three scales a round: its budgets hold up to 0.766 times the
-assumed package (4.99 nH on the longest supply wire, against 6.52 nH) and the
-first miss is at 0.812 times (run 16, ``scripts/sso.py --groups north
---solve``). The south-west group meets its budgets at the assumed package. The
-east group was not solved, because its simulation did not finish.
-
+The largest package inductance that still meets every budget is solved for
+by scaling every wire and lead inductance of the package together. Every
+group is simulated at the same three scales a round, from 1 to 2 times the
+assumed package when the chip passes at it, and the bracket closes between the
+highest scale at which every group met every budget and the lowest at which
+one did not; a trial without a result counts as a miss. Revision 1.2 meets
+every budget up to 1.125 times the assumed package (7.33 nH on the longest
+supply wire and lead, against 6.52 nH) and first misses at 1.188 times, where
+the east group's quiet ``psram_dq[7]`` at a lane delay of 4.41 ns is the first
+to go (run 17, ``make sso``, two rounds). At 1.25 times the east group missed
+by 4% of its budget, and at 1.5 and 1.75 times the north group's ``clk``
+shift missed first. A package with shorter wires, or a ``clk`` whose duty
+cycle is held nearer 50%, leaves more margin. The run 16
+solve of the north group alone (met up to 0.766 times, with the whole north
+run taken as ``host_sclk``'s jitter) is superseded.
 
 Sizes and margins
 =================
@@ -1961,9 +2070,21 @@ own build folder, so releases 1.0 and 1.1 still build as they were.
      - in the strip in front of the pad, placed by the ECO of revision 1.1
      - flop and test-mode gate in the strip in front of the pad
        (``strip_through_gates`` in the derivative's settings)
+   * - PSRAM upper byte lane (DQ[15:8], DQS[1], their enables)
+     - loads with the lower lane on the rising ``clk`` edge, one ``clk``
+       before the CK edge
+     - loads on the falling ``clk`` edge half a ``clk`` earlier (section
+       `Memory port`_); ``clk`` needs a duty cycle of 45 to 55%
+   * - functional and MBIST constraints
+     - ``func.sdc``, ``mbist.sdc``
+     - each with ``lane.sdc`` (section `Memory port`_)
+   * - IDCODE and CHIP_ID
+     - 0x7D2D0001
+     - 0x8D2D0001
 
-The identification codes stay at 0x7D2D0001, because the logic is that of
-revision 1.1, so software and the tester cannot tell revisions 1.1 and 1.2
-apart. The pad counts, the sides of every signal and the die, core and pad
-slots are those of release 1.0. The cells, timing, sign-off and the figures of
-the pad ring are given in the run record Run 16.
+The identification codes step to 0x8D2D0001, because the PSRAM write timing
+of revision 1.2 differs from that of revision 1.1 at the pins, so software and
+the tester can tell the two apart. The pad counts, the sides of every signal
+and the die, core and pad slots are those of release 1.0. The cells, timing, sign-off and the figures of
+the pad ring are given in the run records Run 16 (first build) and Run 17
+(the build with the staggered PSRAM lanes, which is the release).

@@ -800,9 +800,18 @@ Revision 1.2
 ============
 
 Revision 1.2 is verified on a copy of the sources of revision 1.1 (``make
-r12-src``) with the two supply pads renamed by their new sides and the pad
-drives of ``eco/r12_drives``. Its bench, model and test cases are those of
-revision 1.1, with the same twelve runs. The sign-off configuration
+r12-src``) with the two supply pads renamed by their new sides, the upper
+PSRAM byte lane on the falling ``clk`` edge, the identification codes at
+0x8D2D0001 and the pad drives of ``eco/r12_drives``. Its bench, model and test
+cases are those of revision 1.1 with three changes: the model and the bench
+expect CHIP_ID and IDCODE 0x8D2D0001, the test cases are generated again from
+that model, and the bench's PSRAM model checks the two lanes apart: DQ[7:0]
+and DQS[0] may change no earlier than one ``clk`` after a CK edge, DQ[15:8] and
+DQS[1] no earlier than half a ``clk`` after it and not between half a ``clk``
+and one ``clk`` after it, and every change at least one ``clk`` before the
+next edge. The sequencer's assertions ``lane_load_phase`` and
+``lane_follows_lower`` give the lane's load rule, on which its timing
+exceptions rest, and run in every bench run. It has the same twelve runs. The sign-off configuration
 ``g2d_chip-r12`` runs the bench, coverage, mutants and gate-level simulation
 on that copy. The pad wrappers changed, so the sign-off's draw of mutants
 shifted by one slot and now holds a fifth survivor, ``cfg_addr >= 8'h40``
@@ -842,8 +851,10 @@ any pin. The score of 25 of 30 is a listed miss.
        average current of the workload run
      - the pad ring of revision 1.1 (budgets missed), an unsettled start
        (0.051 V before the first edge), a kit file that is missing, a supply
-       pad that the ring does not hold, and a simulation that did not finish
-       in its time
+       pad that the ring does not hold, a simulation that did not finish
+       in its time, the east I/O ground pad left unbonded (``make
+       sso-drop-pad``), and ``host_sclk``'s window opened at its own edge
+       (90.2 ps against 50, run 17)
 
 Not run yet
 ===========

@@ -179,3 +179,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 48,864
      - 917,756
+   * - 17 (revision 1.2 built again with the upper PSRAM byte lane on the falling clk edge; switching check mended; signed off in the working build)
+     - 13e8b0c to 75ad533
+     - sign-off of ``g2d_chip-r12``, all modes
+     - +0.305 (revision 1.2)
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 49,778
+     - 925,678

@@ -8,20 +8,22 @@ It is one flat chip, `g2d_chip`: a ring of 70 pads, nine SRAM macros and the cor
 
 The current revision is 1.2, a derivative of revision 1.1 with its own pad ring: the east side's
 core ground pad and the north side's I/O ground pad change slots, the PSRAM pads drop from 30 to
-16 mA and the panel pads from 16 to 4 mA, and the release flow builds it from synthesis on. It
-follows an analysis of simultaneous switching in the pad ring (`make sso`), which found the ring
-of releases 1.0 and 1.1 beyond its budgets. Revision 1.2 meets most of them but not all (section
-Release 1.2). Revision 1.1 is a functional ECO on the layout database of release 1.0. In test
-mode it holds the host and PSRAM data pads as inputs, `psram_ce_n` high and `psram_ck` low, so
-that a tester may drive those pins in capture, and it reads IDCODE and CHIP_ID 0x7D2D0001, as
-does revision 1.2. Their RTL and testbench changes are the patches in `eco/`, which the build
-applies to copies of the sources, so `rtl/` and `tb/` are still those of release 1.0.
+16 mA and the panel pads from 16 to 4 mA, the upper PSRAM byte lane leaves on the falling `clk`
+edge half a `clk` ahead of the lower, IDCODE and CHIP_ID step to 0x8D2D0001, and the release flow
+builds it from synthesis on. It follows an analysis of simultaneous switching in the pad ring
+(`make sso`), which found the ring of releases 1.0 and 1.1 beyond its budgets; revision 1.2 meets
+every one of them at the assumed package (section Release 1.2). Revision 1.1 is a functional ECO
+on the layout database of release 1.0. In test mode it holds the host and PSRAM data pads as
+inputs, `psram_ce_n` high and `psram_ck` low, so that a tester may drive those pins in capture,
+and it reads IDCODE and CHIP_ID 0x7D2D0001. The RTL and testbench changes of both revisions are
+the patches in `eco/`, which the build applies to copies of the sources, so `rtl/` and `tb/` are
+still those of release 1.0.
 
 ![Floorplan of the routed chip after its ECO: nine SRAM macros with their halos, the 300 um keep-out at the south-west corner of the core, and the pad ring inside the seal ring](doc/layout.png)
 
-The picture is revision 1.2 after its ECO stage (run 16), written by `make readme-picture
-PICTURE_STAGE=eco` with the derivative's folder and settings (`FLOW=build/r12`, its RTL files and
-`FLOW_PADS=flow/pads_r12.tcl`; flow/picture.tcl) with the wires and upper metal layers hidden. The macros
+The picture is revision 1.2 after its ECO stage (run 17), written by flow/picture.tcl with
+`FLOW_BUILD=build/r12 FLOW_STAGE=eco` (what `make readme-picture PICTURE_STAGE=eco` runs in the
+derivative's folder) with the wires and upper metal layers hidden. The macros
 are the blue blocks in hatched halos, the dark square at the core's lower left is the keep-out,
 and the pads line the four sides.
 
@@ -31,7 +33,7 @@ closing sign-off of release 1.0 (run 13, `make signoff SIGNOFF_ARGS=--record` on
 commit 1fba250) gave SIGNOFF OPEN: 27 checks passed, DRC, LVS and timing in every mode and corner
 among them, and the only open items are the pads' capacitance at the 10 pF board load in each of
 the four modes and three corners. Run 15 signed off both levels again on a clean clone (section
-Release 1.1), with the same result for each. Run 16 signed off revision 1.2 in the working build
+Release 1.1), with the same result for each. Run 17 signed off revision 1.2 in the working build
 with SIGNOFF OPEN, its twelve capacitance items and its mutant score open (section Release 1.2).
 The items of each level stand in `signoff/pending` with their figure and cause.
 
@@ -160,50 +162,53 @@ The release 1.0 item "outputs during scan" is closed by revision 1.1.
 
 ## Release 1.2
 
-Release 1.2 is commit f0378c0; later commits change only documents. Its figures come from run
-16, made in the working build: the whole sign-off of `g2d_chip-r12` with `--record`, its own
-checks, its port timing, and the pad ring's switching analysis on the final DEF of every level. `make signoff` was not run whole on a clean clone for this
-release, so releases 1.0 and 1.1 were not signed off again. Their layouts were rebuilt in the
-working build after the flow changes of revision 1.2, and release 1.0's final DEF came out byte
-for byte as before (sha256 ff04c8bb...), as did revision 1.1's (d8d0f92f...).
+Release 1.2 is commit 75ad533. After it, a5943f8 makes the hand-off views of revision 1.2 read its
+own constraints, 5ccacea changes how `make sso` solves for the package's limit, and later commits
+change only documents. Its figures come from run 17,
+made in the working build: the whole sign-off of `g2d_chip-r12` with `--record`, its own checks,
+its port timing, and the pad ring's switching analysis on the final DEF of every level. Run 17
+built revision 1.2 a second time, from synthesis on, with the upper PSRAM byte lane on the
+falling `clk` edge (the layout of run 16 is superseded). `make signoff` was not run whole, and not
+on a clean clone, for this release, so releases 1.0 and 1.1 were not signed off again; their
+final DEFs were not rebuilt (release 1.0's stitched DEF was, after a stitching change, and came
+out byte for byte as before).
 
 - `g2d_chip-r12` (revision 1.2, `signoff/g2d_chip_r12.toml`): SIGNOFF OPEN, 27 checks passed,
   open only the twelve listed capacitance items and the listed mutant score;
-- the switching analysis (`make sso-g2d_chip`, `sso-r11`, `sso-r12`): fails on every level, a
-  listed miss of each. On the ring of releases 1.0 and 1.1 a quiet PSRAM pin reaches 1.174 V and
-  `psram_ck` 0.956 V against 0.6 V, and the clocks' threshold shift reaches 56 to 72 ps against
-  50 ps. Revision 1.2 meets the south-west group's budgets and misses `host_sclk` in the north
-  group; its east group did not finish.
+- the switching analysis: `make sso` and `make sso-r12` pass on revision 1.2; `make
+  sso-g2d_chip` and `sso-r11` fail, a listed miss of each (a quiet PSRAM pin at 1.180 V and
+  `psram_ck` at 0.960 V against 0.6 V, the clocks' threshold shift at 56 to 72 ps against 50 ps
+  in the south-west group).
 
 The package is an assumption for chip integration to confirm: an 80-lead QFN with a 10 mm body
 and 0.4 mm pitch, bonded in slot order with 25 um gold wire, giving 4.7 to 6.5 nH and 0.20 to
 0.27 ohm per wire and lead, with a coupling factor of about 0.4 between neighbours
-(specification, section I/O power integrity).
+(specification, section I/O power integrity). From revision 1.2 on, `clk` must have a duty cycle
+of 45 to 55% (integration notes).
 
-| Figure | Revision 1.2 (run 16) |
+| Figure | Revision 1.2 (run 17) |
 |---|---|
-| Layout | 39,222 synthesized cells, 45,491 placed (+0.2% against the planned 45,400), 53.7% utilization, 48,864 after routing and the ECO stage (which added 1 cell and resized 1); no router marker or antenna |
-| Timing, every mode and corner | worst setup +0.103 ns (a PSRAM data output against `psram_ck`, slow), worst hold +0.111 ns; 84 of 84 slack items pass |
-| Port timing at 10 pF | every port meets its budget at both corners: PSRAM data out +0.104 ns, DQS +0.246, CE_N +1.110, data in +1.620; host +2.409; panel +7.564 with the 4 mA pads at 9.1 to 9.5 ns; JTAG +21.477 |
-| IR drop, power | 0.90% on VDD (10.8 mV) and 0.38% on VSS (4.5 mV) at 75.2 mW, against 1.6% |
-| Scan and MBIST on the final netlist | 8 chains of 1,022 to 1,026 flops flushed, the test-mode pins checked in 11,300 cycles; MBIST status 0x802 after 10,535 cycles |
+| Layout | 39,261 synthesized cells, 45,643 placed (+0.5% against the planned 45,400), 54.1% utilization, 49,778 after routing and the ECO stage; no router marker or antenna |
+| Timing, every mode and corner | worst setup +0.305 ns (func, slow), worst hold +0.100 ns (shift, fast); 84 of 84 slack items pass |
+| Port timing at 10 pF | every port meets its budget at both corners: PSRAM lower lane out +0.306 ns (hold +4.527), upper lane out +2.895 ns (hold +0.765, with 0.376 ns for the duty cycle), CE_N +1.098, data in +1.629; host +2.314; panel +7.660; JTAG +21.551 |
+| IR drop, power | 0.91% on VDD (10.9 mV) at 75.7 mW, against 1.6% |
+| Scan and MBIST on the final netlist | 8 chains of 1,023 to 1,024 flops with 12 lockup latches flushed, the test-mode pins checked in 11,278 checks; MBIST status 0x802 after 10,535 cycles |
 | Equivalence | the placed netlist equal to the RTL of revision 1.2; sign-off's equiv check proves the final netlist equal to its synthesis |
 | Coverage, mutants | coverage passes; 25 of 30 mutants caught, a listed miss (below) |
-| Simultaneous switching, east group | no result: the simulation of both edges did not finish in the check's 5,400 s, so the check fails on it; in a second run of the same deck the operating point alone took about 27 minutes |
-| Simultaneous switching, north group | threshold shift of `clk` 39.3 ps and of `jtag_tck` 27.0 ps; `host_sclk` 67.7 ps against 50 ps (release 1.1: 64.1 ps) |
-| Simultaneous switching, south-west group | every budget met: `panel_pclk` quiet at 3.51 V, threshold shifts 36.6 to 43.6 ps (release 1.1: 56.2 to 71.8 ps) |
-| I/O supply, workload | not computed for revision 1.2, since the east group did not finish; 7.08 mA on the ring of revision 1.1, 2.24 to 2.53 mA per IOVDD pad, 0.92 mV of ring drop (`make sso-r11`) |
-| Largest package inductance that meets the budgets | north group: 0.766 times the assumed package (4.99 nH on the longest supply wire, against 6.52 nH), first miss at 0.812 times; east group not solved |
+| Simultaneous switching, east group | every budget met with the lower lane 2.65 to 4.41 ns after the upper: quiet `psram_dq[7]` 0.364 to 0.532 V, `psram_ck` 0.367 V, `psram_dq[8]` 3.106 V; clock shifts 14.9 to 21.4 ps (releases 1.0 and 1.1: 1.180, 0.960 and 2.466 V) |
+| Simultaneous switching, north group | `clk` 39.3 ps, `jtag_tck` 27.0 ps, `host_sclk` 24.5 ps at the edge that the design uses (67.7 ps over the whole run, which `host_io` cannot reach at that edge) |
+| Simultaneous switching, south-west group | every budget met: `panel_pclk` quiet at 3.51 V, threshold shifts 36.6 to 43.6 ps (releases 1.0 and 1.1: 56.2 to 71.8 ps) |
+| I/O supply, workload | 6.47 mA, 2.05 to 2.31 mA per IOVDD pad, 0.84 mV of ring drop (releases 1.0 and 1.1: 7.08 mA) |
+| Largest package inductance that meets the budgets | every budget met up to 1.125 times the assumed package (7.33 nH on the longest supply wire and lead, against 6.52 nH); first miss at 1.188 times, the east group's quiet `psram_dq[7]` at a lane delay of 4.41 ns |
 
 What is open at release 1.2:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Switching budgets of the pad ring (`make sso`, `sso-r12`) | `host_sclk` threshold shift 67.7 ps against 50 ps; the east group's simulation did not finish in 5,400 s, so the check fails on it without a figure | the host data wires two to five slots from `host_sclk` couple into it through the assumed package; drive strength and the exchanged ground pad are the fixes that the requirements' pad plan allows, and both are in |
 | Pads' capacitance, 12 sign-off items | 31 pad pins at 10.21 to 10.29 pF against the 10 pF end of their tables | as in release 1.0; the 13 output pads at 4 mA carry exactly 10 pF and stay inside |
 | Mutant score | 25 of 30 (83.3%, at least 85%) | the draw moved by one slot with the new pad wrappers; its fifth survivor only opens the memory port's clock gate while the port is idle, and no test at the pins can see it |
-| Parts of the switching analysis not modelled | PSRAM writes and panel scanout on one edge, the core's switching current, the slow and typical corners, the receiver's dynamic delay change | design review P5, P9, P13 and P14 |
-| Identification codes | 0x7D2D0001, as revision 1.1 | the derivative keeps the logic of revision 1.1 |
+| Parts of the switching analysis not modelled | PSRAM writes and panel scanout on one edge, the core's switching current, the slow and typical corners, the receiver's dynamic delay change; lane delays between the five simulated points | design review P5, P9, P13 and P14 |
+| Switching budgets of releases 1.0 and 1.1 | as above | their pad ring; revision 1.2 is the fix |
 | Items of releases 1.0 and 1.1 | as listed there | not changed by revision 1.2 |
 
 ## Building and checking
@@ -220,7 +225,9 @@ revisions 1.1 and 1.2 it builds their sources (`make eco-src`, `make r12-src`) a
 lock, design, bench, coverage and mutant checks of `g2d_chip-r11` and `g2d_chip-r12` and their
 four-state checks. A failing own check passes only when `signoff/pending` lists its key with its
 figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
-minutes 50 seconds, while simulations of the pad ring ran beside it.
+minutes 50 seconds, while simulations of the pad ring ran beside it. On commit 5ccacea its 17 steps
+passed again from a clean clone with an empty HOME, in 54 minutes at low priority beside 12
+simulations of the inductance solve; it was not timed on an idle machine.
 
 `make signoff` rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
 on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
@@ -233,17 +240,19 @@ It then builds revision 1.2 with the release flow (`make r12`: its sources, synt
 `build/r12` and GDS), runs the whole sign-off of `g2d_chip-r12` and its own checks
 (`r12-scan-sim`, `r12-mbist-sim`, `r12-xcheck`, `r12-check-floorplan`, `r12-check-chains`,
 `r12-cells`, `r12-equivalence`, `pad-timing-r12`), and last the pad ring's switching analysis
-on the final DEF of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, each about 45 minutes).
+on the final DEF of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, each 15 to 30 minutes;
+`sso-r12` runs the east group at five lane delays).
 `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `make sso` runs the switching
 analysis of the last release with the I/O supply current of the bench's workload (`make
-io-activity`) and solves for the largest package inductance that meets the budgets, which takes
-two to three hours. After it, `make pad-timing`
+io-activity`) and solves for the largest package inductance at which every group meets every
+budget, which takes about an hour with 12 simulations at once (run 17). After it, `make pad-timing`
 reports the pads' output timing at the board load on the sign-off parasitics, and `make
 antenna-strict` runs the stricter antenna check on the GDS (about half an hour on one core).
 
 `make views` writes the hand-off views of revision 1.2's final database (`VIEWS_BUILD=build/eco
 VIEWS_STAGE=patch` gives those of revision 1.1, `VIEWS_BUILD=build/flow VIEWS_STAGE=eco` those of
-release 1.0). Run 16 wrote them for revision 1.2:
+release 1.0). Run 17 wrote them for revision 1.2, whose functional and MBIST constraint views
+carry the upper PSRAM lane's exceptions:
 
 | View | Path |
 |---|---|
@@ -278,4 +287,4 @@ versions are described in tools/README.rst. The protocol models need the `rumur`
 - doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
 - doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
-- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2
+- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes
