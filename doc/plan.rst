@@ -295,7 +295,10 @@ before. The same file adds 0.376 ns of setup uncertainty between the two
 edges of ``clk`` (5% of the period, for a duty cycle of 45 to 55%), and to
 the hold check of the lane's outputs. Revision 1.2's layout flow reads it
 through ``constraints/func_r12.sdc``; its sign-off reads it in the functional
-and MBIST modes.
+and MBIST modes. The lane mux switches asynchronously when test mode changes,
+like the clock muxes of ``host_sclk`` and ``jtag_tck``; outside a load phase
+the lane's flops reload their own values, and the case of a pulse too short to
+clock them cleanly was not analysed (run record Run 17).
 
 The timing exceptions of the PSRAM and panel outputs rest on phase rules
 inside one clock domain. Each rule is an assertion in the RTL and is checked in

@@ -296,6 +296,11 @@ Not run or not modelled
   simulated. A deck of the east and panel drivers together (P5), with the
   panel on the lower lane's edge, was started with the seeded operating point
   and stopped unfinished after 40 minutes to free the cores for the solve.
+* The lane mux switches between ``clk`` and its inverse when test mode
+  changes, asynchronously to ``clk``, as the clock muxes of ``host_sclk`` and
+  ``jtag_tck`` do. Outside a load phase the lane's flops load their own
+  values, so a short pulse there changes nothing unless it is too short to
+  clock them cleanly; this was not simulated or analysed further.
 * CI (``.ci/run`` on a clean clone of 5ccacea with an empty HOME): 17 steps
   passed, 0 failed, in 54 minutes at low priority beside the solve; it was not
   timed on an idle machine.

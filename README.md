@@ -65,7 +65,7 @@ another source, and those of revision 1.1 are in section Release 1.1. Runs are r
 | Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 to 1,025 flops, 12 lockup latches at the crossings between trees | `make check-chains`, run 13 | met |
 | Shift simulation of every chain on the final netlist | passes on the netlist after the ECO, 2,046 to 2,050 bits a chain | `make scan-sim` on `eco.v`, run 13 | met |
 | MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the netlist after the ECO; every macro port exercised (RTL bench with macro probes) | `make mbist-sim` on `eco.v`, `make bench-macros`, run 13 | met |
-| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 (0x7D2D0001 from revision 1.1) | bench `+test=tap`, run 13 | met |
+| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 (0x7D2D0001 from revision 1.1, 0x8D2D0001 from revision 1.2) | bench `+test=tap`, run 13 | met |
 | No control output unknown after reset | passes, with and without a TRST_N pulse | `make xcheck`, run 13 | met |
 | DRC with seal ring and fill | 3 of 3 items pass, density rules included; the kit's extra rules pass separately (below) | run 13 | met |
 | LVS | 28 of 28 items pass | run 13 | met |
