@@ -797,3 +797,81 @@ Revision 1.2 review
        check are reported in the run record with their figures.
      - none
      - not applicable
+
+Revision 1.2, PSRAM lanes
+=========================
+
+The change that moves the upper PSRAM byte lane to the falling ``clk`` edge
+was read by a reviewer with no part in it, from the sources, constraints and
+the reports of run 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - L1
+     - The integration notes gave the upper lane about half a ``clk`` of hold
+       after each CK edge, while the chip's timing holds it only 0.77 ns at
+       the slow corner against a device hold of 0 ns (4.5 ns for the lower
+       lane).
+     - serious
+     - The integration notes give the guaranteed 0.77 ns, within which the
+       device's hold and the board's skew must stay. The constraints keep a
+       minimum output delay of 0 ns, since the requirements give no PSRAM
+       part.
+     - ``make pad-timing-r12`` (run 17)
+     - 17
+   * - L2
+     - The specification's Groups section gave the lane delays of an earlier
+       port timing (2.72 to 4.43 ns).
+     - minor
+     - It gives those of the check, 2.65 to 4.41 ns.
+     - none
+     - 17
+   * - L3
+     - The bench let an upper lane that loads on the rising edge pass; only
+       the RTL assertion, which gate-level simulation lacks, caught it.
+     - minor
+     - The bench takes upper-lane changes only half a ``clk`` after a CK edge
+       or two and a half ``clk`` or more after the last one.
+     - the bench on a copy with the lane mux held at the rising edge
+     - 17
+   * - L4
+     - The interface specification did not say that DQ[15:8] is driven half
+       a ``clk`` before CE_N falls, so the device must release it within three
+       and a half ``clk`` of CE_N rising after a read. The bench's PSRAM model
+       releases DQ at once, so that turnaround is not simulated.
+     - minor
+     - The interface specification states it. The turnaround stays
+       unsimulated.
+     - none
+     - 17
+   * - L5
+     - The lane's inverter and the mux input that it feeds are never used in
+       test mode, so scan cannot find their faults.
+     - minor
+     - Not fixed, listed.
+     - none
+     - none
+   * - L6
+     - The lane runs on the port's clock ahead of its gate, so its 18 flops
+       and their branch toggle while the port is idle.
+     - minor
+     - Not fixed; the power figure of run 17 includes it.
+     - none
+     - none
+   * - L7
+     - The duty-cycle allowance of 0.376 ns was thought to be counted twice in
+       the lane delays.
+     - none
+     - No change. The delays come from the timer's arrivals at a 50% duty
+       cycle (the slacks' difference with the lane's extra uncertainty added
+       back), and the duty cycle then moves them by 0.376 ns either way.
+     - none
+     - not applicable

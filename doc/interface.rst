@@ -914,7 +914,10 @@ period is four ``clk`` periods (30.07 ns). Edges are named r0, f0, r1 and so
 on, rising and falling, counted from the first CK rising edge of a burst.
 
 1. CK is low while CE_N is high. CE_N falls one ``clk`` before r0, together
-   with the command.
+   with the command. From revision 1.2 on, DQ[15:8] and its command byte are
+   driven half a ``clk`` before CE_N falls, so after a read the device must
+   release DQ[15:8] within three and a half ``clk`` (26.3 ns) of CE_N
+   rising.
 2. r0 carries {command[7:0], address[23:16]} on DQ[15:0] and f0 carries
    address[15:0]. The command is 0xA0 for a read and 0x20 for a write. The
    address is a byte address and a multiple of 4.

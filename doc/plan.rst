@@ -1216,7 +1216,7 @@ Groups
    * - east
      - ``psram_dq[15:0]``, ``psram_dqs[1:0]``, as in a write burst; from
        revision 1.2 on, the lower lane (``psram_dq[7:0]``, ``psram_dqs[0]``)
-       2.72 to 4.43 ns after the upper lane, in five runs
+       2.65 to 4.41 ns after the upper lane, in five runs
      - ``psram_dq[7]`` and ``psram_ck`` held low, ``psram_dq[8]`` held high
    * - north
      - ``psram_ck``, ``psram_ce_n``, ``host_io[3:0]``; for ``host_sclk``
@@ -1236,11 +1236,11 @@ be a false edge at the memory or the panel.
 
 The lower PSRAM lane of revision 1.2 changes on the rising ``clk`` edge after
 the falling edge that changes the upper lane (section `Memory port`_). At the
-fast corner on the sign-off parasitics of revision 1.2 its pins change 3.09
-to 4.06 ns after the upper lane's (``make pad-timing-r12``, setup and hold
+fast corner on the sign-off parasitics of revision 1.2 its pins change 3.03
+to 4.03 ns after the upper lane's (``make pad-timing-r12``, setup and hold
 arrivals, run 17), and a duty cycle of 45 to 55% moves that by 0.376 ns
-either way. The check runs the east group at 2.72, 3.15, 3.57, 4.00 and
-4.43 ns, each as a group of its own with every budget; delays between these
+either way. The check runs the east group at 2.65, 3.09, 3.53, 3.97 and
+4.41 ns, each as a group of its own with every budget; delays between these
 points are not simulated.
 
 ``host_sclk`` is judged at the only edge of it that the design uses, the

@@ -807,9 +807,10 @@ cases are those of revision 1.1 with three changes: the model and the bench
 expect CHIP_ID and IDCODE 0x8D2D0001, the test cases are generated again from
 that model, and the bench's PSRAM model checks the two lanes apart: DQ[7:0]
 and DQS[0] may change no earlier than one ``clk`` after a CK edge, DQ[15:8] and
-DQS[1] no earlier than half a ``clk`` after it and not between half a ``clk``
-and one ``clk`` after it, and every change at least one ``clk`` before the
-next edge. The sequencer's assertions ``lane_load_phase`` and
+DQS[1] only half a ``clk`` after it or, at the end of a burst, two and a half
+``clk`` or more after the last edge, and every change at least one ``clk``
+before the next edge. The gate-level runs carry no RTL assertions, so there
+the bench's rule is the only check of the lanes' timing. The sequencer's assertions ``lane_load_phase`` and
 ``lane_follows_lower`` give the lane's load rule, on which its timing
 exceptions rest, and run in every bench run. It has the same twelve runs. The sign-off configuration
 ``g2d_chip-r12`` runs the bench, coverage, mutants and gate-level simulation

@@ -271,15 +271,16 @@
    localparam logic [7:0] OP_SEND = 8'h01;
 --- a/tb/g2d_tb_psram.sv
 +++ b/tb/g2d_tb_psram.sv
-@@ -190,11 +190,25 @@
+@@ -190,11 +190,26 @@
      join_none
    endtask
  
 -  // the controller changes DQ and DQS one clk away from every CK edge
 -  always @(dq or dqs) begin
 +  // The controller changes DQ and DQS at least one clk before every CK edge. The lower byte lane
-+  // (DQ[7:0], DQS[0]) changes one clk after the previous edge, the upper lane (DQ[15:8], DQS[1])
-+  // half a clk after it, so that the two lanes never switch together.
++  // (DQ[7:0], DQS[0]) changes no earlier than one clk after the previous edge. The upper lane
++  // (DQ[15:8], DQS[1]) changes half a clk after an edge, or at the end of the burst two and a
++  // half clk after the last edge, so that it never switches with the lower lane.
 +  always @(dq[7:0] or dqs[0]) begin
      if (!drive_enable) begin
        if (active && !quiet && !abandoned && edge_index > 0 && $realtime - last_edge < clk_ns - slack_ns)
@@ -294,7 +295,7 @@
 +      if (active && !quiet && !abandoned && edge_index > 0 && $realtime - last_edge < 0.5 * clk_ns - slack_ns)
 +        fail($sformatf("DQ[15:8]/DQS[1] changed %.3f ns after CK edge %0d", $realtime - last_edge, edge_index - 1));
 +      if (active && !quiet && !abandoned && edge_index > 0 && $realtime - last_edge > 0.5 * clk_ns + slack_ns
-+          && $realtime - last_edge < clk_ns - slack_ns)
++          && $realtime - last_edge < 2.5 * clk_ns - slack_ns)
 +        fail($sformatf("DQ[15:8]/DQS[1] changed %.3f ns after CK edge %0d, not with the falling clk edge",
 +                       $realtime - last_edge, edge_index - 1));
        last_change = $realtime;

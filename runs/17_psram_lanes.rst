@@ -282,7 +282,15 @@ Bad inputs
   ``DQ[7:0]/DQS[0] changed 3.759 ns after CK edge`` in all twelve; with the
   lane mux held at the rising edge, ``lane_load_phase`` failed; with the
   upper lane's output enables held on in reads, ``lane_follows_lower``
-  failed.
+  failed. The bench's rule first let an upper lane that changes one ``clk``
+  after the edge pass, so the lane mux held at the rising edge was caught only
+  by the assertion, which gate-level simulation does not carry. The rule now
+  takes upper-lane changes only half a ``clk`` after an edge or two and a half
+  ``clk`` or more after the last one. On a copy with the lane mux held at the
+  rising edge and the assertion taken out, it failed all twelve runs
+  (``DQ[15:8]/DQS[1] changed 7.518 ns after CK edge 0, not with the falling
+  clk edge``); on revision 1.2 the bench, coverage and mutant checks gave the
+  same results as before (17 of 17, 3 of 3, 25 of 30).
 
 Not run or not modelled
 -----------------------
@@ -301,9 +309,12 @@ Not run or not modelled
   ``jtag_tck`` do. Outside a load phase the lane's flops load their own
   values, so a short pulse there changes nothing unless it is too short to
   clock them cleanly; this was not simulated or analysed further.
-* CI (``.ci/run`` on a clean clone of 5ccacea with an empty HOME): 17 steps
-  passed, 0 failed, in 54 minutes at low priority beside the solve; it was not
-  timed on an idle machine.
+* CI (``.ci/run`` on a clean clone with an empty HOME): 17 steps passed, 0
+  failed, on 5ccacea in 54 minutes at low priority beside the solve, and on
+  5044544 in 8 minutes 5 seconds on an idle machine.
+* The layout flow's stage digests read the flow's one constraint file, so a
+  change to ``constraints/func.sdc`` or ``constraints/lane.sdc`` alone does
+  not rebuild revision 1.2, whose ``func_r12.sdc`` reads both.
 * The flow's own timing report of the MBIST mode reads ``mbist.sdc`` alone,
   without the lane's exceptions, and shows the upper lane's outputs at
   -5.5 ns (slow) and -4.0 ns (fast); sign-off reads both files in that mode and passes.
