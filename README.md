@@ -163,8 +163,8 @@ The release 1.0 item "outputs during scan" is closed by revision 1.1.
 ## Release 1.2
 
 Release 1.2 is commit 75ad533. After it, a5943f8 makes the hand-off views of revision 1.2 read its
-own constraints, 5ccacea changes how `make sso` solves for the package's limit, the commit after
-5044544 tightens the bench's rule for the upper PSRAM lane, and the others change only documents. Its figures come from run 17,
+own constraints, 5ccacea changes how `make sso` solves for the package's limit, eb8fc52 tightens
+the bench's rule for the upper PSRAM lane, and the others change only documents. Its figures come from run 17,
 made in the working build: the whole sign-off of `g2d_chip-r12` with `--record`, its own checks,
 its port timing, and the pad ring's switching analysis on the final DEF of every level. Run 17
 built revision 1.2 a second time, from synthesis on, with the upper PSRAM byte lane on the
@@ -226,8 +226,8 @@ lock, design, bench, coverage and mutant checks of `g2d_chip-r11` and `g2d_chip-
 four-state checks. A failing own check passes only when `signoff/pending` lists its key with its
 figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
 minutes 50 seconds, while simulations of the pad ring ran beside it, and on commit 5044544 in 8
-minutes 5 seconds on an idle machine. The later change to revision 1.2's bench was run through
-the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
+minutes 5 seconds on an idle machine. The change to revision 1.2's bench in eb8fc52 was run
+through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
 
 `make signoff` rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
 on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
