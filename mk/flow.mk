@@ -1,6 +1,8 @@
 FLOW := $(BUILD)/flow
 FLOW_TOP := g2d_chip
 FLOW_SDC := constraints/func.sdc
+# files that the flow's constraint file reads in turn, which its stages' digests must see too
+FLOW_SDC_SOURCES ?=
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
 ifneq ($(FLOW_PADS),)
@@ -15,7 +17,7 @@ digest = @mkdir -p $(dir $(1)); sum=$$(sha256sum $(2) | sed 's|  $(FLOW)/|  buil
   [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] || echo $$sum > $(1)
 
 $(FLOW)/synth.sum: FORCE
-	$(call digest,$@,tools/synth.tcl $(FLOW_SDC) $(RTL_FILES))
+	$(call digest,$@,tools/synth.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(RTL_FILES))
 
 $(FLOW)/synth/$(FLOW_TOP).v: $(FLOW)/synth.sum
 	@mkdir -p $(FLOW)/synth
@@ -24,7 +26,7 @@ $(FLOW)/synth/$(FLOW_TOP).v: $(FLOW)/synth.sum
 # A derivative names its own settings in FLOW_PADS: its slot table, read by the floorplan, and how
 # placement keeps gated pad flops in front of their pads.
 $(FLOW)/floorplan.sum: $(FLOW)/synth/$(FLOW_TOP).v FORCE
-	$(call digest,$@,flow/settings.tcl flow/floorplan.tcl $(FLOW_PADS) $(FLOW_SDC) $(FLOW)/synth/$(FLOW_TOP).v)
+	$(call digest,$@,flow/settings.tcl flow/floorplan.tcl $(FLOW_PADS) $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW)/synth/$(FLOW_TOP).v)
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,$(FLOW)/floorplan.log)
@@ -42,14 +44,14 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.sum
 	$(call run_layout,flow/pdn.tcl,$(FLOW)/pdn.log)
 
 $(FLOW)/place.sum: $(FLOW)/pdn.odb FORCE
-	$(call digest,$@,flow/settings.tcl flow/place.tcl $(FLOW_PADS) $(FLOW_SDC) $(FLOW)/pdn.def)
+	$(call digest,$@,flow/settings.tcl flow/place.tcl $(FLOW_PADS) $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW)/pdn.def)
 
 $(FLOW)/place.odb: $(FLOW)/place.sum
 	$(call run_layout,flow/place.tcl,$(FLOW)/place.log)
 	FLOW_BUILD=$(FLOW) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
 
 $(FLOW)/stitch.sum: $(FLOW)/place.odb FORCE
-	$(call digest,$@,flow/settings.tcl flow/stitch.tcl $(FLOW_SDC) $(FLOW)/place.def)
+	$(call digest,$@,flow/settings.tcl flow/stitch.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW)/place.def)
 
 $(FLOW)/stitch.odb: $(FLOW)/stitch.sum
 	$(call run_layout,flow/stitch.tcl,$(FLOW)/stitch.log)
@@ -65,7 +67,7 @@ layout_timing = for corner in slow fast; do \
 CTS_INPUT := $(if $(wildcard flow/stitch.tcl),stitch,place)
 
 $(FLOW)/cts.sum: $(FLOW)/$(CTS_INPUT).odb FORCE
-	$(call digest,$@,flow/settings.tcl flow/cts.tcl flow/timing.tcl $(FLOW_SDC) $(FLOW)/$(CTS_INPUT).def)
+	$(call digest,$@,flow/settings.tcl flow/cts.tcl flow/timing.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW)/$(CTS_INPUT).def)
 
 $(FLOW)/cts.odb: export FLOW_INPUT = $(CTS_INPUT)
 $(FLOW)/cts.odb: $(FLOW)/cts.sum
@@ -73,7 +75,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.sum
 	$(call layout_timing,cts)
 
 $(FLOW)/route.sum: $(FLOW)/cts.odb FORCE
-	$(call digest,$@,flow/settings.tcl flow/route.tcl flow/timing.tcl $(FLOW_SDC) $(FLOW)/cts.def)
+	$(call digest,$@,flow/settings.tcl flow/route.tcl flow/timing.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW)/cts.def)
 
 $(FLOW)/route.odb: $(FLOW)/route.sum
 	$(call run_layout,flow/route.tcl,$(FLOW)/route.log)
@@ -91,7 +93,7 @@ mode_timing = for corner in slow fast; do for mode in $(TEST_MODES); do \
 
 $(FLOW)/eco.sum: $(FLOW)/route.odb FORCE
 	$(call digest,$@,flow/settings.tcl flow/eco.tcl flow/timing.tcl flow/mode_timing.tcl flow/eco_summary.py \
-	  $(FLOW_SDC) $(TEST_MODES:%=constraints/%.sdc) $(FLOW)/route.def)
+	  $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(TEST_MODES:%=constraints/%.sdc) $(FLOW)/route.def)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.sum
 	$(call mode_timing,route)

@@ -11,7 +11,8 @@ R12_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R12_
 
 # The flow's own rules build every file of the folder, so each step below is a make of the flow
 # with these settings.
-r12_flow = FLOW=$(R12) RTL_FILES="$(R12_RTL)" FLOW_PADS=$(abspath $(R12_PADS)) FLOW_SDC=constraints/func_r12.sdc
+r12_flow = FLOW=$(R12) RTL_FILES="$(R12_RTL)" FLOW_PADS=$(abspath $(R12_PADS)) FLOW_SDC=constraints/func_r12.sdc \
+  FLOW_SDC_SOURCES="constraints/func.sdc constraints/lane.sdc"
 
 # sources of revision 1.1 with the supply pads renamed by their new sides and the new drives
 $(R12)/src.sum: $(ECO_SRC)/design.json FORCE
