@@ -11,12 +11,12 @@ BUILD ?= build
 -include mk/flow.mk
 -include mk/eco.mk
 -include mk/r12.mk
+-include mk/sso_activity.mk
+-include mk/sso.mk
 -include mk/signoff.mk
 -include mk/views.mk
 -include mk/pads.mk
 -include mk/ci.mk
--include mk/sso_activity.mk
--include mk/sso.mk
 
 help:
 	@echo "targets: model bench flow eco r12 signoff views pinout pad-timing sso io-activity antenna-strict clean"
