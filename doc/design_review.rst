@@ -708,10 +708,16 @@ Revision 1.2 review
        scanout can switch on the same ``clk`` edge, and the south I/O pair
        feeds both.
      - serious
-     - Not fixed. A deck of both groups did not finish in the review's time,
-       and the analysis lists it as not modelled.
-     - none
-     - none
+     - Not fixed. A deck of both groups did not finish in the review's time.
+       Run 18 simulated it on revision 1.2 (``make sso-east-panel``, the panel
+       on the lower lane's edge): the quiet ``psram_dq[7]`` reaches 0.621 V
+       at a lane delay of 3.53 ns and 0.641 V at 4.41 ns against 0.6 V, the
+       3.97 ns run gave no result in 5,400 s, and the clocks' shifts stay at
+       29.6 to 38.2 ps. A listed miss; the panel on the falling edge, with the
+       upper lane, met the budget at four delays (0.469 to 0.510 V) and did not
+       converge at the fifth, a candidate for a later revision.
+     - ``make sso-east-panel``, ``make sso-east-panel-falling`` (run 18)
+     - 18
    * - P6
      - The static check could never fail: the charge per edge selected its
        currents by a name that no vector had, so it was always zero.
@@ -803,7 +809,8 @@ Revision 1.2, PSRAM lanes
 
 The change that moves the upper PSRAM byte lane to the falling ``clk`` edge
 was read by a reviewer with no part in it, from the sources, constraints and
-the reports of run 17.
+the reports of run 17. Rows L8 and L9 came later, from reading the RTL of
+revision 1.2 against the integration notes' test-mode exit.
 
 .. list-table::
    :header-rows: 1
@@ -873,5 +880,26 @@ the reports of run 17.
      - No change. The delays come from the timer's arrivals at a 50% duty
        cycle (the slacks' difference with the lane's extra uncertainty added
        back), and the duty cycle then moves them by 0.376 ns either way.
+     - none
+     - not applicable
+   * - L8
+     - The test program's park load named the PSRAM enables of releases 1.0
+       and 1.1 only. On revision 1.2 the upper lane's enables are
+       ``lane_dq_oe_q`` and ``lane_dqs_oe_q``, and their clock rises once when
+       test mode ends with ``clk`` low, so a sequencer left busy by the last
+       load could turn DQ[15:8] or DQS[1] on for a few gate delays before the
+       core reset.
+     - moderate
+     - The integration notes (section Test mode) add both flops and the
+       sequencer's ``busy`` flop to the park load.
+     - none, a document change; the exit is not simulated
+     - not applicable
+   * - L9
+     - A test-mode pulse from an Update-IR around the SCAN code (a listed
+       weakness since release 1.0) also switches the lane mux twice, which
+       can give the upper lane an extra clock edge in the middle of a burst.
+     - minor
+     - Not fixed; the integration notes say it with the SCAN decode's
+       weakness.
      - none
      - not applicable

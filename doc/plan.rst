@@ -1367,7 +1367,24 @@ since the PSRAM outputs have 0.3 to 0.8 ns of setup slack, nor a whole
 ``clk`` leaves the upper lane +2.9 ns of setup and +0.77 ns of hold slack at
 the slow corner, with the duty cycle's 0.376 ns counted (run 17). Splitting
 by byte keeps each lane's mask bit with its data. Revision 1.2 carries all
-three fixes and meets every budget of every group.
+three fixes and meets every budget of every group of the check.
+
+The check simulates each group alone, but the panel's data and timing outputs
+leave on the rising ``clk`` edge, as the lower PSRAM lane does, and a PSRAM
+write can meet a panel change on that edge (design review, row P5). A study
+outside the check, ``make sso-east-panel`` (``sso/east_panel.toml``), runs the
+east group of revision 1.2 with the panel's 19 switching drivers in the lower
+lane, at the same five lane delays (run 18). The clocks' threshold shifts stay
+at 29.6 to 38.2 ps, but the quiet ``psram_dq[7]`` rises from 0.479 V at
+2.65 ns and 0.562 V at 3.09 ns to 0.621 V at 3.53 ns and 0.641 V at 4.41 ns,
+against 0.6 V, and the run at 3.97 ns gave no result within 5,400 s. Revision
+1.2 therefore misses the quiet-pin budget in that case by up to 41 mV, a
+listed miss. Drive strength is at its limit on both groups, and the east side
+has no slot for another I/O supply pad. With the panel's outputs on the
+falling edge, together with the upper lane, the same study
+(``make sso-east-panel-falling``) met the budget at four delays, 0.469 to
+0.510 V, and did not converge at 4.41 ns; that is a candidate for a later
+revision, whose panel timing would then have to be signed off again.
 
 ``host_sclk`` missed its budget in run 16 only because the check then took
 the shift over the whole north run as jitter, while the ``host_io`` drivers

@@ -28,3 +28,21 @@ sso-drop-pad: $(R12)/eco.def $(SSO_INPUTS)
 	  --drop-pad u_pad_iovss_e0.u_cell
 
 .PHONY: sso sso-g2d_chip sso-r11 sso-r12 sso-drop-pad
+
+# Studies outside the sign-off (sso/east_panel.toml): the east group and the panel's drivers on
+# one edge, as revision 1.2 is built (sso-east-panel), and with the panel moved to the falling
+# edge, a candidate for a later revision (sso-east-panel-falling).
+$(SSO)/east_panel.toml: sso/ring.toml sso/east_panel.toml
+	mkdir -p $(SSO)
+	sed '/^\[\[group\]\]/,$$d' sso/ring.toml > $@
+	cat sso/east_panel.toml >> $@
+
+sso-east-panel: $(R12)/eco.def $(SSO_INPUTS) $(SSO)/east_panel.toml
+	python3 scripts/sso.py --def $(R12)/eco.def --config $(SSO)/east_panel.toml --level g2d_chip-r12 \
+	  --work $(SSO)/east_panel --jobs 5 --groups east_panel $(SSO_ARGS)
+
+sso-east-panel-falling: $(R12)/eco.def $(SSO_INPUTS) $(SSO)/east_panel.toml
+	python3 scripts/sso.py --def $(R12)/eco.def --config $(SSO)/east_panel.toml --level g2d_chip-r12 \
+	  --work $(SSO)/east_panel_falling --jobs 5 --groups east_panel_falling $(SSO_ARGS)
+
+.PHONY: sso-east-panel sso-east-panel-falling

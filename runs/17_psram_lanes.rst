@@ -315,6 +315,9 @@ Not run or not modelled
 * The layout flow's stage digests read the flow's one constraint file, so a
   change to ``constraints/func.sdc`` or ``constraints/lane.sdc`` alone does
   not rebuild revision 1.2, whose ``func_r12.sdc`` reads both.
+  (Closed after this run by commit 6ed5313, run 18: the digests of revision
+  1.2's stages also read both files, and its layout came out byte for byte as
+  in this run.)
 * The flow's own timing report of the MBIST mode reads ``mbist.sdc`` alone,
   without the lane's exceptions, and shows the upper lane's outputs at
   -5.5 ns (slow) and -4.0 ns (fast); sign-off reads both files in that mode and passes.
