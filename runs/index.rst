@@ -189,3 +189,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,778
      - 925,678
+   * - 18 (whole sign-off of every level on a clean clone; switching study of PSRAM and panel on one edge)
+     - f6c40bb (sign-off), f292d55 (study)
+     - sign-off, all modes, all three levels
+     - +0.305 (revision 1.2); +0.255 (revision 1.1); +0.524 (release 1.0)
+     - 0
+     - +0.095 (fast, release 1.0)
+     - 0
+     - 0
+     - 49,778 (revision 1.2)
+     - 925,678

@@ -35,6 +35,8 @@ among them, and the only open items are the pads' capacitance at the 10 pF board
 the four modes and three corners. Run 15 signed off both levels again on a clean clone (section
 Release 1.1), with the same result for each. Run 17 signed off revision 1.2 in the working build
 with SIGNOFF OPEN, its twelve capacitance items and its mutant score open (section Release 1.2).
+Run 18 ran `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit f6c40bb and signed off
+all three levels again, each with the same result and the same recorded figures.
 The items of each level stand in `signoff/pending` with their figure and cause.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
@@ -164,14 +166,23 @@ The release 1.0 item "outputs during scan" is closed by revision 1.1.
 
 Release 1.2 is commit 75ad533. After it, a5943f8 makes the hand-off views of revision 1.2 read its
 own constraints, 5ccacea changes how `make sso` solves for the package's limit, eb8fc52 tightens
-the bench's rule for the upper PSRAM lane, and the others change only documents. Its figures come from run 17,
-made in the working build: the whole sign-off of `g2d_chip-r12` with `--record`, its own checks,
-its port timing, and the pad ring's switching analysis on the final DEF of every level. Run 17
-built revision 1.2 a second time, from synthesis on, with the upper PSRAM byte lane on the
-falling `clk` edge (the layout of run 16 is superseded). `make signoff` was not run whole, and not
-on a clean clone, for this release, so releases 1.0 and 1.1 were not signed off again; their
-final DEFs were not rebuilt (release 1.0's stitched DEF was, after a stitching change, and came
-out byte for byte as before).
+the bench's rule for the upper PSRAM lane, 6ed5313 makes revision 1.2's stage digests read the
+constraint files that its own sources, f6c40bb mends the order in which the makefiles are read
+(without it `make signoff` stopped at once), f292d55 adds the switching study below, and the
+others change only documents. Its figures come from run 17, made in the working build: the whole
+sign-off of `g2d_chip-r12` with `--record`, its own checks, its port timing, and the pad ring's
+switching analysis on the final DEF of every level. Run 17 built revision 1.2 a second time, from
+synthesis on, with the upper PSRAM byte lane on the falling `clk` edge (the layout of run 16 is
+superseded).
+
+Run 18 ran `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit f6c40bb. It rebuilt
+every level from the committed files, and the final DEFs of releases 1.0 and 1.1 and of revision
+1.2 came out byte for byte as in runs 13, 15 and 17, with no recorded figure changed. It gave
+run 13's result for `g2d_chip`, run 15's for `g2d_chip-r11`, and for `g2d_chip-r12` SIGNOFF OPEN
+with 26 checks passed (run 17's 27 less the lock check, which has nothing to compare in a clone),
+open only the twelve listed capacitance items and the listed mutant score. Every project check in
+the target passed but its three listed misses (`eco-equivalence`, `sso-g2d_chip`, `sso-r11`),
+and the switching check gave run 17's figures on each level.
 
 - `g2d_chip-r12` (revision 1.2, `signoff/g2d_chip_r12.toml`): SIGNOFF OPEN, 27 checks passed,
   open only the twelve listed capacitance items and the listed mutant score;
@@ -207,7 +218,9 @@ What is open at release 1.2:
 |---|---|---|
 | Pads' capacitance, 12 sign-off items | 31 pad pins at 10.21 to 10.29 pF against the 10 pF end of their tables | as in release 1.0; the 13 output pads at 4 mA carry exactly 10 pF and stay inside |
 | Mutant score | 25 of 30 (83.3%, at least 85%) | the draw moved by one slot with the new pad wrappers; its fifth survivor only opens the memory port's clock gate while the port is idle, and no test at the pins can see it |
-| Parts of the switching analysis not modelled | PSRAM writes and panel scanout on one edge, the core's switching current, the slow and typical corners, the receiver's dynamic delay change; lane delays between the five simulated points | design review P5, P9, P13 and P14 |
+| PSRAM writes and panel scanout on one edge (a study outside the check, `make sso-east-panel`) | quiet `psram_dq[7]` at 0.621 and 0.641 V against 0.6 V at lane delays of 3.53 and 4.41 ns, no result at 3.97 ns; met at 2.65 and 3.09 ns; clock shifts 29.6 to 38.2 ps, within 50 ps (run 18) | drive strength and supply pads are at their limits; the panel's outputs on the falling edge met the budget at four of five delays in the same study and are a candidate for a later revision (design review P5) |
+| Parts of the switching analysis not modelled | the core's switching current, the slow and typical corners, the receiver's dynamic delay change; lane delays between the five simulated points | design review P9, P13 and P14 |
+| Exit from test mode on revision 1.2 | the park load must also clear the upper lane's enables and the sequencer's `busy` flop (integration notes); not simulated | the lane mux clocks the upper lane once when test mode ends with `clk` low (design review L8) |
 | Switching budgets of releases 1.0 and 1.1 | as above | their pad ring; revision 1.2 is the fix |
 | Items of releases 1.0 and 1.1 | as listed there | not changed by revision 1.2 |
 
@@ -225,8 +238,9 @@ revisions 1.1 and 1.2 it builds their sources (`make eco-src`, `make r12-src`) a
 lock, design, bench, coverage and mutant checks of `g2d_chip-r11` and `g2d_chip-r12` and their
 four-state checks. A failing own check passes only when `signoff/pending` lists its key with its
 figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
-minutes 50 seconds, while simulations of the pad ring ran beside it, and on commit 5044544 in 8
-minutes 5 seconds on an idle machine. The change to revision 1.2's bench in eb8fc52 was run
+minutes 50 seconds, while simulations of the pad ring ran beside it, on commit 5044544 in 8
+minutes 5 seconds on an idle machine, and on commit f292d55 in 28 minutes 41 seconds at low
+priority beside a whole sign-off (run 18). The change to revision 1.2's bench in eb8fc52 was run
 through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
 
 `make signoff` rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
@@ -240,9 +254,10 @@ It then builds revision 1.2 with the release flow (`make r12`: its sources, synt
 `build/r12` and GDS), runs the whole sign-off of `g2d_chip-r12` and its own checks
 (`r12-scan-sim`, `r12-mbist-sim`, `r12-xcheck`, `r12-check-floorplan`, `r12-check-chains`,
 `r12-cells`, `r12-equivalence`, `pad-timing-r12`), and last the pad ring's switching analysis
-on the final DEF of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, each 15 to 30 minutes;
-`sso-r12` runs the east group at five lane delays).
-`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`. `make sso` runs the switching
+on the final DEF of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, each 25 to 40 minutes
+with three simulations at once in run 18; `sso-r12` runs the east group at five lane delays).
+`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`; on a clean clone it took 4 hours 17 minutes
+(run 18). `make sso` runs the switching
 analysis of the last release with the I/O supply current of the bench's workload (`make
 io-activity`) and solves for the largest package inductance at which every group meets every
 budget, which takes about an hour with 12 simulations at once (run 17). After it, `make pad-timing`
@@ -270,7 +285,9 @@ Other targets: `make synth floorplan pdn place stitch cts route eco gds` (stages
 the content of its inputs changes), `make eco-src eco eco-gds` (the stages of revision 1.1), `make r12-src r12 r12-gds` (those of
 revision 1.2), `make bench` (the testbench runs as sign-off builds them),
 `make cases` (regenerates the test inputs from their generators and compares), `make model` (the
-protocol models, outside CI), `make equivalence`. Results go to `build/`.
+protocol models, outside CI), `make equivalence`, `make sso-east-panel` and
+`sso-east-panel-falling` (the switching study of PSRAM and panel on one edge, about 90 minutes
+with five simulations at once, run 18; the first fails, a listed miss). Results go to `build/`.
 
 ## Tools
 
@@ -287,4 +304,4 @@ versions are described in tools/README.rst. The protocol models need the `rumur`
 - doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
 - doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
-- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes
+- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge
