@@ -11,6 +11,7 @@ BUILD ?= build
 -include mk/flow.mk
 -include mk/eco.mk
 -include mk/r12.mk
+-include mk/r13.mk
 -include mk/sso_activity.mk
 -include mk/sso.mk
 -include mk/signoff.mk
