@@ -348,7 +348,7 @@ Read registers
        words can wait ahead of the decoder and are not counted.
    * - 0x02
      - CHIP_ID
-     - 0x8D2D0001
+     - 0x9D2D0001
      - constant, equal to the IDCODE (section `TAP`_)
    * - 0x03
      - FRAME_COUNT
@@ -371,9 +371,9 @@ Read registers
      - reads zero
 
 CHIP_ID holds the same value as the IDCODE, so the host's software can tell the
-revision from its version field, bits [31:28]. Revision 1.2 reads 0x8D2D0001
-(version 0x8), revision 1.1 read 0x7D2D0001 (version 0x7), and release 1.0
-read 0x6D2D0001 (version 0x6).
+revision from its version field, bits [31:28]. Revision 1.3 reads 0x9D2D0001
+(version 0x9), revision 1.2 read 0x8D2D0001 (version 0x8), revision 1.1
+0x7D2D0001 (version 0x7), and release 1.0 0x6D2D0001 (version 0x6).
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -964,7 +964,11 @@ Bursts and arbitration
      - 16-word reads along each line, the last one of a line shorter
 
 The arbiter serves one burst at a time, in full, in the order granted. No
-grant preempts a burst. When the PSRAM is free it grants in this order:
+grant preempts a burst. From revision 1.3 on, a burst starts only in a
+``clk`` cycle of one parity of the panel's pixel clock phase, so that the
+PSRAM's lower data lane and the panel's data never switch on the same edge. A
+request to an idle port can therefore wait one ``clk`` more before its burst
+starts, while back-to-back bursts lose no cycle. When the PSRAM is free it grants in this order:
 
 1. scanout, while its line FIFO holds at most 128 of its 256 words
 2. framebuffer cache
@@ -1161,9 +1165,17 @@ four bits, shifted least significant bit first, and captures 0b0001.
      - BYPASS, 1 bit
      - none
 
-IDCODE captures 0x8D2D0001, which is version 0x8, part number 0xD2D0,
-manufacturer code 0x000 and bit 0 set. Revision 1.1 captured 0x7D2D0001
-(version 0x7) and release 1.0 0x6D2D0001 (version 0x6). The host reads the same value from CHIP_ID. BYPASS captures 0.
+IDCODE captures 0x9D2D0001, which is version 0x9, part number 0xD2D0,
+manufacturer code 0x000 and bit 0 set. Revision 1.2 captured 0x8D2D0001
+(version 0x8), revision 1.1 0x7D2D0001 (version 0x7) and release 1.0
+0x6D2D0001 (version 0x6). The host reads the same value from CHIP_ID. BYPASS
+captures 0.
+
+From revision 1.3 on, test mode is a register that loads the decode of SCAN
+at Update-IR, on the same falling TCK edge as the instruction, and clears in
+Test-Logic-Reset, at ``jtag_trst_n`` low and at ``rst_n`` low. It changes once
+for each entry and exit, and no change of instruction can pulse it. The
+paragraph below holds for revisions 1.0 to 1.2.
 
 The decode of SCAN is not registered. An Update-IR that changes the
 instruction between two codes around 0b0100, such as 0b0110 to 0b0101, can

@@ -300,6 +300,26 @@ like the clock muxes of ``host_sclk`` and ``jtag_tck``; outside a load phase
 the lane's flops reload their own values, and the case of a pulse too short to
 clock them cleanly was not analysed (run record Run 17).
 
+From revision 1.3 on, a burst starts only in a cycle with ``pixel_phase`` even.
+The arbiter takes ``sequencer_free_next`` only while ``pixel_phase`` is odd, so
+it registers a winner only then, and the burst starts in the next cycle. A
+burst lasts 4n + 26 cycles from start to the earliest next start, an even
+number, so the step counter has the parity of ``pixel_phase`` throughout every
+burst, and back-to-back bursts lose no cycle. The lower lane and CE_N change
+only at the end of even steps, which are the edges that end an odd
+``pixel_phase``, and CK only at the end of odd steps. The panel's data and
+timing outputs change on the edge that ends ``pixel_phase`` 0. They therefore
+never switch on an edge on which either byte lane or CE_N changes, since the
+upper lane changes only on falling edges. ``panel_pclk`` toggles on the edges
+that end ``pixel_phase`` 1 and 3, which are lower-lane edges, and CK on
+the panel's edges. Each is one driver, and the switching check simulates both
+where they fall (section `I/O power integrity`_). Moving ``panel_pclk`` instead
+would change its relation to the panel data at the pins. A request that
+reaches an idle port with ``pixel_phase`` at the wrong parity waits one cycle
+more, so ``req_ready`` follows in cycle v + 2 or v + 3. The full-screen blend
+rate moves from 5.34 to 5.33 Mpixel/s and the pixel rate with both caches
+hitting stays at 1,000 per 1,000 cycles (bench runs of run 19).
+
 The timing exceptions of the PSRAM and panel outputs rest on phase rules
 inside one clock domain. Each rule is an assertion in the RTL and is checked in
 every bench run.
@@ -339,6 +359,13 @@ every bench run.
    * - ``pixel_tick_after_pclk_rise``
      - ``g2d_memport``
      - ``pixel_tick`` is the cycle right after the ``panel_pclk`` rise
+   * - ``burst_starts_on_even_phase`` (revision 1.3)
+     - ``g2d_memport``
+     - a burst starts only in a cycle with ``pixel_phase`` even
+   * - ``panel_apart_from_lower_lane`` (revision 1.3)
+     - ``g2d_memport``
+     - outside test mode, no ``clk`` edge changes both a panel data or timing
+       output and a lower-lane output, its enable or CE_N
 
 Scanout requests a 16-word burst whenever its FIFO has room for it, counting
 words requested but not yet written, and turns urgent at 128 words or fewer.
@@ -1018,7 +1045,22 @@ codes with bit 0 set (IDCODE, MBIST and 0b1111) cannot pass through 0b0100.
 The same race arises when an Update-IR replaces a SCAN left in the register
 after an exit through ``rst_n``, because it sets ``scan_loaded`` on the same
 TCK edge, and the test program resets the TAP first to avoid it. The weakness
-is not fixed.
+is not fixed in revisions 1.0 to 1.2.
+
+Revision 1.3 registers the decode. ``scan_loaded`` loads ``ir_shift`` equal to
+SCAN at Update-IR, on the falling TCK edge on which the instruction register
+loads, and loads 0 in Test-Logic-Reset. Its reset is the AND of
+``jtag_trst_n`` and the output of ``u_tap_reset_sync``, so either clears it at
+once. It is set exactly while the instruction is SCAN and an Update-IR has
+followed the last low ``rst_n`` (assertion ``scan_loaded_follows_instruction``),
+and test mode is its output through ``u_test_mode_buf``. Every user of test
+mode, the core reset bypass, the test clock muxes, the pad holds and the
+upper lane's clock mux, therefore sees one edge per entry or exit. ``make
+r13-decode`` checks on the final netlist that the input of ``u_test_mode_buf``
+and the select of each clock mux come from that one flop through buffers and
+inverters only, and fails on revision 1.2's netlist. The flop stays off the
+scan chains like the rest of the TAP, and adds no sink to the ``jtag_tck``
+tree, since it replaces the arming flag.
 
 TAP
 ---
@@ -2108,3 +2150,43 @@ the tester can tell the two apart. The pad counts, the sides of every signal
 and the die, core and pad slots are those of release 1.0. The cells, timing, sign-off and the figures of
 the pad ring are given in the run records Run 16 (first build) and Run 17
 (the build with the staggered PSRAM lanes, which is the release).
+
+Revision 1.3 is a functional ECO on the final routed database of revision
+1.2, as revision 1.1 was on release 1.0's. Its RTL and testbench changes are
+patches that the build applies to a copy of revision 1.2's sources, so
+releases 1.0, 1.1 and 1.2 still build as they were. The pad ring, the drive
+strengths and the placement of every released cell are revision 1.2's.
+
+.. list-table:: Changes in revision 1.3
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision 1.2
+     - Revision 1.3
+   * - test mode
+     - decoded from the instruction register and the arming flag
+       ``scan_loaded``, so an Update-IR between two codes around SCAN could
+       pulse it
+     - the register ``scan_loaded`` itself, loaded with the decode of SCAN at
+       Update-IR and cleared in Test-Logic-Reset, at ``jtag_trst_n`` low and
+       at ``rst_n`` low (section `Scan`_)
+   * - start of a PSRAM burst
+     - in any cycle, so the lower byte lane and the panel outputs could
+       switch on one ``clk`` edge
+     - only in a cycle with ``pixel_phase`` even (section `Memory port`_)
+   * - entering and leaving test mode
+     - ``clk`` running, park load before the exit
+     - ``clk`` stopped low at entry and high at exit (integration notes,
+       section Test mode)
+   * - IDCODE and CHIP_ID
+     - 0x8D2D0001
+     - 0x9D2D0001
+
+The phase rule costs at most one ``clk`` at the start of a burst on an idle
+port and nothing between back-to-back bursts. Both changes fit an ECO, since
+neither adds a flop: ``scan_loaded`` changes its next-state logic and its
+reset, and the arbiter's winner registers take one more term. The
+identification codes step to 0x9D2D0001 because the PSRAM and test-mode
+timing at the pins differs from revision 1.2's. The cells, timing, frozen
+figures and sign-off of the patched layout are given in the run record Run 19.

@@ -211,6 +211,48 @@ foreach inst [lreverse $created] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# With FLOW_ECO_TAP_UM set, a new cell that reads a released net farther than that from the net's
+# driver reads it through a new buffer placed at the driver. The released cell then drives one pin
+# more instead of the long wire, which on a minimum-size gate cost revision 1.3 0.3 ns of setup.
+if {[info exists ::env(FLOW_ECO_TAP_UM)]} {
+  set tap_distance [expr {$::env(FLOW_ECO_TAP_UM) * [$block getDbUnitsPerMicron]}]
+  set taps {}
+  set tapped {}
+  foreach inst $created {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [string match "$eco_prefix*" [$net getName]]} continue
+      set driver ""
+      foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+      if {$driver eq "" || [$driver getInst] ni $start_insts} continue
+      set box [$driver getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($driver_x - $x) + abs($driver_y - $y) <= $tap_distance} continue
+      set name [$net getName]
+      if {![dict exists $taps $name]} {
+        set number [dict size $taps]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${eco_prefix}tap$number]
+        connect_pin [$buffer findITerm A] $net
+        set output [odb::dbNet_create $block ${eco_prefix}tapnet$number]
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {min(max($driver_x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+          [expr {min(max($driver_y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+        $buffer setPlacementStatus PLACED
+        dict set taps $name $output
+        lappend tapped $buffer
+      }
+      disconnect_pin $iterm
+      $iterm connect [dict get $taps $name]
+    }
+  }
+  if {[dict size $taps]} { lappend created {*}$tapped }
+  puts "patch: [dict size $taps] released nets read through a buffer at their driver"
+}
+
 global_connect
 foreach inst $start_insts {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }

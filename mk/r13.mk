@@ -48,14 +48,18 @@ $(R13)/patch_edits.tcl: $(R13)/plan.sum
 
 r13-plan: $(R13)/patch_edits.tcl
 
-# the patch on revision 1.2's database, then every mode timed at both corners
+# The patch on revision 1.2's database, then every mode timed at both corners. A new cell that reads
+# a released net farther from its driver than eco/r13_tap_um (100 um, about 0.1 ns of delay on a
+# minimum-size gate at the slow corner) reads it through a buffer at the driver.
+R13_TAP_UM = $(strip $(file <eco/r13_tap_um))
+
 $(R13)/patch.sum: $(R13)/patch_edits.tcl FORCE
-	$(call digest,$@,flow/settings.tcl flow/patch.tcl flow/timing.tcl flow/mode_timing.tcl flow/patch_summary.py \
+	$(call digest,$@,eco/r13_tap_um flow/settings.tcl flow/patch.tcl flow/timing.tcl flow/mode_timing.tcl flow/patch_summary.py \
 	  $(R13_SDC) $(R13_SDC_SOURCES) $(TEST_MODES:%=constraints/%.sdc) $(R13)/patch_edits.tcl $(R12)/eco.def)
 
 $(R13)/patch.odb: FLOW_SDC = $(R13_SDC)
 $(R13)/patch.odb: $(R13)/patch.sum
-	FLOW_START=$(R12) FLOW_ECO_PREFIX=$(R13_PREFIX) $(call run_layout_at,$(R13),flow/patch.tcl,$(R13)/patch.log)
+	FLOW_START=$(R12) FLOW_ECO_PREFIX=$(R13_PREFIX) FLOW_ECO_TAP_UM=$(R13_TAP_UM) $(call run_layout_at,$(R13),flow/patch.tcl,$(R13)/patch.log)
 	for corner in slow fast; do \
 	  export FLOW_STAGE=patch FLOW_CORNER=$$corner; \
 	  $(call run_layout_at,$(R13),flow/timing.tcl,$(R13)/patch_timing_$$corner.log); \
@@ -106,6 +110,20 @@ r13-xcheck: $(R13_SRC)/design.json
 	grep -q '^XCHECK PASS' $(R13)/xcheck/xcheck.log
 	grep -q '^XCHECK PASS' $(R13)/xcheck/xcheck_no_trst.log
 
+# Floorplan, chains and placed cells are revision 1.2's, which the patch keeps: sign-off's frozen
+# check compares placement, and the scan simulation runs the chains of the final netlist. The
+# chain check reads the stitched database, ahead of the hold buffers that the final one has.
+r13-check-floorplan: r12-check-floorplan
+r13-check-chains: r12-check-chains
+
+r13-cells: $(R13)/patch.odb r12-cells
+	grep -e '^cells added' -e '^cells removed' $(R13)/patch_changes.rpt
+
+# every signal port against its budget on revision 1.3's sign-off parasitics
+pad-timing-r13: $(R13)/patch.odb
+	$(MAKE) pad-timing $(r12_flow) PAD_BUILD=$(R13) PAD_STAGE=patch PAD_SIGNOFF=$(R13_SIGNOFF) \
+	  PAD_SCRIPT=flow/port_timing.tcl PAD_REPORT=port_timing
+
 # The patched synthesis against the patched RTL, with test mode free, and the final netlist against
 # the patched RTL, which the blend path's restructuring may leave undecided as for revision 1.1
 # (sign-off's equiv proves the final netlist against the patched synthesis).
@@ -126,5 +144,5 @@ r13-decode-bad: r12
 	! python3 scripts/check_decode.py --netlist $(R12)/eco.v $(addprefix --lib ,$(equivalence_libs)) \
 	  $(addprefix --net ,$(DECODE_PINS))
 
-.PHONY: r13-src r13-synth r13-plan r13 r13-gds r13-scan-sim r13-mbist-sim r13-xcheck r13-equivalence-synth \
-  r13-decode r13-decode-bad
+.PHONY: r13-src r13-synth r13-plan r13 r13-gds r13-scan-sim r13-mbist-sim r13-xcheck r13-check-floorplan \
+  r13-check-chains r13-cells pad-timing-r13 r13-equivalence-synth r13-decode r13-decode-bad

@@ -101,8 +101,9 @@ gds = "build/r13/g2d_chip.gds"
 start = "build/r12/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# The plan adds 36 cells and drives no pad with a new gate, so no strong inverter is added. Repair
-# may add at most 16 cells, the bound of revision 1.1's patch. No released cell moves, changes size
+# The plan adds 36 cells and drives no pad with a new gate. Each of the 50 released nets that the
+# new cells read may get one buffer at its driver (eco/r13_tap_um), and repair may add at most 16
+# cells, the bound of revision 1.1's patch: at most 102 cells. No released cell moves, changes size
 # or goes (run 19 gives the derivation).
 [[goal]]
 figure = "cells_moved"
@@ -118,7 +119,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 52
+max = 102
 
 # The kit's extra rules run on one core and take over an hour on this die; they are left out as at
 # a release, and the run says so.
