@@ -233,7 +233,8 @@ Memory port
 
 The arbiter registers its winner in the cycle before the sequencer becomes
 free. A request raised in cycle v on an idle port sees ``req_ready`` in cycle
-v + 2, and back-to-back bursts lose no cycle. The request ports have no skid
+v + 2 (v + 2 or v + 3 from revision 1.3 on, below), and back-to-back bursts
+lose no cycle. The request ports have no skid
 buffer. ``req_ready`` comes from a flop, and a client holds its request until
 ``req_ready`` is high. A client gives the length of an n-word burst as n - 1
 in a 4-bit field, so a field of 0 is a one-word burst. Each client has at most
@@ -304,8 +305,8 @@ From revision 1.3 on, a burst starts only in a cycle with ``pixel_phase`` even.
 The arbiter takes ``sequencer_free_next`` only while ``pixel_phase`` is odd, so
 it registers a winner only then, and the burst starts in the next cycle. A
 burst lasts 4n + 26 cycles from start to the earliest next start, an even
-number, so the step counter has the parity of ``pixel_phase`` throughout every
-burst, and back-to-back bursts lose no cycle. The lower lane and CE_N change
+number, so the step counter has the opposite parity to ``pixel_phase``
+throughout every burst, and back-to-back bursts lose no cycle. The lower lane and CE_N change
 only at the end of even steps, which are the edges that end an odd
 ``pixel_phase``, and CK only at the end of odd steps. The panel's data and
 timing outputs change on the edge that ends ``pixel_phase`` 0. They therefore

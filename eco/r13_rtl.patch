@@ -30,16 +30,13 @@
  
    logic [3:0]  owner;
    logic        start;
-@@ -155,12 +156,31 @@
+@@ -155,12 +156,28 @@
      $past(rst_n) && pixel_tick |-> $rose(panel_pclk_q)
    );
  
-+  // Burst phase. The arbiter decides only in cycles with pixel_phase odd, so that a burst starts
-+  // only in a cycle with pixel_phase even. The sequencer's step then has the same parity as
-+  // pixel_phase throughout the burst, the lower PSRAM byte lane (and CE_N) changes only on clk
-+  // edges that end an odd pixel_phase, and the panel's data and timing outputs, which change on
-+  // the edge that ends pixel_phase 0, switch only on edges where neither byte lane changes
-+  // (specification, sections Memory port and I/O power integrity).
++  // Bursts start only with pixel_phase even, since the arbiter decides only while it is odd. The
++  // step count then has the opposite parity to pixel_phase, so the lower PSRAM lane and CE_N never
++  // change on the edge that ends pixel_phase 0, where the panel outputs change.
 +  assign burst_phase = pixel_phase[0];
 +
 +  burst_starts_on_even_phase : assert property (

@@ -3,7 +3,7 @@
 # releases 1.0, 1.1 and 1.2 still build as they are.
 R13 := $(BUILD)/r13
 R13_SRC := $(R13)/src
-R13_PATCHES := eco/r13_rtl.patch
+R13_PATCHES := eco/r13_rtl.patch eco/r13_bench.patch
 R13_PREFIX := eco_r13_
 R13_SDC := constraints/func_r12.sdc
 R13_SDC_SOURCES := constraints/func.sdc constraints/lane.sdc
@@ -94,6 +94,21 @@ r13-scan-sim: $(R13)/patch.v $(R13_SRC)/design.json
 	grep -h -e '^chain ' -e '^SCAN ' -e '^PINS ' $(R13)/scan_sim.log
 	grep -q '^SCAN PASS' $(R13)/scan_sim.log
 
+# Test-mode entry and exit as the integration notes give them, with the pins, the upper lane's
+# clock and the function after the exit checked
+r13-testmode-sim: $(R13)/patch.v $(R13_SRC)/design.json
+	printf '%s\n' $(r13_netlist_models) $(R13_SRC)/tests/scan/g2d_testmode_tb.sv > $(R13)/testmode_sim.f
+	$(call run_netlist_simulation,$(R13)/testmode_sim.f,g2d_testmode_tb,$$(awk '$$3 ~ /^panel_data/ { printf "+length%d=%d ", $$1, $$2 }' $(R13)/chains.rpt),$(R13)/testmode_sim.log)
+	grep -h -e '^TESTMODE ' -e '^ERROR testmode' $(R13)/testmode_sim.log
+	grep -q '^TESTMODE PASS' $(R13)/testmode_sim.log
+
+# the same exit with clk stopped low, which clocks the upper lane as test mode ends and must fail
+r13-testmode-sim-bad: $(R13)/patch.v $(R13_SRC)/design.json
+	printf '%s\n' $(r13_netlist_models) $(R13_SRC)/tests/scan/g2d_testmode_tb.sv > $(R13)/testmode_sim_bad.f
+	! ( $(call run_netlist_simulation,$(R13)/testmode_sim_bad.f,g2d_testmode_tb,$$(awk '$$3 ~ /^panel_data/ { printf "+length%d=%d ", $$1, $$2 }' $(R13)/chains.rpt) +exit_clock_low,$(R13)/testmode_sim_bad.log) )
+	grep -h -e '^TESTMODE ' -e '^ERROR testmode' $(R13)/testmode_sim_bad.log
+	grep -q '^ERROR testmode: upper-lane flop .* clocked with clk held' $(R13)/testmode_sim_bad.log
+
 r13-mbist-sim: $(R13)/patch.v $(R13_SRC)/design.json
 	printf '%s\n' $(r13_netlist_models) $(R13_SRC)/tests/scan/g2d_mbist_tb.sv > $(R13)/mbist_sim.f
 	$(call run_netlist_simulation,$(R13)/mbist_sim.f,g2d_mbist_tb,,$(R13)/mbist_sim.log)
@@ -133,7 +148,8 @@ r13-equivalence-synth: $(R13)/synth/$(FLOW_TOP).v $(R13_SRC)/design.json
 # test mode from one flop through buffers and inverters only, at its kept buffer, which feeds the
 # reset bypass and the pad holds, and at each clock mux select
 DECODE_PINS := u_core.u_test.u_test_mode_buf.u_cell/A u_core.u_memport.u_psram_seq.u_lane_mux.u_cell/S \
-  u_core.u_test.u_tck_mux.u_cell/S u_core.u_host.u_sclk_mux.u_cell/S
+  u_core.u_test.u_tck_mux.u_cell/S u_core.u_host.u_sclk_mux.u_cell/S \
+  $(foreach bit,0 1 2 3 4 5 6 7,u_core.u_test.g_scan_out[$(bit)].u_scan_out_mux.u_cell/S)
 
 r13-decode: $(R13)/patch.v
 	python3 scripts/check_decode.py --netlist $(R13)/patch.v $(addprefix --lib ,$(equivalence_libs)) \
@@ -144,5 +160,6 @@ r13-decode-bad: r12
 	! python3 scripts/check_decode.py --netlist $(R12)/eco.v $(addprefix --lib ,$(equivalence_libs)) \
 	  $(addprefix --net ,$(DECODE_PINS))
 
-.PHONY: r13-src r13-synth r13-plan r13 r13-gds r13-scan-sim r13-mbist-sim r13-xcheck r13-check-floorplan \
-  r13-check-chains r13-cells pad-timing-r13 r13-equivalence-synth r13-decode r13-decode-bad
+.PHONY: r13-src r13-synth r13-plan r13 r13-gds r13-scan-sim r13-testmode-sim r13-testmode-sim-bad r13-mbist-sim \
+  r13-xcheck r13-check-floorplan r13-check-chains r13-cells pad-timing-r13 r13-equivalence-synth r13-decode \
+  r13-decode-bad
