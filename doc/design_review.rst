@@ -899,7 +899,105 @@ revision 1.2 against the integration notes' test-mode exit.
        weakness since release 1.0) also switches the lane mux twice, which
        can give the upper lane an extra clock edge in the middle of a burst.
      - minor
-     - Not fixed; the integration notes say it with the SCAN decode's
-       weakness.
+     - Not fixed in revision 1.2; the integration notes say it with the
+       SCAN decode's weakness. Revision 1.3 registers the decode (rows of
+       section `Revision 1.3 review`_).
+     - ``make r13-decode`` (revision 1.3)
+     - 19
+
+Revision 1.3 review
+===================
+
+Revision 1.3's change (the registered test mode, the burst phase rule, the
+clk-stopped entry and exit, and the ECO plan that patches revision 1.2's
+database) was read by a reviewer with no part in it, from the requirements,
+the specification, the patches, the plan and the reports of run 19, with a
+netlist tracer and a simulation of the memory port alone (3,473 bursts, a
+core reset in mid-traffic, the panel disabled and enabled again, no
+assertion fired, step and ``pixel_phase`` of opposite parity in every one of
+222,948 busy cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - N1
+     - The integration notes named ``make r13-testmode-sim`` and the
+       sign-off target called it, but it did not exist, and the new entry
+       and exit had never run on any model.
+     - serious
+     - A netlist testbench of the five steps, with the park load found by
+       coded scan loads, and its bad-input twin with ``clk`` stopped low at
+       exit.
+     - ``make r13-testmode-sim``, ``r13-testmode-sim-bad``
+     - 19
+   * - N2
+     - The phase rule separates ``clk`` edges, not pins. The 4 mA panel pads
+       take 3.9 to 4.5 ns, so at the pins the upper lane, launched on the
+       falling edge after the panel's, can overlap the panel's switching.
+     - serious
+     - The switching check simulates the panel with both lanes at their own
+       delays, as a group of the check on revision 1.3.
+     - ``make sso-r13``, group ``psram_panel``
+     - 19
+   * - N3
+     - The rule was checked only by RTL assertions, which the gate-level
+       runs do not carry, so a wrong phase term in the ECO's rebuilt arbiter
+       cone would pass every netlist simulation.
+     - minor
+     - A pin monitor in the chip bench charges each pin change to the last
+       rising ``clk`` edge and fails when a panel output and a lower-lane
+       pin or CE_N change for the same edge. It fails on revision 1.2
+       (210 edges in the workload run, 1 in fullscreen).
+     - the bench on the RTL and in sign-off's gatesim on both netlists
+     - 19
+   * - N4
+     - The specification and the memory port's comment gave the step counter
+       the same parity as ``pixel_phase``; it is the opposite.
+     - minor
+     - Wording corrected in both places.
      - none
      - not applicable
+   * - N5
+     - The Memory port section still gave ``req_ready`` at v + 2 in its first
+       paragraph.
+     - minor
+     - v + 2 or v + 3 from revision 1.3 on, in both places.
+     - bench runs of run 19 (latency probe, not delivered)
+     - 19
+   * - N6
+     - Run 19 was cited before it existed.
+     - minor
+     - The run record.
+     - none
+     - 19
+   * - N7
+     - ``idcode_register[28]`` holds its bit inverted under a name of a
+       reset-to-0 flop, against the naming rule that the integration notes
+       give the test house.
+     - minor
+     - The exception is stated in the integration notes, section Test mode.
+     - ``make r13-scan-sim`` (chains shift through it)
+     - 19
+   * - N8
+     - ``make r13-decode`` checked four pins, not every user of test mode.
+     - minor
+     - It also checks the eight scan-out mux selects. The reset bypasses,
+       pad holds and SRAM disables hang on the same buffer tree, which the
+       reviewer traced by hand (61 loads); the check does not walk the tree.
+     - ``make r13-decode``
+     - 19
+   * - N9
+     - The flow's MBIST timing report reads ``mbist.sdc`` without
+       ``lane.sdc`` and shows -5.5 ns on the upper lane for revisions 1.2 and
+       1.3, so it cannot show a change in that mode.
+     - minor
+     - Not fixed; sign-off reads both files and passes the mode.
+     - sign-off slack check
+     - 19

@@ -35,6 +35,9 @@ compares and by four monitors:
   pixels for the frame compares,
 * the JTAG driver checks each captured value.
 
+From revision 1.3 on, a fifth monitor checks the phase of the panel outputs
+against the lower PSRAM lane and CE_N at the pins (section `Revision 1.3`_).
+
 Drawing checks only send primitives. Their pixels are compared in the run's
 ``_image`` check, after a FLUSH, against the PSRAM image and the panel frames
 of the reference model. An error in drawing therefore fails the ``_image``
@@ -856,6 +859,105 @@ any pin. The score of 25 of 30 is a listed miss.
        in its time, the east I/O ground pad left unbonded (``make
        sso-drop-pad``), and ``host_sclk``'s window opened at its own edge
        (90.2 ps against 50, run 17)
+
+Revision 1.3
+============
+
+Revision 1.3 is verified on a copy of revision 1.2's sources with
+``eco/r13_rtl.patch``, the design change, and ``eco/r13_bench.patch``, which
+adds RTL assertions and bench checks only (``make r13-src``; the synthesized
+netlist is byte for byte the same with and without the second patch). The
+model, bench and test cases expect CHIP_ID and IDCODE 0x9D2D0001. It has the
+same twelve runs.
+
+.. list-table:: Bench checks added in revision 1.3
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Check
+     - Rule
+     - Seen to fail on
+   * - pin monitor, ``tb/g2d_tb.sv`` (pin phase)
+     - outside test mode and reset, no rising ``clk`` edge changes both a
+       panel data or timing pin and a lower-lane PSRAM pin or
+       ``psram_ce_n``; each pin change is charged to the last rising edge
+       before it, so it also holds on the netlists
+     - revision 1.2's sources: 210 edges in the workload run, 1 in
+       fullscreen
+   * - ``host_mem_write_done`` (host run)
+     - a 40-word MEM_WRITE followed by an unknown opcode: ``host_irq``
+       (ERR_BAD_PACKET) rises only after the CE_N rise that ends the third
+       write burst, since a MEM_WRITE is done when its last write has
+       completed (interface specification, Display list)
+     - the decoder's ``write_done`` left set after the first burst (sign-off
+       mutant 14): ``host_irq`` one ``clk`` before that CE_N rise
+   * - ``tap_mbist_while_drawing`` (tap run)
+     - MBIST started through the TAP while eight DRAWs run; status 0x802
+     - with the assertions below
+   * - ``burst_starts_on_even_phase``, ``panel_apart_from_lower_lane``
+       (``g2d_memport``)
+     - the phase rule (specification, section Memory port)
+     - revision 1.2's sources, workload and fullscreen runs
+   * - ``gate_closed_while_idle`` (memory port, raster, texture, blend and
+       host units)
+     - each unit clock gate's enable is low while the unit has no work, and
+       in the first cycle of a reset
+     - the memory port's ``panel_write`` with ``cfg_addr >= 8'h40`` stuck at
+       1 (sign-off mutant 29); one enable term stuck at 1 in each other unit;
+       the host's ``request_seen`` not reset (mutant 24)
+   * - ``one_request_per_client`` (``g2d_memport``)
+     - each client has at most one request outstanding
+     - mutant 14
+   * - ``no_functional_access_in_bist``, ``enables_low_around_bist_change``,
+       ``macro_off_in_test_mode`` (SRAM wrappers)
+     - the macro's functional enables are low while BIST_EN is high, for a
+       cycle on each side of a change, and in test mode (2P macros)
+     - a collar's ``memory_enable_hold`` stuck at 0 (mutant 19) and two
+       variants
+   * - ``scan_loaded_follows_instruction`` (``g2d_test``)
+     - test mode is set only while SCAN is the instruction
+     - not seen to fail
+
+Each assertion was seen to fail with its mutant applied by hand to a copy of
+the RTL. The sign-off mutant check reads the RTL without its assertions
+('signoff help function'), so only the two pin checks can catch one of its
+mutants. ``scan_loaded_follows_instruction`` has not been seen to fail and
+is listed as such.
+
+.. list-table:: Checks of revision 1.3
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Target
+     - Check
+     - Seen to fail on
+   * - ``make r13-scan-sim``, ``r13-mbist-sim``, ``r13-xcheck``,
+       ``r13-check-floorplan``, ``r13-check-chains``, ``r13-cells``,
+       ``pad-timing-r13``
+     - the checks of revision 1.2 on revision 1.3's final netlist and RTL;
+       floorplan, chains and placed cells are revision 1.2's, which the
+       patch keeps (sign-off's frozen check)
+     - as the checks they repeat
+   * - ``make r13-equivalence-synth``
+     - the patched synthesized netlist against the patched RTL, test mode
+       free
+     - as ``eco-equivalence-synth``
+   * - ``make r13-decode``, ``r13-decode-bad``
+     - the input of the test-mode buffer and the select of every clock mux
+       and scan-out mux come from one flop through buffers and inverters
+     - revision 1.2's final netlist (12 of 12 pins fail)
+   * - ``make r13-testmode-sim``, ``r13-testmode-sim-bad``
+     - the integration notes' entry and exit on the final netlist: no change
+       on the 22 data pins, CE_N or CK, no clock edge on the upper lane's
+       flops while ``clk`` is stopped, pads undriven and IDCODE 0x9D2D0001
+       after the exit
+     - ``clk`` stopped low at the exit (18 lane flops clocked), no park load
+       (pads driven at the exit), revision 1.2's netlist (IDCODE only)
+   * - ``make sso-r13``, ``sso-r13-panel-phase``
+     - the switching check with the group ``psram_panel``: PSRAM writes and
+       scanout at the phase that revision 1.3 allows
+     - the panel's data pins put on the lower lane's edge (revision 1.2's
+       phase)
 
 Not run yet
 ===========

@@ -152,7 +152,16 @@
  
 --- a/tb/g2d_tb.sv
 +++ b/tb/g2d_tb.sv
-@@ -179,6 +179,76 @@
+@@ -47,6 +47,8 @@
+   localparam logic [7:0] OP_MACRO_CHECK = 8'h27;
+   localparam logic [7:0] OP_TAP_MBIST_STATUS = 8'h28;
+   localparam logic [7:0] OP_TAP_SCAN_PADS = 8'h29;
++  localparam logic [7:0] OP_WRITE_WATCH = 8'h2A;
++  localparam logic [7:0] OP_WRITE_ORDER = 8'h2B;
+   localparam int MACRO_PORTS = 13;
+ 
+   // clocks and stimulus
+@@ -179,6 +181,76 @@
      else if (cycles_since_reset < 1000000) cycles_since_reset++;
    end
  
@@ -229,7 +238,7 @@
    // run data
  
    logic [31:0] script [0:SCRIPT_WORDS-1];
-@@ -213,6 +283,7 @@
+@@ -213,6 +285,7 @@
      $display("checks run: %s", names);
      $display("monitors: PSRAM protocol and output phase over %0d reads and %0d writes, SPI pins over %0d transfers, panel timing over %0d frames",
               psram.reads, psram.writes, spi.transfers, panel.frames);
@@ -237,6 +246,72 @@
      if (reason != "") $display("BENCH FAIL: %s", reason);
      else if (all_errors() != 0) $display("BENCH FAIL: %0d errors", all_errors());
      else $display("BENCH PASS");
+@@ -373,6 +446,50 @@
+     if (later[31:16] != 16'h0 || counted < wanted - 1 || counted > wanted + 1) fail($sformatf("FRAME_COUNT went from %08h to %08h over %0d frames", earlier, later, wanted));
+   endtask
+ 
++  // PSRAM writes into an address window, each ended by its CE_N rise, against the next host_irq rise
++  bit      watch_on = 1'b0;
++  int      watch_low = 0;
++  int      watch_high = 0;
++  realtime watch_ends[$];
++  bit      watch_irq_seen = 1'b0;
++  realtime watch_irq = 0;
++
++  always @(posedge psram_ce_n)
++    if (watch_on && psram.write_command && int'(psram.address) >= watch_low && int'(psram.address) < watch_high)
++      watch_ends.push_back($realtime);
++
++  always @(posedge host_irq)
++    if (watch_on && !watch_irq_seen) begin
++      watch_irq_seen = 1'b1;
++      watch_irq = $realtime;
++    end
++
++  // A write ending at the same instant as the host_irq rise counts as ended before it, so that the
++  // order of the two events within one time step does not matter.
++  task automatic write_order(int bursts);
++    int ended;
++    wait (host_irq === 1'b1);
++    repeat (2) @(posedge clk);
++    for (int cycle = 0; cycle < 1000 && watch_ends.size() < bursts; cycle++) @(posedge clk);
++    watch_on = 1'b0;
++    if (!watch_irq_seen) begin
++      fail("host_irq was already high when the write watch started");
++      return;
++    end
++    if (watch_ends.size() != bursts) begin
++      fail($sformatf("%0d write bursts in %06h to %06h, expected %0d", watch_ends.size(), watch_low, watch_high, bursts));
++      return;
++    end
++    ended = 0;
++    foreach (watch_ends[index]) if (watch_ends[index] <= watch_irq) ended++;
++    if (ended < bursts)
++      fail($sformatf("host_irq rose at %.3f ns, %.1f clk cycles before the CE_N rise that ends write burst %0d of %0d",
++                     watch_irq, (watch_ends[ended] - watch_irq) / period_ns, ended + 1, bursts));
++    else
++      $display("write order: host_irq rose %.1f clk cycles after the CE_N rise that ends write burst %0d of %0d",
++               (watch_irq - watch_ends[$]) / period_ns, bursts, bursts);
++  endtask
++
+   // resets
+ 
+   task automatic core_reset_start();
+@@ -860,6 +977,14 @@
+         OP_MACRO_CHECK: macro_check(argument);
+         OP_TAP_MBIST_STATUS: tap_mbist_status(argument[11:0]);
+         OP_TAP_SCAN_PADS: tap_scan_pads(argument[1:0], int'(next_word()));
++        OP_WRITE_WATCH: begin
++          watch_low = int'(next_word());
++          watch_high = int'(next_word());
++          watch_ends = {};
++          watch_irq_seen = 1'b0;
++          watch_on = 1'b1;
++        end
++        OP_WRITE_ORDER: write_order(argument);
+         default: begin
+           fail($sformatf("unknown script operation %08h at %0d", word, pc - 1));
+           return;
 --- a/tb/g2d_tb_psram.sv
 +++ b/tb/g2d_tb_psram.sv
 @@ -20,6 +20,7 @@
@@ -267,6 +342,49 @@
            drive_enable = 1'b1;
          end
        end
+--- a/tests/cases/display_list.py
++++ b/tests/cases/display_list.py
+@@ -47,6 +47,8 @@
+ OP_MACRO_MARK = 0x26
+ OP_MACRO_CHECK = 0x27
+ OP_TAP_MBIST_STATUS = 0x28
++OP_WRITE_WATCH = 0x2A
++OP_WRITE_ORDER = 0x2B
+ 
+ BACKGROUND = 1 << 31
+ 
+--- a/tests/cases/gen_host.py
++++ b/tests/cases/gen_host.py
+@@ -12,6 +12,7 @@
+ stride = 64
+ texture = 0x200000
+ other_texture = 0x200400
++scratch = 0x300000
+ case.preload(framebuffer, rgb565_bytes([noise.getrandbits(16) for _ in range(32 * 48)]))
+ case.preload(texture, texel_bytes([noise.getrandbits(32) for _ in range(64)], 4))
+ case.preload(other_texture, texel_bytes([noise.getrandbits(32) for _ in range(64)], 4))
+@@ -73,6 +74,21 @@
+ case.clear()
+ case.check_irq()
+ 
++# The bad packet right behind a MEM_WRITE of three bursts raises host_irq at once, which must be
++# after the CE_N rise of the last burst. Scanout is still off, so only these writes land in the window.
++case.check("host_mem_write_done")
++loaded = [noise.getrandbits(32) for _ in range(40)]
++case.op(OP_WRITE_WATCH, 0, scratch, scratch + 4 * len(loaded))
++case.send(mem_write(scratch, loaded), [0x08000000])
++case.op(OP_WRITE_ORDER, 3)
++case.idle()
++case.check_status()
++case.check_irq()
++case.clear()
++case.check_status()
++case.check_irq()
++case.check_memory(scratch, 4 * len(loaded))
++
+ case.check("host_last_word_early_cs")
+ case.send(reg(model.CONST_COLOR, 0xFF00FF00), box(24, 0, 8, 8), draw(), early=True)
+ case.idle()
 --- a/tests/cases/gen_tap.py
 +++ b/tests/cases/gen_tap.py
 @@ -12,6 +12,10 @@

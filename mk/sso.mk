@@ -6,6 +6,10 @@ SSO_JOBS ?= 3
 SSO_ARGS ?=
 SSO_INPUTS := scripts/sso.py sso/ring.toml
 
+# Revision 1.3 keeps revision 1.2's pad ring, so SSO_R13_DEF=$(R12)/eco.def runs its groups
+# before its own layout exists.
+SSO_R13_DEF ?= $(R13)/patch.def
+
 $(IO_ACTIVITY)/activity.json: $(ECO_SRC)/design.json scripts/io_activity.py tests/io_activity/g2d_io_activity.sv
 	$(MAKE) io-activity
 
@@ -18,16 +22,31 @@ sso-r11: $(ECO)/patch.def $(SSO_INPUTS)
 sso-r12: $(R12)/eco.def $(SSO_INPUTS)
 	python3 scripts/sso.py --def $(R12)/eco.def --level g2d_chip-r12 --work $(SSO)/g2d_chip-r12 --jobs $(SSO_JOBS) $(SSO_ARGS)
 
-sso: $(R12)/eco.def $(SSO_INPUTS) $(IO_ACTIVITY)/activity.json
-	python3 scripts/sso.py --def $(R12)/eco.def --level g2d_chip-r12 --work $(SSO)/release --jobs $(SSO_JOBS) --solve --solve-jobs $(SSO_JOBS) \
-	  --activity $(IO_ACTIVITY)/activity.json $(SSO_ARGS)
+sso-r13: $(SSO_R13_DEF) $(SSO_INPUTS)
+	python3 scripts/sso.py --def $(SSO_R13_DEF) --level g2d_chip-r13 --work $(SSO)/r13 --jobs $(SSO_JOBS) $(SSO_ARGS)
+
+sso: $(SSO_R13_DEF) $(SSO_INPUTS) $(IO_ACTIVITY)/activity.json
+	python3 scripts/sso.py --def $(SSO_R13_DEF) --level g2d_chip-r13 --work $(SSO)/r13_release --jobs $(SSO_JOBS) --solve \
+	  --solve-jobs $(SSO_JOBS) --activity $(IO_ACTIVITY)/activity.json $(SSO_ARGS)
 
 # the same check with the east I/O ground pad left unbonded, which must fail
 sso-drop-pad: $(R12)/eco.def $(SSO_INPUTS)
 	! python3 scripts/sso.py --def $(R12)/eco.def --level g2d_chip-r12 --work $(SSO)/drop_pad --jobs $(SSO_JOBS) \
 	  --drop-pad u_pad_iovss_e0.u_cell
 
-.PHONY: sso sso-g2d_chip sso-r11 sso-r12 sso-drop-pad
+# Revision 1.3's PSRAM and panel group with the panel's data and timing outputs on the lower
+# lane's edge, as revision 1.2 launches them, must miss a budget. A run that fails only because a
+# simulation gave no result does not count.
+sso-r13-panel-phase: $(SSO_R13_DEF) $(SSO_INPUTS)
+	mkdir -p $(SSO)
+	! python3 scripts/sso.py --def $(SSO_R13_DEF) --level g2d_chip-r13 --work $(SSO)/r13_panel_phase --jobs $(SSO_JOBS) \
+	  --groups psram_panel --join-lane lower 'panel_data[*]' panel_hsync panel_vsync panel_de $(SSO_ARGS) \
+	  > $(SSO)/r13_panel_phase.log 2>&1 || { cat $(SSO)/r13_panel_phase.log; exit 1; }
+	cat $(SSO)/r13_panel_phase.log
+	! grep -e 'FAIL simulation' -e '^SSO FAIL' $(SSO)/r13_panel_phase.log
+	grep -E '\(budget [^)]*\) FAIL$$' $(SSO)/r13_panel_phase.log
+
+.PHONY: sso sso-g2d_chip sso-r11 sso-r12 sso-r13 sso-drop-pad sso-r13-panel-phase
 
 # Studies outside the sign-off (sso/east_panel.toml): the east group and the panel's drivers on
 # one edge, as revision 1.2 is built (sso-east-panel), and with the panel moved to the falling

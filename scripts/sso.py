@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import fnmatch
+import itertools
 import json
 import math
 import os
@@ -380,7 +381,9 @@ def write_deck(path, group, config, kit, die, nodes, segments, circumference, po
         lines += [".control", "set width=400", "op", f"print all > {path.with_suffix('.op').name}", ".endc", ".end"]
     else:
         lines += [f".tran {sim['step_ps']}p {stop_ns}n 0 {sim['step_ps']}p",
-                  ".control", "set wr_singlescale", "set wr_vecnames", "run",
+                  ".control", "set wr_singlescale", "set wr_vecnames"]
+        lines += [f"altermod {change}" for change in sim.get("model_changes", [])]
+        lines += ["run",
                   f"wrdata {path.with_suffix('.dat').name} {' '.join(probes)}", ".endc", ".end"]
     path.write_text("\n".join(lines) + "\n")
     return {"drivers": drivers, "switching": switching, "inputs": inputs, "currents": currents,
@@ -392,8 +395,13 @@ def run_deck(path, timeout, output=".dat"):
     try:
         result = subprocess.run(["ngspice", "-b", path.name], cwd=path.parent, env=env, timeout=timeout,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    except subprocess.TimeoutExpired:
-        return f"no result after {timeout} s"
+    except subprocess.TimeoutExpired as stopped:
+        # keep what the simulator wrote, for the time it reached
+        output = stopped.stdout or b""
+        output = output.decode(errors="replace") if isinstance(output, bytes) else output
+        path.with_suffix(".log").write_text(output)
+        reached = re.findall(r"Reference value :\s+(\S+)", output)
+        return f"no result after {timeout} s" + (f" (at {float(reached[-1]) * 1e9:.3f} ns)" if reached else "")
     except FileNotFoundError:
         return "the circuit simulator is not installed"
     log = "\n".join(line for line in result.stdout.splitlines() if "m=xx" not in line)
@@ -668,6 +676,60 @@ def seed_operating_point(group, config, kit, die, nodes, segments, circumference
     return seed, None
 
 
+# A lane table holds for the levels that it names. A lane whose delay is a list is simulated at
+# each of its delays, as a group of its own. Several lanes of one group must have names, and the
+# group is then simulated at every combination of their delays. A lane may be timed before or
+# after another lane of the group, and its delays then count from that lane's.
+def lane_points(group, level, joins):
+    lanes = [lane for lane in group.get("lane", []) if level in lane["levels"]]
+    for name, *patterns in joins or []:
+        lanes = [dict(lane, drivers=lane["drivers"] + patterns) if lane.get("name") == name else lane
+                 for lane in lanes]
+    if not lanes:
+        return [("", [])]
+    if len(lanes) == 1 and "name" not in lanes[0]:
+        delays = lanes[0]["delay_ns"]
+        if isinstance(delays, list):
+            return [(f"_lane{delay:g}ns", [dict(lanes[0], delay_ns=delay)]) for delay in delays]
+        return [("", lanes)]
+
+    names = [lane.get("name") for lane in lanes]
+    if None in names or len(set(names)) != len(names):
+        fail(f"group {group['name']} has several lanes for {level} without a name of their own")
+    by_name = dict(zip(names, lanes))
+    for lane in lanes:
+        reference = lane.get("after", lane.get("before"))
+        if reference is not None and reference not in by_name:
+            fail(f"lane {lane['name']} of group {group['name']} is timed from {reference}, which it does not hold")
+    choices = [lane["delay_ns"] if isinstance(lane["delay_ns"], list) else [lane["delay_ns"]] for lane in lanes]
+    points = []
+    for combination in itertools.product(*choices):
+        own = dict(zip(names, combination))
+        resolved = {}
+
+        def start(name, chain=()):
+            if name in chain:
+                fail(f"the lanes of group {group['name']} are timed from each other in a loop")
+            if name not in resolved:
+                lane = by_name[name]
+                if "after" in lane:
+                    resolved[name] = start(lane["after"], chain + (name,)) + own[name]
+                elif "before" in lane:
+                    resolved[name] = start(lane["before"], chain + (name,)) - own[name]
+                else:
+                    resolved[name] = own[name]
+            return resolved[name]
+
+        timed = []
+        for name in names:
+            delay = round(start(name), 6)
+            if delay < 0:
+                fail(f"lane {name} of group {group['name']} would switch {-delay:g} ns before the group's edge")
+            timed.append(dict(by_name[name], delay_ns=delay))
+        points.append(("_" + "_".join(f"{name}{own[name]:g}" for name in names) + "ns", timed))
+    return points
+
+
 def simulate(group, config, kit, die, nodes, segments, circumference, ports, workdir, scale, tag):
     seed, note = seed_operating_point(group, config, kit, die, nodes, segments, circumference, ports, workdir,
                                       scale, tag)
@@ -694,30 +756,29 @@ def main():
     parser.add_argument("--swap", help="file of pad instances and the masters that replace theirs")
     parser.add_argument("--activity", help="pin activity of a bench run, for the average I/O supply current")
     parser.add_argument("--groups", nargs="+", help="simulate only these switching groups")
+    parser.add_argument("--join-lane", nargs="+", action="append", metavar=("LANE", "PORT"),
+                        help="switch these drivers with the named lane of their group")
     args = parser.parse_args()
 
     config = tomllib.loads(Path(args.config).read_text())
-    # A lane table holds for the levels that it names. A lane whose delay is a range is simulated
-    # at each of its delays, as a group of its own.
+    # A group holds for the levels that it names, or for every level when it names none.
     expanded = []
     for group in config["group"]:
-        lanes = [lane for lane in group.get("lane", []) if args.level in lane["levels"]]
-        if len(lanes) > 1:
-            fail(f"group {group['name']} has more than one lane for {args.level}")
-        delays = lanes[0]["delay_ns"] if lanes else None
-        if isinstance(delays, list):
-            for delay in delays:
-                expanded.append(dict(group, name=f"{group['name']}_lane{delay:g}ns", lane=[dict(lanes[0], delay_ns=delay)]))
-        else:
-            expanded.append(dict(group, lane=lanes))
+        if args.level not in group.get("levels", [args.level]):
+            continue
+        for suffix, lanes in lane_points(group, args.level, args.join_lane):
+            expanded.append(dict(group, name=group["name"] + suffix, base=group["name"], lane=lanes))
     config["group"] = expanded
     if args.groups:
-        known = {group["name"] for group in config["group"]} | {group["name"].split("_lane")[0] for group in config["group"]}
+        known = {group["name"] for group in config["group"]} | {group["base"] for group in config["group"]}
         unknown = set(args.groups) - known
         if unknown:
             fail(f"no switching group {' '.join(sorted(unknown))} in {args.config}")
         config["group"] = [group for group in config["group"]
-                           if group["name"] in args.groups or group["name"].split("_lane")[0] in args.groups]
+                           if group["name"] in args.groups or group["base"] in args.groups]
+    for name, *_ in args.join_lane or []:
+        if not any(lane.get("name") == name for group in config["group"] for lane in group["lane"]):
+            fail(f"no group simulated for {args.level} has a lane named {name}")
     kit = kit_paths()
     workdir = Path(args.work).resolve()
     if workdir.exists():
@@ -806,7 +867,8 @@ def main():
               + ", threshold shift peak to peak " + ", ".join(f"{name} {value * 1000:.0f} mV"
                                                  for name, value in sorted(shifts.items())))
         charges[group["name"]] = edge_charge(info, waves, config)
-        for name in info["drivers"]:
+        # a group that mixes drive strengths gives no charge per driver of either
+        for name in info["drivers"] if group.get("charge", True) else []:
             group_of[name] = group["name"]
         print(f"SSO {args.level} {group['name']}: charge from the I/O supply per driver {charges[group['name']][0] * 1e12:.1f} pC "
               f"rising, {charges[group['name']][1] * 1e12:.1f} pC falling")

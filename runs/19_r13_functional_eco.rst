@@ -1,0 +1,168 @@
+19: Revision 1.3, a functional ECO on revision 1.2
+==================================================
+
+Revision 1.2 left three design items open that a production part should not
+have: PSRAM writes and panel scanout could switch on one ``clk`` edge and then
+missed the quiet-pin budget (design review P5, run 18), the SCAN decode was
+not registered and could pulse test mode (L9), and entry into and exit from
+test mode on revision 1.2 had never been simulated (L8). Its mutant score was
+25 of 30 against 26. Revision 1.3 closes the design items as one functional
+ECO on revision 1.2's final routed database (``build/r12/eco.def``, sha256
+f4439a04...). All runs were made in the working build on this machine, from
+commit d05250a on.
+
+The change
+----------
+
+Test mode is now the flop ``u_core.u_test.scan_loaded``, which loads the
+decode of SCAN at Update-IR on the falling TCK edge and clears in
+Test-Logic-Reset, at ``jtag_trst_n`` low and at ``rst_n`` low. It was the
+arming flag before, so the ECO adds no flop and no sink to the ``jtag_tck``
+tree: the flop takes new next-state logic and the AND of its two resets, and
+the test-mode buffer's input moves to its output. A PSRAM burst starts only in
+a cycle with ``pixel_phase`` even, so that the lower byte lane, CE_N and the
+panel's data and timing outputs never change on one ``clk`` edge
+(specification, section Memory port). IDCODE and CHIP_ID step to 0x9D2D0001.
+
+The ECO plan
+------------
+
+``scripts/functional_eco.py`` compared revision 1.2's synthesized netlist with
+that of the patched RTL by 8,192 random vectors per endpoint and rebuilt the
+changed cones from nets of the routed database::
+
+   endpoints compared      27502
+   endpoints changed       10
+   registers inverted      1      (idcode_register[28], now reset to 1)
+   cells added             36
+   cells without loads     30
+   database nets reused    50
+
+The ten endpoints are the D pins of the four arbiter ``winner`` flops, of
+``scan_loaded``, of ``idcode_register[27]`` and ``[28]`` and of the host's
+``read_data[28]``, the reset pin of ``scan_loaded`` and the input of
+``u_test_mode_buf``. No new gate drives a pad. The 30 cells left without loads
+are the old decode and the old ``sequencer_free_next`` compare, which stay in
+place as spares with their inputs tied low.
+
+The goals of ``signoff/g2d_chip_r13.toml`` were derived from the plan before
+the patch ran: none moved, resized or removed, and at most 102 cells added
+(36 from the plan, at most one buffer for each of the 50 reused nets, and at
+most 16 repair cells, the bound of revision 1.1's patch).
+
+First patch and its fix
+-----------------------
+
+The first patch placed each new cell at the pins that it drives, as revision
+1.1's did. The flow's timing gave +0.047 ns of setup slack at the slow corner,
+and sign-off's timing check gave -0.271 ns on three endpoints of the scanout
+level counter: ``_36451_``, a nand4_1 in the scanout, now also drove a new
+o21ai of the arbiter 620 um away (0.12 pF, 2.1 ns slew). The patch step now
+reads a released net through a new buffer at its driver wherever a new cell
+sits more than 100 um from that driver (``eco/r13_tap_um``), so that the
+released cell drives one small pin more, not the long wire. 37 of the 50
+reused nets were tapped. Revision 1.1's patch does not set the distance, and
+its final DEF was rebuilt byte for byte (sha256 d8d0f92f...).
+
+.. list-table:: Flow timing before and after the patch, worst slack in ns
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Mode, corner
+     - Setup, 1.2
+     - Setup, 1.3
+     - Hold, 1.2
+     - Hold, 1.3
+     - Setup, first patch
+   * - func, slow
+     - 0.210
+     - 0.210
+     - 0.247
+     - 0.247
+     - 0.047
+   * - func, fast
+     - 0.598
+     - 0.598
+     - 0.126
+     - 0.128
+     - 0.598
+   * - shift and capture, slow
+     - 3.311
+     - 2.913
+     - 0.376
+     - 0.376
+     - 2.918
+   * - shift and capture, fast
+     - 5.769
+     - 5.599
+     - 0.126
+     - 0.128
+     - 5.602
+
+The flow's MBIST report reads ``mbist.sdc`` without ``lane.sdc`` and shows the
+upper lane at -5.515 ns in both columns, as for revision 1.2; sign-off reads
+both files.
+
+.. list-table:: Frozen figures (sign-off) against their goals
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Result
+     - Goal
+   * - cells added
+     - 74 (36 plan, 37 taps, 1 hold cell)
+     - at most 102
+   * - cells moved, resized, removed
+     - 0, 0, 0
+     - 0
+   * - nets routed again
+     - 210 (flow: 179)
+     - none set
+   * - router markers, antenna violations
+     - 0, 0
+     - none set
+
+Sign-off
+--------
+
+``signoff run signoff/g2d_chip_r13.toml`` in the working build, on the final
+DEF of this patch (before the bench changes below)::
+
+   PASS  slack        84 of 84 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          27 of 27 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  electrical   25 of 37 items passed      (the 12 listed capacitance items)
+   FAIL  mutants      1 of 2 items passed        (25 of 30)
+   ERROR record       runs/signoff.csv has no row for g2d_chip-r13
+   SIGNOFF FAIL g2d_chip-r13 (not signed off): 28 passed
+
+.. list-table:: Revision 1.2 and 1.3 at sign-off
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision 1.2 (run 17)
+     - Revision 1.3
+   * - setup slack, func slow
+     - +0.305 ns
+     - +0.305 ns
+   * - hold slack, fast
+     - +0.100 ns
+     - +0.101 ns
+   * - static IR drop
+     - 0.91%
+     - 0.913% (10.95 mV)
+   * - power (workload)
+     - 75.7 mW
+     - 75.8 mW
+   * - placed cells
+     - 49,778
+     - 49,852
+   * - full-screen blend, hit pixels per 1,000 cycles
+     - 5.34 Mpixel/s, 1,000
+     - 5.33 Mpixel/s, 1,000
