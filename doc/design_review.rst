@@ -715,9 +715,15 @@ Revision 1.2 review
        3.97 ns run gave no result in 5,400 s, and the clocks' shifts stay at
        29.6 to 38.2 ps. A listed miss; the panel on the falling edge, with the
        upper lane, met the budget at four delays (0.469 to 0.510 V) and did not
-       converge at the fifth, a candidate for a later revision.
-     - ``make sso-east-panel``, ``make sso-east-panel-falling`` (run 18)
-     - 18
+       converge at the fifth, a candidate for a later revision. Revision 1.3
+       starts bursts at one phase of the panel's pixel clock, so the panel's
+       outputs never change with a lane on one ``clk`` edge, and the group
+       psram_panel of the check meets every budget at every delay (quiet
+       ``psram_dq[7]`` 0.333 to 0.512 V, run 19). Revision 1.2 keeps the
+       listed miss.
+     - ``make sso-east-panel`` (run 18); ``make sso-r13``,
+       ``sso-r13-panel-phase`` (run 19)
+     - 18, 19
    * - P6
      - The static check could never fail: the charge per edge selected its
        currents by a name that no vector had, so it was always zero.

@@ -310,8 +310,10 @@ throughout every burst, and back-to-back bursts lose no cycle. The lower lane an
 only at the end of even steps, which are the edges that end an odd
 ``pixel_phase``, and CK only at the end of odd steps. The panel's data and
 timing outputs change on the edge that ends ``pixel_phase`` 0. They therefore
-never switch on an edge on which either byte lane or CE_N changes, since the
-upper lane changes only on falling edges. ``panel_pclk`` toggles on the edges
+never change on a ``clk`` edge on which either byte lane or CE_N changes,
+since the upper lane changes only on falling edges. At the pins the panel's
+slow 4 mA pads bring its switching close to the upper lane's, which the
+switching check simulates (section `I/O power integrity`_). ``panel_pclk`` toggles on the edges
 that end ``pixel_phase`` 1 and 3, which are lower-lane edges, and CK on
 the panel's edges. Each is one driver, and the switching check simulates both
 where they fall (section `I/O power integrity`_). Moving ``panel_pclk`` instead
@@ -1129,6 +1131,12 @@ settings in ``sso/ring.toml``:
   capacitance of the routed core (443 pF in the typical parasitics of
   run 15), and its average current of 70 mA. The core's switching current is
   not modelled.
+* The kit's antenna diodes, which every pad cell carries, with their storage
+  time set to 0 in the transient runs. The kit fits the diode for reverse bias
+  only, and its storage time of 0.7 us gave a forward-biased junction a
+  diffusion capacitance of several pF, on which the simulator stopped
+  converging (two points of run 18's study). Without it the quiet pins rise by
+  3 to 11 mV, so the change errs on the safe side (run 19).
 * The group's drivers, each with its bond wire and lead and the 10 pF board
   load. The drivers' core-side inputs rise at 2 ns and fall at 17 ns, with
   output enables on, so both directions are simulated, and the run ends at
@@ -1269,6 +1277,11 @@ Groups
      - ``panel_data[15:0]``, ``panel_hsync``, ``panel_vsync``,
        ``panel_de``
      - ``panel_pclk`` held high
+   * - psram_panel (revision 1.3)
+     - the panel's data and timing outputs with ``psram_ck``; one ``clk``
+       later the lower lane with ``psram_ce_n`` and ``panel_pclk``; the
+       upper lane 2.65 to 4.41 ns before the lower, in ten runs
+     - ``psram_dq[7]`` held low, ``psram_dq[8]`` held high
 
 Every group is checked against every budget. The data quiet pins sit at the
 middle of the east side, between the strobes, where the ring is farthest from
@@ -1285,6 +1298,21 @@ arrivals, run 17), and a duty cycle of 45 to 55% moves that by 0.376 ns
 either way. The check runs the east group at 2.65, 3.09, 3.53, 3.97 and
 4.41 ns, each as a group of its own with every budget; delays between these
 points are not simulated.
+
+Revision 1.3 starts PSRAM bursts at one phase of the panel's pixel clock
+(section `Memory port`_), so PSRAM writes and scanout meet at that phase only,
+and the group psram_panel simulates it as part of the check. Its window starts
+at the rising edge that changes the panel's outputs and ``psram_ck``. The
+lower lane, ``psram_ce_n`` and ``panel_pclk`` follow on the next rising edge,
+7.08 or 7.77 ns later at the pads' core-side inputs (the spread of the
+panel's and the lower lane's launch paths at the fast corner, from the flow's
+parasitics of revision 1.2, whose pads and pad flops revision 1.3 keeps), and
+the upper lane comes 2.65 to 4.41 ns before the lower lane as in the east
+group, so the upper lane reaches its core-side inputs 2.7 to 5.1 ns after the
+panel's. The panel's 4 mA pads take 3.9 to 4.5 ns to their pins and the
+PSRAM's 16 mA pads 0.8 to 2.1 ns, so at the pins the upper lane and the panel
+can switch together, and the group simulates every combination of the two
+delay lists (ten runs).
 
 ``host_sclk`` is judged at the only edge of it that the design uses, the
 rising edge, which also launches ``host_io[3:0]``. Those drivers switch only
@@ -1428,6 +1456,43 @@ falling edge, together with the upper lane, the same study
 (``make sso-east-panel-falling``) met the budget at four delays, 0.469 to
 0.510 V, and did not converge at 4.41 ns; that is a candidate for a later
 revision, whose panel timing would then have to be signed off again.
+
+Revision 1.3 meets every budget of the check with the group psram_panel in
+it (run 19, ``make sso-r13``, on its final DEF). Its other groups are revision
+1.2's, and with the storage-time change above their figures moved by up to
+7 mV and 1.2 ps from run 17's.
+
+.. list-table:: Revision 1.3, PSRAM writes with scanout (run 19)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Result, ten runs
+     - Budget
+   * - quiet ``psram_dq[7]``, low
+     - 0.333 to 0.512 V
+     - 0.6 V
+   * - quiet ``psram_dq[8]``, high
+     - 3.149 V or more
+     - 2.2 V
+   * - threshold shift, ``clk``, ``host_sclk``, ``jtag_tck``
+     - 28.3 to 30.5, 31.9 to 36.1, 35.6 to 38.6 ps
+     - 50 ps
+   * - inputs held low, margin to half the local core supply
+     - 0.587 V or more
+     - above 0
+   * - ring at rest before the first edge
+     - 3 mV
+     - 20 mV
+   * - east group, quiet ``psram_dq[7]`` (five runs)
+     - 0.369 to 0.537 V
+     - 0.6 V
+   * - north, ``clk``, ``jtag_tck``, ``host_sclk`` at its edge
+     - 40.5, 26.7, 24.8 ps
+     - 50 ps
+   * - south_west, threshold shifts
+     - 36.1 to 43.7 ps
+     - 50 ps
 
 ``host_sclk`` missed its budget in run 16 only because the check then took
 the shift over the whole north run as jitter, while the ``host_io`` drivers

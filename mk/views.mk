@@ -1,18 +1,18 @@
-# hand-off views of the final database, revision 1.2 after its ECO stage; for revision 1.1 give
-# VIEWS_BUILD=build/eco VIEWS_STAGE=patch, for the release 1.0 database VIEWS_BUILD=build/flow
-# VIEWS_STAGE=eco
+# hand-off views of the final database, revision 1.3 after its functional ECO; for revision 1.2
+# give VIEWS_BUILD=build/r12 VIEWS_STAGE=eco, for revision 1.1 VIEWS_BUILD=build/eco
+# VIEWS_STAGE=patch, for the release 1.0 database VIEWS_BUILD=build/flow VIEWS_STAGE=eco
 
 VIEWS := $(BUILD)/views
-VIEWS_BUILD ?= $(BUILD)/r12
-VIEWS_STAGE ?= eco
+VIEWS_BUILD ?= $(BUILD)/r13
+VIEWS_STAGE ?= patch
 VIEWS_MODES := func shift capture mbist
 
 # the slot table that the database was placed with
-VIEWS_PADS ?= $(if $(filter $(R12),$(VIEWS_BUILD)),$(abspath $(R12_PADS)))
+VIEWS_PADS ?= $(if $(filter $(R12) $(R13),$(VIEWS_BUILD)),$(abspath $(R12_PADS)))
 
-# Revision 1.2's timing models read its own functional constraints, and its functional and MBIST
-# constraints carry the upper PSRAM lane's exceptions (constraints/lane.sdc).
-VIEWS_LANE := $(if $(filter $(R12),$(VIEWS_BUILD)),constraints/lane.sdc)
+# The timing models of revisions 1.2 and 1.3 read their own functional constraints, and their
+# functional and MBIST constraints carry the upper PSRAM lane's exceptions (constraints/lane.sdc).
+VIEWS_LANE := $(if $(filter $(R12) $(R13),$(VIEWS_BUILD)),constraints/lane.sdc)
 views: FLOW_SDC := $(if $(VIEWS_LANE),constraints/func_r12.sdc,$(FLOW_SDC))
 
 views: $(VIEWS_BUILD)/$(VIEWS_STAGE).odb $(VIEWS_BUILD)/$(FLOW_TOP).gds $(VIEWS_BUILD)/chains.rpt
@@ -31,8 +31,8 @@ views: $(VIEWS_BUILD)/$(VIEWS_STAGE).odb $(VIEWS_BUILD)/$(FLOW_TOP).gds $(VIEWS_
 	ls -l $(VIEWS) $(VIEWS)/scan
 
 # the pinout page, from the DEF of the final stage that exists and the slot table of its revision
-PINOUT_DEF ?= $(firstword $(wildcard $(R12)/eco.def $(ECO)/patch.def $(FLOW)/eco.def) $(FLOW)/route.def)
-PINOUT_PADS ?= $(if $(filter $(R12)/%,$(PINOUT_DEF)),$(R12_PADS),flow/settings.tcl)
+PINOUT_DEF ?= $(firstword $(wildcard $(R13)/patch.def $(R12)/eco.def $(ECO)/patch.def $(FLOW)/eco.def) $(FLOW)/route.def)
+PINOUT_PADS ?= $(if $(filter $(R12)/% $(R13)/%,$(PINOUT_DEF)),$(R12_PADS),flow/settings.tcl)
 
 pinout: $(PINOUT_DEF)
 	python3 scripts/pinout.py --def $(PINOUT_DEF) --settings $(PINOUT_PADS) \

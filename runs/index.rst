@@ -199,3 +199,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,778 (revision 1.2)
      - 925,678
+   * - 19 (revision 1.3, functional ECO on revision 1.2's database)
+     - 5d41d45 (patch), b41f879 (bench and switching)
+     - sign-off, all modes, revision 1.3
+     - +0.305
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 49,852
+     - 926,378

@@ -6,7 +6,11 @@ primitives with half-plane limiters, textures and blends them at one pixel per c
 renders into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to a panel.
 It is one flat chip, `g2d_chip`: a ring of 70 pads, nine SRAM macros and the core `g2d_core`.
 
-The current revision is 1.2, a derivative of revision 1.1 with its own pad ring: the east side's
+The current revision is 1.3, a functional ECO on the routed database of revision 1.2: test mode
+becomes a register, PSRAM bursts start at one phase of the panel's pixel clock so that PSRAM
+writes and panel scanout never switch on one `clk` edge, and IDCODE and CHIP_ID step to
+0x9D2D0001 (section Release 1.3). Revision 1.2 is a derivative of revision 1.1 with its own pad
+ring: the east side's
 core ground pad and the north side's I/O ground pad change slots, the PSRAM pads drop from 30 to
 16 mA and the panel pads from 16 to 4 mA, the upper PSRAM byte lane leaves on the falling `clk`
 edge half a `clk` ahead of the lower, IDCODE and CHIP_ID step to 0x8D2D0001, and the release flow
@@ -21,7 +25,7 @@ still those of release 1.0.
 
 ![Floorplan of the routed chip after its ECO: nine SRAM macros with their halos, the 300 um keep-out at the south-west corner of the core, and the pad ring inside the seal ring](doc/layout.png)
 
-The picture is revision 1.2 after its ECO stage (run 17), written by flow/picture.tcl with
+The picture is revision 1.2 after its ECO stage (run 17), to which revision 1.3 adds 74 cells, written by flow/picture.tcl with
 `FLOW_BUILD=build/r12 FLOW_STAGE=eco` (what `make readme-picture PICTURE_STAGE=eco` runs in the
 derivative's folder) with the wires and upper metal layers hidden. The macros
 are the blue blocks in hatched halos, the dark square at the core's lower left is the keep-out,
@@ -223,6 +227,41 @@ What is open at release 1.2:
 | Exit from test mode on revision 1.2 | the park load must also clear the upper lane's enables and the sequencer's `busy` flop (integration notes); not simulated | the lane mux clocks the upper lane once when test mode ends with `clk` low (design review L8) |
 | Switching budgets of releases 1.0 and 1.1 | as above | their pad ring; revision 1.2 is the fix |
 | Items of releases 1.0 and 1.1 | as listed there | not changed by revision 1.2 |
+
+## Release 1.3
+
+Revision 1.3 is a functional ECO on the final routed database of revision 1.2, as revision 1.1
+was on release 1.0's (run 19). Test mode is now the register `scan_loaded`, loaded at Update-IR
+and cleared by a TAP reset, `jtag_trst_n` or `rst_n`, so no change of instruction can pulse it
+(it was a decode of the instruction register). PSRAM bursts start only with the panel's pixel
+clock phase even, so the panel's outputs never change on a `clk` edge with a PSRAM byte lane.
+The integration notes enter and leave test mode with `clk` stopped. IDCODE and CHIP_ID step to
+0x9D2D0001. The RTL and bench changes are `eco/r13_rtl.patch` and `eco/r13_bench.patch`,
+applied to a copy of revision 1.2's sources; `make r13` patches revision 1.2's database and
+`signoff/g2d_chip_r13.toml` (level `g2d_chip-r13`) signs it off with a `[frozen]` check from
+revision 1.2's final DEF.
+
+| Figure | Revision 1.3 (run 19) |
+|---|---|
+| ECO | plan: 10 endpoints changed, 36 cells; patch: 74 cells added (36 plan, 37 buffers at the drivers of far released nets, 1 hold cell), none moved, resized or removed; 0 router markers, 0 antennas |
+| Timing, every mode and corner | worst setup +0.305 ns (func, slow), worst hold +0.101 ns (fast), as revision 1.2; 84 of 84 slack items pass |
+| IR drop, power | 0.913% on VDD (10.95 mV) at 75.8 mW |
+| Phase rule cost | at most one `clk` before a burst on an idle port; full-screen blend 5.34 to 5.33 Mpixel/s; hit pixels 1,000 per 1,000 cycles |
+| Switching, PSRAM writes with scanout (`psram_panel`, ten runs) | quiet `psram_dq[7]` 0.333 to 0.512 V (0.6 V), `psram_dq[8]` 3.149 V or more (2.2 V), clock shifts 28.3 to 38.6 ps (50 ps) |
+| Switching, other groups | east 0.369 to 0.537 V, north `clk` 40.5 ps, `host_sclk` 24.8 ps at its edge, south-west 36.1 to 43.7 ps |
+| Test mode | `make r13-decode`: test mode and every clock-mux and scan-out-mux select from one flop through buffers; `make r13-testmode-sim`: entry and exit on the final netlist with no pin pulse and no lane clock edge |
+| Scan and MBIST on the final netlist | 8 chains flushed, 11,278 pin checks with 0 errors; MBIST status 0x802 |
+| Mutants | 26 of 30 (bar 26), 14 of 20 control (bar 14) |
+
+What is open at release 1.3:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Pads' capacitance, 12 sign-off items | 31 pad pins at 10.21 to 10.29 pF | as in revision 1.2 |
+| Mutant survivors 18, 19, 24, 29 | 26 of 30 caught | 19, 24 and 29 change only a clock-gate or macro enable that no pin shows; RTL assertions that hold those rules fail with each mutant applied by hand, but the sign-off mutant check reads the RTL without assertions; 18 changes only unused flops (verification manual, section Revision 1.3) |
+| Test-mode register's own assertion | `scan_loaded_follows_instruction` not seen to fail | no mutant of it was tried |
+| Parts of the switching analysis not modelled | core switching current, slow and typical corners, receiver delay; delays between the simulated points | as in revision 1.2 |
+| Revision 1.2's PSRAM-with-scanout miss | `sso-east-panel` stays a listed miss of revision 1.2 | revision 1.3 is the fix |
 
 ## Building and checking
 
