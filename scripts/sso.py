@@ -867,7 +867,7 @@ def main():
               + ", threshold shift peak to peak " + ", ".join(f"{name} {value * 1000:.0f} mV"
                                                  for name, value in sorted(shifts.items())))
         charges[group["name"]] = edge_charge(info, waves, config)
-        # a group that mixes drive strengths gives no charge per driver of either
+        # a group marked charge = false lends its drivers no charge for the average current
         for name in info["drivers"] if group.get("charge", True) else []:
             group_of[name] = group["name"]
         print(f"SSO {args.level} {group['name']}: charge from the I/O supply per driver {charges[group['name']][0] * 1e12:.1f} pC "
