@@ -924,6 +924,17 @@ the RTL. The sign-off mutant check reads the RTL without its assertions
 mutants. ``scan_loaded_follows_instruction`` has not been seen to fail and
 is listed as such.
 
+Sign-off's mutant check draws the same 30 mutants for revision 1.3 as for
+revision 1.2. With ``host_mem_write_done`` it catches 26 of them (bar 26) and
+14 of the 20 in control logic (bar 14), run 19. Four survive. Mutant 18 is
+left standing for the reason given in section `Mutants`_. Mutants 19, 24 and
+29 change rules that the specification defines, a macro's functional
+enables around a BIST_EN change and a unit clock gate's enable while the
+unit is idle, and the assertions above fail with each of them applied by
+hand. No pin shows either rule, since the macro ignores its functional pins
+while BIST_EN is high and an idle unit's flops reload their own values, so
+they are left standing in the sign-off check.
+
 .. list-table:: Checks of revision 1.3
    :header-rows: 1
    :widths: 24 48 28

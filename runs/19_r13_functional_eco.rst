@@ -166,3 +166,88 @@ DEF of this patch (before the bench changes below)::
    * - full-screen blend, hit pixels per 1,000 cycles
      - 5.34 Mpixel/s, 1,000
      - 5.33 Mpixel/s, 1,000
+
+The record check needs a row of figures for the new level, which the
+``--record`` run of the whole sign-off writes (run 20).
+
+Bench and mutants
+-----------------
+
+Sign-off's mutant check drew the same 30 mutants as for revision 1.2, and
+the same five survived the first bench patch: its RTL assertions on the unit
+clock gates, on one request per client and on the SRAM enables each failed
+with its mutant applied by hand, but the check reads the RTL without
+assertions ('signoff help function'), so none of them counts there. Two checks
+at the pins followed. A monitor in the bench charges each pin change to the
+last rising ``clk`` edge and fails when a panel output and a lower-lane pin or
+CE_N change for the same edge: 210 edges on revision 1.2 in the workload run
+and one in fullscreen, none on revision 1.3 in any of the twelve runs, and
+none in gatesim on both netlists. The host run's ``host_mem_write_done``
+sends a 40-word MEM_WRITE and an unknown opcode and fails if ``host_irq``
+rises before the CE_N rise that ends the third burst; with mutant 14 it rises
+one ``clk`` early. ``signoff run signoff/g2d_chip_r13.toml --only
+design,bench,coverage,mutants,gatesim``::
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed       (26 of 30, 14 of 20 control)
+
+The survivors are 18, 19, 24 and 29. Mutants 19, 24 and 29 change only a
+macro's enables around BIST_EN or a unit clock gate's enable while the unit
+is idle, which the specification defines and the assertions check, but which
+no pin shows. Mutant 18 changes flops that no output reads
+(verification manual, section Mutants).
+
+Test mode
+---------
+
+``make r13-decode`` traced the input of ``u_test_mode_buf`` and the selects
+of the three clock muxes and the eight scan-out muxes of the final netlist
+to ``scan_loaded`` through buffers and inverters only; ``make r13-decode-bad``
+fails on revision 1.2's netlist, where the buffer's input is a nor2b. ``make
+r13-testmode-sim`` ran the integration notes' entry and exit on the final
+netlist::
+
+   TESTMODE 0 pin changes across the entry, 0 across the exit, 0 upper-lane clock edges with clk held
+   TESTMODE IDCODE 9d2d0001 after the exit
+   TESTMODE PASS
+
+With ``clk`` stopped low at the exit (``r13-testmode-sim-bad``) all 18 upper
+lane flops were clocked; without the park load the data pads were driven for
+zero time as test mode fell; on revision 1.2's netlist only the IDCODE
+differed, since the zero-delay simulation shows no decode glitch. The scan
+simulation (11,278 pin checks, 0 errors), MBIST (status 0x802), the
+four-state check, ``r13-equivalence-synth`` (EQUIVALENT) and the floorplan,
+chain and cell checks passed.
+
+Switching
+---------
+
+``make sso-r13`` on the final DEF (18 simulations, five at once, 16:47 to
+18:07) passed every group. The group psram_panel runs the panel's outputs and
+``psram_ck``, then one ``clk`` later the lower lane, CE_N and ``panel_pclk``,
+with the upper lane 2.65 to 4.41 ns before the lower, in ten runs. Its quiet
+``psram_dq[7]`` stays at 0.333 to 0.512 V, ``psram_dq[8]`` at 3.149 V or
+more, and the clocks' shifts at 28.3 to 38.6 ps. Two runs of run 18's study
+had not converged. Their cause was the kit's antenna-diode model, whose
+0.7 us storage time gives a forward-biased pad diode a diffusion capacitance
+of several pF; tighter tolerances, more iterations and a lower gmin did not
+help, and the trapezoidal method or a storage time of 0 did. Every transient
+deck now sets it to 0, which raises the quiet pins by 3 to 11 mV. Revision
+1.2's east group then gave 0.369 to 0.537 V against run 17's 0.364 to
+0.532 V, and the study's 3.97 ns point, which had no result, 0.652 V, so
+``sso-east-panel`` stays a listed miss of revision 1.2. ``make
+sso-r13-panel-phase``, the same group with the panel on the lower lane's
+edge, missed the budget at the two of its ten points that were run (0.681
+and 0.674 V). ``make sso`` with the package solve was not run.
+
+Not run
+-------
+
+* ``make sso`` (revision 1.3 with the solve), the other eight points of
+  ``sso-r13-panel-phase``, and ``sso-east-panel`` and
+  ``sso-east-panel-falling`` as targets.
+* ``make antenna-strict`` and the kit's extra DRC rules on revision 1.3's GDS.
+* A mutant of ``scan_loaded_follows_instruction``, which has not been seen to
+  fail.
