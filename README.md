@@ -273,16 +273,19 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 placement and scan stitching, the equivalence proof of the placed netlist against the RTL, the
 early sign-off run on the placed DEF, and the project's own checks (`check-floorplan`, the
 placed-cell count, `check-chains`, `scan-sim`, `mbist-sim`, `bench-macros`, `xcheck`). For
-revisions 1.1 and 1.2 it builds their sources (`make eco-src`, `make r12-src`) and runs the
-lock, design, bench, coverage and mutant checks of `g2d_chip-r11` and `g2d_chip-r12` and their
-four-state checks. A failing own check passes only when `signoff/pending` lists its key with its
+revisions 1.1, 1.2 and 1.3 it builds their sources (`make eco-src`, `make r12-src`, `make
+r13-src`) and runs the lock, design, bench, coverage and mutant checks of `g2d_chip-r11`,
+`g2d_chip-r12` and `g2d_chip-r13` and their four-state checks. From revision 1.3 on, the
+function checks of the four levels and the layout checks run in three streams side by side. A failing own check passes only when `signoff/pending` lists its key with its
 figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
 minutes 50 seconds, while simulations of the pad ring ran beside it, on commit 5044544 in 8
 minutes 5 seconds on an idle machine, and on commit f292d55 in 28 minutes 41 seconds at low
 priority beside a whole sign-off (run 18). The change to revision 1.2's bench in eb8fc52 was run
 through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
 
-`make signoff` rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
+`make signoff` runs in three streams side by side: release 1.0 then revision 1.1, revision 1.2
+then revision 1.3, and the switching simulations of each level as its final DEF appears. It
+rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
 on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
 scan and MBIST simulations on the netlist after the ECO among them. It then applies the
 functional ECO of revision 1.1 (`make eco`: patched sources, their synthesis, the plan of
@@ -292,9 +295,14 @@ whole sign-off of `g2d_chip-r11` and the revision's own checks (`eco-scan-sim`, 
 It then builds revision 1.2 with the release flow (`make r12`: its sources, synthesis, layout in
 `build/r12` and GDS), runs the whole sign-off of `g2d_chip-r12` and its own checks
 (`r12-scan-sim`, `r12-mbist-sim`, `r12-xcheck`, `r12-check-floorplan`, `r12-check-chains`,
-`r12-cells`, `r12-equivalence`, `pad-timing-r12`), and last the pad ring's switching analysis
-on the final DEF of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, each 25 to 40 minutes
-with three simulations at once in run 18; `sso-r12` runs the east group at five lane delays).
+`r12-cells`, `r12-equivalence`, `pad-timing-r12`). Revision 1.3 is the functional ECO on
+revision 1.2's database (`make r13`: patched sources, their synthesis, the plan and
+`flow/patch.tcl` with `FLOW_ECO_TAP_UM`), signed off with `g2d_chip-r13` and its own checks
+(`r13-scan-sim`, `r13-mbist-sim`, `r13-testmode-sim` and `r13-testmode-sim-bad`, `r13-xcheck`,
+`r13-check-floorplan`, `r13-check-chains`, `r13-cells`, `r13-equivalence-synth`, `r13-decode`
+and `r13-decode-bad`, `pad-timing-r13`). The pad ring's switching analysis runs on the final DEF
+of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, `sso-r13`; revision 1.3's 18 simulations
+took 80 minutes with five at once in run 19).
 `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`; on a clean clone it took 4 hours 17 minutes
 (run 18). `make sso` runs the switching
 analysis of the last release with the I/O supply current of the bench's workload (`make
@@ -303,10 +311,11 @@ budget, which takes about an hour with 12 simulations at once (run 17). After it
 reports the pads' output timing at the board load on the sign-off parasitics, and `make
 antenna-strict` runs the stricter antenna check on the GDS (about half an hour on one core).
 
-`make views` writes the hand-off views of revision 1.2's final database (`VIEWS_BUILD=build/eco
-VIEWS_STAGE=patch` gives those of revision 1.1, `VIEWS_BUILD=build/flow VIEWS_STAGE=eco` those of
-release 1.0). Run 17 wrote them for revision 1.2, whose functional and MBIST constraint views
-carry the upper PSRAM lane's exceptions:
+`make views` writes the hand-off views of revision 1.3's final database (`VIEWS_BUILD=build/r12
+VIEWS_STAGE=eco` gives those of revision 1.2, `VIEWS_BUILD=build/eco VIEWS_STAGE=patch` those of
+revision 1.1, `VIEWS_BUILD=build/flow VIEWS_STAGE=eco` those of release 1.0). Run 19 wrote them
+for revision 1.3, whose functional and MBIST constraint views carry the upper PSRAM lane's
+exceptions:
 
 | View | Path |
 |---|---|
@@ -318,11 +327,13 @@ carry the upper PSRAM lane's exceptions:
 | constraints per mode | `build/views/g2d_chip_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_mbist.sdc` |
 | scan chains traced from the database, flush pattern | `build/views/scan/` (`chains.txt`, `chain0.txt` to `chain7.txt`, `flush.txt`, `flush_vectors.txt`) |
 
-`make pinout` writes the pinout page (doc/pinout.rst) from the final DEF of revision 1.2.
+`make pinout` writes the pinout page (doc/pinout.rst) from the final DEF of revision 1.3, whose
+pads are revision 1.2's.
 
 Other targets: `make synth floorplan pdn place stitch cts route eco gds` (stages, each redone when
 the content of its inputs changes), `make eco-src eco eco-gds` (the stages of revision 1.1), `make r12-src r12 r12-gds` (those of
-revision 1.2), `make bench` (the testbench runs as sign-off builds them),
+revision 1.2), `make r13-src r13-synth r13-plan r13 r13-gds` (those of revision 1.3),
+`make sso-r13-panel-phase` (the group psram_panel with revision 1.2's phase, which must miss), `make bench` (the testbench runs as sign-off builds them),
 `make cases` (regenerates the test inputs from their generators and compares), `make model` (the
 protocol models, outside CI), `make equivalence`, `make sso-east-panel` and
 `sso-east-panel-falling` (the switching study of PSRAM and panel on one edge, about 90 minutes
