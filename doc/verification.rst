@@ -916,13 +916,13 @@ same twelve runs.
        variants
    * - ``scan_loaded_follows_instruction`` (``g2d_test``)
      - test mode is set only while SCAN is the instruction
-     - not seen to fail
+     - ``scan_loaded`` not cleared in Test-Logic-Reset (testmode run,
+       206.7 us)
 
 Each assertion was seen to fail with its mutant applied by hand to a copy of
 the RTL. The sign-off mutant check reads the RTL without its assertions
 ('signoff help function'), so only the two pin checks can catch one of its
-mutants. ``scan_loaded_follows_instruction`` has not been seen to fail and
-is listed as such.
+mutants.
 
 Sign-off's mutant check draws the same 30 mutants for revision 1.3 as for
 revision 1.2. With ``host_mem_write_done`` it catches 26 of them (bar 26) and

@@ -221,6 +221,10 @@ simulation (11,278 pin checks, 0 errors), MBIST (status 0x802), the
 four-state check, ``r13-equivalence-synth`` (EQUIVALENT) and the floorplan,
 chain and cell checks passed.
 
+The assertion ``scan_loaded_follows_instruction`` failed at 206.7 us in the
+testmode run with ``scan_loaded`` left set in Test-Logic-Reset, a mutant
+applied by hand to a copy of the RTL.
+
 Switching
 ---------
 
@@ -249,5 +253,3 @@ Not run
   ``sso-r13-panel-phase``, and ``sso-east-panel`` and
   ``sso-east-panel-falling`` as targets.
 * ``make antenna-strict`` and the kit's extra DRC rules on revision 1.3's GDS.
-* A mutant of ``scan_loaded_follows_instruction``, which has not been seen to
-  fail.

@@ -259,7 +259,6 @@ What is open at release 1.3:
 |---|---|---|
 | Pads' capacitance, 12 sign-off items | 31 pad pins at 10.21 to 10.29 pF | as in revision 1.2 |
 | Mutant survivors 18, 19, 24, 29 | 26 of 30 caught | 19, 24 and 29 change only a clock-gate or macro enable that no pin shows; RTL assertions that hold those rules fail with each mutant applied by hand, but the sign-off mutant check reads the RTL without assertions; 18 changes only unused flops (verification manual, section Revision 1.3) |
-| Test-mode register's own assertion | `scan_loaded_follows_instruction` not seen to fail | no mutant of it was tried |
 | Parts of the switching analysis not modelled | core switching current, slow and typical corners, receiver delay; delays between the simulated points | as in revision 1.2 |
 | Revision 1.2's PSRAM-with-scanout miss | `sso-east-panel` stays a listed miss of revision 1.2 | revision 1.3 is the fix |
 
