@@ -40,8 +40,10 @@ r13-synth: $(R13)/synth/$(FLOW_TOP).v
 $(R13)/plan.sum: $(R13)/synth/$(FLOW_TOP).v r12 FORCE
 	$(call digest,$@,eco/anchors scripts/functional_eco.py $(R13)/synth/$(FLOW_TOP).v $(R12)/synth/$(FLOW_TOP).v $(R12)/eco.v)
 
+# The plan numbers its new cells in the order that it visits their input pins, which it keeps in
+# sets of strings, so the interpreter's string hash is fixed to make the plan repeat exactly.
 $(R13)/patch_edits.tcl: $(R13)/plan.sum
-	python3 scripts/functional_eco.py --database $(R12)/eco.v --original $(R12)/synth/$(FLOW_TOP).v \
+	PYTHONHASHSEED=0 python3 scripts/functional_eco.py --database $(R12)/eco.v --original $(R12)/synth/$(FLOW_TOP).v \
 	  --changed $(R13)/synth/$(FLOW_TOP).v $(addprefix --lib ,$(equivalence_libs)) --prefix $(R13_PREFIX) \
 	  $(addprefix --anchor ,$(file <eco/anchors)) \
 	  --tcl $@ --report $(R13)/patch_plan.rpt
