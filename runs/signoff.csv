@@ -47,3 +47,19 @@ g2d_chip-r12,setup_slack_ns,0.30548
 g2d_chip-r12,synth_cells,39261
 g2d_chip-r12,timed_endpoints,85293
 g2d_chip-r12,wire_length_um,3.27267e+06
+g2d_chip-r13,bench_fullscreen_mpixel_per_s,5.33
+g2d_chip-r13,bench_hit_pixels_per_kcycle,1000
+g2d_chip-r13,cell_area_um2,926378
+g2d_chip-r13,core_area_um2,2.87903e+06
+g2d_chip-r13,die_area_um2,5.9536e+06
+g2d_chip-r13,excepted_endpoints,1784
+g2d_chip-r13,exceptions,69
+g2d_chip-r13,hold_slack_ns,0.100319
+g2d_chip-r13,max_delays_ns,67.518
+g2d_chip-r13,multicycles,9
+g2d_chip-r13,period_ns,7.518
+g2d_chip-r13,power_mw,75.8135
+g2d_chip-r13,setup_slack_ns,0.30548
+g2d_chip-r13,synth_cells,39181
+g2d_chip-r13,timed_endpoints,85293
+g2d_chip-r13,wire_length_um,3.288e+06
