@@ -40,7 +40,10 @@ the four modes and three corners. Run 15 signed off both levels again on a clean
 Release 1.1), with the same result for each. Run 17 signed off revision 1.2 in the working build
 with SIGNOFF OPEN, its twelve capacitance items and its mutant score open (section Release 1.2).
 Run 18 ran `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit f6c40bb and signed off
-all three levels again, each with the same result and the same recorded figures.
+all three levels again, each with the same result and the same recorded figures. Run 20 ran it on
+a clean clone of commit b41f879 with revision 1.3 as a fourth level: the three earlier levels gave
+the same results, and `g2d_chip-r13` gave SIGNOFF OPEN with only its twelve capacitance items
+open (section Release 1.3).
 The items of each level stand in `signoff/pending` with their figure and cause.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
@@ -253,6 +256,18 @@ revision 1.2's final DEF.
 | Scan and MBIST on the final netlist | 8 chains flushed, 11,278 pin checks with 0 errors; MBIST status 0x802 |
 | Mutants | 26 of 30 (bar 26), 14 of 20 control (bar 14) |
 
+Its figures come from run 19 (commits d05250a to 3555cbd, in the working build) and run 20
+(`make signoff SIGNOFF_ARGS=--record` on a clean clone of b41f879, in three streams side by side).
+Run 20 gave run 13's result for `g2d_chip`, run 15's for `g2d_chip-r11`, run 18's for
+`g2d_chip-r12`, and for `g2d_chip-r13` SIGNOFF OPEN with 28 checks passed, the frozen check, the
+goals and the mutant check among them, and only the twelve listed capacitance items open. Every
+own check of the target passed but its listed misses (`eco-equivalence`, `sso-g2d_chip`,
+`sso-r11`). The plan of revision 1.3 numbered its cells differently in the two runs (its input
+pins were kept in sets of strings, whose order the interpreter's hash decides), which gave two
+layouts with the same cells and connections and the same sign-off figures to 1 ps; commit 3d454b1
+fixes the hash, and the layout that it makes has not been signed off yet. CI on b41f879 from a
+clean clone with an empty HOME: 20 passed, 0 failed, in 29 minutes at low priority beside run 20.
+
 What is open at release 1.3:
 
 | Item | Figure | Cause |
@@ -261,6 +276,10 @@ What is open at release 1.3:
 | Mutant survivors 18, 19, 24, 29 | 26 of 30 caught | 19, 24 and 29 change only a clock-gate or macro enable that no pin shows; RTL assertions that hold those rules fail with each mutant applied by hand, but the sign-off mutant check reads the RTL without assertions; 18 changes only unused flops (verification manual, section Revision 1.3) |
 | Parts of the switching analysis not modelled | core switching current, slow and typical corners, receiver delay; delays between the simulated points | as in revision 1.2 |
 | Revision 1.2's PSRAM-with-scanout miss | `sso-east-panel` stays a listed miss of revision 1.2 | revision 1.3 is the fix |
+| Layout of revision 1.3 with the plan's hash fixed (3d454b1) | not signed off | the next clean run signs it off |
+| `make sso` on revision 1.3 (the package solve) | not run | about a hundred simulations; `make sso-r13` passes (runs 19 and 20) |
+| `make antenna-strict` and the kit's extra DRC rules on revision 1.3 | not run | as at release 1.2 |
+| `sso-r13-panel-phase` | 2 of its 10 points run, both missing the budget as they must (0.681, 0.674 V) | time |
 
 ## Building and checking
 
