@@ -142,3 +142,25 @@ the figures of the earlier levels moved a little from run 17's:
 
 The average current fell because each driver now draws 36.7 to 37.8 pC on a
 rising edge, against 38 to 40 pC with the kit's storage time.
+
+Revision 1.3's switching check had not finished when this record was
+written, in the stream (``make sso-r13``) or in a second run of the same
+check on the clone's final DEF started at 20:12 with five simulations at
+once. Every one of its 31 decks written from the clone's DEF is byte for
+byte the deck that run 19 wrote from its own (the patch moves no pad and no
+pad net), and the 11 simulations that had finished by 21:14 gave waveforms
+byte for byte as in run 19. The verdict of ``sso-r13`` and the exit status of
+the whole target were not seen.
+
+CI
+--
+
+``.ci/run`` on clean clones with an empty HOME, at low priority beside this
+run: 20 passed, 0 failed, in 1,747 s on b41f879 and in 1,590 s on 8224131.
+
+Not run or not finished
+-----------------------
+
+* ``make sso-r13`` in the stream and the target's exit status (above).
+* The layout that the plan makes with its hash fixed (3d454b1).
+* ``make sso`` with the package solve on revision 1.3.

@@ -261,12 +261,16 @@ Its figures come from run 19 (commits d05250a to 3555cbd, in the working build) 
 Run 20 gave run 13's result for `g2d_chip`, run 15's for `g2d_chip-r11`, run 18's for
 `g2d_chip-r12`, and for `g2d_chip-r13` SIGNOFF OPEN with 28 checks passed, the frozen check, the
 goals and the mutant check among them, and only the twelve listed capacitance items open. Every
-own check of the target passed but its listed misses (`eco-equivalence`, `sso-g2d_chip`,
-`sso-r11`). The plan of revision 1.3 numbered its cells differently in the two runs (its input
+own check of the two sign-off streams passed but the listed `eco-equivalence`, and in the
+switching stream `sso-r12` passed and `sso-g2d_chip` and `sso-r11` failed, their listed misses.
+Revision 1.3's switching check had not finished when the run was recorded: its decks were byte for
+byte those of run 19, and the 11 of 18 simulations that had finished gave the same waveforms, so
+its figures are run 19's. The plan of revision 1.3 numbered its cells differently in the two runs (its input
 pins were kept in sets of strings, whose order the interpreter's hash decides), which gave two
 layouts with the same cells and connections and the same sign-off figures to 1 ps; commit 3d454b1
 fixes the hash, and the layout that it makes has not been signed off yet. CI on b41f879 from a
-clean clone with an empty HOME: 20 passed, 0 failed, in 29 minutes at low priority beside run 20.
+clean clone with an empty HOME: 20 passed, 0 failed, in 29 minutes at low priority beside run 20,
+and on 8224131 in 27 minutes.
 
 What is open at release 1.3:
 
