@@ -8,6 +8,17 @@ read_corners $corner
 read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_constraints $root/constraints/$mode.sdc
+# Where the stage's own constraints read the upper PSRAM lane's exceptions (revisions 1.2 and 1.3),
+# the MBIST mode, in which test mode is off and the lane loads on the falling clk edge, reads them
+# too, as sign-off's MBIST mode does.
+if {$mode eq "mbist"} {
+  set sdc_file [open $root/$::env(FLOW_SDC)]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {[regexp {lane\.sdc} $sdc_text]} {
+    read_constraints $root/constraints/lane.sdc
+  }
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $build/${stage}_$corner.spef

@@ -8,19 +8,23 @@
 # each level's final DEF. A release run gives SIGNOFF_ARGS=--record, so that runs/signoff.csv takes
 # its figures.
 #
-# The work runs in three streams side by side once the sources are made: release 1.0 and revision
-# 1.1, revisions 1.2 and 1.3, and the switching simulations. Each level's sign-off command takes
-# the cores it can get, so two of them share the machine with the simulator's three jobs. Each
-# stream writes its verdict to the status folder, and the target fails if any stream failed.
+# The work runs in five streams side by side once the sources are made: release 1.0 and revision
+# 1.1, revisions 1.2 and 1.3, and three streams of switching simulations, each starting as soon as
+# its level's final DEF exists: releases 1.0 and 1.1, revision 1.2, and revision 1.3, which is the
+# release and gets make sso, the check with the package solve, on the most cores. Each level's
+# sign-off command takes the cores it can get, so two of them share the machine with the
+# simulator's jobs. Each stream writes its verdict to the status folder, and the target fails if
+# any stream failed.
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_STREAMS := release derivatives switching-release switching-r12 switching-r13
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) eco-src r12-src r13-src $(IO_ACTIVITY)/activity.json
-	$(MAKE) -j 3 signoff-stream-release signoff-stream-derivatives signoff-stream-switching
-	@failed=0; for stream in release derivatives switching; do \
+	$(MAKE) -j 5 $(SIGNOFF_STREAMS:%=signoff-stream-%)
+	@failed=0; for stream in $(SIGNOFF_STREAMS); do \
 	  verdict=$$(cat $(SIGNOFF_STATUS)/$$stream 2>/dev/null || echo missing); \
 	  echo "sign-off stream $$stream: $$verdict"; [ "$$verdict" = pass ] || failed=1; \
 	done; exit $$failed
@@ -61,14 +65,28 @@ signoff-stream-derivatives:
 	echo $$status > $(SIGNOFF_STATUS)/derivatives
 
 # The switching simulations of each level, once the other streams have built its final DEF. A level
-# whose miss is listed in signoff/pending does not fail the stream.
-signoff-stream-switching:
-	status=pass; \
-	for level in g2d_chip r11 r12 r13; do \
-	  while [ ! -f $(SIGNOFF_STATUS)/$$level.built ]; do sleep 60; done; \
-	  $(MAKE) -j1 sso-$$level SSO_JOBS=4 SSO_ARGS="--activity $(IO_ACTIVITY)/activity.json" \
-	    || grep -q "^sso-$$level[[:space:]]" signoff/pending || status=fail; \
-	done; \
-	echo $$status > $(SIGNOFF_STATUS)/switching
+# whose miss is listed in signoff/pending does not fail its stream.
+wait_built = while [ ! -f $(SIGNOFF_STATUS)/$(1).built ]; do sleep 60; done
+switching = $(call wait_built,$(1)); \
+  $(MAKE) -j1 sso-$(1) SSO_JOBS=$(2) SSO_ARGS="--activity $(IO_ACTIVITY)/activity.json" \
+    || grep -q "^sso-$(1)[[:space:]]" signoff/pending || status=fail
 
-.PHONY: signoff signoff-stream-release signoff-stream-derivatives signoff-stream-switching
+signoff-stream-switching-release:
+	status=pass; \
+	$(call switching,g2d_chip,3); \
+	$(call switching,r11,3); \
+	echo $$status > $(SIGNOFF_STATUS)/switching-release
+
+signoff-stream-switching-r12:
+	status=pass; \
+	$(call switching,r12,3); \
+	echo $$status > $(SIGNOFF_STATUS)/switching-r12
+
+# make sso runs every group of revision 1.3 and then solves for the package's limit
+signoff-stream-switching-r13:
+	status=pass; \
+	$(call wait_built,r13); \
+	$(MAKE) -j1 sso SSO_JOBS=9 || status=fail; \
+	echo $$status > $(SIGNOFF_STATUS)/switching-r13
+
+.PHONY: signoff $(SIGNOFF_STREAMS:%=signoff-stream-%)

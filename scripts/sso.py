@@ -12,6 +12,8 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
+import time
 import tomllib
 from pathlib import Path
 
@@ -390,26 +392,43 @@ def write_deck(path, group, config, kit, die, nodes, segments, circumference, po
             "index": {name: pad_of[name]["index"] for name in pad_of}, "nodes": len(ordered), "stop_ns": stop_ns}
 
 
-def run_deck(path, timeout, output=".dat"):
+# A run given a stop event ends early when another run has decided its trial, and says so.
+STOPPED = "stopped, its trial already decided"
+
+
+def run_deck(path, timeout, output=".dat", stop=None):
     env = dict(os.environ, PDK="ihp-sg13g2", HOME=str(path.parent))
+    if stop is not None and stop.is_set():
+        return STOPPED
     try:
-        result = subprocess.run(["ngspice", "-b", path.name], cwd=path.parent, env=env, timeout=timeout,
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    except subprocess.TimeoutExpired as stopped:
-        # keep what the simulator wrote, for the time it reached
-        output = stopped.stdout or b""
-        output = output.decode(errors="replace") if isinstance(output, bytes) else output
-        path.with_suffix(".log").write_text(output)
-        reached = re.findall(r"Reference value :\s+(\S+)", output)
-        return f"no result after {timeout} s" + (f" (at {float(reached[-1]) * 1e9:.3f} ns)" if reached else "")
+        process = subprocess.Popen(["ngspice", "-b", path.name], cwd=path.parent, env=env,
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     except FileNotFoundError:
         return "the circuit simulator is not installed"
-    log = "\n".join(line for line in result.stdout.splitlines() if "m=xx" not in line)
+    started = time.monotonic()
+    while True:
+        try:
+            text, _ = process.communicate(timeout=5)
+            break
+        except subprocess.TimeoutExpired:
+            timed_out = time.monotonic() - started > timeout
+            if not timed_out and (stop is None or not stop.is_set()):
+                continue
+            process.kill()
+            # keep what the simulator wrote, for the time it reached
+            text, _ = process.communicate()
+            text = text or ""
+            path.with_suffix(".log").write_text(text)
+            if not timed_out:
+                return STOPPED
+            reached = re.findall(r"Reference value :\s+(\S+)", text)
+            return f"no result after {timeout} s" + (f" (at {float(reached[-1]) * 1e9:.3f} ns)" if reached else "")
+    log = "\n".join(line for line in text.splitlines() if "m=xx" not in line)
     path.with_suffix(".log").write_text(log + "\n")
     if "Timestep too small" in log or "simulation(s) aborted" in log or "Transient solution failed" in log:
         return "did not converge"
-    if result.returncode != 0:
-        return f"simulator exit {result.returncode}"
+    if process.returncode != 0:
+        return f"simulator exit {process.returncode}"
     if not path.with_suffix(output).exists():
         return f"no {output[1:]} output written"
     return None
@@ -655,10 +674,13 @@ def margin(results):
 # operating point in about a minute from a guess of the rails; its node voltages are then only
 # the starting guess (.nodeset) of the transient's own operating point, which the default solver
 # still solves to its tolerances. KLU is not used for the transient itself.
-def seed_operating_point(group, config, kit, die, nodes, segments, circumference, ports, workdir, scale, tag):
+def seed_operating_point(group, config, kit, die, nodes, segments, circumference, ports, workdir, scale, tag,
+                         stop=None):
     deck = workdir / f"{group['name']}{tag}_op.sp"
     write_deck(deck, group, config, kit, die, nodes, segments, circumference, ports, scale, analysis="op")
-    problem = run_deck(deck, config["simulation"]["timeout_s"], output=".op")
+    problem = run_deck(deck, config["simulation"]["timeout_s"], output=".op", stop=stop)
+    if problem == STOPPED:
+        return [], problem
     if problem:
         return [], f"seed operating point: {problem}"
     seed = []
@@ -730,14 +752,16 @@ def lane_points(group, level, joins):
     return points
 
 
-def simulate(group, config, kit, die, nodes, segments, circumference, ports, workdir, scale, tag):
+def simulate(group, config, kit, die, nodes, segments, circumference, ports, workdir, scale, tag, stop=None):
     seed, note = seed_operating_point(group, config, kit, die, nodes, segments, circumference, ports, workdir,
-                                      scale, tag)
+                                      scale, tag, stop)
+    if note == STOPPED:
+        return {"seed": note}, None, STOPPED
     deck = workdir / f"{group['name']}{tag}.sp"
     info = write_deck(deck, group, config, kit, die, nodes, segments, circumference, ports, scale, nodeset=seed)
     info["supply_currents"] = info["currents"]
     info["seed"] = note or f"seeded from the KLU operating point ({len(seed)} nodes)"
-    problem = run_deck(deck, config["simulation"]["timeout_s"])
+    problem = run_deck(deck, config["simulation"]["timeout_s"], stop=stop)
     if problem:
         return info, None, problem
     return info, read_waves(deck.with_suffix(".dat"), info["stop_ns"]), None
@@ -887,42 +911,70 @@ def main():
             status |= 0 if passed else 1
 
     # Largest scale of every package inductance at which every group still meets every budget.
-    # Bounce grows with the inductance, so when the chip passes at the assumed package the scale is
-    # searched from 1 to 2, and when it fails, from 0.25 to 1. Each round simulates every group at
-    # three scales at once and keeps the bracket between the highest scale that met and the lowest
-    # that did not. A run that gives no result shows nothing met at its scale, so it counts as a
-    # miss there, and is printed as such.
+    # Bounce grows with the inductance, so a group that meets its budgets at one scale meets them at
+    # every lower one, and one that misses at one scale misses at every higher one. The scale is
+    # bisected four times, from 1 to 2 when the chip passes at the assumed package and from 0.25 to
+    # 1 when it fails, which brackets the limit to a sixteenth of that range. A trial simulates only
+    # the groups that have not met at a higher scale, the smallest margin first, and once one group
+    # misses, the trial is decided: its other runs stop and are printed as stopped. A run that gives
+    # no result shows nothing met at its scale, so it counts as a miss there, and is printed as such.
     if args.solve and all(outcomes[run["name"]][1] is not None for run in runs_of(config["group"])):
-        at_package = min(summary["groups"][group["name"]]["margin"] for group in config["group"])
+        margins = {group["name"]: summary["groups"][group["name"]]["margin"] for group in config["group"]}
+        at_package = min(margins.values())
         low, high = (1.0, 2.0) if at_package >= 0 else (0.25, 1.0)
-        known = {1.0: (at_package, min(config["group"], key=lambda g: summary["groups"][g["name"]]["margin"])["name"])}
-        for round_number in range(1, 3):
-            scales = [low + (high - low) * part / 4 for part in (1, 2, 3)]
-            runs = [(run, scale) for scale in scales for run in runs_of(config["group"])]
-            with concurrent.futures.ThreadPoolExecutor(max_workers=min(len(runs), args.solve_jobs)) as pool:
+        known = {1.0: (at_package, min(margins, key=margins.get))}
+        met_at = {name: 1.0 for name, value in margins.items() if value >= 0}
+        for trial in range(1, 5):
+            scale = (low + high) / 2
+            tag = f"_solve{trial}_{scale:.4f}"
+            todo = sorted((group for group in config["group"] if met_at.get(group["name"], 0.0) < scale),
+                          key=lambda group: margins[group["name"]])
+            stop = threading.Event()
+            found, missed, judged = {}, [], {}
+            with concurrent.futures.ThreadPoolExecutor(max_workers=args.solve_jobs) as pool:
                 futures = {pool.submit(simulate, run, config, kit, die, nodes, segments, circumference, ports,
-                                       workdir, scale, f"_solve{round_number}_{scale:.4f}"):
-                           run["name"] + f"_solve{round_number}_{scale:.4f}" for run, scale in runs}
-                found = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
-            for scale in scales:
-                tag = f"_solve{round_number}_{scale:.4f}"
-                worst = (math.inf, None)
-                for group in config["group"]:
-                    problems = [found[run["name"] + tag][2] for run in runs_of([group]) if found[run["name"] + tag][2]]
-                    if problems:
-                        print(f"SSO {args.level} {group['name']}: inductance solve, no result at {scale:.3f} times "
-                              f"({'; '.join(problems)}), counted as a miss there")
-                        value = -math.inf
-                    else:
-                        value = margin(judge(group, found, tag)[0])
-                    if value < worst[0]:
-                        worst = (value, group["name"])
-                known[scale] = worst
-                print(f"SSO {args.level}: inductance solve at {scale:.3f} times: worst margin {worst[0]:+.3f} "
-                      f"({worst[1]}), {'met' if worst[0] >= 0 else 'missed'}")
-            passing = [scale for scale, (value, _) in known.items() if value >= 0 and low <= scale <= high]
-            missing = [scale for scale, (value, _) in known.items() if value < 0 and low <= scale <= high]
-            low, high = (max(passing) if passing else low), (min(missing) if missing else high)
+                                       workdir, scale, tag, stop): run["name"] + tag for run in runs_of(todo)}
+                for future in concurrent.futures.as_completed(futures):
+                    if future.cancelled():
+                        continue
+                    found[futures[future]] = future.result()
+                    for group in todo:
+                        names = [run["name"] + tag for run in runs_of([group])]
+                        if group["name"] in judged or not all(name in found for name in names):
+                            continue
+                        problems = [found[name][2] for name in names if found[name][2]]
+                        if STOPPED in problems:
+                            continue
+                        if problems:
+                            print(f"SSO {args.level} {group['name']}: inductance solve, no result at {scale:.3f} times "
+                                  f"({'; '.join(problems)}), counted as a miss there")
+                            judged[group["name"]] = -math.inf
+                        else:
+                            judged[group["name"]] = margin(judge(group, found, tag)[0])
+                        margins[group["name"]] = judged[group["name"]]
+                        if judged[group["name"]] < 0:
+                            missed.append(group["name"])
+                            if not stop.is_set():
+                                stop.set()
+                                for other in futures:
+                                    other.cancel()
+            for name, value in judged.items():
+                if value >= 0:
+                    met_at[name] = max(met_at.get(name, 0.0), scale)
+            untried = len(config["group"]) - len(todo)
+            stopped = len(todo) - len(judged)
+            if missed:
+                worst = (min(judged[name] for name in missed), min(missed, key=judged.get))
+                low, high = low, scale
+            else:
+                worst = ((min(judged.values()), min(judged, key=judged.get)) if judged
+                         else (math.inf, "no group left to run"))
+                low, high = scale, high
+            known[scale] = worst
+            print(f"SSO {args.level}: inductance solve at {scale:.3f} times: "
+                  + (f"missed ({worst[1]} first, margin {worst[0]:+.3f})" if missed else
+                     f"met, worst margin {worst[0]:+.3f} ({worst[1]}) of the groups run")
+                  + f"; {len(judged)} groups judged, {stopped} stopped, {untried} met at a higher scale")
         passing = [scale for scale, (value, _) in known.items() if value >= 0]
         met = max(passing) if passing else None
         missed = min((scale for scale, (value, _) in known.items() if value < 0 and (met is None or scale > met)),
