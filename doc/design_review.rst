@@ -1004,6 +1004,10 @@ assertion fired, step and ``pixel_phase`` of opposite parity in every one of
        ``lane.sdc`` and shows -5.5 ns on the upper lane for revisions 1.2 and
        1.3, so it cannot show a change in that mode.
      - minor
-     - Not fixed; sign-off reads both files and passes the mode.
-     - sign-off slack check
-     - 19
+     - Fixed after run 20: where the stage's own constraints read
+       ``lane.sdc`` (revisions 1.2 and 1.3), the flow's MBIST report reads
+       it too. On revision 1.3's patch at the slow corner, ``psram_ck``
+       went from -5.515 to +0.214 ns, and MBIST now reads as the
+       functional mode (+0.210 ns setup, +0.247 ns hold).
+     - the flow's MBIST report; sign-off slack check
+     - 21

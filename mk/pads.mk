@@ -25,7 +25,8 @@ pad-timing-r12: r12-src
 
 # the stricter antenna check on the final layout; about half an hour on one core
 ANTENNA_GDS ?= $(FLOW)/$(FLOW_TOP).gds
+ANTENNA_OUT ?= $(BUILD)/antenna
 antenna-strict: $(ANTENNA_GDS)
-	scripts/antenna_strict.sh $(ANTENNA_GDS) $(FLOW_TOP) $(BUILD)/antenna
+	scripts/antenna_strict.sh $(ANTENNA_GDS) $(FLOW_TOP) $(ANTENNA_OUT)
 
 .PHONY: antenna-strict

@@ -165,3 +165,26 @@ r13-decode-bad: r12
 .PHONY: r13-src r13-synth r13-plan r13 r13-gds r13-scan-sim r13-testmode-sim r13-testmode-sim-bad r13-mbist-sim \
   r13-xcheck r13-check-floorplan r13-check-chains r13-cells pad-timing-r13 r13-equivalence-synth r13-decode \
   r13-decode-bad
+
+# Checks on revision 1.3's final GDS that make signoff leaves out for their time: the stricter
+# antenna deck (about half an hour on one core), and sign-off's drc check with the kit's extra
+# rules, from a copy of the level's configuration that turns them on (over 45 minutes on one core).
+R13_EXTRA_TOML := $(BUILD)/signoff/g2d_chip_r13_extra.toml
+
+r13-antenna-strict: $(R13)/$(FLOW_TOP).gds
+	$(MAKE) antenna-strict ANTENNA_GDS=$(R13)/$(FLOW_TOP).gds ANTENNA_OUT=$(BUILD)/antenna_r13
+
+r13-drc-extra: $(R13)/$(FLOW_TOP).gds
+	mkdir -p $(BUILD)/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/g2d_chip_r13.toml > $(R13_EXTRA_TOML)
+	grep -q '^extra_rules = true$$' $(R13_EXTRA_TOML)
+	signoff run $(R13_EXTRA_TOML) --only drc --out $(BUILD)/signoff/g2d_chip-r13-extra
+
+.PHONY: r13-antenna-strict r13-drc-extra
+
+# the README's layout picture, from revision 1.3's final DEF
+r13-picture: $(R13)/patch.odb
+	FLOW_BUILD=$(R13) FLOW_STAGE=patch FLOW_PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(R13)/readme_picture.log 2>&1
+
+.PHONY: r13-picture
