@@ -1511,11 +1511,17 @@ The ring's rails carry the current with a drop under 1 mV, far inside their
 metal's direct current limit of about 1 A.
 
 The largest package inductance that still meets every budget is solved for
-by scaling every wire and lead inductance of the package together. Every
-group is simulated at the same three scales a round, from 1 to 2 times the
-assumed package when the chip passes at it, and the bracket closes between the
-highest scale at which every group met every budget and the lowest at which
-one did not; a trial without a result counts as a miss. Revision 1.2 meets
+by scaling every wire and lead inductance of the package together. Bounce
+grows with the inductance, so a group that meets its budgets at one scale
+meets them at every lower one. The scale is bisected four times, from 1 to 2
+times the assumed package when the chip passes at it (from 0.25 to 1 when it
+does not), which brackets the limit to a sixteenth of that range. A trial
+simulates only the groups that have not met at a higher scale, the one with
+the smallest margin first, and ends as soon as one group misses, since the
+trial is then decided; a trial without a result counts as a miss. Until run
+21 every group was simulated at three scales a round, in two rounds, to the
+same sixteenth; the bisection needs four trials instead of six, and a missed
+trial mostly ends with its first simulations. Revision 1.2 meets
 every budget up to 1.125 times the assumed package (7.33 nH on the longest
 supply wire and lead, against 6.52 nH) and first misses at 1.188 times, where
 the east group's quiet ``psram_dq[7]`` at a lane delay of 4.41 ns is the first
