@@ -54,12 +54,12 @@ g2d_chip-r13,core_area_um2,2.87903e+06
 g2d_chip-r13,die_area_um2,5.9536e+06
 g2d_chip-r13,excepted_endpoints,1784
 g2d_chip-r13,exceptions,69
-g2d_chip-r13,hold_slack_ns,0.100319
+g2d_chip-r13,hold_slack_ns,0.101925
 g2d_chip-r13,max_delays_ns,67.518
 g2d_chip-r13,multicycles,9
 g2d_chip-r13,period_ns,7.518
-g2d_chip-r13,power_mw,75.8135
-g2d_chip-r13,setup_slack_ns,0.30548
+g2d_chip-r13,power_mw,75.8148
+g2d_chip-r13,setup_slack_ns,0.305479
 g2d_chip-r13,synth_cells,39181
 g2d_chip-r13,timed_endpoints,85293
-g2d_chip-r13,wire_length_um,3.288e+06
+g2d_chip-r13,wire_length_um,3.28805e+06
