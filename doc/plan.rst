@@ -1528,7 +1528,47 @@ the east group's quiet ``psram_dq[7]`` at a lane delay of 4.41 ns is the first
 to go (run 17, ``make sso``, two rounds). At 1.25 times the east group missed
 by 4% of its budget, and at 1.5 and 1.75 times the north group's ``clk``
 shift missed first. A package with shorter wires, or a ``clk`` whose duty
-cycle is held nearer 50%, leaves more margin. The run 16
+cycle is held nearer 50%, leaves more margin.
+
+Revision 1.3, with the group psram_panel among its 17 groups, has the same
+limit (run 21, ``make sso`` on its final DEF in the whole sign-off run): every
+budget met up to 1.125 times the assumed package (7.33 nH on the longest
+supply wire and lead) and first missed at 1.188 times, where the east group's
+quiet ``psram_dq[7]`` at a lane delay of 3.97 ns went first.
+
+.. list-table:: Revision 1.3, package solve (run 21)
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Scale
+     - Outcome, worst margin
+     - Groups judged
+     - Limiting group
+   * - 1.000
+     - met, +0.105 (the check)
+     - 17
+     - east, 3.97 ns
+   * - 1.500
+     - missed, -0.093
+     - 1 (16 stopped)
+     - south_west
+   * - 1.250
+     - missed, -0.052
+     - 3 (14 stopped)
+     - east, 4.41 ns
+   * - 1.125
+     - met, +0.024
+     - 16 (south_west had met at 1.25)
+     - east, 3.97 ns
+   * - 1.188
+     - missed, -0.012
+     - 3 (13 stopped)
+     - east, 3.97 ns
+
+The psram_panel group decided no trial: its ten runs met at 1.125 times, and
+the trials above were decided by the south-west and east groups. The solve
+prints each trial's outcome only, so the margins of the groups that met in a
+missed trial are not kept. The run 16
 solve of the north group alone (met up to 0.766 times, with the whole north
 run taken as ``host_sclk``'s jitter) is superseded.
 

@@ -973,12 +973,14 @@ they are left standing in the sign-off check.
 Not run yet
 ===========
 
-* The kit's extra DRC rules, left out of every whole sign-off run on this
-  die.
+* The kit's extra DRC rules are left out of every whole sign-off run on this
+  die. They ran separately on the final GDS of release 1.0 (run 13), revision
+  1.1 (run 15) and revision 1.3 (``make r13-drc-extra``, run 21).
 * The kit's antenna deck, made stricter so that a diode that only a higher
-  metal joins does not count, ran once on the GDS of run 09 (32 minutes) and
-  found no marker. It was not seen to fail on a bad input, and it was not run
-  on the GDS of runs 10 and 11.
+  metal joins does not count (``make antenna-strict``), found no marker on
+  the GDS of runs 09 and 13, of revision 1.1 (run 15) and of revision 1.3
+  (``make r13-antenna-strict``, run 21). It has not been seen to fail on a
+  bad input: no layout with a known antenna fault has been made for it.
 
 The chip bench's frame check is forked with ``join_none`` inside the script
 loop and reads its argument after the loop has read the next script word. The
