@@ -722,8 +722,9 @@ Revision 1.2 review
        ``psram_dq[7]`` 0.333 to 0.512 V, run 19). Revision 1.2 keeps the
        listed miss.
      - ``make sso-east-panel`` (run 18); ``make sso-r13``,
-       ``sso-r13-panel-phase`` (run 19)
-     - 18, 19
+       ``sso-r13-panel-phase`` (run 19); ``make sso`` on revision 1.3 and
+       all ten points of ``sso-r13-panel-phase`` (run 21)
+     - 18, 19, 21
    * - P6
      - The static check could never fail: the charge per edge selected its
        currents by a name that no vector had, so it was always zero.

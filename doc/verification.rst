@@ -968,7 +968,8 @@ they are left standing in the sign-off check.
      - the switching check with the group ``psram_panel``: PSRAM writes and
        scanout at the phase that revision 1.3 allows
      - the panel's data pins put on the lower lane's edge (revision 1.2's
-       phase)
+       phase): seven of ten points miss, quiet ``psram_dq[7]`` up to 0.681 V
+       (run 21, all ten points)
 
 Not run yet
 ===========

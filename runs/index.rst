@@ -219,3 +219,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,852 (revision 1.3)
      - 926,378
+   * - 21 (release 1.3 signed off on a clean clone, five streams, make sso with the package solve)
+     - 427b1e3
+     - sign-off, all modes, all four levels
+     - +0.305 (revisions 1.2 and 1.3); +0.255 (revision 1.1); +0.524 (release 1.0)
+     - 0
+     - +0.095 (fast, release 1.0)
+     - 0
+     - 0
+     - 49,852 (revision 1.3)
+     - 926,378

@@ -25,9 +25,8 @@ still those of release 1.0.
 
 ![Floorplan of the routed chip after its ECO: nine SRAM macros with their halos, the 300 um keep-out at the south-west corner of the core, and the pad ring inside the seal ring](doc/layout.png)
 
-The picture is revision 1.2 after its ECO stage (run 17), to which revision 1.3 adds 74 cells, written by flow/picture.tcl with
-`FLOW_BUILD=build/r12 FLOW_STAGE=eco` (what `make readme-picture PICTURE_STAGE=eco` runs in the
-derivative's folder) with the wires and upper metal layers hidden. The macros
+The picture is revision 1.3's final DEF (70966e89..., the DEF of run 21), written by flow/picture.tcl
+through `make r13-picture` with the wires and upper metal layers hidden. The macros
 are the blue blocks in hatched halos, the dark square at the core's lower left is the keep-out,
 and the pads line the four sides.
 
@@ -43,7 +42,10 @@ Run 18 ran `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit f6c40
 all three levels again, each with the same result and the same recorded figures. Run 20 ran it on
 a clean clone of commit b41f879 with revision 1.3 as a fourth level: the three earlier levels gave
 the same results, and `g2d_chip-r13` gave SIGNOFF OPEN with only its twelve capacitance items
-open (section Release 1.3).
+open (section Release 1.3). Run 21 ran it on a clean clone of commit 427b1e3, after revision 1.3's
+plan was made to repeat exactly: the four levels gave the same results again, every final DEF
+came out byte for byte as in the working build, and `make sso` with the package solve passed on
+revision 1.3 inside the same run.
 The items of each level stand in `signoff/pending` with their figure and cause.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
@@ -242,48 +244,48 @@ The integration notes enter and leave test mode with `clk` stopped. IDCODE and C
 0x9D2D0001. The RTL and bench changes are `eco/r13_rtl.patch` and `eco/r13_bench.patch`,
 applied to a copy of revision 1.2's sources; `make r13` patches revision 1.2's database and
 `signoff/g2d_chip_r13.toml` (level `g2d_chip-r13`) signs it off with a `[frozen]` check from
-revision 1.2's final DEF.
+revision 1.2's final DEF. Release 1.3 is commit 427b1e3, the commit that run 21 signed off; the
+commits after it add targets for the checks on its GDS and the README's picture, its recorded
+sign-off figures and documents.
 
-| Figure | Revision 1.3 (run 19) |
+| Figure | Revision 1.3 (run 21) |
 |---|---|
-| ECO | plan: 10 endpoints changed, 36 cells; patch: 74 cells added (36 plan, 37 buffers at the drivers of far released nets, 1 hold cell), none moved, resized or removed; 0 router markers, 0 antennas |
-| Timing, every mode and corner | worst setup +0.305 ns (func, slow), worst hold +0.101 ns (fast), as revision 1.2; 84 of 84 slack items pass |
+| ECO | plan: 10 endpoints changed, 36 cells; patch: 74 cells added (36 plan, 37 buffers at the drivers of far released nets, 1 hold cell), none moved, resized or removed; 208 nets routed again; 0 router markers, 0 antennas |
+| Timing, every mode and corner | worst setup +0.305 ns (func, slow), worst hold +0.102 ns (fast), as revision 1.2; 84 of 84 slack items pass |
 | IR drop, power | 0.913% on VDD (10.95 mV) at 75.8 mW |
-| Phase rule cost | at most one `clk` before a burst on an idle port; full-screen blend 5.34 to 5.33 Mpixel/s; hit pixels 1,000 per 1,000 cycles |
+| Phase rule cost | at most one `clk` before a burst on an idle port; full-screen blend 5.34 to 5.33 Mpixel/s; hit pixels 1,000 per 1,000 cycles (bench, run 19) |
 | Switching, PSRAM writes with scanout (`psram_panel`, ten runs) | quiet `psram_dq[7]` 0.333 to 0.512 V (0.6 V), `psram_dq[8]` 3.149 V or more (2.2 V), clock shifts 28.3 to 38.6 ps (50 ps) |
 | Switching, other groups | east 0.369 to 0.537 V, north `clk` 40.5 ps, `host_sclk` 24.8 ps at its edge, south-west 36.1 to 43.7 ps |
+| Package limit (`make sso`) | every budget met up to 1.125 times the assumed package (7.33 nH on the longest supply wire and lead), first miss at 1.188 times (east group, lane delay 3.97 ns), as for revision 1.2 |
 | Test mode | `make r13-decode`: test mode and every clock-mux and scan-out-mux select from one flop through buffers; `make r13-testmode-sim`: entry and exit on the final netlist with no pin pulse and no lane clock edge |
 | Scan and MBIST on the final netlist | 8 chains flushed, 11,278 pin checks with 0 errors; MBIST status 0x802 |
 | Mutants | 26 of 30 (bar 26), 14 of 20 control (bar 14) |
+| Phase rule's bad input (`make sso-r13-panel-phase`) | with the panel's outputs on the lower lane's edge, as revision 1.2 launches them, seven of the ten points miss (quiet `psram_dq[7]` up to 0.681 V against 0.6 V), as they must |
+| Checks on the final GDS | the stricter antenna deck finds no marker (`make r13-antenna-strict`); sign-off's drc check with the kit's extra rules (863 rules) passes 3 of 3 items with no counted marker (`make r13-drc-extra`) |
 
-Its figures come from run 19 (commits d05250a to 3555cbd, in the working build) and run 20
-(`make signoff SIGNOFF_ARGS=--record` on a clean clone of b41f879, in three streams side by side).
-Run 20 gave run 13's result for `g2d_chip`, run 15's for `g2d_chip-r11`, run 18's for
-`g2d_chip-r12`, and for `g2d_chip-r13` SIGNOFF OPEN with 28 checks passed, the frozen check, the
-goals and the mutant check among them, and only the twelve listed capacitance items open. Every
-own check of the two sign-off streams passed but the listed `eco-equivalence`, and in the
-switching stream `sso-r12` passed and `sso-g2d_chip` and `sso-r11` failed, their listed misses.
-Revision 1.3's switching check had not finished when the run was recorded: its decks were byte for
-byte those of run 19, and the 11 of 18 simulations that had finished gave the same waveforms, so
-its figures are run 19's. The plan of revision 1.3 numbered its cells differently in the two runs (its input
-pins were kept in sets of strings, whose order the interpreter's hash decides), which gave two
-layouts with the same cells and connections and the same sign-off figures to 1 ps; commit 3d454b1
-fixes the hash, and the layout that it makes has not been signed off yet. CI on b41f879 from a
-clean clone with an empty HOME: 20 passed, 0 failed, in 29 minutes at low priority beside run 20,
-and on 8224131 in 27 minutes.
+Its figures come from run 21: `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+427b1e3, in five streams side by side, in 3 hours 58 minutes. It gave run 13's result for `g2d_chip`,
+run 15's for `g2d_chip-r11`, run 18's for `g2d_chip-r12`, and for `g2d_chip-r13` SIGNOFF OPEN with
+28 checks passed, the frozen check, the goals and the mutant check among them, and only the twelve
+listed capacitance items open. Every own check of the two sign-off streams passed but the listed
+`eco-equivalence`; `sso-r12` passed, `sso-g2d_chip` and `sso-r11` failed, their listed misses, and
+`make sso` passed on revision 1.3. All four final DEFs came out byte for byte as in the working
+build (revision 1.3's 70966e89..., from the plan with the interpreter's hash fixed in 3d454b1;
+runs 19 and 20 had made two other numberings of the same cells with the same figures). The
+checks on the final GDS, `make sso-r13-panel-phase` and `make views` ran in the working build on
+the same DEF. The bench figures are run 19's
+(commits d05250a to 3555cbd). CI on 8ca94f6 from a clean clone with an empty HOME: 20 passed,
+0 failed, in 42 minutes at low priority beside run 21.
 
 What is open at release 1.3:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Pads' capacitance, 12 sign-off items | 31 pad pins at 10.21 to 10.29 pF | as in revision 1.2 |
+| Pads' capacitance, 12 sign-off items | 31 pad pins at 10.21 to 10.29 pF, worst 10.29 pF in run 21 | as in revision 1.2 |
 | Mutant survivors 18, 19, 24, 29 | 26 of 30 caught | 19, 24 and 29 change only a clock-gate or macro enable that no pin shows; RTL assertions that hold those rules fail with each mutant applied by hand, but the sign-off mutant check reads the RTL without assertions; 18 changes only unused flops (verification manual, section Revision 1.3) |
 | Parts of the switching analysis not modelled | core switching current, slow and typical corners, receiver delay; delays between the simulated points | as in revision 1.2 |
 | Revision 1.2's PSRAM-with-scanout miss | `sso-east-panel` stays a listed miss of revision 1.2 | revision 1.3 is the fix |
-| Layout of revision 1.3 with the plan's hash fixed (3d454b1) | not signed off | the next clean run signs it off |
-| `make sso` on revision 1.3 (the package solve) | not run | about a hundred simulations; `make sso-r13` passes (runs 19 and 20) |
-| `make antenna-strict` and the kit's extra DRC rules on revision 1.3 | not run | as at release 1.2 |
-| `sso-r13-panel-phase` | 2 of its 10 points run, both missing the budget as they must (0.681, 0.674 V) | time |
+| The stricter antenna deck | not seen to fail on a bad input | no layout with a known antenna fault has been made for it |
 
 ## Building and checking
 
@@ -302,11 +304,13 @@ function checks of the four levels and the layout checks run in three streams si
 figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
 minutes 50 seconds, while simulations of the pad ring ran beside it, on commit 5044544 in 8
 minutes 5 seconds on an idle machine, and on commit f292d55 in 28 minutes 41 seconds at low
-priority beside a whole sign-off (run 18). The change to revision 1.2's bench in eb8fc52 was run
+priority beside a whole sign-off (run 18). With the function checks of four levels, its 20 steps
+passed on commit 8ca94f6 in 42 minutes at low priority beside run 21's simulations. The change to revision 1.2's bench in eb8fc52 was run
 through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
 
-`make signoff` runs in three streams side by side: release 1.0 then revision 1.1, revision 1.2
-then revision 1.3, and the switching simulations of each level as its final DEF appears. It
+`make signoff` runs in five streams side by side: release 1.0 then revision 1.1, revision 1.2
+then revision 1.3, and three streams of switching simulations that start as each level's final
+DEF appears (releases 1.0 and 1.1, revision 1.2, and `make sso` on revision 1.3). It
 rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
 on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
 scan and MBIST simulations on the netlist after the ECO among them. It then applies the
@@ -323,21 +327,21 @@ revision 1.2's database (`make r13`: patched sources, their synthesis, the plan 
 (`r13-scan-sim`, `r13-mbist-sim`, `r13-testmode-sim` and `r13-testmode-sim-bad`, `r13-xcheck`,
 `r13-check-floorplan`, `r13-check-chains`, `r13-cells`, `r13-equivalence-synth`, `r13-decode`
 and `r13-decode-bad`, `pad-timing-r13`). The pad ring's switching analysis runs on the final DEF
-of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, `sso-r13`; revision 1.3's 18 simulations
-took 80 minutes with five at once in run 19).
-`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`; on a clean clone it took 4 hours 17 minutes
-(run 18). `make sso` runs the switching
-analysis of the last release with the I/O supply current of the bench's workload (`make
-io-activity`) and solves for the largest package inductance at which every group meets every
-budget, which takes about an hour with 12 simulations at once (run 17). After it, `make pad-timing`
+of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, and `make sso` for revision 1.3).
+`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`; on a clean clone it took
+3 hours 58 minutes for four levels (run 21), against 4 hours 17 minutes for three (run 18). `make sso`
+runs the switching analysis of the last release with the I/O supply current of the bench's
+workload (`make io-activity`) and solves for the largest package inductance at which every group
+meets every budget by four bisections of the package's scale (3 hours 36 minutes with nine simulations at
+once in run 21, beside the sign-off: 1 hour 56 minutes for the check, 1 hour 39 for the solve; `make sso-r13` is the check alone). After it, `make pad-timing`
 reports the pads' output timing at the board load on the sign-off parasitics, and `make
 antenna-strict` runs the stricter antenna check on the GDS (about half an hour on one core).
 
 `make views` writes the hand-off views of revision 1.3's final database (`VIEWS_BUILD=build/r12
 VIEWS_STAGE=eco` gives those of revision 1.2, `VIEWS_BUILD=build/eco VIEWS_STAGE=patch` those of
-revision 1.1, `VIEWS_BUILD=build/flow VIEWS_STAGE=eco` those of release 1.0). Run 19 wrote them
-for revision 1.3, whose functional and MBIST constraint views carry the upper PSRAM lane's
-exceptions:
+revision 1.1, `VIEWS_BUILD=build/flow VIEWS_STAGE=eco` those of release 1.0). They were written again
+for revision 1.3's final DEF of run 21 (70966e89..., in the working build, one minute), whose
+functional and MBIST constraint views carry the upper PSRAM lane's exceptions:
 
 | View | Path |
 |---|---|
@@ -355,7 +359,10 @@ pads are revision 1.2's.
 Other targets: `make synth floorplan pdn place stitch cts route eco gds` (stages, each redone when
 the content of its inputs changes), `make eco-src eco eco-gds` (the stages of revision 1.1), `make r12-src r12 r12-gds` (those of
 revision 1.2), `make r13-src r13-synth r13-plan r13 r13-gds` (those of revision 1.3),
-`make sso-r13-panel-phase` (the group psram_panel with revision 1.2's phase, which must miss), `make bench` (the testbench runs as sign-off builds them),
+`make sso-r13-panel-phase` (the group psram_panel with revision 1.2's phase, which must miss),
+`make r13-antenna-strict` and `r13-drc-extra` (the stricter antenna deck and sign-off's drc check
+with the kit's extra rules on revision 1.3's GDS), `make r13-picture` (the picture above),
+`make bench` (the testbench runs as sign-off builds them),
 `make cases` (regenerates the test inputs from their generators and compares), `make model` (the
 protocol models, outside CI), `make equivalence`, `make sso-east-panel` and
 `sso-east-panel-falling` (the switching study of PSRAM and panel on one edge, about 90 minutes
@@ -376,4 +383,4 @@ versions are described in tools/README.rst. The protocol models need the `rumur`
 - doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
 - doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
-- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge
+- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge, run 19 the functional ECO of revision 1.3, runs 20 and 21 the whole sign-off of the four levels on clean clones
