@@ -40,10 +40,12 @@ byte for byte as in the working build::
    build/r12/eco.def     f4439a04...   revision 1.2, as in runs 17, 18 and 20
    build/r13/patch.def   70966e89...   revision 1.3, as in the working build
 
-Revision 1.3's plan, now run with ``PYTHONHASHSEED=0``, made the same ten
-endpoints, 36 cells and connections as in runs 19 and 20 under a third
-numbering, which the working build (rebuilt after the fix) and the clone made
-alike. The patch added 74 cells (36 of the plan, 37 buffers at the drivers of
+Revision 1.3's plan, now run with ``PYTHONHASHSEED=0``, changed the same ten
+endpoints and added 36 cells under a third numbering, which the working build
+(rebuilt after the fix) and the clone made alike; the patch's 74 added cells
+have the same types, cell for cell, as in run 20. Its connections were not
+compared with run 20's net by net, since the numbering renames every new net;
+sign-off's rtl, equiv, frozen and goals checks judge this layout on its own. The patch added 74 cells (36 of the plan, 37 buffers at the drivers of
 far released nets, one hold cell), moved, resized and removed none, routed 177
 nets again by the flow's count and 208 by sign-off's, with no router marker
 and no antenna.
