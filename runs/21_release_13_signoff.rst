@@ -219,9 +219,9 @@ kept.
 CI
 --
 
-``.ci/run`` on a clean clone of 8ca94f6 with an empty HOME, at low priority
-beside the switching simulations of this run: 20 passed, 0 failed, in 2,531
-seconds.
+``.ci/run`` on clean clones with an empty HOME: 20 passed, 0 failed, on
+8ca94f6 in 2,531 seconds at low priority beside the switching simulations of
+this run, and on 303d935 in 865 seconds on an idle machine.
 
 Checks on the final GDS
 -----------------------

@@ -274,8 +274,9 @@ build (revision 1.3's 70966e89..., from the plan with the interpreter's hash fix
 runs 19 and 20 had made two other numberings of the same cells with the same figures). The
 checks on the final GDS, `make sso-r13-panel-phase` and `make views` ran in the working build on
 the same DEF. The bench figures are run 19's
-(commits d05250a to 3555cbd). CI on 8ca94f6 from a clean clone with an empty HOME: 20 passed,
-0 failed, in 42 minutes at low priority beside run 21.
+(commits d05250a to 3555cbd). CI from a clean clone with an empty HOME: 20 passed, 0 failed, on
+8ca94f6 in 42 minutes at low priority beside run 21, and on 303d935 in 14 minutes 25 seconds on
+an idle machine; the commits after 303d935 change run record 21 and this README only.
 
 What is open at release 1.3:
 
@@ -305,7 +306,8 @@ figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps p
 minutes 50 seconds, while simulations of the pad ring ran beside it, on commit 5044544 in 8
 minutes 5 seconds on an idle machine, and on commit f292d55 in 28 minutes 41 seconds at low
 priority beside a whole sign-off (run 18). With the function checks of four levels, its 20 steps
-passed on commit 8ca94f6 in 42 minutes at low priority beside run 21's simulations. The change to revision 1.2's bench in eb8fc52 was run
+passed on commit 8ca94f6 in 42 minutes at low priority beside run 21's simulations, and on
+303d935 in 14 minutes 25 seconds on an idle machine. The change to revision 1.2's bench in eb8fc52 was run
 through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
 
 `make signoff` runs in five streams side by side: release 1.0 then revision 1.1, revision 1.2
