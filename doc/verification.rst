@@ -719,9 +719,10 @@ seen to fail with a rule broken (design specification, section Protocol
 models). The floorplan stage itself stops on a netlist that would fill the
 fixed core outside 50 to 56%, and did so at 48.9% with the core widened to
 1,800 um. The landing checks run the sign-off lock, design, bench, coverage and
-mutant checks, the placement with an early sign-off check of it, ``make equivalence``, ``make check-floorplan``,
+mutant checks, the placement, ``make equivalence``, ``make check-floorplan``,
 ``make check-chains``, ``make scan-sim``, ``make mbist-sim`` and
-``make xcheck``.
+``make xcheck``, and the early sign-off check of every level on the DEF that
+they placed or patched (``make early-g2d_chip`` and so on).
 
 Revision 1.1
 ============

@@ -10,8 +10,9 @@ scripts/ci_step.sh eco-src make eco-src
 scripts/ci_step.sh r12-src make r12-src
 scripts/ci_step.sh r13-src make r13-src
 
-# Three streams side by side: the bench, coverage and mutants of release 1.0 and revision 1.1, the
-# same of revisions 1.2 and 1.3, and release 1.0's layout checks with the four-state checks.
+# Four streams side by side: the bench, coverage and mutants of release 1.0 and revision 1.1, the
+# same of revisions 1.2 and 1.3, release 1.0's layout checks with revision 1.1's patch on its
+# database, and revision 1.2's layout with revision 1.3's patch.
 (
   scripts/ci_step.sh function signoff run signoff/g2d_chip.toml --only lock,design,bench,coverage,mutants --out build/ci/function
   scripts/ci_step.sh function-r11 signoff run signoff/g2d_chip_r11.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r11
@@ -23,7 +24,6 @@ scripts/ci_step.sh r13-src make r13-src
 (
   scripts/ci_step.sh place make place
   scripts/ci_step.sh equivalence make equivalence
-  scripts/ci_step.sh early signoff run signoff/g2d_chip.toml --early build/flow/place.def --out build/ci/early
   scripts/ci_step.sh floorplan make check-floorplan
   scripts/ci_step.sh placed_cells python3 scripts/check_cells.py build/flow/place_summary.rpt
   scripts/ci_step.sh chains make check-chains
@@ -32,11 +32,25 @@ scripts/ci_step.sh r13-src make r13-src
   scripts/ci_step.sh bench-macros make bench-macros
   scripts/ci_step.sh xcheck make xcheck
   scripts/ci_step.sh eco-xcheck make eco-xcheck
+  scripts/ci_step.sh eco-layout make eco
+) > build/ci/stream_layout.log 2>&1 &
+(
+  scripts/ci_step.sh r13-layout make r13
   scripts/ci_step.sh r12-xcheck make r12-xcheck
   scripts/ci_step.sh r13-xcheck make r13-xcheck
-) > build/ci/stream_layout.log 2>&1 &
+) > build/ci/stream_derivative_layout.log 2>&1 &
 wait
-cat build/ci/stream_release.log build/ci/stream_derivatives.log build/ci/stream_layout.log
+cat build/ci/stream_release.log build/ci/stream_derivatives.log build/ci/stream_layout.log \
+  build/ci/stream_derivative_layout.log
+
+# early sign-off of every level, on the layouts built above
+levels=$(make -s early-levels)
+[ -n "$levels" ] || echo "fail early-levels" >> build/ci/summary
+for level in $levels; do
+  scripts/ci_step.sh early-$level make early-$level > build/ci/early-$level.step.log 2>&1 &
+done
+wait
+cat build/ci/early-*.step.log
 
 passed=$(grep -c '^pass ' build/ci/summary)
 failed=$(grep -c '^fail ' build/ci/summary)

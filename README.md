@@ -295,13 +295,18 @@ The test command, which CI runs at every landing through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
-placement and scan stitching, the equivalence proof of the placed netlist against the RTL, the
-early sign-off run on the placed DEF, and the project's own checks (`check-floorplan`, the
-placed-cell count, `check-chains`, `scan-sim`, `mbist-sim`, `bench-macros`, `xcheck`). For
-revisions 1.1, 1.2 and 1.3 it builds their sources (`make eco-src`, `make r12-src`, `make
-r13-src`) and runs the lock, design, bench, coverage and mutant checks of `g2d_chip-r11`,
-`g2d_chip-r12` and `g2d_chip-r13` and their four-state checks. From revision 1.3 on, the
-function checks of the four levels and the layout checks run in three streams side by side. A failing own check passes only when `signoff/pending` lists its key with its
+placement and scan stitching, the equivalence proof of the placed netlist against the RTL, and
+the project's own checks (`check-floorplan`, the placed-cell count, `check-chains`, `scan-sim`,
+`mbist-sim`, `bench-macros`, `xcheck`). For revisions 1.1, 1.2 and 1.3 it builds their sources
+(`make eco-src`, `make r12-src`, `make r13-src`) and runs the lock, design, bench, coverage and
+mutant checks of `g2d_chip-r11`, `g2d_chip-r12` and `g2d_chip-r13` and their four-state checks.
+It also lays out revision 1.1 (`make eco`: release 1.0 through routing and the ECO stage, and
+the functional ECO on it) and revisions 1.2 and 1.3 (`make r13`). Last, it runs the early
+sign-off (`signoff run --early`) of every level in `signoff/` on the DEF that CI placed or
+patched: release 1.0 and revision 1.2 on their placed DEFs, revisions 1.1 and 1.3 on the DEFs
+after their patches (`make early-g2d_chip` and so on, with the inputs named in `mk/ci.mk`). A
+level with no input named there fails. The function checks and the layouts run in four streams
+side by side. A failing own check passes only when `signoff/pending` lists its key with its
 figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
 minutes 50 seconds, while simulations of the pad ring ran beside it, on commit 5044544 in 8
 minutes 5 seconds on an idle machine, and on commit f292d55 in 28 minutes 41 seconds at low
