@@ -286,7 +286,8 @@ two rising edges carry the command byte, high nibble first.
    * - 0x06
      - CLEAR
      - Nothing. Clears IRQ_PENDING, the error bits, PERF_PIXELS and
-       PERF_CYCLES.
+       PERF_CYCLES. A READ that begins after the CLEAR transfer has ended
+       sees the bits cleared. Later edges are ignored until CS_N rises.
    * - other
      - none
      - Ignored until CS_N rises.
@@ -321,8 +322,11 @@ kept even when CS_N rises directly after its last edge.
 
 Reads are answered from the register's value in one ``clk`` cycle between
 address edge 4 and dummy edge 12. A reply that is not ready by the end of the
-dummy cycles reads as zero. A READ whose transfer began while the core
-side was still in reset, or before it had seen CS_N high after reset, returns
+dummy cycles reads as zero. While ``rst_n`` is low the SPI side is held in
+reset, and a READ with a rising edge in that time is not answered: ``host_io``
+keeps the board's level, which the board's pull-downs make zero (integration
+notes, section Board requirements). A READ whose transfer began after ``rst_n`` rose but while the core side
+was still in reset, or before it had seen CS_N high after reset, returns
 either zero or the register's value. A READ aborted before edge 20 has no
 effect on later reads.
 
@@ -384,8 +388,9 @@ revision from its version field, bits [31:28]. Revision 1.3 reads 0x9D2D0001
      - Meaning
    * - 31
      - READY
-     - 1 once the core side is out of reset. A read answered during reset
-       returns zero in all bits.
+     - 1 once the core side is out of reset. A read answered while the core
+       side is in reset returns zero in all bits. A READ while ``rst_n`` is
+       low is not answered (section `Host port`_).
    * - 12
      - ERR_UNDERFLOW
      - the scanout FIFO ran dry during DE
@@ -507,7 +512,8 @@ Registers
 ---------
 
 REG writes the registers below. Writes to addresses that are not listed are
-ignored. REG addresses do not wrap, and writes to 0x50 and above, including
+ignored. Bits outside the listed fields of a register, a header or a payload
+word are ignored. REG addresses do not wrap, and writes to 0x50 and above, including
 those of a range that runs past 0xFF, are dropped. A register resets to zero
 unless the table says otherwise.
 
@@ -644,7 +650,10 @@ The panel registers take effect directly and are not tied to primitives.
    * - 0x49
      - SCAN_STRIDE
      - 1600
-     - [15:0] bytes from one line to the next, bits [1:0] ignored
+     - [15:0] bytes from one line to the next, bits [1:0] ignored. Written
+       during a frame, it applies to the lines fetched after the write, each
+       one at the line before plus the new stride, and to every line from the
+       next frame.
    * - 0x4A
      - PANEL_CTRL
      - 0
@@ -654,6 +663,7 @@ Each timing register must be at least 1 (a value of 0 counts as 1).
 
 TEX_SETUP loads the texture descriptor from its three payload words after its
 barrier. The descriptor has no shadow and applies to all later primitives.
+``rst_n`` sets the descriptor to zero.
 
 .. list-table:: Texture descriptor
    :header-rows: 1
@@ -748,7 +758,8 @@ Bilinear sampling takes
    us  = u - 0x8000
    tu0 = us >>> 16,  tu1 = tu0 + 1,  fu = us[15:8]
 
-and likewise tv0, tv1 and fv from v.
+and likewise tv0, tv1 and fv from v. us is computed modulo 2^32 like u, and
+tu1 = tu0 + 1 is not wrapped.
 
 Each integer coordinate is then reduced against its size. If its wrap bit is
 set and the size is a power of two, it becomes t & (size - 1). Otherwise it is
@@ -970,7 +981,8 @@ PSRAM's lower data lane and the panel's data never switch on the same edge. A
 request to an idle port can therefore wait one ``clk`` more before its burst
 starts, while back-to-back bursts lose no cycle. When the PSRAM is free it grants in this order:
 
-1. scanout, while its line FIFO holds at most 128 of its 256 words
+1. scanout, while its line FIFO holds at most 128 of its 256 words, counting
+   the words of its granted bursts not yet written
 2. framebuffer cache
 3. texture fill
 4. MEM_WRITE
@@ -1003,7 +1015,8 @@ While PANEL_CTRL[0] is 0, DE is low, ``panel_data`` is zero and both syncs sit
 at their inactive levels, and no frame starts, so FRAME_COUNT holds. Enabling
 the panel starts a frame at its first vertical sync pixel clock. The timing
 registers should be written only while the panel is disabled. An H_ACTIVE
-change during a frame misaligns the pixels until the next frame.
+change during a frame misaligns the pixels until the next frame and may set
+ERR_UNDERFLOW in that frame.
 
 A line must be fetched in less time than it is shown. One burst of n words
 takes 4n + 26 ``clk``, and a line of H_ACTIVE pixels is read in 16-word

@@ -786,8 +786,10 @@ reset does when it is asserted alone.
 No port accepts a transfer while the logic behind it is in reset. While
 ``rst_n`` is low the SPI side is held in reset. After the ``clk`` side leaves
 reset it drops host words until it has seen CS_N high. A transfer that began
-before then is dropped whole rather than taken misaligned. STATUS reads answer
-not-ready (zero) until the ``clk`` side has left reset. While ``jtag_trst_n`` is
+before then is dropped whole rather than taken misaligned. A READ while
+``rst_n`` is low is not answered, and ``host_io`` keeps the board's level,
+which the board's pull-downs make zero. After ``rst_n`` rises, STATUS reads
+answer not-ready (zero) until the ``clk`` side has left reset. While ``jtag_trst_n`` is
 low the TAP stays in Test-Logic-Reset.
 
 In test mode the core resets are held inactive by a mux after the reset
@@ -1999,7 +2001,12 @@ out arbitration gaps and the write-back to fill turnaround.
 The chip bench blends an ARGB4444 texture at 1:1 into a full-width RGB565 band
 of 800 x 8 pixels at the reset line timing, with vertical sync and back porch
 cut to one line each, and measured 5.34 Mpixel/s (6,400 pixels in 159,412
-cycles, ``FIGURE fullscreen_mpixel_per_s``). With those 495 lines a frame is
+cycles, ``FIGURE fullscreen_mpixel_per_s``). The band is drawn from the
+vertical sync line of the first frame to its line 43, so its first two lines
+of drawing see no scanout. Drawn wholly within active lines, from 4 to 21
+lines into the frame, the same band measures 5.12 to 5.14 Mpixel/s by
+PERF_PIXELS and PERF_CYCLES on revision 1.3 (run 22), where the unchanged
+bench gives 5.33. With those 495 lines a frame is
 459,360 CK, and scanout takes 58.8% of it. The method above then bounds a
 16-bit point-sampled blend at about 5.0 Mpixel/s, below the measurement. The
 difference has not been explained, so the table may overstate the cost of a

@@ -72,7 +72,7 @@ another source, and those of revision 1.1 are in section Release 1.1. Runs are r
 | 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make check-floorplan`, run 13 | met |
 | Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.502% (6.0 mV) at 83.8 mW | run 13 | met |
 | One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload`, run 13 | met |
-| Full-screen blend bounded by the PSRAM | 5.34 Mpixel/s on an 800 x 8 band with scanout running | bench `+test=fullscreen`, run 13 | measured |
+| Full-screen blend bounded by the PSRAM | 5.34 Mpixel/s on an 800 x 8 band with scanout running, drawn from the frame's vertical sync line to its line 43; 5.12 to 5.14 Mpixel/s with the band wholly within active lines (revision 1.3) | bench `+test=fullscreen`, run 13; run 22 | measured |
 | Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 to 1,025 flops, 12 lockup latches at the crossings between trees | `make check-chains`, run 13 | met |
 | Shift simulation of every chain on the final netlist | passes on the netlist after the ECO, 2,046 to 2,050 bits a chain | `make scan-sim` on `eco.v`, run 13 | met |
 | MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the netlist after the ECO; every macro port exercised (RTL bench with macro probes) | `make mbist-sim` on `eco.v`, `make bench-macros`, run 13 | met |
