@@ -12,6 +12,7 @@ BUILD ?= build
 -include mk/eco.mk
 -include mk/r12.mk
 -include mk/r13.mk
+-include mk/r14.mk
 -include mk/sso_activity.mk
 -include mk/sso.mk
 -include mk/signoff.mk

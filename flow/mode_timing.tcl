@@ -7,7 +7,12 @@ set mode $::env(FLOW_MODE)
 read_corners $corner
 read_db $build/$stage.odb
 set ::clock_tree_built 1
-read_constraints $root/constraints/$mode.sdc
+# a level may give its own file for a mode
+set mode_sdc constraints/$mode.sdc
+if {[info exists ::env(FLOW_MODE_SDC)] && $::env(FLOW_MODE_SDC) ne ""} {
+  set mode_sdc $::env(FLOW_MODE_SDC)
+}
+read_constraints $root/$mode_sdc
 # Where the stage's own constraints read the upper PSRAM lane's exceptions (revisions 1.2 and 1.3),
 # the MBIST mode, in which test mode is off and the lane loads on the falling clk edge, reads them
 # too, as sign-off's MBIST mode does.

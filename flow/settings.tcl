@@ -152,10 +152,16 @@ proc read_libraries {} {
 }
 
 # Scan-in paths are timed only in the shift mode. Its constraints replace the functional ones
-# for the rest of the session.
+# for the rest of the session. A level whose capture mode leaves scan enable to its port repairs
+# in that mode instead (FLOW_SCAN_HOLD_SDC), whose paths include every path of the shift mode and
+# the scan-enable tree.
 proc repair_shift_hold {} {
+  set sdc constraints/shift.sdc
+  if {[info exists ::env(FLOW_SCAN_HOLD_SDC)] && $::env(FLOW_SCAN_HOLD_SDC) ne ""} {
+    set sdc $::env(FLOW_SCAN_HOLD_SDC)
+  }
   set_mode shift
-  read_constraints $::root/constraints/shift.sdc
+  read_constraints $::root/$sdc
   set_propagated_clock [all_clocks]
   repair_hold
 }

@@ -63,11 +63,17 @@ layout_timing = for corner in slow fast; do \
   export FLOW_STAGE=$(1) FLOW_CORNER=$$corner; \
   $(call run_layout,flow/timing.tcl,$(FLOW)/$(1)_timing_$$corner.log); done
 
+# The scan modes' hold is repaired in the shift mode, or in the capture mode of a level that
+# leaves scan enable to its port there (FLOW_SCAN_HOLD_SDC), at the clock tree and at the ECO.
+FLOW_SCAN_HOLD_SDC ?=
+export FLOW_SCAN_HOLD_SDC
+
 # The clock tree starts from the stitched chains where that stage exists, else from placement.
 CTS_INPUT := $(if $(wildcard flow/stitch.tcl),stitch,place)
 
 $(FLOW)/cts.sum: $(FLOW)/$(CTS_INPUT).odb FORCE
-	$(call digest,$@,flow/settings.tcl flow/cts.tcl flow/timing.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW)/$(CTS_INPUT).def)
+	$(call digest,$@,flow/settings.tcl flow/cts.tcl flow/timing.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW_SCAN_HOLD_SDC) \
+	  $(FLOW)/$(CTS_INPUT).def)
 
 $(FLOW)/cts.odb: export FLOW_INPUT = $(CTS_INPUT)
 $(FLOW)/cts.odb: $(FLOW)/cts.sum
@@ -87,13 +93,14 @@ $(FLOW)/route.png: $(FLOW)/route.odb
 # The ECO repairs what is left on the extracted wires of the routed design and routes the nets
 # that it touched. The test modes are timed on the same wires, before and after it.
 TEST_MODES := shift capture mbist
-mode_timing = for corner in slow fast; do for mode in $(TEST_MODES); do \
-  export FLOW_STAGE=$(1) FLOW_CORNER=$$corner FLOW_MODE=$$mode; \
+FLOW_MODE_SDCS ?= $(TEST_MODES:%=constraints/%.sdc)
+mode_timing = for corner in slow fast; do for pair in $(join $(TEST_MODES:%=%=),$(FLOW_MODE_SDCS)); do \
+  mode=$${pair%%=*}; export FLOW_STAGE=$(1) FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_MODE_SDC=$${pair\#*=}; \
   $(call run_layout,flow/mode_timing.tcl,$(FLOW)/$(1)_$${mode}_timing_$$corner.log); done; done
 
 $(FLOW)/eco.sum: $(FLOW)/route.odb FORCE
 	$(call digest,$@,flow/settings.tcl flow/eco.tcl flow/timing.tcl flow/mode_timing.tcl flow/eco_summary.py \
-	  $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(TEST_MODES:%=constraints/%.sdc) $(FLOW)/route.def)
+	  $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW_MODE_SDCS) $(FLOW)/route.def)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.sum
 	$(call mode_timing,route)
