@@ -10,6 +10,7 @@ early_def_g2d_chip := $(FLOW)/place.def
 early_def_g2d_chip_r11 := $(ECO)/patch.def
 early_def_g2d_chip_r12 := $(R12)/place.def
 early_def_g2d_chip_r13 := $(R13)/patch.def
+early_def_g2d_chip_r14 := $(R14)/place.def
 EARLY_LEVELS := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 
 early-%:

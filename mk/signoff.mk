@@ -3,26 +3,27 @@
 # The sign-off command and the project's own checks all run, and the target fails at the end if
 # any of them failed. Release 1.0 is signed off on its own database, revision 1.1 on the database
 # after its functional ECO, revision 1.2, a derivative with its own pad ring, on its own database,
-# and revision 1.3 on revision 1.2's database after its functional ECO. The scan and MBIST
+# revision 1.3 on revision 1.2's database after its functional ECO, and revision 1.4 on its own
+# database, laid out from synthesis on with revision 1.2's pad ring. The scan and MBIST
 # simulations run on each final netlist, and the pad ring's simultaneous switching is simulated on
 # each level's final DEF. A release run gives SIGNOFF_ARGS=--record, so that runs/signoff.csv takes
 # its figures.
 #
-# The work runs in five streams side by side once the sources are made: release 1.0 and revision
-# 1.1, revisions 1.2 and 1.3, and three streams of switching simulations, each starting as soon as
-# its level's final DEF exists: releases 1.0 and 1.1, revision 1.2, and revision 1.3, which is the
-# release and gets make sso, the check with the package solve, on the most cores. Each level's
-# sign-off command takes the cores it can get, so two of them share the machine with the
-# simulator's jobs. Each stream writes its verdict to the status folder, and the target fails if
-# any stream failed.
+# The work runs in six streams side by side once the sources are made: release 1.0 and revision
+# 1.1, revisions 1.2 and 1.3, revision 1.4, and three streams of switching simulations, each
+# starting as soon as its level's final DEF exists: releases 1.0 and 1.1, revisions 1.2 and 1.3,
+# and revision 1.4, which is the release and gets make sso, the check with the package solve, on
+# the most cores. Each level's sign-off command takes the cores it can get, so three of them share
+# the machine with the simulator's jobs. Each stream writes its verdict to the status folder, and
+# the target fails if any stream failed.
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_STREAMS := release derivatives switching-release switching-r12 switching-r13
+SIGNOFF_STREAMS := release derivatives revision switching-release switching-r12 switching-r14
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) eco-src r12-src r13-src $(IO_ACTIVITY)/activity.json
+	$(MAKE) eco-src r12-src r13-src r14-src $(IO_ACTIVITY)/activity.json
 	$(MAKE) -j 5 $(SIGNOFF_STREAMS:%=signoff-stream-%)
 	@failed=0; for stream in $(SIGNOFF_STREAMS); do \
 	  verdict=$$(cat $(SIGNOFF_STATUS)/$$stream 2>/dev/null || echo missing); \
@@ -64,6 +65,19 @@ signoff-stream-derivatives:
 	$(MAKE) -j1 pad-timing-r13 || status=fail; \
 	echo $$status > $(SIGNOFF_STATUS)/derivatives
 
+# revision 1.4, whose TDO against the rising TCK edge is a listed miss
+signoff-stream-revision:
+	status=pass; \
+	$(MAKE) -j1 r14-gds || status=fail; \
+	touch $(SIGNOFF_STATUS)/r14.built; \
+	signoff run signoff/g2d_chip_r14.toml $(SIGNOFF_ARGS) --out $(R14_SIGNOFF) || status=fail; \
+	$(MAKE) -j1 r14-scan-sim r14-mbist-sim r14-testmode-sim r14-testmode-sim-bad r14-xcheck r14-check-floorplan \
+	  r14-check-chains r14-cells r14-decode || status=fail; \
+	$(MAKE) -j1 r14-equivalence || status=fail; \
+	$(MAKE) -j1 pad-timing-r14 || status=fail; \
+	$(MAKE) -j1 tdo-rising-r14 || grep -q "^tdo-rising-r14[[:space:]]" signoff/pending || status=fail; \
+	echo $$status > $(SIGNOFF_STATUS)/revision
+
 # The switching simulations of each level, once the other streams have built its final DEF. A level
 # whose miss is listed in signoff/pending does not fail its stream.
 wait_built = while [ ! -f $(SIGNOFF_STATUS)/$(1).built ]; do sleep 60; done
@@ -80,13 +94,14 @@ signoff-stream-switching-release:
 signoff-stream-switching-r12:
 	status=pass; \
 	$(call switching,r12,3); \
+	$(call switching,r13,3); \
 	echo $$status > $(SIGNOFF_STATUS)/switching-r12
 
-# make sso runs every group of revision 1.3 and then solves for the package's limit
-signoff-stream-switching-r13:
+# make sso runs every group of revision 1.4 and then solves for the package's limit
+signoff-stream-switching-r14:
 	status=pass; \
-	$(call wait_built,r13); \
+	$(call wait_built,r14); \
 	$(MAKE) -j1 sso SSO_JOBS=9 || status=fail; \
-	echo $$status > $(SIGNOFF_STATUS)/switching-r13
+	echo $$status > $(SIGNOFF_STATUS)/switching-r14
 
 .PHONY: signoff $(SIGNOFF_STREAMS:%=signoff-stream-%)

@@ -9,10 +9,12 @@ mkdir -p build/ci
 scripts/ci_step.sh eco-src make eco-src
 scripts/ci_step.sh r12-src make r12-src
 scripts/ci_step.sh r13-src make r13-src
+scripts/ci_step.sh r14-src make r14-src
 
-# Four streams side by side: the bench, coverage and mutants of release 1.0 and revision 1.1, the
+# Five streams side by side: the bench, coverage and mutants of release 1.0 and revision 1.1, the
 # same of revisions 1.2 and 1.3, release 1.0's layout checks with revision 1.1's patch on its
-# database, and revision 1.2's layout with revision 1.3's patch.
+# database, revision 1.2's layout with revision 1.3's patch, and revision 1.4's function checks
+# and placement.
 (
   scripts/ci_step.sh function signoff run signoff/g2d_chip.toml --only lock,design,bench,coverage,mutants --out build/ci/function
   scripts/ci_step.sh function-r11 signoff run signoff/g2d_chip_r11.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r11
@@ -39,9 +41,14 @@ scripts/ci_step.sh r13-src make r13-src
   scripts/ci_step.sh r12-xcheck make r12-xcheck
   scripts/ci_step.sh r13-xcheck make r13-xcheck
 ) > build/ci/stream_derivative_layout.log 2>&1 &
+(
+  scripts/ci_step.sh function-r14 signoff run signoff/g2d_chip_r14.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r14
+  scripts/ci_step.sh r14-xcheck make r14-xcheck
+  scripts/ci_step.sh r14-place make r14-place
+) > build/ci/stream_revision.log 2>&1 &
 wait
 cat build/ci/stream_release.log build/ci/stream_derivatives.log build/ci/stream_layout.log \
-  build/ci/stream_derivative_layout.log
+  build/ci/stream_derivative_layout.log build/ci/stream_revision.log
 
 # early sign-off of every level, on the layouts built above
 levels=$(make -s early-levels)
