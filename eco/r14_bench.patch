@@ -615,7 +615,7 @@
          self.chip.clear()
  
 +    def read_with_edge(self, address):
-+        """A READ whose address ends the transfer: its answer is seen only by a later CLEAR."""
++        """A READ whose address ends the transfer, with CS_N at its last edge."""
 +        self.op(OP_READ_WITH_EDGE, address)
 +        if address == 0x00:
 +            self.chip.read_status()
@@ -642,7 +642,7 @@
  case.preload(framebuffer, rgb565_bytes([noise.getrandbits(16) for _ in range(32 * 48)]))
  case.preload(texture, texel_bytes([noise.getrandbits(32) for _ in range(64)], 4))
  case.preload(other_texture, texel_bytes([noise.getrandbits(32) for _ in range(64)], 4))
-@@ -29,6 +33,35 @@
+@@ -29,6 +33,50 @@
  case.check_register(0x05, value=0)
  case.check_irq()
  
@@ -675,10 +675,25 @@
 +case.check_status(STATUS_WITH_COUNT)
 +case.check_irq()
 +
++# Reads of other registers and a pushed word between the STATUS read and the CLEAR leave the
++# record of that read as it was.
++case.check("host_clear_after_other_reads")
++case.send(irq())
++case.idle()
++case.check_status(STATUS_WITH_COUNT)
++case.check_register(0x01)
++case.check_register(0x02)
++case.send(nop())
++case.wait(50)
++case.clear()
++case.wait(32)
++case.check_irq()
++case.check_status(STATUS_WITH_COUNT)
++
  case.check("host_unknown_command")
  case.spi_command(0x55, 12)
  case.spi_command(0x9F, 3)
-@@ -93,6 +126,34 @@
+@@ -93,6 +141,34 @@
  case.send(reg(model.CONST_COLOR, 0xFF00FF00), box(24, 0, 8, 8), draw(), early=True)
  case.idle()
  
