@@ -115,3 +115,23 @@ tdo-rising-r14: r14
 	! grep -q 'slack -' $(R14)/tdo_timing_slow.rpt $(R14)/tdo_timing_fast.rpt
 
 .PHONY: tdo-rising-r14
+
+# Checks on revision 1.4's final GDS that make signoff leaves out for their time, as for revision
+# 1.3: the stricter antenna deck and sign-off's drc check with the kit's extra rules
+R14_EXTRA_TOML := $(BUILD)/signoff/g2d_chip_r14_extra.toml
+
+r14-antenna-strict: r14-gds
+	$(MAKE) antenna-strict ANTENNA_GDS=$(R14)/$(FLOW_TOP).gds ANTENNA_OUT=$(BUILD)/antenna_r14
+
+r14-drc-extra: r14-gds
+	mkdir -p $(BUILD)/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/g2d_chip_r14.toml > $(R14_EXTRA_TOML)
+	grep -q '^extra_rules = true$$' $(R14_EXTRA_TOML)
+	signoff run $(R14_EXTRA_TOML) --only drc --out $(BUILD)/signoff/g2d_chip-r14-extra
+
+# the README's layout picture, from revision 1.4's final DEF
+r14-picture: r14
+	FLOW_BUILD=$(R14) FLOW_STAGE=eco FLOW_PICTURE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(R14)/readme_picture.log 2>&1
+
+.PHONY: r14-antenna-strict r14-drc-extra r14-picture
