@@ -8,8 +8,8 @@ drives an RGB565 panel, and offers an IEEE 1149.1 TAP for scan and memory test.
 This document specifies everything that can be observed at those pads and
 through the registers, closely enough to verify the chip from it. The
 implementation is described in the Veneer-G2D design specification. This
-edition specifies revision 1.1, and where release 1.0 behaved otherwise the
-difference is stated.
+edition specifies revision 1.4, and where an earlier revision behaved otherwise
+the difference is stated.
 
 Numbers are decimal unless written with ``0x``. Bit ranges are inclusive.
 ``clk`` cycles are 7.518 ns.
@@ -285,9 +285,12 @@ two rising edges carry the command byte, high nibble first.
        nibbles driven by the chip, most significant first.
    * - 0x06
      - CLEAR
-     - Nothing. Clears IRQ_PENDING, the error bits, PERF_PIXELS and
-       PERF_CYCLES. A READ that begins after the CLEAR transfer has ended
-       sees the bits cleared. Later edges are ignored until CS_N rises.
+     - Nothing. Acknowledges what the last STATUS read returned: subtracts
+       its IRQ_COUNT from IRQ_COUNT and clears the error bits that it showed.
+       Also clears PERF_PIXELS and PERF_CYCLES. A second CLEAR with no STATUS
+       read between acknowledges no event. A READ that begins after the CLEAR
+       transfer has ended sees the bits cleared. Later edges are ignored until
+       CS_N rises.
    * - other
      - none
      - Ignored until CS_N rises.
@@ -317,8 +320,12 @@ one that samples it. Edges after 20 read zero nibbles.
 
 The clock may run at up to 50 MHz. CS_N must stay high for at least 40 ns
 between transfers, which lets the core side see each rise. CS_N may rise at any
-time after the last rising edge of a transfer. The last word of a WRITE is
-kept even when CS_N rises directly after its last edge.
+time after the last rising edge of a transfer. The last word of a WRITE, the
+address of a READ and a CLEAR are kept even when CS_N rises directly after
+their last edge, because the transfer state is cleared only once the core side
+has seen CS_N high. A shorter CS_N high time can therefore leave the next
+transfer misaligned. In revision 1.3 and earlier CS_N cleared the transfer
+state at once, and a rise directly after the last edge could lose that word.
 
 Reads are answered from the register's value in one ``clk`` cycle between
 address edge 4 and dummy edge 12. A reply that is not ready by the end of the
@@ -375,9 +382,10 @@ Read registers
      - reads zero
 
 CHIP_ID holds the same value as the IDCODE, so the host's software can tell the
-revision from its version field, bits [31:28]. Revision 1.3 reads 0x9D2D0001
-(version 0x9), revision 1.2 read 0x8D2D0001 (version 0x8), revision 1.1
-0x7D2D0001 (version 0x7), and release 1.0 0x6D2D0001 (version 0x6).
+revision from its version field, bits [31:28]. Revision 1.4 reads 0xAD2D0001
+(version 0xA), revision 1.3 read 0x9D2D0001 (version 0x9), revision 1.2
+0x8D2D0001 (version 0x8), revision 1.1 0x7D2D0001 (version 0x7), and release
+1.0 0x6D2D0001 (version 0x6).
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -408,16 +416,29 @@ revision from its version field, bits [31:28]. Revision 1.3 reads 0x9D2D0001
    * - 8
      - ERR_OVERFLOW
      - a WRITE word found the display-list FIFO full and was dropped
+   * - 7 to 2
+     - IRQ_COUNT
+     - IRQ packets executed and not yet acknowledged by CLEAR, at most 63. An
+       IRQ packet that finds 63 is not counted.
    * - 1
      - IRQ_PENDING
-     - set by an IRQ packet
+     - IRQ_COUNT is not zero
    * - 0
      - BUSY
      - the FIFO is not empty, the decoder is busy, or a unit is not idle.
        Scanout does not count.
 
-Bits 1 and 8 to 12 are sticky until CLEAR or reset. Bits 2 to 7 and 13 to 30
-read zero. ``host_irq`` is IRQ_PENDING or any error bit.
+Bits 8 to 12 are sticky until a CLEAR acknowledges them, or reset. Bits 13 to
+30 read zero. ``host_irq`` is IRQ_PENDING or any error bit. A host acknowledges
+exactly the events that it has read: after ``host_irq`` it reads STATUS, acts
+on it and sends CLEAR, and repeats while ``host_irq`` stays high. An event
+that arrives after that STATUS read keeps ``host_irq`` high after the CLEAR.
+The chip records a STATUS read when it answers it, between address edge 4 and
+dummy edge 12. A STATUS read that CS_N cuts before its data may or may not be
+recorded, so a host that cuts one reads STATUS again before its CLEAR.
+Revision 1.3 and earlier had a single IRQ_PENDING bit (bits 2 to 7 read zero),
+and CLEAR cleared it and every error bit, including events that the host had
+not read.
 
 A host that writes no more words than the FIFO_FREE value it has just read
 cannot overflow the FIFO, because a READ sees all words of earlier transfers.
@@ -490,7 +511,7 @@ whose bits [31:24] hold the opcode.
      - IRQ
      - none
      - none
-     - Barrier, then sets IRQ_PENDING.
+     - Barrier, then adds one to IRQ_COUNT.
    * - other
      - none
      - none
@@ -992,7 +1013,10 @@ Panel port
 ==========
 
 The panel port drives an RGB565 panel in DE mode. ``panel_pclk`` runs at CLK/4
-(33.25 MHz) whenever ``rst_n`` is high, also while the panel is disabled. The
+(33.25 MHz) whenever ``rst_n`` is high, also while the panel is disabled. Every
+high and low phase lasts two ``clk`` cycles, from the first edge after
+``rst_n`` rises (in revision 1.3 and earlier the first high phase after a reset
+lasted one). The
 panel samples on the rising edge of PCLK, and the chip changes ``panel_data``,
 ``panel_de``, ``panel_hsync`` and ``panel_vsync`` one ``clk`` after it.
 
@@ -1178,10 +1202,10 @@ four bits, shifted least significant bit first, and captures 0b0001.
      - BYPASS, 1 bit
      - none
 
-IDCODE captures 0x9D2D0001, which is version 0x9, part number 0xD2D0,
-manufacturer code 0x000 and bit 0 set. Revision 1.2 captured 0x8D2D0001
-(version 0x8), revision 1.1 0x7D2D0001 (version 0x7) and release 1.0
-0x6D2D0001 (version 0x6). The host reads the same value from CHIP_ID. BYPASS
+IDCODE captures 0xAD2D0001, which is version 0xA, part number 0xD2D0,
+manufacturer code 0x000 and bit 0 set. Revision 1.3 captured 0x9D2D0001
+(version 0x9), revision 1.2 0x8D2D0001 (version 0x8), revision 1.1 0x7D2D0001
+(version 0x7) and release 1.0 0x6D2D0001 (version 0x6). The host reads the same value from CHIP_ID. BYPASS
 captures 0.
 
 From revision 1.3 on, test mode is a register that loads the decode of SCAN
@@ -1225,6 +1249,15 @@ The fail bits are in this order: 0 ``u_host.u_dl_fifo``, 1
 ``u_bank3``, 7 ``u_texture.u_clut``, 8 ``u_memport.u_line_fifo``. A passing run
 reads 0x802. Bits 1 to 11 are ignored on update. A status read must shift in a
 zero at bit 0 to avoid starting another run.
+
+A read from the start until the new run has ended gives 0x000 or 0x001, never
+the done, pass or fail bits of an earlier run, also when it captures right
+after the Update-DR that starts the run. The run needs no TCK edge after that
+Update-DR, so TCK may stop in Run-Test/Idle while it runs. A start whose
+Update-DR comes while ``rst_n`` is low is dropped, and the next start with
+``rst_n`` high runs. Revision 1.3 and earlier could show the previous run's
+result right after a start, lost a start that no TCK edge saw running, and
+ignored every start after one given during ``rst_n`` until ``jtag_trst_n``.
 
 A run tests each port of all nine macros with March C- on a solid and a
 checkerboard background (0x55555555 at even addresses and 0xAAAAAAAA at odd
@@ -1298,9 +1331,14 @@ Requests that meet
    * - FRAME_COUNT read as it increments
      - Either value.
    * - IRQ packet
-     - IRQ_PENDING is set when all earlier pixels are in the framebuffer
+     - IRQ_COUNT counts it when all earlier pixels are in the framebuffer
        cache, not yet in the PSRAM. A FLUSH before the IRQ makes the results
        visible.
+   * - IRQ packet and CLEAR in the same cycle
+     - The packet is counted and stays pending.
+   * - STATUS read and CLEAR in the same cycle
+     - The CLEAR acknowledges the earlier read, and the new read records
+       what is left after it.
    * - SCAN instruction during operation
      - Test mode starts at Update-IR and functional operation stops.
        ``psram_ce_n`` goes high and ``psram_ck`` low at once, and a PSRAM
@@ -1317,7 +1355,8 @@ Requests that meet
        it moves through a macro is lost. ``rst_n`` must be pulsed before
        functional use.
    * - MBIST start while a run is in progress
-     - Ignored.
+     - Ignored. The run in progress continues, and its result is read as
+       that of the latest start.
    * - ``jtag_trst_n`` during an MBIST run
      - The run continues and its status can be read after loading MBIST
        again.

@@ -762,7 +762,8 @@ reset does when it is asserted alone.
        values, both caches are invalidated, a PSRAM burst in progress is cut
        off (CE_N high, CK low, DQ released), the panel is disabled and an MBIST
        run stops. On the SPI side, the shifter, the held word, and the request
-       and reply flags. A transfer in progress is lost.
+       and reply flags. A transfer in progress is lost. On the TAP side, the
+       MBIST start toggle, so a start given during ``rst_n`` is dropped.
      - The TAP, its instruction and its data registers. The PSRAM contents,
        apart from the words of a write burst that was cut off. In test mode
        the core flops are left alone, but a low ``rst_n`` clears the
@@ -775,10 +776,14 @@ reset does when it is asserted alone.
        last scan left, the host and PSRAM pins included, and ``rst_n`` must be
        pulsed before functional use.
    * - ``host_cs_n`` high
-     - The SPI shifter and nibble counter, asynchronously for as long as CS_N
-       is high. A partial command or word is dropped and the next transfer
-       starts aligned. ``host_io`` stops being driven. The ``clk`` side answers
-       a read still pending without data.
+     - The SPI shifter, edge and nibble counters and mode, for as long as
+       CS_N is high, once the ``clk`` side has seen CS_N high through its
+       synchronizer (one to three ``clk`` cycles after the rise). The last
+       edge of a transfer therefore always loads its word, READ address or
+       CLEAR from stable flops, and the clear is released at once when CS_N
+       falls. A partial command or word is dropped and the next transfer
+       starts aligned. ``host_io`` stops being driven at once. The ``clk``
+       side answers a read still pending without data.
      - A complete word that the ``clk`` side has not taken yet (it is still
        pushed into the FIFO), and everything on the ``clk`` side. In test mode
        ``host_cs_n`` is the scan enable and resets nothing.
@@ -1088,6 +1093,22 @@ each port of all nine macros in parallel, through their BIST ports at
 each collar registers, expands into the macro's BIST pins and checks locally,
 so only a few wires run to each macro. Functional accesses are dropped while
 BIST_EN is on, so the units must be idle during MBIST.
+
+The TAP starts a run by flipping the toggle ``start_toggle`` at Update-DR. The
+``clk`` side takes it through a two-flop synchronizer and starts a run when it
+differs from the last value taken, so the start needs no TCK edge afterwards.
+While a run is in progress a new value starts nothing but is taken, so that
+the run reports under it. After a core reset the reference follows the
+synchronized toggle for three cycles before it acts, and ``rst_n`` also clears
+the toggle through the TAP side's reset synchronizer, so both sides restart
+at zero and a start given during ``rst_n`` is dropped. ``jtag_trst_n`` leaves
+the toggle alone, so a TAP reset never looks like a start. One ``clk`` cycle
+after done rises, ``result_tag`` takes the toggle value of the run. The status
+crosses to TCK through a three-bit synchronizer (done, running and
+``result_tag``), and Capture-DR shows done, pass and the fail bits only while
+the synchronized done is 1 and the synchronized tag equals ``start_toggle``. A
+new start flips ``start_toggle`` at once, so the result of the run before is
+masked before the ``clk`` side clears its fail bits.
 
 MBIST runs with test mode low, and the PSRAM and host pins follow the
 functional logic throughout. Revision 1.1 keeps this on purpose. MBIST may be
@@ -2161,7 +2182,11 @@ bench run and the placed-cell count against the corrected plan
 (section `Cell count`_). The stricter antenna deck and the kit's extra DRC
 rules found no marker on the final GDS. The release run on the same clone
 (run 14) failed on the same twelve capacitance items and on nothing else. The
-sign-off of revision 1.1 is given in the run record Run 15.
+sign-off of revision 1.1 is given in the run record Run 15. Revision 1.4's
+whole sign-off (run 22) gave SIGNOFF OPEN with 27 checks passed and open only
+its twelve capacitance items and its mutant score (25 of 30). TDO against the
+rising TCK edge at 20 MHz misses by 3.58 ns at the slow corner, as the
+estimate above foresaw, and is a listed miss of the project's own check.
 
 Revisions
 =========
@@ -2309,3 +2334,49 @@ reset, and the arbiter's winner registers take one more term. The
 identification codes step to 0x9D2D0001 because the PSRAM and test-mode
 timing at the pins differs from revision 1.2's. The cells, timing, frozen
 figures and sign-off of the patched layout are given in the run record Run 19.
+
+Revision 1.4 mends five faults of revision 1.3 and is a new layout. Its RTL
+and testbench changes are patches that the build applies to a copy of
+revision 1.3's sources, and the release flow lays it out from synthesis on,
+with revision 1.2's pad ring, in its own build folder. An ECO on revision
+1.3's database would not fit its plan: the changes add 20 flops and change the
+reset value of another, where an ECO of this design adds no flop and keeps
+the scan chains, and the capture mode's new timing of scan enable needs hold
+repair across the scan-enable tree.
+
+.. list-table:: Changes in revision 1.4
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision 1.3
+     - Revision 1.4
+   * - IRQ and CLEAR
+     - one IRQ_PENDING bit; CLEAR clears it and every error bit
+     - IRQ_COUNT in STATUS [7:2]; CLEAR acknowledges what the last STATUS
+       read returned (interface specification, section STATUS)
+   * - MBIST start and status
+     - a held request, cleared when TCK sees the run; status qualified by
+       the synchronized done alone
+     - a start toggle and a result tag (section `MBIST`_)
+   * - ``panel_pclk`` after reset
+     - first high phase one ``clk`` cycle
+     - every phase two ``clk`` cycles (``panel_pclk_q`` resets to 1)
+   * - end of an SPI transfer
+     - CS_N high clears the transfer state at once, racing the last SCLK edge
+     - cleared once the ``clk`` side has seen CS_N high (section `Resets`_)
+   * - functional assertions
+     - disabled by reset alone
+     - also off in test mode and after it until ``rst_n``
+   * - scan enable in the capture mode
+     - set to 0 at its buffer, so its path is not timed
+     - timed from ``host_cs_n`` with the 16 ns scan budget; the flow repairs
+       the scan modes' hold in that mode
+   * - IDCODE and CHIP_ID
+     - 0x9D2D0001
+     - 0xAD2D0001
+
+The identification codes step to 0xAD2D0001 because a host must read STATUS
+before CLEAR on revision 1.4, and its software tells the revisions apart by
+the version field. The cells, timing and sign-off of the new layout are given
+in the run record Run 22.

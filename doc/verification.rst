@@ -972,6 +972,105 @@ they are left standing in the sign-off check.
        phase): seven of ten points miss, quiet ``psram_dq[7]`` up to 0.681 V
        (run 21, all ten points)
 
+Revision 1.4
+============
+
+Revision 1.4 is verified on a copy of revision 1.3's sources with
+``eco/r14_rtl.patch``, the design and model change, and ``eco/r14_bench.patch``
+(``make r14-src``). The model, bench and test cases expect CHIP_ID and IDCODE
+0xAD2D0001, and the display-list library models IRQ_COUNT and the CLEAR that
+acknowledges the last STATUS read. The bench keeps its twelve runs, which take
+13.2 s of CPU together in Verilator. Every design assertion is evaluated in
+the sign-off bench: Verilator compiles them, and a failed one stops the run.
+
+.. list-table:: Bench checks added in revision 1.4
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Check
+     - Rule
+     - Seen to fail on
+   * - ``host_irq_not_lost``, ``host_clear_keeps_later_error`` (host run)
+     - two frames in one WRITE, each ending with FLUSH and IRQ; the host
+       follows the notes' flow (``host_irq``, STATUS, CLEAR) until
+       ``host_irq`` is low, and the IRQ_COUNT values read add up to 2; an
+       error set after the STATUS read survives the CLEAR
+     - revision 1.3: ``host_irq`` low for 200,000 cycles with one IRQ lost
+   * - ``tap_mbist_read_after_start``, ``tap_mbist_run_without_tck``,
+       ``tap_mbist_start_during_rst`` (tap run)
+     - a capture 2.5 TCK after the starting Update-DR reads 0x000 or 0x001;
+       a run with TCK stopped 100 us ends with 0x802 and the next start runs;
+       a start during ``rst_n`` is dropped and the next one runs
+     - revision 1.3: 0x802 right after a start, no run after the stopped
+       TCK, every start ignored after the one in ``rst_n``
+   * - ``resets_pclk_after_rst`` (resets run)
+     - ``rst_n`` low for 2 to 21 ``clk`` cycles, then every PCLK phase lasts
+       two ``clk`` cycles from the first edge
+     - revision 1.3: first high phase one cycle, at every length
+   * - ``testmode_scan_in_write_back``, ``testmode_scan_in_mem_write``
+       (testmode run)
+     - SCAN's Update-IR inside a write-back and inside a MEM_WRITE burst at
+       133 MHz; CE_N high, CK low and the data pins undriven for 400 cycles;
+       function after the exit and ``rst_n``; no design assertion fails
+     - revision 1.3: ``write_window_on_step``, ``lane_load_phase`` and
+       ``one_request_per_client`` fail
+   * - ``resets_rst_in_mbist``, ``resets_macros_after_mbist_rst`` (resets run)
+     - ``rst_n`` for 2, 4 and 7 cycles in a run reads 0x000; then a scene
+       that uses all nine macros and a new run (0x802), with no design
+       assertion failing
+     - revision 1.3: ``enables_low_around_bist_change`` on all nine macros
+   * - ``host_cs_n_with_last_edge`` (host run)
+     - a WRITE, a CLEAR and a READ whose CS_N rises in the time step of
+       their last SCLK edge, with CS_N applied first; the WRITE's last word
+       and the CLEAR act
+     - revision 1.3: the last word and the CLEAR lost
+
+Sign-off's mutant check draws another 30 mutants for revision 1.4, since its
+RTL changes moved the draw. The first sign-off run caught 24 of them. Mutant
+15 cleared the record of the last STATUS read at every edge of the host
+unit's gated clock, which no event ticked between a read and its CLEAR in the
+bench, and ``host_clear_after_other_reads`` (host run), which reads two other
+registers and pushes a word between them, catches it. The bench then catches
+25 of 30 (bar 26) and 14 of the 20 in control logic (bar 14), run 22. Mutants
+19, 20, 25 and 29 are revision 1.3's survivors 18, 19, 24 and 29 (sections
+`Mutants`_ and `Revision 1.3`_). Mutant 22 drops the reset of ``start_toggle_seen``, which the
+three settle cycles after every core reset load from the synchronized toggle
+before anything reads it, so no input sequence shows it. The score is a
+listed miss.
+
+The zero-delay bench can show the CS_N race only with CS_N applied ahead of
+the SCLK edge in the same time step, which is the outcome that a fast CS_N
+clear can give in silicon. A STATUS read cut at its address edge in that way
+returns no data and is not recorded by revision 1.4; the interface allows
+either, so the check reads STATUS again before its CLEAR. The four-state
+simulator ran the host, tap, resets and testmode runs on both revisions, with
+the same verdicts and every failed assertion reported, and the other eight
+runs on revision 1.4.
+
+.. list-table:: Checks of revision 1.4
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Target
+     - Check
+     - Seen to fail on
+   * - ``make r14-scan-sim``, ``r14-mbist-sim``, ``r14-testmode-sim``,
+       ``r14-testmode-sim-bad``, ``r14-xcheck``, ``r14-check-floorplan``,
+       ``r14-check-chains``, ``r14-cells``, ``r14-equivalence``,
+       ``r14-decode``, ``pad-timing-r14``
+     - the checks of revisions 1.2 and 1.3 on revision 1.4's own layout and
+       RTL
+     - as the checks they repeat
+   * - sign-off's timing in the capture mode
+     - scan enable timed from ``host_cs_n`` with the 16 ns scan budget
+       (``constraints/capture_r14.sdc``)
+     - revision 1.3's layout: hold -0.485 ns (slow, 263 endpoints) and
+       -0.275 ns (fast, 583), flow timing
+   * - ``make tdo-rising-r14``
+     - TDO 20 ns before the rising TCK edge at 20 MHz, on the sign-off
+       parasitics
+     - revision 1.4 itself (a listed miss)
+
 Not run yet
 ===========
 

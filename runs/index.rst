@@ -229,3 +229,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,852 (revision 1.3)
      - 926,378
+   * - 22 (revision 1.4, a new layout from synthesis with the handshake and reset fixes)
+     - c789a7c (first layout), 53e3545 (sign-off)
+     - sign-off, all modes, revision 1.4
+     - +0.369
+     - 0
+     - +0.082 (shift and capture, fast)
+     - 0
+     - 0
+     - 49,051
+     - 924,898

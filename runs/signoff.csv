@@ -63,3 +63,19 @@ g2d_chip-r13,setup_slack_ns,0.305479
 g2d_chip-r13,synth_cells,39181
 g2d_chip-r13,timed_endpoints,85293
 g2d_chip-r13,wire_length_um,3.28805e+06
+g2d_chip-r14,bench_fullscreen_mpixel_per_s,5.33
+g2d_chip-r14,bench_hit_pixels_per_kcycle,1000
+g2d_chip-r14,cell_area_um2,924898
+g2d_chip-r14,core_area_um2,2.87903e+06
+g2d_chip-r14,die_area_um2,5.9536e+06
+g2d_chip-r14,excepted_endpoints,1992
+g2d_chip-r14,exceptions,68
+g2d_chip-r14,hold_slack_ns,0.082401
+g2d_chip-r14,max_delays_ns,67.518
+g2d_chip-r14,multicycles,9
+g2d_chip-r14,period_ns,7.518
+g2d_chip-r14,power_mw,75.2633
+g2d_chip-r14,setup_slack_ns,0.368933
+g2d_chip-r14,synth_cells,39142
+g2d_chip-r14,timed_endpoints,93954
+g2d_chip-r14,wire_length_um,3.11925e+06

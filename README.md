@@ -6,86 +6,80 @@ primitives with half-plane limiters, textures and blends them at one pixel per c
 renders into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to a panel.
 It is one flat chip, `g2d_chip`: a ring of 70 pads, nine SRAM macros and the core `g2d_core`.
 
-The current revision is 1.3, a functional ECO on the routed database of revision 1.2: test mode
-becomes a register, PSRAM bursts start at one phase of the panel's pixel clock so that PSRAM
-writes and panel scanout never switch on one `clk` edge, and IDCODE and CHIP_ID step to
-0x9D2D0001 (section Release 1.3). Revision 1.2 is a derivative of revision 1.1 with its own pad
-ring: the east side's
-core ground pad and the north side's I/O ground pad change slots, the PSRAM pads drop from 30 to
-16 mA and the panel pads from 16 to 4 mA, the upper PSRAM byte lane leaves on the falling `clk`
-edge half a `clk` ahead of the lower, IDCODE and CHIP_ID step to 0x8D2D0001, and the release flow
-builds it from synthesis on. It follows an analysis of simultaneous switching in the pad ring
-(`make sso`), which found the ring of releases 1.0 and 1.1 beyond its budgets; revision 1.2 meets
-every one of them at the assumed package (section Release 1.2). Revision 1.1 is a functional ECO
-on the layout database of release 1.0. In test mode it holds the host and PSRAM data pads as
-inputs, `psram_ce_n` high and `psram_ck` low, so that a tester may drive those pins in capture,
-and it reads IDCODE and CHIP_ID 0x7D2D0001. The RTL and testbench changes of both revisions are
-the patches in `eco/`, which the build applies to copies of the sources, so `rtl/` and `tb/` are
-still those of release 1.0.
+The current revision is 1.4, a new layout of revision 1.3's design from synthesis on, with
+revision 1.2's pad ring (section Release 1.4). It mends five faults of revision 1.3: a CLEAR now
+acknowledges only what the host's last STATUS read returned, with IRQ_COUNT in STATUS, so no IRQ
+is lost; the MBIST start is a toggle whose status shows no earlier run's result; `panel_pclk`
+has two-cycle phases from the first edge after reset; the design's assertions stay off in test
+mode; and the SPI side clears its transfer state only once the `clk` side has seen CS_N high, so
+the last word of a transfer never races CS_N. Scan enable is now timed in the capture mode, and
+IDCODE and CHIP_ID step to 0xAD2D0001. Revision 1.3 was a functional ECO on the routed database
+of revision 1.2: test mode became a register and PSRAM bursts start at one phase of the panel's
+pixel clock. Revision 1.2 is a derivative of revision 1.1 with its own pad ring, weaker PSRAM and
+panel drivers and staggered PSRAM byte lanes, which an analysis of simultaneous switching in the
+pad ring (`make sso`) asked for. Revision 1.1 is a functional ECO on the layout database of
+release 1.0 that holds the host and PSRAM data pads as inputs in test mode. The RTL and testbench
+changes of every revision are the patches in `eco/`, which the build applies to copies of the
+sources, so `rtl/` and `tb/` are still those of release 1.0.
 
-![Floorplan of the routed chip after its ECO: nine SRAM macros with their halos, the 300 um keep-out at the south-west corner of the core, and the pad ring inside the seal ring](doc/layout.png)
+![Floorplan of the routed chip: nine SRAM macros with their halos, the 300 um keep-out at the south-west corner of the core, and the pad ring inside the seal ring](doc/layout.png)
 
-The picture is revision 1.3's final DEF (70966e89..., the DEF of run 21), written by flow/picture.tcl
-through `make r13-picture` with the wires and upper metal layers hidden. The macros
-are the blue blocks in hatched halos, the dark square at the core's lower left is the keep-out,
-and the pads line the four sides.
+The picture is revision 1.4's final DEF (the DEF of run 22), written by flow/picture.tcl through
+`make r14-picture` with the wires and upper metal layers hidden. The macros are the blue blocks
+in hatched halos, the dark square at the core's lower left is the keep-out, and the pads line the
+four sides.
 
 **The design is not signed off.** The flow runs from synthesis through routing and an ECO stage
-to a filled GDS with seal ring, and revision 1.1 adds its functional ECO on that database. The
-closing sign-off of release 1.0 (run 13, `make signoff SIGNOFF_ARGS=--record` on a clean clone of
-commit 1fba250) gave SIGNOFF OPEN: 27 checks passed, DRC, LVS and timing in every mode and corner
-among them, and the only open items are the pads' capacitance at the 10 pF board load in each of
-the four modes and three corners. Run 15 signed off both levels again on a clean clone (section
-Release 1.1), with the same result for each. Run 17 signed off revision 1.2 in the working build
-with SIGNOFF OPEN, its twelve capacitance items and its mutant score open (section Release 1.2).
-Run 18 ran `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit f6c40bb and signed off
-all three levels again, each with the same result and the same recorded figures. Run 20 ran it on
-a clean clone of commit b41f879 with revision 1.3 as a fourth level: the three earlier levels gave
-the same results, and `g2d_chip-r13` gave SIGNOFF OPEN with only its twelve capacitance items
-open (section Release 1.3). Run 21 ran it on a clean clone of commit 427b1e3, after revision 1.3's
-plan was made to repeat exactly: the four levels gave the same results again, every final DEF
-came out byte for byte as in the working build, and `make sso` with the package solve passed on
-revision 1.3 inside the same run.
-The items of each level stand in `signoff/pending` with their figure and cause.
+to a filled GDS with seal ring. Run 22 signed off revision 1.4 in the working build
+(`signoff run signoff/g2d_chip_r14.toml --record` on commit 53e3545): SIGNOFF OPEN, 27 checks
+passed, DRC, LVS and timing in every mode and corner among them, and open only the pads'
+capacitance at the 10 pF board load (12 items) and the mutant score (25 of 30 against 26). TDO
+misses its 20 ns budget against the rising TCK edge at 20 MHz (a listed miss, below). The earlier
+levels were last signed off together on a clean clone in run 21 (`make signoff
+SIGNOFF_ARGS=--record` on commit 427b1e3), each with SIGNOFF OPEN and only its listed items open;
+`make signoff` with revision 1.4 as a fifth level has not run yet. The items of each level stand
+in `signoff/pending` with their figure and cause.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
 (372.00, 370.44), and the pad ring 20 slots of 90 um on each side (specification, section RTL
-freeze). Two RTL changes followed the freeze, both from the review of the clock gates: the gates'
-test enables moved from test mode to scan enable, so that capture patterns see their enables,
-and a texture fill waits until no item holds bank data that it could overwrite.
+freeze). The revisions change the RTL only through the patches in `eco/`, and every revision
+keeps the die, core and pad slots.
 
 ## Targets and results
 
-The table gives release 1.0. Its figures come from run 13 (commit 1fba250) unless a row names
-another source, and those of revision 1.1 are in section Release 1.1. Runs are recorded in
-`runs/`.
+The table gives revision 1.4. Its figures come from run 22 (commit 53e3545, the working build)
+unless a row names another source. Those of release 1.0 and of revisions 1.1 to 1.3 are in their
+sections below. Runs are recorded in `runs/`.
 
 | Target (requirements) | Result | Source | Status |
 |---|---|---|---|
-| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.524 ns (func, slow); 84 of 84 slack items pass | run 13 | met |
-| Hold 50 ps at slow and fast | worst hold slack +0.095 ns (fast) | run 13 | met |
-| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | all port paths meet in every mode; port registers within 0.37 ns of the mean clock arrival | run 13 | met |
-| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.24 to 10.39 pF, past their 10 pF tables, in every mode and corner (12 items); slew and fanout pass | run 13 | open |
-| About 32,000 placed cells (estimate); planned size corrected to 45,400 placed, within 5% | 45,402 placed, 49,138 after routing and ECO (39,459 synthesized, 8,208 flops) | run 13, `check_cells.py` | corrected plan met; estimate missed |
-| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 13 | met |
-| Starting utilization 50 to 56%, core and ring fixed at RTL freeze | 53.7% after placement; core 1,696.32 x 1,697.22 um, die 2,440 um with seal ring (5,953,600 um2, the locked goal) | run 13, `make check-floorplan` | met |
-| 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make check-floorplan`, run 13 | met |
-| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.502% (6.0 mV) at 83.8 mW | run 13 | met |
-| One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload`, run 13 | met |
-| Full-screen blend bounded by the PSRAM | 5.34 Mpixel/s on an 800 x 8 band with scanout running, drawn from the frame's vertical sync line to its line 43; 5.12 to 5.14 Mpixel/s with the band wholly within active lines (revision 1.3) | bench `+test=fullscreen`, run 13; run 22 | measured |
-| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 to 1,025 flops, 12 lockup latches at the crossings between trees | `make check-chains`, run 13 | met |
-| Shift simulation of every chain on the final netlist | passes on the netlist after the ECO, 2,046 to 2,050 bits a chain | `make scan-sim` on `eco.v`, run 13 | met |
-| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the netlist after the ECO; every macro port exercised (RTL bench with macro probes) | `make mbist-sim` on `eco.v`, `make bench-macros`, run 13 | met |
-| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 (0x7D2D0001 from revision 1.1, 0x8D2D0001 from revision 1.2) | bench `+test=tap`, run 13 | met |
-| No control output unknown after reset | passes, with and without a TRST_N pulse | `make xcheck`, run 13 | met |
-| DRC with seal ring and fill | 3 of 3 items pass, density rules included; the kit's extra rules pass separately (below) | run 13 | met |
-| LVS | 28 of 28 items pass | run 13 | met |
-| Antennas | sign-off antenna check passes; the stricter antenna deck finds no marker on the final GDS | run 13, `make antenna-strict` | met |
-| Coverage 90% of lines and branches | 99.6% of lines, 99.1% of branches | run 13 | met |
-| Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, only the 12 listed electrical items open | run 13 | open |
+| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.369 ns (func, slow, `psram_dqs[0]` output); 84 of 84 slack items pass; scan enable timed in the capture mode, setup +13.13 ns | run 22 | met |
+| Hold 50 ps at slow and fast | worst hold slack +0.082 ns (shift and capture, fast); scan enable in the capture mode +0.602 ns (fast) | run 22 | met |
+| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | every port meets its budget as the constraints time it, TDO against the falling TCK edge; port registers within the clock check's window | run 22, `make pad-timing-r14` | met |
+| JTAG 20 ns output budget on TDO against the rising TCK edge at 20 MHz, where the next device of a chain captures it | slack -3.58 ns at the slow corner (+1.31 ns fast): TDO is valid 8.38 ns after the falling edge, where 4.8 ns are left; a chain that captures on the rising edge needs TCK at 17.4 MHz or less | `make tdo-rising-r14`, run 22 | missed, listed |
+| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.21 to 10.29 pF, past their 10 pF tables, in every mode and corner (12 items); slew and fanout pass | run 22 | open |
+| About 32,000 placed cells (estimate); planned size corrected to 45,400 placed, within 5% | 45,387 placed, 49,051 after routing and ECO (39,142 synthesized, 8,228 flops) | run 22, `make r14-cells` | corrected plan met; estimate missed |
+| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 22 | met |
+| Starting utilization 50 to 56%, core and ring fixed at RTL freeze | 53.7% after placement; core 1,696.32 x 1,697.22 um, die 2,440 um with seal ring (5,953,600 um2, the locked goal) | run 22, `make r14-check-floorplan` | met |
+| 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make r14-check-floorplan`, run 22 | met |
+| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.912% (10.95 mV) at 75.3 mW | run 22 | met |
+| One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload`, run 22 | met |
+| Full-screen blend bounded by the PSRAM | 5.33 Mpixel/s on an 800 x 8 band with scanout running, drawn from the frame's vertical sync line to its line 43; 5.12 to 5.14 Mpixel/s with the band wholly within active lines (revision 1.3) | bench `+test=fullscreen`, run 22 | measured |
+| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,026 to 1,027 flops, 10 lockup latches at the crossings between trees | `make r14-check-chains`, run 22 | met |
+| Shift simulation of every chain on the final netlist | passes, 2,052 to 2,054 bits a chain, 11,311 pin checks in shift and capture with 0 wrong | `make r14-scan-sim`, run 22 | met |
+| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the final netlist | `make r14-mbist-sim`, run 22 | met |
+| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0xAD2D0001 | bench `+test=tap`, `make r14-testmode-sim`, run 22 | met |
+| No control output unknown after reset | passes, with and without a TRST_N pulse | `make r14-xcheck`, run 22 | met |
+| DRC with seal ring and fill | 3 of 3 items pass, density rules included | run 22 | met |
+| LVS | 27 of 27 items pass | run 22 | met |
+| Antennas | sign-off antenna check passes | run 22 | met |
+| Coverage 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 22 | met |
+| Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, the 12 listed electrical items and the listed mutant score open | run 22 | open |
 
-The mutant check catches 26 of 30 and 14 of 20 control mutants (run 13). The survivors and why
-no test at the ports shows them are in the verification chapter (doc/verification.rst).
+The mutant check catches 25 of 30 (bar 26) and 14 of 20 control mutants (run 22). Four of the
+five survivors are those of revision 1.3, and the fifth drops a reset that the three settle cycles
+after every core reset make redundant. Why no test at the ports shows them is in the verification
+manual, section Mutants.
 
 The electrical items are open because the kit's bidirectional and three-state pads have delay
 tables that end at 10 pF, the board load itself. The timer adds the pad pin's own capacitance
@@ -104,6 +98,32 @@ reset and scan-enable nets under the kit's fanout limit of 8, and 4,200 other re
 The placed-cell check (`scripts/check_cells.py`) holds every placement to 45,400 within 5%.
 
 ## Release 1.0
+
+Release 1.0's figures come from run 13 (commit 1fba250) unless a row names another source.
+
+| Target (requirements) | Result | Source | Status |
+|---|---|---|---|
+| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.524 ns (func, slow); 84 of 84 slack items pass | run 13 | met |
+| Hold 50 ps at slow and fast | worst hold slack +0.095 ns (fast) | run 13 | met |
+| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | all port paths meet in every mode as the constraints time them, TDO against the falling TCK edge; against the rising edge at 20 MHz TDO misses by 3.38 ns at the slow corner (integration notes, section JTAG); port registers within 0.37 ns of the mean clock arrival | run 13 | met but TDO against the rising edge |
+| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.24 to 10.39 pF, past their 10 pF tables, in every mode and corner (12 items); slew and fanout pass | run 13 | open |
+| About 32,000 placed cells (estimate); planned size corrected to 45,400 placed, within 5% | 45,402 placed, 49,138 after routing and ECO (39,459 synthesized, 8,208 flops) | run 13, `check_cells.py` | corrected plan met; estimate missed |
+| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 13 | met |
+| Starting utilization 50 to 56%, core and ring fixed at RTL freeze | 53.7% after placement; core 1,696.32 x 1,697.22 um, die 2,440 um with seal ring (5,953,600 um2, the locked goal) | run 13, `make check-floorplan` | met |
+| 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make check-floorplan`, run 13 | met |
+| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.502% (6.0 mV) at 83.8 mW | run 13 | met |
+| One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload`, run 13 | met |
+| Full-screen blend bounded by the PSRAM | 5.34 Mpixel/s on an 800 x 8 band with scanout running, drawn from the frame's vertical sync line to its line 43; 5.12 to 5.14 Mpixel/s with the band wholly within active lines (revision 1.3) | bench `+test=fullscreen`, run 13; run 22 | measured |
+| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,023 to 1,025 flops, 12 lockup latches at the crossings between trees | `make check-chains`, run 13 | met |
+| Shift simulation of every chain on the final netlist | passes on the netlist after the ECO, 2,046 to 2,050 bits a chain | `make scan-sim` on `eco.v`, run 13 | met |
+| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the netlist after the ECO; every macro port exercised (RTL bench with macro probes) | `make mbist-sim` on `eco.v`, `make bench-macros`, run 13 | met |
+| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0x6D2D0001 (0x7D2D0001 from revision 1.1, 0x8D2D0001 from revision 1.2) | bench `+test=tap`, run 13 | met |
+| No control output unknown after reset | passes, with and without a TRST_N pulse | `make xcheck`, run 13 | met |
+| DRC with seal ring and fill | 3 of 3 items pass, density rules included; the kit's extra rules pass separately (below) | run 13 | met |
+| LVS | 28 of 28 items pass | run 13 | met |
+| Antennas | sign-off antenna check passes; the stricter antenna deck finds no marker on the final GDS | run 13, `make antenna-strict` | met |
+| Coverage 90% of lines and branches | 99.6% of lines, 99.1% of branches | run 13 | met |
+| Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, only the 12 listed electrical items open | run 13 | open |
 
 Release 1.0 is commit 6fa6564. The repository carries no tag for it. Its figures come from two
 runs on a clean clone of commit 1fba250, whose tree differs from 6fa6564 only in documents, run
@@ -287,6 +307,54 @@ What is open at release 1.3:
 | Parts of the switching analysis not modelled | core switching current, slow and typical corners, receiver delay; delays between the simulated points | as in revision 1.2 |
 | Revision 1.2's PSRAM-with-scanout miss | `sso-east-panel` stays a listed miss of revision 1.2 | revision 1.3 is the fix |
 | The stricter antenna deck | not seen to fail on a bad input | no layout with a known antenna fault has been made for it |
+| Five faults and three untimed paths | a CLEAR could remove an unread IRQ; MBIST starts could be lost and a read right after a start showed the previous run; the first PCLK phase after a reset lasted one `clk`; the design's assertions failed on legal input; CS_N against the last SCLK edge, scan enable in capture and TDO against the rising TCK edge were timed by no check | revision 1.4 mends the first five and times the paths (section Release 1.4) |
+
+## Release 1.4
+
+Revision 1.4 is a new layout of revision 1.3's design with revision 1.2's pad ring (run 22). Its
+RTL and bench changes are `eco/r14_rtl.patch` and `eco/r14_bench.patch`, applied to a copy of
+revision 1.3's sources; `make r14` lays it out from synthesis on in `build/r14`, and
+`signoff/g2d_chip_r14.toml` (level `g2d_chip-r14`) signs it off. It is a new layout and not an
+ECO because its changes add 20 flops and change the reset value of another, and because scan
+enable, now timed in the capture mode, needs hold repair along its tree.
+
+| Change | Revision 1.3 | Revision 1.4 |
+|---|---|---|
+| IRQ and CLEAR | one IRQ_PENDING bit; CLEAR cleared it and every error bit | IRQ_COUNT in STATUS [7:2]; CLEAR acknowledges what the last STATUS read returned, so the host reads STATUS before each CLEAR |
+| MBIST start and status | a held request; the status could show the previous run right after a start, a start that no TCK edge saw running was lost, and a start during `rst_n` blocked later ones | a start toggle; a read from the start until the run ends gives 0x000 or 0x001; a start during `rst_n` is dropped and the next one runs |
+| `panel_pclk` after reset | first high phase one `clk` | every phase two `clk` |
+| End of an SPI transfer | CS_N high cleared the transfer state at once, racing the last SCLK edge | the state clears once the `clk` side has seen CS_N high |
+| Design assertions | disabled by reset only, so they failed in test mode and after `rst_n` in MBIST | also off in test mode and after it until `rst_n`; the SRAM wrappers' BIST-enable rule skips the first edge after a reset |
+| Scan enable in the capture mode | set constant, not timed | timed from `host_cs_n` with the 16 ns scan budget |
+| IDCODE and CHIP_ID | 0x9D2D0001 | 0xAD2D0001 |
+
+| Figure | Revision 1.4 (run 22) |
+|---|---|
+| Layout | 39,142 synthesized cells (8,228 flops), 45,387 placed, 49,051 after routing and the ECO stage, 54.1% utilization; 0 router markers, 0 antennas |
+| Timing, every mode and corner | worst setup +0.369 ns (func, slow), worst hold +0.082 ns (fast); scan enable in the capture mode hold +0.602 ns, setup +13.13 ns; 84 of 84 slack items pass |
+| IR drop, power | 0.912% on VDD (10.95 mV) at 75.3 mW |
+| Scan, test mode and MBIST on the final netlist | 8 chains of 1,026 to 1,027 flops flushed, 11,311 pin checks with 0 wrong; entry and exit with no pin change and no lane clock edge; MBIST status 0x802 after 10,535 cycles |
+| Bench | twelve runs, six new checks that fail on revision 1.3's RTL and pass on revision 1.4's (verification manual, section Revision 1.4); 13.2 s of CPU together |
+| Coverage, mutants | 99.7% of lines, 99.3% of branches; 25 of 30 mutants (bar 26) and 14 of 20 control (bar 14) |
+| Switching (`make sso-r14`) | every budget met: east quiet `psram_dq[7]` 0.350 to 0.535 V, `psram_panel` 0.308 to 0.513 V (0.6 V), north `clk` 40.5 ps, south-west 36.1 to 43.7 ps (50 ps) |
+| TDO against the rising TCK edge at 20 MHz | -3.58 ns at the slow corner, a listed miss |
+
+Sign-off ran in the working build: `signoff run signoff/g2d_chip_r14.toml --record` on commit
+53e3545 gave SIGNOFF OPEN with 27 checks passed, open only the twelve capacitance items and the
+mutant score, in 22 minutes 53 seconds. Every own check of revision 1.4 passed in the working
+build on the same layout, and `tdo-rising-r14` failed, its listed miss. `make signoff`, which now
+builds and signs off revision 1.4 as a fifth level, has not yet run on a clean clone.
+
+What is open at revision 1.4:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Pads' capacitance, 12 sign-off items | 31 pad pins at 10.21 to 10.29 pF | as in revision 1.2 |
+| Mutant score | 25 of 30 (83.3%, bar 85%) | the draw moved with the RTL changes; survivor 22 drops a reset that the settle cycles after every core reset make redundant, and 19, 20, 25 and 29 are revision 1.3's survivors, which no pin shows (verification manual, section Mutants) |
+| TDO against the rising TCK edge | slack -3.58 ns at 20 MHz (slow); met at 17.4 MHz or less | TDO changes on the falling edge as IEEE 1149.1 requires, and pad, tree and flop take 8.38 ns of the 5 ns left; the constraints time TDO against the falling edge at which a tester strobes it |
+| A STATUS read cut before its data | may or may not be recorded for the next CLEAR | the record is taken when the chip answers the read; a host that cuts one reads STATUS again (interface specification, section STATUS) |
+| `make signoff` with five levels | not run | run 22 signed off revision 1.4 alone in the working build |
+| Items of earlier revisions | as listed there | not changed by revision 1.4 |
 
 ## Building and checking
 
@@ -297,27 +365,31 @@ The test command, which CI runs at every landing through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 placement and scan stitching, the equivalence proof of the placed netlist against the RTL, and
 the project's own checks (`check-floorplan`, the placed-cell count, `check-chains`, `scan-sim`,
-`mbist-sim`, `bench-macros`, `xcheck`). For revisions 1.1, 1.2 and 1.3 it builds their sources
-(`make eco-src`, `make r12-src`, `make r13-src`) and runs the lock, design, bench, coverage and
-mutant checks of `g2d_chip-r11`, `g2d_chip-r12` and `g2d_chip-r13` and their four-state checks.
-It also lays out revision 1.1 (`make eco`: release 1.0 through routing and the ECO stage, and
-the functional ECO on it) and revisions 1.2 and 1.3 (`make r13`). Last, it runs the early
-sign-off (`signoff run --early`) of every level in `signoff/` on the DEF that CI placed or
-patched: release 1.0 and revision 1.2 on their placed DEFs, revisions 1.1 and 1.3 on the DEFs
-after their patches (`make early-g2d_chip` and so on, with the inputs named in `mk/ci.mk`). A
-level with no input named there fails. The function checks and the layouts run in four streams
-side by side. A failing own check passes only when `signoff/pending` lists its key with its
-figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
+`mbist-sim`, `bench-macros`, `xcheck`). For revisions 1.1 to 1.4 it builds their sources
+(`make eco-src`, `make r12-src`, `make r13-src`, `make r14-src`) and runs the lock, design,
+bench, coverage and mutant checks of `g2d_chip-r11` to `g2d_chip-r14` and their four-state
+checks. It also lays out revision 1.1 (`make eco`: release 1.0 through routing and the ECO stage,
+and the functional ECO on it), revisions 1.2 and 1.3 (`make r13`) and the placement of revision
+1.4 (`make r14-place`). Last, it runs the early sign-off (`signoff run --early`) of every level in
+`signoff/` on the DEF that CI placed or patched: release 1.0 and revisions 1.2 and 1.4 on their
+placed DEFs, revisions 1.1 and 1.3 on the DEFs after their patches (`make early-g2d_chip` and so
+on, with the inputs named in `mk/ci.mk`). A level with no input named there fails. The function
+checks and the layouts run in five streams side by side. A failing own check passes only when
+`signoff/pending` lists its key with its figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
 minutes 50 seconds, while simulations of the pad ring ran beside it, on commit 5044544 in 8
 minutes 5 seconds on an idle machine, and on commit f292d55 in 28 minutes 41 seconds at low
 priority beside a whole sign-off (run 18). With the function checks of four levels, its 20 steps
 passed on commit 8ca94f6 in 42 minutes at low priority beside run 21's simulations, and on
-303d935 in 14 minutes 25 seconds on an idle machine. The change to revision 1.2's bench in eb8fc52 was run
-through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
+303d935 in 14 minutes 25 seconds on an idle machine. With the early sign-off of every level and
+revision 1.4's checks, its 30 steps ran on commit 793f86a in 25 minutes at low priority beside
+run 22's sign-off and switching simulations: 29 passed and `function-r14` failed on the mutant
+score, which `signoff/pending` lists from 53e3545 on. The change to revision 1.2's bench in
+eb8fc52 was run through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
 
-`make signoff` runs in five streams side by side: release 1.0 then revision 1.1, revision 1.2
-then revision 1.3, and three streams of switching simulations that start as each level's final
-DEF appears (releases 1.0 and 1.1, revision 1.2, and `make sso` on revision 1.3). It
+`make signoff` runs in six streams side by side: release 1.0 then revision 1.1, revision 1.2
+then revision 1.3, revision 1.4, and three streams of switching simulations that start as each
+level's final DEF appears (releases 1.0 and 1.1, revisions 1.2 and 1.3, and `make sso` on
+revision 1.4). It
 rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
 on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
 scan and MBIST simulations on the netlist after the ECO among them. It then applies the
@@ -333,22 +405,29 @@ revision 1.2's database (`make r13`: patched sources, their synthesis, the plan 
 `flow/patch.tcl` with `FLOW_ECO_TAP_UM`), signed off with `g2d_chip-r13` and its own checks
 (`r13-scan-sim`, `r13-mbist-sim`, `r13-testmode-sim` and `r13-testmode-sim-bad`, `r13-xcheck`,
 `r13-check-floorplan`, `r13-check-chains`, `r13-cells`, `r13-equivalence-synth`, `r13-decode`
-and `r13-decode-bad`, `pad-timing-r13`). The pad ring's switching analysis runs on the final DEF
-of each level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, and `make sso` for revision 1.3).
+and `r13-decode-bad`, `pad-timing-r13`). Revision 1.4 is laid out from synthesis on (`make r14`)
+and signed off with `g2d_chip-r14` and its own checks (`r14-scan-sim`, `r14-mbist-sim`,
+`r14-testmode-sim` and `r14-testmode-sim-bad`, `r14-xcheck`, `r14-check-floorplan`,
+`r14-check-chains`, `r14-cells`, `r14-decode`, `r14-equivalence`, `pad-timing-r14`, and
+`tdo-rising-r14`, a listed miss). The pad ring's switching analysis runs on the final DEF of each
+level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, `sso-r13`, and `make sso` for revision 1.4).
 `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`; on a clean clone it took
-3 hours 58 minutes for four levels (run 21), against 4 hours 17 minutes for three (run 18). `make sso`
+3 hours 58 minutes for four levels (run 21), against 4 hours 17 minutes for three (run 18), and it
+has not yet run with five. `make sso`
 runs the switching analysis of the last release with the I/O supply current of the bench's
 workload (`make io-activity`) and solves for the largest package inductance at which every group
 meets every budget by four bisections of the package's scale (3 hours 36 minutes with nine simulations at
-once in run 21, beside the sign-off: 1 hour 56 minutes for the check, 1 hour 39 for the solve; `make sso-r13` is the check alone). After it, `make pad-timing`
+once in run 21, beside the sign-off: 1 hour 56 minutes for the check, 1 hour 39 for the solve; `make sso-r14` is the check alone, 30 minutes with eight simulations at once in run 22). After it, `make pad-timing`
 reports the pads' output timing at the board load on the sign-off parasitics, and `make
 antenna-strict` runs the stricter antenna check on the GDS (about half an hour on one core).
 
-`make views` writes the hand-off views of revision 1.3's final database (`VIEWS_BUILD=build/r12
-VIEWS_STAGE=eco` gives those of revision 1.2, `VIEWS_BUILD=build/eco VIEWS_STAGE=patch` those of
-revision 1.1, `VIEWS_BUILD=build/flow VIEWS_STAGE=eco` those of release 1.0). They were written again
-for revision 1.3's final DEF of run 21 (70966e89..., in the working build, one minute), whose
-functional and MBIST constraint views carry the upper PSRAM lane's exceptions:
+`make views` writes the hand-off views of revision 1.4's final database (`VIEWS_BUILD=build/r13
+VIEWS_STAGE=patch` gives those of revision 1.3, `VIEWS_BUILD=build/r12 VIEWS_STAGE=eco` those of
+revision 1.2, `VIEWS_BUILD=build/eco VIEWS_STAGE=patch` those of revision 1.1,
+`VIEWS_BUILD=build/flow VIEWS_STAGE=eco` those of release 1.0). They were written for revision
+1.4's final DEF of run 22 (in the working build, one minute), whose functional and MBIST
+constraint views carry the upper PSRAM lane's exceptions and whose capture view is
+`constraints/capture_r14.sdc`:
 
 | View | Path |
 |---|---|
@@ -360,15 +439,17 @@ functional and MBIST constraint views carry the upper PSRAM lane's exceptions:
 | constraints per mode | `build/views/g2d_chip_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_mbist.sdc` |
 | scan chains traced from the database, flush pattern | `build/views/scan/` (`chains.txt`, `chain0.txt` to `chain7.txt`, `flush.txt`, `flush_vectors.txt`) |
 
-`make pinout` writes the pinout page (doc/pinout.rst) from the final DEF of revision 1.3, whose
+`make pinout` writes the pinout page (doc/pinout.rst) from the final DEF of revision 1.4, whose
 pads are revision 1.2's.
 
 Other targets: `make synth floorplan pdn place stitch cts route eco gds` (stages, each redone when
 the content of its inputs changes), `make eco-src eco eco-gds` (the stages of revision 1.1), `make r12-src r12 r12-gds` (those of
 revision 1.2), `make r13-src r13-synth r13-plan r13 r13-gds` (those of revision 1.3),
+`make r14-src r14-place r14 r14-gds` (those of revision 1.4), `make r14-antenna-strict`,
+`r14-drc-extra` and `r14-picture` (the checks on revision 1.4's GDS and the picture above),
 `make sso-r13-panel-phase` (the group psram_panel with revision 1.2's phase, which must miss),
 `make r13-antenna-strict` and `r13-drc-extra` (the stricter antenna deck and sign-off's drc check
-with the kit's extra rules on revision 1.3's GDS), `make r13-picture` (the picture above),
+with the kit's extra rules on revision 1.3's GDS), `make r13-picture` (revision 1.3's picture),
 `make bench` (the testbench runs as sign-off builds them),
 `make cases` (regenerates the test inputs from their generators and compares), `make model` (the
 protocol models, outside CI), `make equivalence`, `make sso-east-panel` and
@@ -390,4 +471,4 @@ versions are described in tools/README.rst. The protocol models need the `rumur`
 - doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
 - doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
-- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge, run 19 the functional ECO of revision 1.3, runs 20 and 21 the whole sign-off of the four levels on clean clones
+- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge, run 19 the functional ECO of revision 1.3, runs 20 and 21 the whole sign-off of the four levels on clean clones, run 22 revision 1.4's new layout and its sign-off
