@@ -1233,10 +1233,13 @@ of test mode, and is not fixed.
    * - 0
      - running
      - captured: a run is in progress. Updated: 1 starts a run when none is
-       in progress.
+       in progress. A start whose Update-DR comes while ``rst_n`` is low is
+       dropped.
    * - 1
      - done
-     - a run has completed since the last start
+     - a run has completed since the last start. A read from the start until
+       the new run has ended, also one that captures right after the
+       starting Update-DR, gives 0x000 or 0x001.
    * - 2 to 10
      - fail[8:0]
      - one bit per macro, valid when done is 1 (zero otherwise)
@@ -1250,14 +1253,12 @@ The fail bits are in this order: 0 ``u_host.u_dl_fifo``, 1
 reads 0x802. Bits 1 to 11 are ignored on update. A status read must shift in a
 zero at bit 0 to avoid starting another run.
 
-A read from the start until the new run has ended gives 0x000 or 0x001, never
-the done, pass or fail bits of an earlier run, also when it captures right
-after the Update-DR that starts the run. The run needs no TCK edge after that
-Update-DR, so TCK may stop in Run-Test/Idle while it runs. A start whose
-Update-DR comes while ``rst_n`` is low is dropped, and the next start with
-``rst_n`` high runs. Revision 1.3 and earlier could show the previous run's
-result right after a start, lost a start that no TCK edge saw running, and
-ignored every start after one given during ``rst_n`` until ``jtag_trst_n``.
+A run needs no TCK edge after the Update-DR that starts it, so TCK may stop
+in Run-Test/Idle while it runs. After a start dropped during ``rst_n`` the
+next start with ``rst_n`` high runs. Revision 1.3 and earlier could show the
+previous run's result right after a start, lost a start that no TCK edge saw
+running, and ignored every start after one given during ``rst_n`` until
+``jtag_trst_n``.
 
 A run tests each port of all nine macros with March C- on a solid and a
 checkerboard background (0x55555555 at even addresses and 0xAAAAAAAA at odd
