@@ -9,16 +9,18 @@
 # each level's final DEF. A release run gives SIGNOFF_ARGS=--record, so that runs/signoff.csv takes
 # its figures.
 #
-# The work runs in six streams side by side once the sources are made: release 1.0 and revision
-# 1.1, revisions 1.2 and 1.3, revision 1.4, and three streams of switching simulations, each
-# starting as soon as its level's final DEF exists: releases 1.0 and 1.1, revisions 1.2 and 1.3,
-# and revision 1.4, which is the release and gets make sso, the check with the package solve, on
-# the most cores. Each level's sign-off command takes the cores it can get, so three of them share
-# the machine with the simulator's jobs. Each stream writes its verdict to the status folder, and
-# the target fails if any stream failed.
+# The work runs in five streams side by side once the sources are made: release 1.0 and revision
+# 1.1, revisions 1.2 to 1.4, and three streams of switching simulations, each starting as soon as
+# its level's final DEF exists: releases 1.0 and 1.1, revisions 1.2 and 1.3, and revision 1.4,
+# which is the release and gets make sso, the check with the package solve, on the most cores.
+# Each level's sign-off command takes the cores it can get, so two of them share the machine with
+# the simulator's jobs. Three sign-off commands at once, beside a CI run and a DRC run, ran out of
+# the machine's 48 GB in run 23, so revision 1.4 follows revision 1.3 in its stream, after all
+# three layouts are built. Each
+# stream writes its verdict to the status folder, and the target fails if any stream failed.
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-SIGNOFF_STREAMS := release derivatives revision switching-release switching-r12 switching-r14
+SIGNOFF_STREAMS := release derivatives switching-release switching-r12 switching-r14
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -47,13 +49,16 @@ signoff-stream-release:
 	$(MAKE) -j1 eco-equivalence || grep -q "^eco-equivalence[[:space:]]" signoff/pending || status=fail; \
 	echo $$status > $(SIGNOFF_STATUS)/release
 
-# revision 1.2, then revision 1.3 on its database
+# revision 1.2, revision 1.3 on its database, and revision 1.4, whose TDO against the rising TCK
+# edge is a listed miss
 signoff-stream-derivatives:
 	status=pass; \
 	$(MAKE) -j1 r12-gds || status=fail; \
 	touch $(SIGNOFF_STATUS)/r12.built; \
 	$(MAKE) -j1 r13-gds || status=fail; \
 	touch $(SIGNOFF_STATUS)/r13.built; \
+	$(MAKE) -j1 r14-gds || status=fail; \
+	touch $(SIGNOFF_STATUS)/r14.built; \
 	signoff run signoff/g2d_chip_r12.toml $(SIGNOFF_ARGS) --out $(R12_SIGNOFF) || status=fail; \
 	$(MAKE) -j1 r12-scan-sim r12-mbist-sim r12-xcheck r12-check-floorplan r12-check-chains r12-cells || status=fail; \
 	$(MAKE) -j1 r12-equivalence || status=fail; \
@@ -63,20 +68,13 @@ signoff-stream-derivatives:
 	  r13-check-chains r13-cells || status=fail; \
 	$(MAKE) -j1 r13-equivalence-synth r13-decode r13-decode-bad || status=fail; \
 	$(MAKE) -j1 pad-timing-r13 || status=fail; \
-	echo $$status > $(SIGNOFF_STATUS)/derivatives
-
-# revision 1.4, whose TDO against the rising TCK edge is a listed miss
-signoff-stream-revision:
-	status=pass; \
-	$(MAKE) -j1 r14-gds || status=fail; \
-	touch $(SIGNOFF_STATUS)/r14.built; \
 	signoff run signoff/g2d_chip_r14.toml $(SIGNOFF_ARGS) --out $(R14_SIGNOFF) || status=fail; \
 	$(MAKE) -j1 r14-scan-sim r14-mbist-sim r14-testmode-sim r14-testmode-sim-bad r14-xcheck r14-check-floorplan \
 	  r14-check-chains r14-cells r14-decode || status=fail; \
 	$(MAKE) -j1 r14-equivalence || status=fail; \
 	$(MAKE) -j1 pad-timing-r14 || status=fail; \
 	$(MAKE) -j1 tdo-rising-r14 || grep -q "^tdo-rising-r14[[:space:]]" signoff/pending || status=fail; \
-	echo $$status > $(SIGNOFF_STATUS)/revision
+	echo $$status > $(SIGNOFF_STATUS)/derivatives
 
 # The switching simulations of each level, once the other streams have built its final DEF. A level
 # whose miss is listed in signoff/pending does not fail its stream.
