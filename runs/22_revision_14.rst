@@ -119,8 +119,8 @@ Own checks
 ``make r14-scan-sim``: 8 chains of 1,026 to 1,027 flops, 11,311 pin checks with
 0 wrong. ``r14-mbist-sim``: 0x802 after 10,535 ``clk`` cycles.
 ``r14-testmode-sim``: 0 pin changes at entry and exit, 0 upper-lane edges,
-IDCODE ad2d0001; ``r14-testmode-sim-bad`` fails as it must (8 lane flops
-clocked). ``r14-xcheck`` passes with and without a TRST_N pulse.
+IDCODE ad2d0001; ``r14-testmode-sim-bad`` fails as it must (18 upper-lane
+clock edges with clk held). ``r14-xcheck`` passes with and without a TRST_N pulse.
 ``r14-check-floorplan`` (53.7%), ``r14-check-chains`` (10 lockup latches,
 scan enable to 8,211 flops through 1,469 buffers), ``r14-cells`` (45,387, -0.0%
 of the plan), ``r14-decode`` and ``r14-equivalence`` (EQUIVALENT) pass.

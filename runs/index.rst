@@ -239,3 +239,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,051
      - 924,898
+   * - 23 (make signoff on a clean clone with five levels; four sign-off commands stopped out of memory and run again in the clone)
+     - adb233b
+     - sign-off, all modes, all five levels
+     - +0.369 (revision 1.4); as run 21 for the others
+     - 0
+     - +0.082 (fast, revision 1.4)
+     - 0
+     - 0
+     - 49,051 (revision 1.4)
+     - 924,898

@@ -34,11 +34,14 @@ to a filled GDS with seal ring. Run 22 signed off revision 1.4 in the working bu
 (`signoff run signoff/g2d_chip_r14.toml --record` on commit 53e3545): SIGNOFF OPEN, 27 checks
 passed, DRC, LVS and timing in every mode and corner among them, and open only the pads'
 capacitance at the 10 pF board load (12 items) and the mutant score (25 of 30 against 26). TDO
-misses its 20 ns budget against the rising TCK edge at 20 MHz (a listed miss, below). The earlier
-levels were last signed off together on a clean clone in run 21 (`make signoff
-SIGNOFF_ARGS=--record` on commit 427b1e3), each with SIGNOFF OPEN and only its listed items open;
-`make signoff` with revision 1.4 as a fifth level has not run yet. The items of each level stand
-in `signoff/pending` with their figure and cause.
+misses its 20 ns budget against the rising TCK edge at 20 MHz (a listed miss, below). Run 23 ran
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit adb233b with all five levels:
+every final DEF came out byte for byte as in the working build and every own check passed but the
+listed misses, but three sign-off commands at once ran out of memory and four of them were
+stopped. Run again by hand in the same clone, each level gave SIGNOFF OPEN with only its listed
+items open, and `runs/signoff.csv` came out row for row as before. Commit fc4a08c keeps the
+target to two sign-off commands at once; it has not run from start to end since. The items of
+each level stand in `signoff/pending` with their figure and cause.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
 (372.00, 370.44), and the pad ring 20 slots of 90 um on each side (specification, section RTL
@@ -70,9 +73,9 @@ sections below. Runs are recorded in `runs/`.
 | MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the final netlist | `make r14-mbist-sim`, run 22 | met |
 | TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0xAD2D0001 | bench `+test=tap`, `make r14-testmode-sim`, run 22 | met |
 | No control output unknown after reset | passes, with and without a TRST_N pulse | `make r14-xcheck`, run 22 | met |
-| DRC with seal ring and fill | 3 of 3 items pass, density rules included | run 22 | met |
+| DRC with seal ring and fill | 3 of 3 items pass, density rules included; with the kit's 863 extra rules 3 of 3 pass, no counted marker | run 22, `make r14-drc-extra` | met |
 | LVS | 27 of 27 items pass | run 22 | met |
-| Antennas | sign-off antenna check passes | run 22 | met |
+| Antennas | sign-off antenna check passes; the stricter antenna deck finds no marker in 31 categories on the final GDS | run 22, `make r14-antenna-strict` | met |
 | Coverage 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 22 | met |
 | Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, the 12 listed electrical items and the listed mutant score open | run 22 | open |
 
@@ -337,13 +340,19 @@ enable, now timed in the capture mode, needs hold repair along its tree.
 | Bench | twelve runs, six new checks that fail on revision 1.3's RTL and pass on revision 1.4's (verification manual, section Revision 1.4); 13.2 s of CPU together |
 | Coverage, mutants | 99.7% of lines, 99.3% of branches; 25 of 30 mutants (bar 26) and 14 of 20 control (bar 14) |
 | Switching (`make sso-r14`) | every budget met: east quiet `psram_dq[7]` 0.350 to 0.535 V, `psram_panel` 0.308 to 0.513 V (0.6 V), north `clk` 40.5 ps, south-west 36.1 to 43.7 ps (50 ps) |
+| Package limit (`make sso`, run 23) | every budget met up to 1.125 times the assumed package (7.33 nH on the longest supply wire and lead), first miss at 1.188 times (east group, lane delay 4.30 ns), as for revision 1.3 |
 | TDO against the rising TCK edge at 20 MHz | -3.58 ns at the slow corner, a listed miss |
+| Checks on the final GDS | the stricter antenna deck finds no marker in 31 categories (`make r14-antenna-strict`); sign-off's drc check with the kit's 863 extra rules passes 3 of 3 items with no counted marker (`make r14-drc-extra`, 87 minutes on one core) |
 
 Sign-off ran in the working build: `signoff run signoff/g2d_chip_r14.toml --record` on commit
 53e3545 gave SIGNOFF OPEN with 27 checks passed, open only the twelve capacitance items and the
 mutant score, in 22 minutes 53 seconds. Every own check of revision 1.4 passed in the working
-build on the same layout, and `tdo-rising-r14` failed, its listed miss. `make signoff`, which now
-builds and signs off revision 1.4 as a fifth level, has not yet run on a clean clone.
+build on the same layout, and `tdo-rising-r14` failed, its listed miss. In run 23, on a clean
+clone of adb233b, `make signoff` rebuilt the same final DEF (3fd2f7e6...) and passed every own
+check of revision 1.4; its sign-off command, stopped there by the out-of-memory killer, gave the
+same result when run again in the clone. The figures of this section come from runs 22 and 23
+(commits 53e3545 and adb233b); the commits after adb233b change documents, run records and the
+order of `make signoff`'s streams (fc4a08c).
 
 What is open at revision 1.4:
 
@@ -353,7 +362,7 @@ What is open at revision 1.4:
 | Mutant score | 25 of 30 (83.3%, bar 85%) | the draw moved with the RTL changes; survivor 22 drops a reset that the settle cycles after every core reset make redundant, and 19, 20, 25 and 29 are revision 1.3's survivors, which no pin shows (verification manual, section Mutants) |
 | TDO against the rising TCK edge | slack -3.58 ns at 20 MHz (slow); met at 17.4 MHz or less | TDO changes on the falling edge as IEEE 1149.1 requires, and pad, tree and flop take 8.38 ns of the 5 ns left; the constraints time TDO against the falling edge at which a tester strobes it |
 | A STATUS read cut before its data | may or may not be recorded for the next CLEAR | the record is taken when the chip answers the read; a host that cuts one reads STATUS again (interface specification, section STATUS) |
-| `make signoff` with five levels | not run | run 22 signed off revision 1.4 alone in the working build |
+| `make signoff` from start to end with five levels | run 23 stopped four sign-off commands out of memory; run again by hand in the clone, each gave its listed result | commit fc4a08c keeps two sign-off commands at once; not run since |
 | Items of earlier revisions | as listed there | not changed by revision 1.4 |
 
 ## Building and checking
@@ -383,7 +392,9 @@ passed on commit 8ca94f6 in 42 minutes at low priority beside run 21's simulatio
 303d935 in 14 minutes 25 seconds on an idle machine. With the early sign-off of every level and
 revision 1.4's checks, its 30 steps ran on commit 793f86a in 25 minutes at low priority beside
 run 22's sign-off and switching simulations: 29 passed and `function-r14` failed on the mutant
-score, which `signoff/pending` lists from 53e3545 on. The change to revision 1.2's bench in
+score, which `signoff/pending` lists from 53e3545 on. On adb233b all 30 steps passed, in 94
+minutes at low priority beside a whole `make signoff` and a DRC run, with the machine's load
+near 90. The change to revision 1.2's bench in
 eb8fc52 was run through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
 
 `make signoff` runs in six streams side by side: release 1.0 then revision 1.1, revision 1.2
@@ -412,8 +423,9 @@ and signed off with `g2d_chip-r14` and its own checks (`r14-scan-sim`, `r14-mbis
 `tdo-rising-r14`, a listed miss). The pad ring's switching analysis runs on the final DEF of each
 level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, `sso-r13`, and `make sso` for revision 1.4).
 `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`; on a clean clone it took
-3 hours 58 minutes for four levels (run 21), against 4 hours 17 minutes for three (run 18), and it
-has not yet run with five. `make sso`
+3 hours 58 minutes for four levels (run 21), against 4 hours 17 minutes for three (run 18). With
+five levels it ended after 2 hours 29 minutes in run 23 with four sign-off commands stopped out of
+memory (run record 23). `make sso`
 runs the switching analysis of the last release with the I/O supply current of the bench's
 workload (`make io-activity`) and solves for the largest package inductance at which every group
 meets every budget by four bisections of the package's scale (3 hours 36 minutes with nine simulations at
@@ -471,4 +483,4 @@ versions are described in tools/README.rst. The protocol models need the `rumur`
 - doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
 - doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
-- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge, run 19 the functional ECO of revision 1.3, runs 20 and 21 the whole sign-off of the four levels on clean clones, run 22 revision 1.4's new layout and its sign-off
+- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge, run 19 the functional ECO of revision 1.3, runs 20 and 21 the whole sign-off of the four levels on clean clones, run 22 revision 1.4's new layout and its sign-off, run 23 the first make signoff with five levels
