@@ -394,7 +394,8 @@ revision 1.4's checks, its 30 steps ran on commit 793f86a in 25 minutes at low p
 run 22's sign-off and switching simulations: 29 passed and `function-r14` failed on the mutant
 score, which `signoff/pending` lists from 53e3545 on. On adb233b all 30 steps passed, in 94
 minutes at low priority beside a whole `make signoff` and a DRC run, with the machine's load
-near 90. The change to revision 1.2's bench in
+near 90, and on ea3a93c in 13 minutes 30 seconds on an idle machine. The change to revision 1.2's
+bench in
 eb8fc52 was run through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
 
 `make signoff` runs in six streams side by side: release 1.0 then revision 1.1, revision 1.2
