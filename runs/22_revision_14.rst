@@ -40,8 +40,8 @@ second mode in the same session has no timing scene in the router, so the
 repair now runs in the capture mode of a level that names it
 (``FLOW_SCAN_HOLD_SDC``), whose paths include every path of the shift mode.
 The first attempt, a separate capture repair after the shift one, was
-skipped with "mode capture has no scene and is not timed" in the clock tree
-log. The flow's mode timing reads a level's own files (``FLOW_MODE_SDCS``).
+skipped by the router, which warned in the clock tree log that the new mode
+was not timed. The flow's mode timing reads a level's own files (``FLOW_MODE_SDCS``).
 The flow change leaves every earlier level's stages as they were: the final
 DEFs of releases 1.0 to 1.3 came out byte for byte as before
 (ff04c8bb, d8d0f92f, f4439a04, 70966e89).
