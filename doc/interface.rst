@@ -1233,8 +1233,8 @@ of test mode, and is not fixed.
    * - 0
      - running
      - captured: a run is in progress. Updated: 1 starts a run when none is
-       in progress. A start whose Update-DR comes while ``rst_n`` is low is
-       dropped.
+       in progress. A start whose Update-DR comes while ``rst_n`` is low, or
+       at the first rising TCK edge after it rises, is dropped.
    * - 1
      - done
      - a run has completed since the last start. A read from the start until

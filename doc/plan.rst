@@ -763,7 +763,8 @@ reset does when it is asserted alone.
        off (CE_N high, CK low, DQ released), the panel is disabled and an MBIST
        run stops. On the SPI side, the shifter, the held word, and the request
        and reply flags. A transfer in progress is lost. On the TAP side, the
-       MBIST start toggle, so a start given during ``rst_n`` is dropped.
+       MBIST start toggle, so a start whose Update-DR comes during ``rst_n``, or
+       at the first rising TCK edge after it, is dropped.
      - The TAP, its instruction and its data registers. The PSRAM contents,
        apart from the words of a write burst that was cut off. In test mode
        the core flops are left alone, but a low ``rst_n`` clears the
@@ -1101,7 +1102,9 @@ While a run is in progress a new value starts nothing but is taken, so that
 the run reports under it. After a core reset the reference follows the
 synchronized toggle for three cycles before it acts, and ``rst_n`` also clears
 the toggle through the TAP side's reset synchronizer, so both sides restart
-at zero and a start given during ``rst_n`` is dropped. ``jtag_trst_n`` leaves
+at zero. The toggle leaves that reset on the second falling TCK edge after
+``rst_n`` rises, so a start whose Update-DR comes while ``rst_n`` is low, or at
+the first rising TCK edge after it rises, is dropped. ``jtag_trst_n`` leaves
 the toggle alone, so a TAP reset never looks like a start. One ``clk`` cycle
 after done rises, ``result_tag`` takes the toggle value of the run. The status
 crosses to TCK through a three-bit synchronizer (done, running and
