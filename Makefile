@@ -13,6 +13,7 @@ BUILD ?= build
 -include mk/r12.mk
 -include mk/r13.mk
 -include mk/r14.mk
+-include mk/r15.mk
 -include mk/sso_activity.mk
 -include mk/sso.mk
 -include mk/signoff.mk

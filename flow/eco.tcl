@@ -121,6 +121,17 @@ repair_timing -setup
 repair_hold
 repair_shift_hold
 
+# Scan enable is constant in the functional mode, so its tree's loads are first checked in a
+# capture mode that leaves it to its port. Sign-off reads the slow corner with 1.12 times the
+# nominal capacitance of the extraction rules, so a level may repair that mode's loads with the
+# margin in percent that the file FLOW_SCAN_CAP_FILE holds. Revision 1.4 was signed off without it.
+if {[info exists ::env(FLOW_SCAN_CAP_FILE)] && $::env(FLOW_SCAN_CAP_FILE) ne ""} {
+  set handle [open $root/$::env(FLOW_SCAN_CAP_FILE)]
+  set cap_margin [string trim [read $handle]]
+  close $handle
+  repair_design -cap_margin $cap_margin
+}
+
 # Unchanged, the routed database is passed on as it is and nothing is routed again. Its router
 # and antenna counts are those of the route stage.
 set changes [compare $before [cell_table]]

@@ -68,6 +68,10 @@ layout_timing = for corner in slow fast; do \
 FLOW_SCAN_HOLD_SDC ?=
 export FLOW_SCAN_HOLD_SDC
 
+# a level's margin for the loads of the scan-enable tree at the ECO (flow/eco.tcl)
+FLOW_SCAN_CAP_FILE ?=
+export FLOW_SCAN_CAP_FILE
+
 # The clock tree starts from the stitched chains where that stage exists, else from placement.
 CTS_INPUT := $(if $(wildcard flow/stitch.tcl),stitch,place)
 
@@ -100,7 +104,7 @@ mode_timing = for corner in slow fast; do for pair in $(join $(TEST_MODES:%=%=),
 
 $(FLOW)/eco.sum: $(FLOW)/route.odb FORCE
 	$(call digest,$@,flow/settings.tcl flow/eco.tcl flow/timing.tcl flow/mode_timing.tcl flow/eco_summary.py \
-	  $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW_MODE_SDCS) $(FLOW)/route.def)
+	  $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(FLOW_MODE_SDCS) $(FLOW_SCAN_CAP_FILE) $(FLOW)/route.def)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.sum
 	$(call mode_timing,route)

@@ -10,6 +10,7 @@ SSO_INPUTS := scripts/sso.py sso/ring.toml
 # groups of revision 1.3 before its own layout exists.
 SSO_R13_DEF ?= $(R13)/patch.def
 SSO_R14_DEF ?= $(R14)/eco.def
+SSO_R15_DEF ?= $(R15)/eco.def
 
 $(IO_ACTIVITY)/activity.json: $(ECO_SRC)/design.json scripts/io_activity.py tests/io_activity/g2d_io_activity.sv
 	$(MAKE) io-activity
@@ -29,8 +30,11 @@ sso-r13: $(SSO_R13_DEF) $(SSO_INPUTS)
 sso-r14: $(SSO_R14_DEF) $(SSO_INPUTS)
 	python3 scripts/sso.py --def $(SSO_R14_DEF) --level g2d_chip-r14 --work $(SSO)/r14 --jobs $(SSO_JOBS) $(SSO_ARGS)
 
-sso: $(SSO_R14_DEF) $(SSO_INPUTS) $(IO_ACTIVITY)/activity.json
-	python3 scripts/sso.py --def $(SSO_R14_DEF) --level g2d_chip-r14 --work $(SSO)/r14_release --jobs $(SSO_JOBS) --solve \
+sso-r15: $(SSO_R15_DEF) $(SSO_INPUTS)
+	python3 scripts/sso.py --def $(SSO_R15_DEF) --level g2d_chip-r15 --work $(SSO)/r15 --jobs $(SSO_JOBS) $(SSO_ARGS)
+
+sso: $(SSO_R15_DEF) $(SSO_INPUTS) $(IO_ACTIVITY)/activity.json
+	python3 scripts/sso.py --def $(SSO_R15_DEF) --level g2d_chip-r15 --work $(SSO)/r15_release --jobs $(SSO_JOBS) --solve \
 	  --solve-jobs $(SSO_JOBS) --activity $(IO_ACTIVITY)/activity.json $(SSO_ARGS)
 
 # the same check with the east I/O ground pad left unbonded, which must fail
@@ -50,7 +54,7 @@ sso-r13-panel-phase: $(SSO_R13_DEF) $(SSO_INPUTS)
 	! grep -e 'FAIL simulation' -e '^SSO FAIL' $(SSO)/r13_panel_phase.log
 	grep -E '\(budget [^)]*\) FAIL$$' $(SSO)/r13_panel_phase.log
 
-.PHONY: sso sso-g2d_chip sso-r11 sso-r12 sso-r13 sso-r14 sso-drop-pad sso-r13-panel-phase
+.PHONY: sso sso-g2d_chip sso-r11 sso-r12 sso-r13 sso-r14 sso-r15 sso-drop-pad sso-r13-panel-phase
 
 # Studies outside the sign-off (sso/east_panel.toml): the east group and the panel's drivers on
 # one edge, as revision 1.2 is built (sso-east-panel), and with the panel moved to the falling

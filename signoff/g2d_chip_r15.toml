@@ -1,0 +1,269 @@
+include = "signoff/g2d_chip.limits.toml"
+name = "g2d_chip-r15"
+
+# Revision 1.5, a new layout of revision 1.4's design with its RTL changes on revision 1.2's pad
+# ring: the patched copy of revision 1.4's sources, and the release flow's synthesis and layout of
+# them, all built by make in the build folder
+design = "build/r15/src/design.json"
+
+# a flat chip of 55,000 cells on a 2.5 mm die: every tool gets three times its usual time
+patience = 3
+
+# pad cells, by corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The layout was made with the flow platform's views, pad cells and bond pads among them.
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+
+# modes, each with its own constraints; where test mode is off, the upper PSRAM byte lane loads on
+# the falling clk edge and its exceptions are added (constraints/lane.sdc)
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/held_pads.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture_r14.sdc", "constraints/held_pads.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc", "constraints/lane.sdc"]
+
+# The upper PSRAM byte lane's flops are clocked apart on purpose: through the lane mux and its
+# inverter, on the falling clk edge, so that their pins change half a clk before the lower lane's
+# and the east side's drivers do not switch together (specification, sections Memory port and
+# I/O power integrity). The tree reaches them through the mux, about 0.5 ns after the mean of the
+# port registers at the slow corner. Their pins are judged against psram_ck by the slack check
+# with the lane's constraints (constraints/lane.sdc).
+[[timing.offset]]
+name = ["u_core.u_memport.u_psram_seq.lane_*"]
+reason = "the upper PSRAM byte lane is clocked on the falling clk edge through its lane mux, so that its pins change half a clk before the lower lane's (specification, section I/O power integrity); its pin timing against psram_ck is checked by slack with constraints/lane.sdc"
+
+# the panel_data pads only drive in these modes; their input side reaches nothing but the scan chains
+[[timing.port]]
+name = ["panel_data*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+
+# Test mode holds the host and PSRAM data pads as inputs. Their output side has no path in the
+# scan modes and keeps the scan pads' budget (constraints/held_pads.sdc).
+[[timing.port]]
+name = ["host_io*", "psram_dq*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 16.0]
+
+# Each pad's outside pin carries the 10 pF board load, beyond the pad's own Liberty limits. The
+# 16 and 30 mA output pads' delay tables reach 15 or 30 pF. Those of the 4 mA output pads and of
+# the bidirectional and three-state pads end at 10 pF, which the board load with the pad's own
+# pin capacitance and bond-pad metal can exceed.
+[[timing.macro_pin]]
+name = ["u_pad_*.u_cell/pad", "g_*.u_pad.u_cell/pad"]
+reason = "10 pF board load on the pad's outside pin, beyond the pad cell's Liberty capacitance and slew limits; held to its delay tables' range"
+
+[files]
+synth = "build/r15/synth/g2d_chip.v"
+def = "build/r15/eco.def"
+gds = "build/r15/g2d_chip.gds"
+
+# The kit's extra rules run on one core and take over an hour on this die; they are left out as at
+# a release, and the run says so.
+[decks]
+extra_rules = false
+
+# scan, stitched after placement
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk tree and the muxed host_sclk or jtag_tck tree"
+
+[[inserted]]
+hold = { "u_core.u_test.u_scan_en_buf.u_cell/A" = 0, "u_core.u_test.u_test_mode_buf.u_cell/A" = 0 }
+stage = "layout"
+reason = "the chains are stitched after placement from the scan-enable buffer, the panel_data[7:0] pad inputs and the scan-out muxes, which the RTL holds as anchors with the chain ends tied; the functional mode keeps test mode and scan enable low"
+
+# clock-domain crossings, asynchronous inputs and resets, by mode
+# functional and mbist modes
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_cs_n"]
+to = ["u_core.u_host.u_spi_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "host_cs_n is a level from the host with no fixed phase to clk. It enters bit 3 of u_host.u_spi_sync, two flops on the free clk, and the clk side uses the result to arm itself and to answer a read without data once CS_N is high."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host.u_spi.word_toggle", "u_core.u_host.u_spi.read_request", "u_core.u_host.u_spi.clear_toggle"]
+to = ["u_core.u_host.u_spi_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "Each SCLK-side toggle flips once for a complete word, a READ address or a CLEAR command and then holds until the next one, at least eight SCLK edges later. u_host.u_spi_sync brings each onto clk through two flops, and the clk side acts on a change of the synchronized level."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host.read_answer"]
+to = ["u_core.u_host.u_spi.u_answer_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "The clk side flips read_answer in the cycle that it loads the read holding register. u_spi.u_answer_sync brings it onto SCLK through two flops during the dummy cycles, and the shifter compares it with read_request before it takes the data."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_test.start_toggle"]
+to = ["u_core.u_test.u_start_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "start_toggle flips once at each Update-DR of the MBIST register that starts a run and then holds until the next start, many TCK cycles later. u_test.u_start_sync takes it through two clk flops, and the clk side acts on a change of the synchronized level."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_test.u_mbist_seq.done", "u_core.u_test.u_mbist_seq.running", "u_core.u_test.result_tag"]
+to = ["u_core.u_test.u_status_sync.stage1"]
+modes = ["func", "mbist"]
+reason = "The sequencer's done and running flags are levels that change once at the start and once at the end of a run, about 10,260 clk cycles apart, and result_tag changes only one clk cycle after done rises. u_test.u_status_sync takes all three through two flops on TCK, and the status counts as done only when the synchronized done is 1 and the synchronized tag equals the start toggle, so a bit that resolves a TCK cycle late only delays the result."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host.u_spi_sync.stage2"]
+to = ["u_core.u_host.u_spi.edge_count", "u_core.u_host.u_spi.nibble_count", "u_core.u_host.u_spi.mode", "u_core.u_host.u_spi.shifter"]
+modes = ["func", "mbist"]
+reason = "The SPI transfer state is cleared while CS_N is high and the clk side has seen it high through u_host.u_spi_sync, so the clear comes at least one clk period after CS_N rises and the last SCLK edge of a transfer always loads its word, READ address or CLEAR from stable flops. The clear is released at once when CS_N falls, through the CS_N term, and the synchronized level only changes while CS_N is already high or already low, so it never releases the clear close to an SCLK edge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_spi.word"]
+to = ["u_core.u_host.u_dl_fifo.u_macro.B_DIN"]
+modes = ["func", "mbist"]
+reason = "The SPI word register loads on the SCLK edge that flips word_toggle and holds until the next word, eight SCLK edges (160 ns at 50 MHz) later. The FIFO macro writes it straight from that register, enabled only by push, which follows from the synchronized toggle about three clk cycles after the word settled."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_spi.read_address"]
+to = ["u_core.u_host.u_regs.read_data", "u_core.u_host.u_regs.reported_count", "u_core.u_host.u_regs.reported_errors"]
+modes = ["func", "mbist"]
+reason = "read_address loads at rising edge 4 of a READ, together with the read_request toggle, and holds until the next READ. The read holding register, and the record of what a STATUS read returned, decode it only in the clk cycle that the synchronized request changes (capture), by which time the address has been stable for at least two clk cycles."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_regs.read_data"]
+to = ["u_core.u_host.u_spi.shifter"]
+modes = ["func", "mbist"]
+reason = "read_data loads in the clk cycle that read_answer flips and then holds until the next READ. The shifter takes it at dummy edge 12 only when the synchronized answer matches read_request, and loads zero otherwise."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_test.u_mbist_seq.fail"]
+to = ["u_core.u_test.mbist_register"]
+modes = ["func", "mbist"]
+reason = "The sequencer loads its fail bits in the cycle that done rises and holds them until the next start. At Capture-DR the MBIST register takes them, and the pass bit made from them, only through an AND with the synchronized done and the match of the synchronized result_tag with start_toggle. A new start changes start_toggle at once, so the bits are masked before the clk side clears them."
+
+# resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_test.u_reset_sync.stage1", "u_core.u_test.u_reset_sync.stage2", "u_core.u_test.u_tap_reset_sync.stage1", "u_core.u_test.u_tap_reset_sync.stage2", "u_core.u_host.u_spi.u_answer_sync.stage1", "u_core.u_host.u_spi.u_answer_sync.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through u_test.u_reset_sync, two flops on clk, whose output resets every clk flop of the core. On the SPI side it also clears u_spi.u_answer_sync, whose first stage then samples read_answer, still held low by the core reset, and on the falling TCK edge it is released through u_test.u_tap_reset_sync, which clears the test-mode register scan_loaded."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_test.u_reset_sync.stage1", "u_core.u_test.u_reset_sync.stage2", "u_core.u_test.u_tap_reset_sync.stage1", "u_core.u_test.u_tap_reset_sync.stage2", "u_core.u_host.u_spi.u_answer_sync.stage1", "u_core.u_host.u_spi.u_answer_sync.stage2"]
+modes = ["mbist"]
+reason = "MBIST runs with test mode low, so the reset synchronizer u_test.u_reset_sync is not bypassed. rst_n is released through its two clk flops and clears u_spi.u_answer_sync as in functional mode, and asserting it stops a run."
+
+# spi side, released without a synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_host.u_spi.edge_count", "u_core.u_host.u_spi.nibble_count", "u_core.u_host.u_spi.mode", "u_core.u_host.u_spi.shifter", "u_core.u_host.u_spi.io_oe", "u_core.u_host.u_spi.word", "u_core.u_host.u_spi.word_toggle", "u_core.u_host.u_spi.read_address", "u_core.u_host.u_spi.read_request", "u_core.u_host.u_spi.clear_toggle"]
+modes = ["func", "mbist"]
+reason = "rst_n clears the SPI side directly and is released with no relation to SCLK, which runs only during a transfer. At the first SCLK edge after release the mode is still the command state, so the held word, read address and toggle flops all see their reset value at D and cannot go metastable. Only the transfer counter and shifter can, in a transfer already under way, and the clk side drops such a transfer because it accepts no word or CLEAR before it has seen CS_N high. A READ in it returns zero or the register, as the interface allows."
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_core.u_test.u_status_sync.stage1", "u_core.u_test.u_status_sync.stage2"]
+modes = ["func", "mbist"]
+reason = "jtag_trst_n clears the MBIST status synchronizer u_test.u_status_sync on TCK. Its first stage samples the sequencer's flags from clk, so a release near a TCK edge is resolved by the second stage like any other change."
+
+# tap, released asynchronously by trst
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+to = ["u_core.u_test.u_tap.state", "u_core.u_test.u_tap.ir_shift", "u_core.u_test.u_tap.instruction", "u_core.u_test.u_tap.jtag_tdo", "u_core.u_test.u_tap.jtag_tdo_oe", "u_core.u_test.scan_loaded", "u_core.u_test.bypass_register", "u_core.u_test.idcode_register", "u_core.u_test.mbist_register"]
+modes = ["func", "mbist"]
+reason = "jtag_trst_n is not synchronized to TCK, as is usual for a TAP. In Test-Logic-Reset every TCK flop that it clears already sees its reset value at D, apart from bit 0 of the state (Run-Test/Idle if TMS is low, both legal states) and jtag_tdo, whose output enable stays low. A release close to a TCK edge therefore leaves the TAP in a legal state with TDO undriven."
+
+# scan capture
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_test.u_tap.state", "u_core.u_test.u_tap.instruction"]
+to = ["u_core.u_test.bypass_register", "u_core.u_test.idcode_register", "u_core.u_test.mbist_register", "u_core.u_test.start_toggle"]
+modes = ["capture"]
+reason = "In test mode the TAP holds the SCAN instruction and stays in Run-Test/Idle while the tester runs the scan clock, so its state and instruction do not change during a pattern. Only the data registers move to clk, through u_test.u_tck_mux."
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_test.u_tap_reset_sync.stage2"]
+to = ["u_core.u_test.start_toggle"]
+modes = ["capture"]
+reason = "start_toggle is cleared by rst_n through u_test.u_tap_reset_sync on the falling TCK edge. The tester holds rst_n high for the whole of test mode, since rst_n low ends it, so that clear never changes during a pattern."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_test.bypass_register", "u_core.u_test.idcode_register", "u_core.u_test.mbist_register"]
+to = ["u_core.u_test.u_tap.jtag_tdo"]
+modes = ["capture"]
+reason = "In capture the data registers are scan flops on clk and jtag_tdo still samples their selected bit on TCK. The TAP stays in Run-Test/Idle, so jtag_tdo_oe is low and the sampled value is neither driven onto the pad nor read inside the chip."
+
+[[crossing]]
+scheme = "static"
+from = ["jtag_tdi"]
+to = ["u_core.u_test.bypass_register", "u_core.u_test.idcode_register", "u_core.u_test.mbist_register"]
+modes = ["capture"]
+reason = "jtag_tdi reaches the data registers only through their Shift-DR branch, and with the TAP idle in Run-Test/Idle that branch is not selected in capture. The tester also holds jtag_tdi for the whole pattern, and capture.sdc bounds the path by the 40 ns test clock."
+
+[[crossing]]
+scheme = "other"
+from = ["host_io"]
+to = ["u_core.u_host.u_spi.shifter", "u_core.u_host.u_spi.word", "u_core.u_host.u_spi.read_address", "u_core.u_host.u_spi.mode", "u_core.u_host.u_spi.clear_toggle"]
+modes = ["capture"]
+reason = "In capture the SPI flops run on clk through u_host.u_sclk_mux and sample host_io. In test mode the pads never drive, so the pins carry what the tester drives, held for the whole pattern, and capture.sdc bounds the path by the 40 ns test clock."
+
+[[crossing]]
+scheme = "other"
+from = ["psram_dq"]
+to = ["u_core.u_memport.u_psram_seq.psram_dq_in_q"]
+modes = ["capture"]
+reason = "In functional and MBIST modes psram_dq is timed against psram_ck, a clock divided from clk, as a two-cycle path and is no crossing. In test mode the DQ pads never drive and psram_ce_n stays high, so no PSRAM answers and the pins carry what the tester drives, held for the whole pattern and bounded by the 40 ns test clock in capture.sdc."
