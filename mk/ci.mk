@@ -2,15 +2,13 @@
 ci:
 	scripts/ci.sh
 
-# Early sign-off of each level in signoff/, on the DEF that the flow placed or, for a functional
-# ECO, patched, which the streams of scripts/ci.sh build first. A level with no DEF named here
-# fails, so a new level needs its line.
+# Early sign-off of each level in signoff/, on the DEF that the flow placed, which the streams of
+# scripts/ci.sh build first. A level with no DEF named here fails, so a new level needs its line.
 EARLY_OUT := $(BUILD)/ci
 early_def_g2d_chip := $(FLOW)/place.def
-early_def_g2d_chip_r11 := $(ECO)/patch.def
 early_def_g2d_chip_r12 := $(R12)/place.def
-early_def_g2d_chip_r13 := $(R13)/patch.def
 early_def_g2d_chip_r14 := $(R14)/place.def
+early_def_g2d_chip_r15 := $(R15)/place.def
 EARLY_LEVELS := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 
 early-%:

@@ -176,7 +176,7 @@ r13-antenna-strict: $(R13)/$(FLOW_TOP).gds
 
 r13-drc-extra: $(R13)/$(FLOW_TOP).gds
 	mkdir -p $(BUILD)/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/g2d_chip_r13.toml > $(R13_EXTRA_TOML)
+	sed 's/^extra_rules = false$$/extra_rules = true/' eco/levels/g2d_chip_r13.toml > $(R13_EXTRA_TOML)
 	grep -q '^extra_rules = true$$' $(R13_EXTRA_TOML)
 	signoff run $(R13_EXTRA_TOML) --only drc --out $(BUILD)/signoff/g2d_chip-r13-extra
 

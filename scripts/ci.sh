@@ -10,18 +10,17 @@ scripts/ci_step.sh eco-src make eco-src
 scripts/ci_step.sh r12-src make r12-src
 scripts/ci_step.sh r13-src make r13-src
 scripts/ci_step.sh r14-src make r14-src
+scripts/ci_step.sh r15-src make r15-src
 
-# Five streams side by side: the bench, coverage and mutants of release 1.0 and revision 1.1, the
-# same of revisions 1.2 and 1.3, release 1.0's layout checks with revision 1.1's patch on its
-# database, revision 1.2's layout with revision 1.3's patch, and revision 1.4's function checks
-# and placement.
+# Five streams side by side: the bench, coverage and mutants of release 1.0, the same of revisions
+# 1.2 and 1.4, release 1.0's layout checks, the four-state checks and placement of revisions 1.2
+# and 1.4, and revision 1.5's function checks and placement.
 (
   scripts/ci_step.sh function signoff run signoff/g2d_chip.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-  scripts/ci_step.sh function-r11 signoff run signoff/g2d_chip_r11.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r11
 ) > build/ci/stream_release.log 2>&1 &
 (
   scripts/ci_step.sh function-r12 signoff run signoff/g2d_chip_r12.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r12
-  scripts/ci_step.sh function-r13 signoff run signoff/g2d_chip_r13.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r13
+  scripts/ci_step.sh function-r14 signoff run signoff/g2d_chip_r14.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r14
 ) > build/ci/stream_derivatives.log 2>&1 &
 (
   scripts/ci_step.sh place make place
@@ -33,18 +32,17 @@ scripts/ci_step.sh r14-src make r14-src
   scripts/ci_step.sh mbist make mbist-sim
   scripts/ci_step.sh bench-macros make bench-macros
   scripts/ci_step.sh xcheck make xcheck
-  scripts/ci_step.sh eco-xcheck make eco-xcheck
-  scripts/ci_step.sh eco-layout make eco
 ) > build/ci/stream_layout.log 2>&1 &
 (
-  scripts/ci_step.sh r13-layout make r13
   scripts/ci_step.sh r12-xcheck make r12-xcheck
-  scripts/ci_step.sh r13-xcheck make r13-xcheck
-) > build/ci/stream_derivative_layout.log 2>&1 &
-(
-  scripts/ci_step.sh function-r14 signoff run signoff/g2d_chip_r14.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r14
+  scripts/ci_step.sh r12-placed-cells make r12-cells
   scripts/ci_step.sh r14-xcheck make r14-xcheck
   scripts/ci_step.sh r14-place make r14-place
+) > build/ci/stream_derivative_layout.log 2>&1 &
+(
+  scripts/ci_step.sh function-r15 signoff run signoff/g2d_chip_r15.toml --only lock,design,bench,coverage,mutants --out build/ci/function-r15
+  scripts/ci_step.sh r15-xcheck make r15-xcheck
+  scripts/ci_step.sh r15-place make r15-place
 ) > build/ci/stream_revision.log 2>&1 &
 wait
 cat build/ci/stream_release.log build/ci/stream_derivatives.log build/ci/stream_layout.log \
