@@ -125,11 +125,40 @@ repair_shift_hold
 # capture mode that leaves it to its port. Sign-off reads the slow corner with 1.12 times the
 # nominal capacitance of the extraction rules, so a level may repair that mode's loads with the
 # margin in percent that the file FLOW_SCAN_CAP_FILE holds. Revision 1.4 was signed off without it.
+# Only the buffers and inverters of that tree may change, since the margin would also resize
+# functional cells that the functional mode has already judged.
 if {[info exists ::env(FLOW_SCAN_CAP_FILE)] && $::env(FLOW_SCAN_CAP_FILE) ne ""} {
   set handle [open $root/$::env(FLOW_SCAN_CAP_FILE)]
   set cap_margin [string trim [read $handle]]
   close $handle
+
+  # scan-enable tree, from the anchor's output through buffers and inverters
+  set tree {}
+  set anchor [$block findInst [lindex [split $scan_enable_pin /] 0]]
+  set nets [list [[$anchor findITerm [lindex [split $scan_enable_pin /] 1]] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $tree $inst]} continue
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+      dict set tree $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  puts "eco: [dict size $tree] buffers and inverters in the scan-enable tree"
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $tree $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
   repair_design -cap_margin $cap_margin
+  foreach inst $held { $inst setDoNotTouch 0 }
 }
 
 # Unchanged, the routed database is passed on as it is and nothing is routed again. Its router
