@@ -79,3 +79,19 @@ g2d_chip-r14,setup_slack_ns,0.368933
 g2d_chip-r14,synth_cells,39142
 g2d_chip-r14,timed_endpoints,93954
 g2d_chip-r14,wire_length_um,3.11925e+06
+g2d_chip-r15,bench_fullscreen_mpixel_per_s,5.33
+g2d_chip-r15,bench_hit_pixels_per_kcycle,1000
+g2d_chip-r15,cell_area_um2,917945
+g2d_chip-r15,core_area_um2,2.87903e+06
+g2d_chip-r15,die_area_um2,5.9536e+06
+g2d_chip-r15,excepted_endpoints,1992
+g2d_chip-r15,exceptions,68
+g2d_chip-r15,hold_slack_ns,0.111131
+g2d_chip-r15,max_delays_ns,67.518
+g2d_chip-r15,multicycles,9
+g2d_chip-r15,period_ns,7.518
+g2d_chip-r15,power_mw,75.4041
+g2d_chip-r15,setup_slack_ns,0.118115
+g2d_chip-r15,synth_cells,39382
+g2d_chip-r15,timed_endpoints,93954
+g2d_chip-r15,wire_length_um,3.17796e+06
