@@ -264,7 +264,9 @@ Transfers
 The host port is a quad-SPI slave in mode 0. SCLK idles low, both sides sample
 ``host_io`` on the rising edge of SCLK, and both change it after the rising
 edge. A transfer starts when CS_N falls and ends when CS_N rises. Its first
-two rising edges carry the command byte, high nibble first.
+two rising edges carry the command byte, high nibble first. SCLK edges while
+CS_N is high are ignored, so a board may share SCLK and ``host_io`` with another
+SPI device.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -286,8 +288,8 @@ two rising edges carry the command byte, high nibble first.
    * - 0x06
      - CLEAR
      - Nothing. Acknowledges what the last STATUS read returned: subtracts
-       its IRQ_COUNT from IRQ_COUNT and clears the error bits that it showed.
-       Also clears PERF_PIXELS and PERF_CYCLES. A second CLEAR with no STATUS
+       its IRQ_COUNT from IRQ_COUNT and clears the error bits that it showed,
+       except those whose error has come again since the read. Also clears PERF_PIXELS and PERF_CYCLES. A second CLEAR with no STATUS
        read between acknowledges no event. A READ that begins after the CLEAR
        transfer has ended sees the bits cleared. Later edges are ignored until
        CS_N rises.
@@ -322,10 +324,14 @@ The clock may run at up to 50 MHz. CS_N must stay high for at least 40 ns
 between transfers, which lets the core side see each rise. CS_N may rise at any
 time after the last rising edge of a transfer. The last word of a WRITE, the
 address of a READ and a CLEAR are kept even when CS_N rises directly after
-their last edge, because the transfer state is cleared only once the core side
-has seen CS_N high. A shorter CS_N high time can therefore leave the next
-transfer misaligned. In revision 1.3 and earlier CS_N cleared the transfer
-state at once, and a rise directly after the last edge could lose that word.
+their last edge, within the input timing above, because each SCLK edge is
+taken with the level of CS_N at that edge and the transfer state is cleared
+only once the core side has seen CS_N high. A shorter CS_N high time can
+therefore leave the next transfer misaligned. In revision 1.3 and earlier CS_N
+cleared the transfer state at once, and a rise directly after the last edge
+could lose that word. Revision 1.4 took SCLK edges until the core side had
+seen CS_N high, one to three ``clk`` cycles after the rise, so an edge for
+another device in that time could complete a cut word.
 
 Reads are answered from the register's value in one ``clk`` cycle between
 address edge 4 and dummy edge 12. A reply that is not ready by the end of the
@@ -382,10 +388,10 @@ Read registers
      - reads zero
 
 CHIP_ID holds the same value as the IDCODE, so the host's software can tell the
-revision from its version field, bits [31:28]. Revision 1.4 reads 0xAD2D0001
-(version 0xA), revision 1.3 read 0x9D2D0001 (version 0x9), revision 1.2
-0x8D2D0001 (version 0x8), revision 1.1 0x7D2D0001 (version 0x7), and release
-1.0 0x6D2D0001 (version 0x6).
+revision from its version field, bits [31:28]. Revision 1.5 reads 0xBD2D0001
+(version 0xB), revision 1.4 read 0xAD2D0001 (version 0xA), revision 1.3
+0x9D2D0001 (version 0x9), revision 1.2 0x8D2D0001 (version 0x8), revision 1.1
+0x7D2D0001 (version 0x7), and release 1.0 0x6D2D0001 (version 0x6).
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -432,13 +438,15 @@ Bits 8 to 12 are sticky until a CLEAR acknowledges them, or reset. Bits 13 to
 30 read zero. ``host_irq`` is IRQ_PENDING or any error bit. A host acknowledges
 exactly the events that it has read: after ``host_irq`` it reads STATUS, acts
 on it and sends CLEAR, and repeats while ``host_irq`` stays high. An event
-that arrives after that STATUS read keeps ``host_irq`` high after the CLEAR.
-The chip records a STATUS read when it answers it, between address edge 4 and
+that arrives after that STATUS read, or in the cycle of the read, keeps
+``host_irq`` high after the CLEAR, and so does an error that has come again
+since the read. The chip records a STATUS read when it answers it, between address edge 4 and
 dummy edge 12. A STATUS read that CS_N cuts before its data may or may not be
 recorded, so a host that cuts one reads STATUS again before its CLEAR.
 Revision 1.3 and earlier had a single IRQ_PENDING bit (bits 2 to 7 read zero),
 and CLEAR cleared it and every error bit, including events that the host had
-not read.
+not read. Revision 1.4's CLEAR also cleared an error bit that the read showed
+when the error came again before the CLEAR.
 
 A host that writes no more words than the FIFO_FREE value it has just read
 cannot overflow the FIFO, because a READ sees all words of earlier transfers.
@@ -1202,10 +1210,11 @@ four bits, shifted least significant bit first, and captures 0b0001.
      - BYPASS, 1 bit
      - none
 
-IDCODE captures 0xAD2D0001, which is version 0xA, part number 0xD2D0,
-manufacturer code 0x000 and bit 0 set. Revision 1.3 captured 0x9D2D0001
-(version 0x9), revision 1.2 0x8D2D0001 (version 0x8), revision 1.1 0x7D2D0001
-(version 0x7) and release 1.0 0x6D2D0001 (version 0x6). The host reads the same value from CHIP_ID. BYPASS
+IDCODE captures 0xBD2D0001, which is version 0xB, part number 0xD2D0,
+manufacturer code 0x000 and bit 0 set. Revision 1.4 captured 0xAD2D0001
+(version 0xA), revision 1.3 0x9D2D0001 (version 0x9), revision 1.2 0x8D2D0001
+(version 0x8), revision 1.1 0x7D2D0001 (version 0x7) and release 1.0
+0x6D2D0001 (version 0x6). The host reads the same value from CHIP_ID. BYPASS
 captures 0.
 
 From revision 1.3 on, test mode is a register that loads the decode of SCAN

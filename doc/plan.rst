@@ -698,10 +698,11 @@ then on ``clk``, spread over three trees.
      - level synchronizer
    * - MBIST start
      - TCK to clk
-     - held request, acknowledged by the synchronized running flag
+     - start toggle, two-flop synchronizer, acted on when it changes
    * - MBIST status
      - clk to TCK
-     - done and running synchronized, fail bits held and qualified by done
+     - done, running and ``result_tag`` synchronized, fail bits held and
+       qualified by done and the tag (section `MBIST`_)
    * - ``rst_n`` release
      - pad to clk
      - reset synchronizer ``u_test.u_reset_sync``
@@ -782,8 +783,11 @@ reset does when it is asserted alone.
        synchronizer (one to three ``clk`` cycles after the rise). The last
        edge of a transfer therefore always loads its word, READ address or
        CLEAR from stable flops, and the clear is released at once when CS_N
-       falls. A partial command or word is dropped and the next transfer
-       starts aligned. ``host_io`` stops being driven at once. The ``clk``
+       falls. Until the clear, every SCLK flop takes an edge only while CS_N
+       is low at that edge, a synchronous term that the host port's input
+       budget times, so SCLK edges for another device on the board complete
+       no cut word. A partial command or word is dropped and the next
+       transfer starts aligned. ``host_io`` stops being driven at once. The ``clk``
        side answers a read still pending without data.
      - A complete word that the ``clk`` side has not taken yet (it is still
        pushed into the FIFO), and everything on the ``clk`` side. In test mode
@@ -2190,6 +2194,9 @@ whole sign-off (run 22) gave SIGNOFF OPEN with 27 checks passed and open only
 its twelve capacitance items and its mutant score (25 of 30). TDO against the
 rising TCK edge at 20 MHz misses by 3.58 ns at the slow corner, as the
 estimate above foresaw, and is a listed miss of the project's own check.
+Revision 1.5's whole sign-off (run 24) gave SIGNOFF OPEN with the same 27
+checks passed and the same items open, and its TDO misses the rising edge by
+3.02 ns.
 
 Revisions
 =========
@@ -2383,3 +2390,39 @@ The identification codes step to 0xAD2D0001 because a host must read STATUS
 before CLEAR on revision 1.4, and its software tells the revisions apart by
 the version field. The cells, timing and sign-off of the new layout are given
 in the run record Run 22.
+
+Revision 1.5 mends two faults of revision 1.4 and is a new layout, built as
+revision 1.4 is: patches on a copy of revision 1.4's sources, and the release
+flow from synthesis on, with revision 1.2's pad ring and revision 1.4's
+constraints, in its own build folder. Neither change adds a flop, but an ECO on
+revision 1.4's database missed the host port's input budget. The SCLK-side
+flops now take ``host_cs_n`` as a synchronous input, and in the frozen
+placement the 84 rebuilt cones read it behind a chain of fanout buffers and
+behind the hold delays that ``host_io`` needs at the same flops (slow-corner
+setup slack -0.85 ns, run record Run 24).
+
+.. list-table:: Changes in revision 1.5
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision 1.4
+     - Revision 1.5
+   * - CLEAR after an error that came again since the STATUS read
+     - clears the error bit with the rest of what the read showed
+     - keeps it: the record of the read forgets an error kind whose event
+       comes in the cycle of the read or after it (interface specification,
+       section STATUS)
+   * - SCLK edges while CS_N is high
+     - taken until the ``clk`` side has seen CS_N high, so edges for another
+       device could complete a cut word
+     - ignored: every SCLK-side flop takes an edge only while CS_N is low at
+       that edge (section `Resets`_)
+   * - IDCODE and CHIP_ID
+     - 0xAD2D0001
+     - 0xBD2D0001
+
+The identification codes step to 0xBD2D0001, so that software and the tester
+can tell revision 1.5 from revision 1.4, whose CLEAR can drop a repeated error.
+The cells, timing and sign-off of the new layout are given in the run record
+Run 24.

@@ -1071,6 +1071,78 @@ runs on revision 1.4.
        parasitics
      - revision 1.4 itself (a listed miss)
 
+Revision 1.5
+============
+
+Revision 1.5 is verified on a copy of revision 1.4's sources with
+``eco/r15_rtl.patch``, the design and model change, and ``eco/r15_bench.patch``
+(``make r15-src``). The model, bench and test cases expect CHIP_ID and IDCODE
+0xBD2D0001, and the display-list library's status model drops an error that
+comes again from the record of the last STATUS read, as the reference model
+does. The new checks are in the host run, so the bench keeps its twelve runs,
+which take 14 to 24 s of CPU together in Verilator on a loaded machine.
+
+.. list-table:: Bench checks added in revision 1.5
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Check
+     - Rule
+     - Seen to fail on
+   * - ``host_clear_keeps_repeated_error`` (host run)
+     - an error that the STATUS read showed comes again during a FLUSH, and
+       the CLEAR is swept from about 6 ``clk`` before to 6 ``clk`` after
+       the new event (14 passes with ERR_BAD_PACKET, 9 with ERR_RLE); once
+       BUSY is clear, the bit must be set and ``host_irq`` high in every pass
+     - revision 1.4: STATUS 0x80000000 and ``host_irq`` low in the 12 passes
+       where the CLEAR acts 1 to 6 ``clk`` after the event
+   * - ``host_shared_sclk_cut_word`` (host run)
+     - 60 WRITEs cut after seven nibbles of a DRAW word, CS_N rising 1 to
+       9 ns after the last edge, then 2 to 21 SCLK edges for another device;
+       PERF_PIXELS must count only the 59 whole DRAW words. Cut CLEARs and
+       cut READs the same way must not act and must not be recorded
+     - revision 1.4: 10 cut words completed (PERF_PIXELS 69), and a cut
+       CLEAR acts
+   * - ``host_cs_n_before_last_edge`` (host run)
+     - CS_N rises 1 ps, 1 ns and 6 ns before the last SCLK edge of a WRITE,
+       a CLEAR and a STATUS READ; none of them may count
+     - revision 1.4: the word and the CLEAR count
+
+The cut-READ parts of the last two checks also pass on revision 1.4, whose
+``clk`` side records a STATUS read only while its synchronized CS_N is low.
+They were seen to fail on a copy of revision 1.4 with that guard removed.
+
+``host_cs_n_with_last_edge`` raised CS_N ahead of the last SCLK edge in the
+same time step, the outcome that a fast clear from CS_N could give in
+revision 1.4. Revision 1.5 samples CS_N at each edge, and the host port's
+input timing (CS_N 0 to 9 ns after the edge, hold met at 0 ns) guarantees
+that the edge sees it low. The check now raises CS_N in the time step of the
+last edge after that edge's flops have sampled, and keeps its expectations.
+In the old form it fails on revision 1.5, as it must, since CS_N is then
+high at the edge.
+
+Sign-off's mutant check draws the same 30 mutants as for revision 1.4, and
+the bench catches the same 25 (bar 26) and 14 of the 20 in control logic
+(bar 14), run 24. The score is a listed miss.
+
+.. list-table:: Checks of revision 1.5
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Target
+     - Check
+     - Seen to fail on
+   * - ``make r15-scan-sim``, ``r15-mbist-sim``, ``r15-testmode-sim``,
+       ``r15-testmode-sim-bad``, ``r15-xcheck``, ``r15-check-floorplan``,
+       ``r15-check-chains``, ``r15-cells``, ``r15-equivalence``,
+       ``r15-decode``, ``pad-timing-r15``
+     - the checks of revision 1.4 on revision 1.5's own layout and RTL
+     - as the checks they repeat
+   * - ``make tdo-rising-r15``
+     - TDO 20 ns before the rising TCK edge at 20 MHz, on the sign-off
+       parasitics
+     - revision 1.5 itself (a listed miss)
+
 Not run yet
 ===========
 
