@@ -1,7 +1,6 @@
-# hand-off views of the final database, revision 1.5; for revision 1.4 give VIEWS_BUILD=build/r14
-# VIEWS_STAGE=eco, for revision 1.3 VIEWS_BUILD=build/r13 VIEWS_STAGE=patch, for revision 1.2 VIEWS_BUILD=build/r12 VIEWS_STAGE=eco, for revision 1.1
-# VIEWS_BUILD=build/eco VIEWS_STAGE=patch, for the release 1.0 database VIEWS_BUILD=build/flow
-# VIEWS_STAGE=eco
+# hand-off views of the final database, revision 1.5; for revision 1.4 give VIEWS_BUILD=build/r14,
+# for revision 1.3 VIEWS_BUILD=build/r13 VIEWS_STAGE=patch, for revision 1.2 VIEWS_BUILD=build/r12,
+# for revision 1.1 VIEWS_BUILD=build/eco VIEWS_STAGE=patch, for release 1.0 VIEWS_BUILD=build/flow
 
 VIEWS := $(BUILD)/views
 VIEWS_BUILD ?= $(BUILD)/r15
