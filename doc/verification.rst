@@ -1148,12 +1148,24 @@ Not run yet
 
 * The kit's extra DRC rules are left out of every whole sign-off run on this
   die. They ran separately on the final GDS of release 1.0 (run 13), revision
-  1.1 (run 15) and revision 1.3 (``make r13-drc-extra``, run 21).
+  1.1 (run 15), revision 1.3 (``make r13-drc-extra``, run 21), revision 1.4
+  (``make r14-drc-extra``, run 22) and revision 1.5 (``make r15-drc-extra``,
+  run 24, 61 minutes on one core).
 * The kit's antenna deck, made stricter so that a diode that only a higher
   metal joins does not count (``make antenna-strict``), found no marker on
-  the GDS of runs 09 and 13, of revision 1.1 (run 15) and of revision 1.3
-  (``make r13-antenna-strict``, run 21). It has not been seen to fail on a
-  bad input: no layout with a known antenna fault has been made for it.
+  the GDS of runs 09 and 13, of revision 1.1 (run 15), of revision 1.3
+  (``make r13-antenna-strict``, run 21), of revision 1.4 (run 22) and of
+  revision 1.5 (``make r15-antenna-strict``, run 24). It has not been seen to
+  fail on a bad input: no layout with a known antenna fault has been made for
+  it.
+* ``make signoff`` has not run from start to end since commit 2000858, which
+  left out the ECO levels of revisions 1.1 and 1.3 and added revision 1.5.
+  Its four levels were signed off one at a time in the working build.
+* The bench was not run in the four-state simulator on revision 1.5.
+* ``make bench`` builds the bench with cell models that hold no model of the
+  4 mA bidirectional pad, which revisions 1.2 and later use, so it serves only
+  release 1.0's sources. Sign-off's bench check, which does not use that
+  file, runs the revisions' benches.
 
 The chip bench's frame check is forked with ``join_none`` inside the script
 loop and reads its argument after the loop has read the next script word. The

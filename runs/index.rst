@@ -249,3 +249,23 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,051 (revision 1.4)
      - 924,898
+   * - 24 (functional ECO of revision 1.5's RTL on revision 1.4's database, two attempts, not kept)
+     - 026fa87 (RTL patch), working build
+     - ECO on the routed database, flow timing
+     - -0.926, -0.850 (host_sclk, ``host_cs_n`` into the SCLK-side flops)
+     - -4.226 (first attempt)
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 49,051 + 383 added
+     - not recorded
+   * - 24 (revision 1.5, a new layout after two ECO attempts on revision 1.4 missed the host port's budget)
+     - 1524a41 (first layout), 88f5af4 (sign-off)
+     - sign-off, all modes, revision 1.5
+     - +0.118
+     - 0
+     - +0.111 (fast)
+     - 0
+     - 0
+     - 49,102
+     - 917,945

@@ -6,42 +6,40 @@ primitives with half-plane limiters, textures and blends them at one pixel per c
 renders into an external x16 DDR PSRAM and scans an 800x480 RGB565 framebuffer out to a panel.
 It is one flat chip, `g2d_chip`: a ring of 70 pads, nine SRAM macros and the core `g2d_core`.
 
-The current revision is 1.4, a new layout of revision 1.3's design from synthesis on, with
-revision 1.2's pad ring (section Release 1.4). It mends five faults of revision 1.3: a CLEAR now
-acknowledges only what the host's last STATUS read returned, with IRQ_COUNT in STATUS, so no IRQ
-is lost; the MBIST start is a toggle whose status shows no earlier run's result; `panel_pclk`
-has two-cycle phases from the first edge after reset; the design's assertions stay off in test
-mode; and the SPI side clears its transfer state only once the `clk` side has seen CS_N high, so
-the last word of a transfer never races CS_N. Scan enable is now timed in the capture mode, and
-IDCODE and CHIP_ID step to 0xAD2D0001. Revision 1.3 was a functional ECO on the routed database
-of revision 1.2: test mode became a register and PSRAM bursts start at one phase of the panel's
-pixel clock. Revision 1.2 is a derivative of revision 1.1 with its own pad ring, weaker PSRAM and
-panel drivers and staggered PSRAM byte lanes, which an analysis of simultaneous switching in the
-pad ring (`make sso`) asked for. Revision 1.1 is a functional ECO on the layout database of
-release 1.0 that holds the host and PSRAM data pads as inputs in test mode. The RTL and testbench
-changes of every revision are the patches in `eco/`, which the build applies to copies of the
-sources, so `rtl/` and `tb/` are still those of release 1.0.
+The current revision is 1.5, a new layout of revision 1.4's design from synthesis on, with
+revision 1.2's pad ring (section Release 1.5). It mends two faults of revision 1.4: a CLEAR kept
+clearing an error bit that the host's STATUS read had shown even when that error came again before
+the CLEAR, and SCLK edges in the one to three `clk` cycles after CS_N rose could complete a cut
+word, so another SPI device on a shared SCLK could inject words. IDCODE and CHIP_ID step to
+0xBD2D0001. Revision 1.4 made CLEAR acknowledge only what the last STATUS read returned, with
+IRQ_COUNT in STATUS, made the MBIST start a toggle, gave `panel_pclk` two-cycle phases from reset,
+kept the design's assertions off in test mode, and timed scan enable in the capture mode.
+Revision 1.3 was a functional ECO on the routed database of revision 1.2: test mode became a
+register and PSRAM bursts start at one phase of the panel's pixel clock. Revision 1.2 is a
+derivative of revision 1.1 with its own pad ring, weaker PSRAM and panel drivers and staggered
+PSRAM byte lanes, which an analysis of simultaneous switching in the pad ring (`make sso`) asked
+for. Revision 1.1 is a functional ECO on the layout database of release 1.0 that holds the host
+and PSRAM data pads as inputs in test mode. The RTL and testbench changes of every revision are
+the patches in `eco/`, which the build applies to copies of the sources, so `rtl/` and `tb/` are
+still those of release 1.0.
 
 ![Floorplan of the routed chip: nine SRAM macros with their halos, the 300 um keep-out at the south-west corner of the core, and the pad ring inside the seal ring](doc/layout.png)
 
-The picture is revision 1.4's final DEF (the DEF of run 22), written by flow/picture.tcl through
-`make r14-picture` with the wires and upper metal layers hidden. The macros are the blue blocks
+The picture is revision 1.5's final DEF (the DEF of run 24), written by flow/picture.tcl through
+`make r15-picture` with the wires and upper metal layers hidden. The macros are the blue blocks
 in hatched halos, the dark square at the core's lower left is the keep-out, and the pads line the
 four sides.
 
 **The design is not signed off.** The flow runs from synthesis through routing and an ECO stage
-to a filled GDS with seal ring. Run 22 signed off revision 1.4 in the working build
-(`signoff run signoff/g2d_chip_r14.toml --record` on commit 53e3545): SIGNOFF OPEN, 27 checks
+to a filled GDS with seal ring. Run 24 signed off revision 1.5 in the working build
+(`signoff run signoff/g2d_chip_r15.toml --record` on commit 88f5af4): SIGNOFF OPEN, 27 checks
 passed, DRC, LVS and timing in every mode and corner among them, and open only the pads'
 capacitance at the 10 pF board load (12 items) and the mutant score (25 of 30 against 26). TDO
-misses its 20 ns budget against the rising TCK edge at 20 MHz (a listed miss, below). Run 23 ran
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit adb233b with all five levels:
-every final DEF came out byte for byte as in the working build and every own check passed but the
-listed misses, but three sign-off commands at once ran out of memory and four of them were
-stopped. Run again by hand in the same clone, each level gave SIGNOFF OPEN with only its listed
-items open, and `runs/signoff.csv` came out row for row as before. Commit fc4a08c keeps the
-target to two sign-off commands at once; it has not run from start to end since. The items of
-each level stand in `signoff/pending` with their figure and cause.
+misses its 20 ns budget against the rising TCK edge at 20 MHz (a listed miss, below). Every own
+check of revision 1.5 passed in the working build. `make signoff` builds and signs off four
+levels since commit 2000858 (release 1.0 and revisions 1.2, 1.4 and 1.5); it has not run from
+start to end with them. The items of each level stand in `signoff/pending` with their figure and
+cause.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
 (372.00, 370.44), and the pad ring 20 slots of 90 um on each side (specification, section RTL
@@ -50,46 +48,46 @@ keeps the die, core and pad slots.
 
 ## Targets and results
 
-The table gives revision 1.4. Its figures come from run 22 (commit 53e3545, the working build)
-unless a row names another source. Those of release 1.0 and of revisions 1.1 to 1.3 are in their
+The table gives revision 1.5. Its figures come from run 24 (commit 88f5af4, the working build)
+unless a row names another source. Those of release 1.0 and of revisions 1.1 to 1.4 are in their
 sections below. Runs are recorded in `runs/`.
 
 | Target (requirements) | Result | Source | Status |
 |---|---|---|---|
-| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.369 ns (func, slow, `psram_dqs[0]` output); 84 of 84 slack items pass; scan enable timed in the capture mode, setup +13.13 ns | run 22 | met |
-| Hold 50 ps at slow and fast | worst hold slack +0.082 ns (shift and capture, fast); scan enable in the capture mode +0.602 ns (fast) | run 22 | met |
-| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | every port meets its budget as the constraints time it, TDO against the falling TCK edge; port registers within the clock check's window | run 22, `make pad-timing-r14` | met |
-| JTAG 20 ns output budget on TDO against the rising TCK edge at 20 MHz, where the next device of a chain captures it | slack -3.58 ns at the slow corner (+1.31 ns fast): TDO is valid 8.38 ns after the falling edge, where 4.8 ns are left; a chain that captures on the rising edge needs TCK at 17.4 MHz or less | `make tdo-rising-r14`, run 22 | missed, listed |
-| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.21 to 10.29 pF, past their 10 pF tables, in every mode and corner (12 items); slew and fanout pass | run 22 | open |
-| About 32,000 placed cells (estimate); planned size corrected to 45,400 placed, within 5% | 45,387 placed, 49,051 after routing and ECO (39,142 synthesized, 8,228 flops) | run 22, `make r14-cells` | corrected plan met; estimate missed |
-| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 22 | met |
-| Starting utilization 50 to 56%, core and ring fixed at RTL freeze | 53.7% after placement; core 1,696.32 x 1,697.22 um, die 2,440 um with seal ring (5,953,600 um2, the locked goal) | run 22, `make r14-check-floorplan` | met |
-| 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make r14-check-floorplan`, run 22 | met |
-| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.912% (10.95 mV) at 75.3 mW | run 22 | met |
-| One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload`, run 22 | met |
-| Full-screen blend bounded by the PSRAM | 5.33 Mpixel/s on an 800 x 8 band with scanout running, drawn from the frame's vertical sync line to its line 43; 5.12 to 5.14 Mpixel/s with the band wholly within active lines (revision 1.3) | bench `+test=fullscreen`, run 22 | measured |
-| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,026 to 1,027 flops, 10 lockup latches at the crossings between trees | `make r14-check-chains`, run 22 | met |
-| Shift simulation of every chain on the final netlist | passes, 2,052 to 2,054 bits a chain, 11,311 pin checks in shift and capture with 0 wrong | `make r14-scan-sim`, run 22 | met |
-| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the final netlist | `make r14-mbist-sim`, run 22 | met |
-| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0xAD2D0001 | bench `+test=tap`, `make r14-testmode-sim`, run 22 | met |
-| No control output unknown after reset | passes, with and without a TRST_N pulse | `make r14-xcheck`, run 22 | met |
-| DRC with seal ring and fill | 3 of 3 items pass, density rules included; with the kit's 863 extra rules 3 of 3 pass, no counted marker | run 22, `make r14-drc-extra` | met |
-| LVS | 27 of 27 items pass | run 22 | met |
-| Antennas | sign-off antenna check passes; the stricter antenna deck finds no marker in 31 categories on the final GDS | run 22, `make r14-antenna-strict` | met |
-| Coverage 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 22 | met |
-| Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, the 12 listed electrical items and the listed mutant score open | run 22 | open |
+| 133 MHz, slow corner 1.08 V 125 C, 5% OCV, 0.2 ns setup uncertainty, every mode | worst setup slack +0.118 ns (func, slow, `psram_dq[0]` output); 84 of 84 slack items pass; scan enable timed in the capture mode, setup +14.20 ns | run 24 | met |
+| Hold 50 ps at slow and fast | worst hold slack +0.111 ns (every mode, fast); scan enable in the capture mode +0.26 ns (fast) | run 24 | met |
+| Port budgets (PSRAM 6.5/6.0 ns, host 9/10, JTAG 20/20, panel 13, scan 16/16), 10 pF loads | every port meets its budget as the constraints time it, `host_cs_n` into the SCLK-side flops among them, TDO against the falling TCK edge; port registers within the clock check's window | run 24, `make pad-timing-r15` | met |
+| JTAG 20 ns output budget on TDO against the rising TCK edge at 20 MHz, where the next device of a chain captures it | slack -3.02 ns at the slow corner (+1.52 ns fast): TDO is valid 7.82 ns after the falling edge, where 4.8 ns are left; a chain that captures on the rising edge needs TCK at 17.8 MHz or less | `make tdo-rising-r15`, run 24 | missed, listed |
+| Pads' electrical limits at 10 pF | 31 bidirectional and three-state pad pins at 10.21 to 10.29 pF, past their 10 pF tables, in every mode and corner (12 items); slew and fanout pass | run 24 | open |
+| About 32,000 placed cells (estimate); planned size corrected to 45,400 placed, within 5% | 45,912 placed, 49,102 after routing and ECO (39,382 synthesized, 8,228 flops) | run 24, `make r15-cells` | corrected plan met; estimate missed |
+| Nine SRAM macros, 70 pads | 9 macros (632,509 um2), 54 signal, 10 core supply, 6 I/O supply pads | run 24 | met |
+| Starting utilization 50 to 56%, core and ring fixed at RTL freeze | 53.9% after placement; core 1,696.32 x 1,697.22 um, die 2,440 um with seal ring (5,953,600 um2, the locked goal) | run 24, `make r15-check-floorplan` | met |
+| 300 um keep-out at the core's south-west corner | no rows, cells or Metal1 to Metal5 inside | `make r15-check-floorplan`, run 24 | met |
+| Static IR drop 1.6% at the workload's power (2% at 1.25 times) | 0.909% (10.9 mV) at 75.4 mW | run 24 | met |
+| One pixel per clock while both caches hit | 1000 pixels per 1,000 cycles (goal at least 990) | bench `+test=workload`, run 24 | met |
+| Full-screen blend bounded by the PSRAM | 5.33 Mpixel/s on an 800 x 8 band with scanout running, drawn from the frame's vertical sync line to its line 43; 5.12 to 5.14 Mpixel/s with the band wholly within active lines (revision 1.3, run 22) | bench `+test=fullscreen`, run 24 | measured |
+| Eight placement-ordered chains within 2%, lockup latches between trees | 8 chains of 1,025 to 1,028 flops, 10 lockup latches at the crossings between trees | `make r15-check-chains`, run 24 | met |
+| Shift simulation of every chain on the final netlist | passes, 2,050 to 2,056 bits a chain, 11,322 pin checks in shift and capture with 0 wrong | `make r15-scan-sim`, run 24 | met |
+| MBIST passes all nine SRAMs at 133 MHz in under 50,000 cycles | status 0x802 after 10,535 clk cycles on the final netlist | `make r15-mbist-sim`, run 24 | met |
+| TAP with IDCODE, BYPASS, SCAN and MBIST | all four, IDCODE 0xBD2D0001 | bench `+test=tap`, `make r15-testmode-sim`, run 24 | met |
+| No control output unknown after reset | passes, with and without a TRST_N pulse | `make r15-xcheck`, run 24 | met |
+| DRC with seal ring and fill | 3 of 3 items pass, density rules included; with the kit's 863 extra rules 3 of 3 pass, no counted marker | run 24, `make r15-drc-extra` | met |
+| LVS | 27 of 27 items pass | run 24 | met |
+| Antennas | sign-off antenna check passes; the stricter antenna deck finds no marker in 31 categories on the final GDS | run 24, `make r15-antenna-strict` | met |
+| Coverage 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 24 | met |
+| Sign-off in every mode | SIGNOFF OPEN: 27 checks pass, the 12 listed electrical items and the listed mutant score open | run 24 | open |
 
-The mutant check catches 25 of 30 (bar 26) and 14 of 20 control mutants (run 22). Four of the
-five survivors are those of revision 1.3, and the fifth drops a reset that the three settle cycles
-after every core reset make redundant. Why no test at the ports shows them is in the verification
-manual, section Mutants.
+The mutant check catches 25 of 30 (bar 26) and 14 of 20 control mutants (run 24), the same draw
+and survivors as revision 1.4. Four of the five survivors are those of revision 1.3, and the fifth
+drops a reset that the three settle cycles after every core reset make redundant. Why no test at
+the ports shows them is in the verification manual, section Mutants.
 
 The electrical items are open because the kit's bidirectional and three-state pads have delay
 tables that end at 10 pF, the board load itself. The timer adds the pad pin's own capacitance
-(0.23 to 0.37 pF) and up to 22 fF of the pad net to the load, and every such pad of the kit has
-a pad pin capacitance of at least 0.16 pF, so no choice of pad passes. A board that keeps these
-pins at or below 9.61 to 9.74 pF stays inside the tables, and the port timing at 10 pF, read
-beyond the tables, meets every budget (integration notes, section Board load).
+(0.19 to 0.27 pF on these pads) and up to 21 fF of the pad net to the load, and every such pad of
+the kit has a pad pin capacitance of at least 0.16 pF, so no choice of pad passes. A board that
+keeps these pins at or below 9.71 to 9.79 pF stays inside the tables, and the port timing at
+10 pF, read beyond the tables, meets every budget (integration notes, section Board load).
 
 The estimate of about 32,000 placed cells was missed by 42% after three attempts: NUM_LIMITERS
 at its floor of 4, register groups behind their own clock gates in place of hold multiplexers
@@ -362,8 +360,61 @@ What is open at revision 1.4:
 | Mutant score | 25 of 30 (83.3%, bar 85%) | the draw moved with the RTL changes; survivor 22 drops a reset that the settle cycles after every core reset make redundant, and 19, 20, 25 and 29 are revision 1.3's survivors, which no pin shows (verification manual, section Mutants) |
 | TDO against the rising TCK edge | slack -3.58 ns at 20 MHz (slow); met at 17.4 MHz or less | TDO changes on the falling edge as IEEE 1149.1 requires, and pad, tree and flop take 8.38 ns of the 5 ns left; the constraints time TDO against the falling edge at which a tester strobes it |
 | A STATUS read cut before its data | may or may not be recorded for the next CLEAR | the record is taken when the chip answers the read; a host that cuts one reads STATUS again (interface specification, section STATUS) |
-| `make signoff` from start to end with five levels | run 23 stopped four sign-off commands out of memory; run again by hand in the clone, each gave its listed result | commit fc4a08c keeps two sign-off commands at once; not run since |
+| `make signoff` from start to end with five levels | run 23 stopped four sign-off commands out of memory; run again by hand in the clone, each gave its listed result | commit fc4a08c kept two sign-off commands at once; not run with five levels since, and from commit 2000858 on the target has four levels (section Building and checking) |
 | Items of earlier revisions | as listed there | not changed by revision 1.4 |
+
+## Release 1.5
+
+Revision 1.5 is a new layout of revision 1.4's design with revision 1.2's pad ring (run 24). Its
+RTL and bench changes are `eco/r15_rtl.patch` and `eco/r15_bench.patch`, applied to a copy of
+revision 1.4's sources; `make r15` lays it out from synthesis on in `build/r15` with revision
+1.4's constraints, and `signoff/g2d_chip_r15.toml` (level `g2d_chip-r15`) signs it off. Neither
+change adds a flop, so a functional ECO on revision 1.4's database was tried first, twice. Both
+patches missed the host port's input budget at the slow corner (-0.93 and -0.85 ns): in the
+frozen placement, the 84 rebuilt cones of the SCLK-side flops read `host_cs_n` behind a chain of
+nine fanout buffers and behind the hold delays that `host_io` needs at the same flops. The new
+layout meets the budget, and the flow took under four minutes from synthesis to the filled GDS.
+
+| Change | Revision 1.4 | Revision 1.5 |
+|---|---|---|
+| CLEAR after an error that came again since the STATUS read | cleared with the rest of what the read showed, so `host_irq` fell and the new error was lost | kept: the record of the read forgets an error kind whose event comes in the cycle of the read or after it |
+| SCLK edges while CS_N is high | taken until the `clk` side had seen CS_N high, so edges for another device could complete a cut word | ignored: every SCLK-side flop takes an edge only while `host_cs_n` is low at that edge, timed by the host port's input budget |
+| Loads of the scan-enable tree | repaired without margin | the ECO stage repairs them in the capture mode with a 12% margin for sign-off's maximum RC (`eco/r15_scan_cap_margin`) |
+| IDCODE and CHIP_ID | 0xAD2D0001 | 0xBD2D0001 |
+
+| Figure | Revision 1.5 (run 24) |
+|---|---|
+| Layout | 39,382 synthesized cells (8,228 flops), 45,912 placed, 49,102 after routing and the ECO stage; 0 router markers, 0 antennas |
+| Timing, every mode and corner | worst setup +0.118 ns (func, slow), worst hold +0.111 ns (fast); scan enable in the capture mode hold +0.26 ns, setup +14.20 ns; 84 of 84 slack items pass |
+| IR drop, power | 0.909% on VDD (10.9 mV) at 75.4 mW |
+| Scan, test mode and MBIST on the final netlist | 8 chains of 1,025 to 1,028 flops flushed, 11,322 pin checks with 0 wrong; entry and exit with no pin change and no lane clock edge, IDCODE bd2d0001; MBIST status 0x802 after 10,535 cycles |
+| Bench | twelve runs; three new checks and one changed, each failing on revision 1.4's RTL and passing on revision 1.5's (verification manual, section Revision 1.5); 14 to 24 s of CPU together on a loaded machine |
+| Coverage, mutants | 99.7% of lines, 99.3% of branches; 25 of 30 mutants (bar 26) and 14 of 20 control (bar 14) |
+| Switching (`make sso`) | every budget met: east quiet `psram_dq[7]` 0.350 to 0.536 V, `psram_panel` 0.307 to 0.512 V (0.6 V), north `clk` 40.5 ps, south-west 36.1 to 43.7 ps (50 ps); with the package solve, every budget met up to 1.125 times the assumed package (7.33 nH on the longest supply wire and lead), first miss at 1.188 times (east group, lane delay 4.33 ns), as for revision 1.4 |
+| TDO against the rising TCK edge at 20 MHz | -3.02 ns at the slow corner, a listed miss |
+| Checks on the final GDS | the stricter antenna deck finds no marker in 31 categories (`make r15-antenna-strict`, 44 minutes on one core); sign-off's drc check with the kit's 863 extra rules passes 3 of 3 items with no counted marker (`make r15-drc-extra`, 61 minutes on one core) |
+
+Sign-off ran in the working build: `signoff run signoff/g2d_chip_r15.toml --record` on commit
+88f5af4 gave SIGNOFF OPEN with 27 checks passed, open only the twelve capacitance items and the
+mutant score, in 23 minutes. Two earlier runs on the same RTL found what 88f5af4 mends: two
+scan-enable buffers at 313.6 fF against 300 fF in the capture mode, where the functional mode
+holds scan enable constant and the flow had never judged the tree's loads, and then, with the
+margin repair free to touch any cell, a macro enable pin at 0.685 ns of slew against 0.595 ns
+after that repair downsized its driver (run record 24). Every own check of revision 1.5 passed in
+the working build on the final layout, and `tdo-rising-r15` failed, its listed miss. The figures
+of this section come from run 24 (commit 88f5af4); the commits after it change documents, run
+records and `signoff/pending`.
+
+What is open at revision 1.5:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Pads' capacitance, 12 sign-off items | 31 pad pins at 10.21 to 10.29 pF | as in revision 1.2 |
+| Mutant score | 25 of 30 (83.3%, bar 85%) | the same draw and survivors as revision 1.4 (verification manual, section Mutants) |
+| TDO against the rising TCK edge | slack -3.02 ns at 20 MHz (slow); met at 17.8 MHz or less | as in revision 1.4 |
+| A STATUS read cut before its data | may or may not be recorded for the next CLEAR | as in revision 1.4 (interface specification, section STATUS) |
+| `make signoff` from start to end with four levels | not run | the target changed at 2000858; revision 1.5 was signed off alone in the working build, and the other three levels' layouts are unchanged since runs 21 to 23 |
+| Items of earlier revisions | as listed there | not changed by revision 1.5 |
 
 ## Building and checking
 
@@ -374,71 +425,66 @@ The test command, which CI runs at every landing through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
 placement and scan stitching, the equivalence proof of the placed netlist against the RTL, and
 the project's own checks (`check-floorplan`, the placed-cell count, `check-chains`, `scan-sim`,
-`mbist-sim`, `bench-macros`, `xcheck`). For revisions 1.1 to 1.4 it builds their sources
-(`make eco-src`, `make r12-src`, `make r13-src`, `make r14-src`) and runs the lock, design,
-bench, coverage and mutant checks of `g2d_chip-r11` to `g2d_chip-r14` and their four-state
-checks. It also lays out revision 1.1 (`make eco`: release 1.0 through routing and the ECO stage,
-and the functional ECO on it), revisions 1.2 and 1.3 (`make r13`) and the placement of revision
-1.4 (`make r14-place`). Last, it runs the early sign-off (`signoff run --early`) of every level in
-`signoff/` on the DEF that CI placed or patched: release 1.0 and revisions 1.2 and 1.4 on their
-placed DEFs, revisions 1.1 and 1.3 on the DEFs after their patches (`make early-g2d_chip` and so
-on, with the inputs named in `mk/ci.mk`). A level with no input named there fails. The function
-checks and the layouts run in five streams side by side. A failing own check passes only when
-`signoff/pending` lists its key with its figure. On commit 35c96f5, from a clean clone with an empty HOME, its 17 steps passed in 12
-minutes 50 seconds, while simulations of the pad ring ran beside it, on commit 5044544 in 8
-minutes 5 seconds on an idle machine, and on commit f292d55 in 28 minutes 41 seconds at low
-priority beside a whole sign-off (run 18). With the function checks of four levels, its 20 steps
-passed on commit 8ca94f6 in 42 minutes at low priority beside run 21's simulations, and on
-303d935 in 14 minutes 25 seconds on an idle machine. With the early sign-off of every level and
-revision 1.4's checks, its 30 steps ran on commit 793f86a in 25 minutes at low priority beside
-run 22's sign-off and switching simulations: 29 passed and `function-r14` failed on the mutant
-score, which `signoff/pending` lists from 53e3545 on. On adb233b all 30 steps passed, in 94
-minutes at low priority beside a whole `make signoff` and a DRC run, with the machine's load
-near 90, and on ea3a93c in 13 minutes 30 seconds on an idle machine. The change to revision 1.2's
-bench in
-eb8fc52 was run through the bench, coverage and mutant checks of `g2d_chip-r12` alone (run 17).
+`mbist-sim`, `bench-macros`, `xcheck`). It builds the sources of revisions 1.1 to 1.5 (`make
+eco-src` to `make r15-src`, since each revision's sources are patches on the last), runs the
+lock, design, bench, coverage and mutant checks of `g2d_chip-r12`, `g2d_chip-r14` and
+`g2d_chip-r15` and their four-state checks, and places revisions 1.2, 1.4 and 1.5 (`make
+r12-cells`, `r14-place`, `r15-place`). Last, it runs the early sign-off (`signoff run --early`)
+of every level in `signoff/` on the DEF that CI placed (`make early-g2d_chip` and so on, with the
+inputs named in `mk/ci.mk`). A level with no input named there fails. The function checks and the
+layouts run in five streams side by side. A failing own check passes only when `signoff/pending`
+lists its key with its figure. On commit 2000858, from a clean clone with an empty HOME at low
+priority beside a whole sign-off of revision 1.5, its 28 steps passed in 18 minutes 40 seconds.
+Earlier, with the ECO levels: on commit 35c96f5 its 17 steps passed in 12 minutes 50 seconds,
+while simulations of the pad ring ran beside it, on commit 5044544 in 8 minutes 5 seconds on an
+idle machine, and on commit f292d55 in 28 minutes 41 seconds at low priority beside a whole
+sign-off (run 18). With the function checks of four levels, its 20 steps passed on commit
+8ca94f6 in 42 minutes at low priority beside run 21's simulations, and on 303d935 in 14 minutes
+25 seconds on an idle machine. With the early sign-off of every level and revision 1.4's checks,
+its 30 steps passed on adb233b in 94 minutes at low priority beside a whole `make signoff` and a
+DRC run, with the machine's load near 90, and on ea3a93c in 13 minutes 30 seconds on an idle
+machine.
 
-`make signoff` runs in six streams side by side: release 1.0 then revision 1.1, revision 1.2
-then revision 1.3, revision 1.4, and three streams of switching simulations that start as each
-level's final DEF appears (releases 1.0 and 1.1, revisions 1.2 and 1.3, and `make sso` on
-revision 1.4). It
-rebuilds the chip from a clean checkout to the filled GDS, through the ECO stage
-on the routed database, runs the whole sign-off of release 1.0 and the project's own checks, the
-scan and MBIST simulations on the netlist after the ECO among them. It then applies the
-functional ECO of revision 1.1 (`make eco`: patched sources, their synthesis, the plan of
-`scripts/functional_eco.py` and `flow/patch.tcl` on the release database) and its GDS, runs the
-whole sign-off of `g2d_chip-r11` and the revision's own checks (`eco-scan-sim`, `eco-mbist-sim`,
-`eco-xcheck`, `eco-equivalence-synth`, `eco-functional`, and `eco-equivalence`, a listed miss).
-It then builds revision 1.2 with the release flow (`make r12`: its sources, synthesis, layout in
-`build/r12` and GDS), runs the whole sign-off of `g2d_chip-r12` and its own checks
-(`r12-scan-sim`, `r12-mbist-sim`, `r12-xcheck`, `r12-check-floorplan`, `r12-check-chains`,
-`r12-cells`, `r12-equivalence`, `pad-timing-r12`). Revision 1.3 is the functional ECO on
-revision 1.2's database (`make r13`: patched sources, their synthesis, the plan and
-`flow/patch.tcl` with `FLOW_ECO_TAP_UM`), signed off with `g2d_chip-r13` and its own checks
-(`r13-scan-sim`, `r13-mbist-sim`, `r13-testmode-sim` and `r13-testmode-sim-bad`, `r13-xcheck`,
-`r13-check-floorplan`, `r13-check-chains`, `r13-cells`, `r13-equivalence-synth`, `r13-decode`
-and `r13-decode-bad`, `pad-timing-r13`). Revision 1.4 is laid out from synthesis on (`make r14`)
-and signed off with `g2d_chip-r14` and its own checks (`r14-scan-sim`, `r14-mbist-sim`,
-`r14-testmode-sim` and `r14-testmode-sim-bad`, `r14-xcheck`, `r14-check-floorplan`,
-`r14-check-chains`, `r14-cells`, `r14-decode`, `r14-equivalence`, `pad-timing-r14`, and
-`tdo-rising-r14`, a listed miss). The pad ring's switching analysis runs on the final DEF of each
-level (`sso-g2d_chip`, `sso-r11`, `sso-r12`, `sso-r13`, and `make sso` for revision 1.4).
-`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`; on a clean clone it took
-3 hours 58 minutes for four levels (run 21), against 4 hours 17 minutes for three (run 18). With
-five levels it ended after 2 hours 29 minutes in run 23 with four sign-off commands stopped out of
-memory (run record 23). `make sso`
-runs the switching analysis of the last release with the I/O supply current of the bench's
-workload (`make io-activity`) and solves for the largest package inductance at which every group
-meets every budget by four bisections of the package's scale (3 hours 36 minutes with nine simulations at
-once in run 21, beside the sign-off: 1 hour 56 minutes for the check, 1 hour 39 for the solve; `make sso-r14` is the check alone, 30 minutes with eight simulations at once in run 22). After it, `make pad-timing`
+`make signoff` runs in five streams side by side: release 1.0, revisions 1.2, 1.4 and 1.5 one
+after another, and three streams of switching simulations that start as each level's final DEF
+appears (release 1.0, revisions 1.2 and 1.4, and `make sso` on revision 1.5). It rebuilds the
+chip from a clean checkout to the filled GDS, through the ECO stage on the routed database, and
+runs the whole sign-off of release 1.0 and the project's own checks, the scan and MBIST
+simulations on the netlist after the ECO among them. It builds revision 1.2 with the release flow
+(`make r12`: its sources, synthesis, layout in `build/r12` and GDS) and revisions 1.4 and 1.5 the
+same way (`make r14`, `make r15`), then runs the whole sign-off of `g2d_chip-r12`, `g2d_chip-r14`
+and `g2d_chip-r15` with their own checks (`r12-scan-sim` to `pad-timing-r12`; `r14-scan-sim`,
+`r14-mbist-sim`, `r14-testmode-sim` and `r14-testmode-sim-bad`, `r14-xcheck`,
+`r14-check-floorplan`, `r14-check-chains`, `r14-cells`, `r14-decode`, `r14-equivalence`,
+`pad-timing-r14` and `tdo-rising-r14`, a listed miss; the same for revision 1.5). The pad ring's
+switching analysis runs on the final DEF of each level (`sso-g2d_chip`, a listed miss,
+`sso-r12`, `sso-r14`, and `make sso` for revision 1.5). `make signoff SIGNOFF_ARGS=--record`
+also writes `runs/signoff.csv`. With four levels it has not run from start to end. Earlier, on a
+clean clone, it took 3 hours 58 minutes for four levels that included the ECO levels (run 21),
+and with five levels it ended after 2 hours 29 minutes in run 23 with four sign-off commands
+stopped out of memory (run record 23).
+
+Revisions 1.1 and 1.3, the functional ECOs on the databases of release 1.0 and revision 1.2, are
+outside `make signoff` and CI from commit 2000858 on, since no later level is built from their
+databases. Their targets stay in `mk/eco.mk` and `mk/r13.mk` (`make eco`, `make r13` and their
+checks), their sign-off configurations in `eco/levels/`, and their listed items in
+`signoff/pending`; at commit 8210596 they are built and signed off by `make signoff` and CI as
+described in runs 21 and 23. The ECO scripts `scripts/functional_eco.py` and `flow/patch.tcl`
+are used by no level of the build now.
+
+`make sso` runs the switching analysis of the last release with the I/O supply current of the
+bench's workload (`make io-activity`) and solves for the largest package inductance at which every
+group meets every budget by four bisections of the package's scale (3 hours 36 minutes with nine
+simulations at once in run 21, beside the sign-off: 1 hour 56 minutes for the check, 1 hour 39
+for the solve; 1 hour 18 minutes with twelve at once on revision 1.5 in run 24, with only DRC and antenna runs beside it). `make sso-r15` is the check alone. After it, `make pad-timing`
 reports the pads' output timing at the board load on the sign-off parasitics, and `make
 antenna-strict` runs the stricter antenna check on the GDS (about half an hour on one core).
 
-`make views` writes the hand-off views of revision 1.4's final database (`VIEWS_BUILD=build/r13
-VIEWS_STAGE=patch` gives those of revision 1.3, `VIEWS_BUILD=build/r12 VIEWS_STAGE=eco` those of
-revision 1.2, `VIEWS_BUILD=build/eco VIEWS_STAGE=patch` those of revision 1.1,
-`VIEWS_BUILD=build/flow VIEWS_STAGE=eco` those of release 1.0). They were written for revision
-1.4's final DEF of run 22 (in the working build, one minute), whose functional and MBIST
+`make views` writes the hand-off views of revision 1.5's final database (`VIEWS_BUILD=build/r14`
+gives those of revision 1.4, `VIEWS_BUILD=build/r13 VIEWS_STAGE=patch` those of revision 1.3,
+`VIEWS_BUILD=build/r12` those of revision 1.2, `VIEWS_BUILD=build/eco VIEWS_STAGE=patch` those of
+revision 1.1, `VIEWS_BUILD=build/flow` those of release 1.0). They were written for revision
+1.5's final DEF of run 24 (in the working build, 27 seconds), whose functional and MBIST
 constraint views carry the upper PSRAM lane's exceptions and whose capture view is
 `constraints/capture_r14.sdc`:
 
@@ -452,14 +498,16 @@ constraint views carry the upper PSRAM lane's exceptions and whose capture view 
 | constraints per mode | `build/views/g2d_chip_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_mbist.sdc` |
 | scan chains traced from the database, flush pattern | `build/views/scan/` (`chains.txt`, `chain0.txt` to `chain7.txt`, `flush.txt`, `flush_vectors.txt`) |
 
-`make pinout` writes the pinout page (doc/pinout.rst) from the final DEF of revision 1.4, whose
-pads are revision 1.2's.
+`make pinout` writes the pinout page (doc/pinout.rst) from the final DEF of revision 1.5, whose
+pads are revision 1.2's; the page came out unchanged from revision 1.4's.
 
 Other targets: `make synth floorplan pdn place stitch cts route eco gds` (stages, each redone when
 the content of its inputs changes), `make eco-src eco eco-gds` (the stages of revision 1.1), `make r12-src r12 r12-gds` (those of
 revision 1.2), `make r13-src r13-synth r13-plan r13 r13-gds` (those of revision 1.3),
-`make r14-src r14-place r14 r14-gds` (those of revision 1.4), `make r14-antenna-strict`,
-`r14-drc-extra` and `r14-picture` (the checks on revision 1.4's GDS and the picture above),
+`make r14-src r14-place r14 r14-gds` (those of revision 1.4), `make r14-antenna-strict` and
+`r14-drc-extra` (the checks on revision 1.4's GDS), `make r15-src r15-place r15 r15-gds` (those of
+revision 1.5), `make r15-antenna-strict`, `r15-drc-extra` and `r15-picture` (the checks on
+revision 1.5's GDS and the picture above), `make sso-r14` and `sso-r15`,
 `make sso-r13-panel-phase` (the group psram_panel with revision 1.2's phase, which must miss),
 `make r13-antenna-strict` and `r13-drc-extra` (the stricter antenna deck and sign-off's drc check
 with the kit's extra rules on revision 1.3's GDS), `make r13-picture` (revision 1.3's picture),
@@ -484,4 +532,4 @@ versions are described in tools/README.rst. The protocol models need the `rumur`
 - doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
 - doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
-- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge, run 19 the functional ECO of revision 1.3, runs 20 and 21 the whole sign-off of the four levels on clean clones, run 22 revision 1.4's new layout and its sign-off, run 23 the first make signoff with five levels
+- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge, run 19 the functional ECO of revision 1.3, runs 20 and 21 the whole sign-off of the four levels on clean clones, run 22 revision 1.4's new layout and its sign-off, run 23 the first make signoff with five levels, run 24 revision 1.5's ECO attempts, its new layout and its sign-off
