@@ -1158,9 +1158,6 @@ Not run yet
   revision 1.5 (``make r15-antenna-strict``, run 24). It has not been seen to
   fail on a bad input: no layout with a known antenna fault has been made for
   it.
-* ``make signoff`` has not run from start to end since commit 2000858, which
-  left out the ECO levels of revisions 1.1 and 1.3 and added revision 1.5.
-  Its four levels were signed off one at a time in the working build.
 * The bench was not run in the four-state simulator on revision 1.5.
 * ``make bench`` builds the bench with cell models that hold no model of the
   4 mA bidirectional pad, which revisions 1.2 and later use, so it serves only

@@ -269,3 +269,13 @@ the nine SRAM macros (632,509 um2) and the pad ring.
      - 0
      - 49,102
      - 917,945
+   * - 25 (make signoff on a clean clone with four levels, exit 0)
+     - 8e9f6bd
+     - sign-off, all modes, all four levels
+     - +0.118 (revision 1.5); as runs 22 and 23 for the others
+     - 0
+     - +0.082 (fast, revision 1.4)
+     - 0
+     - 0
+     - 49,102 (revision 1.5)
+     - 917,945

@@ -36,10 +36,12 @@ to a filled GDS with seal ring. Run 24 signed off revision 1.5 in the working bu
 passed, DRC, LVS and timing in every mode and corner among them, and open only the pads'
 capacitance at the 10 pF board load (12 items) and the mutant score (25 of 30 against 26). TDO
 misses its 20 ns budget against the rising TCK edge at 20 MHz (a listed miss, below). Every own
-check of revision 1.5 passed in the working build. `make signoff` builds and signs off four
-levels since commit 2000858 (release 1.0 and revisions 1.2, 1.4 and 1.5); it has not run from
-start to end with them. The items of each level stand in `signoff/pending` with their figure and
-cause.
+check of revision 1.5 passed in the working build. Run 25 ran `make signoff SIGNOFF_ARGS=--record`
+on a clean clone of commit 8e9f6bd with its four levels (release 1.0 and revisions 1.2, 1.4 and
+1.5): exit 0 after 1 hour 59 minutes, every level SIGNOFF OPEN with only its listed items open,
+every final DEF byte for byte as in the working build, every own check passed but the listed
+misses, and `runs/signoff.csv` row for row as committed. The items of each level stand in
+`signoff/pending` with their figure and cause.
 
 The RTL is frozen. The die is 2,440 um square, the core 1,696.32 x 1,697.22 um at
 (372.00, 370.44), and the pad ring 20 slots of 90 um on each side (specification, section RTL
@@ -413,7 +415,6 @@ What is open at revision 1.5:
 | Mutant score | 25 of 30 (83.3%, bar 85%) | the same draw and survivors as revision 1.4 (verification manual, section Mutants) |
 | TDO against the rising TCK edge | slack -3.02 ns at 20 MHz (slow); met at 17.8 MHz or less | as in revision 1.4 |
 | A STATUS read cut before its data | may or may not be recorded for the next CLEAR | as in revision 1.4 (interface specification, section STATUS) |
-| `make signoff` from start to end with four levels | not run | the target changed at 2000858; revision 1.5 was signed off alone in the working build, and the other three levels' layouts are unchanged since runs 21 to 23 |
 | Items of earlier revisions | as listed there | not changed by revision 1.5 |
 
 ## Building and checking
@@ -459,8 +460,8 @@ and `g2d_chip-r15` with their own checks (`r12-scan-sim` to `pad-timing-r12`; `r
 `pad-timing-r14` and `tdo-rising-r14`, a listed miss; the same for revision 1.5). The pad ring's
 switching analysis runs on the final DEF of each level (`sso-g2d_chip`, a listed miss,
 `sso-r12`, `sso-r14`, and `make sso` for revision 1.5). `make signoff SIGNOFF_ARGS=--record`
-also writes `runs/signoff.csv`. With four levels it has not run from start to end. Earlier, on a
-clean clone, it took 3 hours 58 minutes for four levels that included the ECO levels (run 21),
+also writes `runs/signoff.csv`. With four levels it took 1 hour 59 minutes on a clean clone of
+8e9f6bd (run 25). Earlier, on a clean clone, it took 3 hours 58 minutes for four levels that included the ECO levels (run 21),
 and with five levels it ended after 2 hours 29 minutes in run 23 with four sign-off commands
 stopped out of memory (run record 23).
 
@@ -532,4 +533,4 @@ versions are described in tools/README.rst. The protocol models need the `rumur`
 - doc/integration.rst: notes for the board and the test house: pads and board load, I/O supplies, scan, MBIST and TAP
 - doc/pinout.rst: every pad slot with its pad cell, drive, function in each mode and bond pad centre (generated)
 - doc/verification.rst: the testbench, model, coverage and mutants
-- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge, run 19 the functional ECO of revision 1.3, runs 20 and 21 the whole sign-off of the four levels on clean clones, run 22 revision 1.4's new layout and its sign-off, run 23 the first make signoff with five levels, run 24 revision 1.5's ECO attempts, its new layout and its sign-off
+- runs/index.rst: the table of runs and a record of each; run 15 is the functional ECO of revision 1.1, run 16 the pad ring's switching analysis and revision 1.2, run 17 revision 1.2's second build with staggered PSRAM byte lanes, run 18 the whole sign-off of every level on a clean clone and the switching study of PSRAM and panel on one edge, run 19 the functional ECO of revision 1.3, runs 20 and 21 the whole sign-off of the four levels on clean clones, run 22 revision 1.4's new layout and its sign-off, run 23 the first make signoff with five levels, run 24 revision 1.5's ECO attempts, its new layout and its sign-off, run 25 make signoff with four levels
