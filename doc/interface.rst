@@ -8,7 +8,7 @@ drives an RGB565 panel, and offers an IEEE 1149.1 TAP for scan and memory test.
 This document specifies everything that can be observed at those pads and
 through the registers, closely enough to verify the chip from it. The
 implementation is described in the Veneer-G2D design specification. This
-edition specifies revision 1.4, and where an earlier revision behaved otherwise
+edition specifies revision 1.5, and where an earlier revision behaved otherwise
 the difference is stated.
 
 Numbers are decimal unless written with ``0x``. Bit ranges are inclusive.
@@ -1262,12 +1262,12 @@ The fail bits are in this order: 0 ``u_host.u_dl_fifo``, 1
 reads 0x802. Bits 1 to 11 are ignored on update. A status read must shift in a
 zero at bit 0 to avoid starting another run.
 
-A run needs no TCK edge after the Update-DR that starts it, so TCK may stop
-in Run-Test/Idle while it runs. After a start dropped during ``rst_n`` the
-next start with ``rst_n`` high runs. Revision 1.3 and earlier could show the
-previous run's result right after a start, lost a start that no TCK edge saw
-running, and ignored every start after one given during ``rst_n`` until
-``jtag_trst_n``.
+A run needs no TCK edge after the Update-DR that starts it, so TCK may stop in
+Run-Test/Idle while it runs. After a start dropped during ``rst_n``, the next
+start whose Update-DR comes at the second rising TCK edge after ``rst_n`` rises
+or later runs. Revision 1.3 and earlier could show the previous run's result
+right after a start, lost a start that no TCK edge saw running, and ignored
+every start after one given during ``rst_n`` until ``jtag_trst_n``.
 
 A run tests each port of all nine macros with March C- on a solid and a
 checkerboard background (0x55555555 at even addresses and 0xAAAAAAAA at odd

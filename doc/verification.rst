@@ -1000,7 +1000,8 @@ the sign-off bench: Verilator compiles them, and a failed one stops the run.
        ``tap_mbist_start_during_rst`` (tap run)
      - a capture 2.5 TCK after the starting Update-DR reads 0x000 or 0x001;
        a run with TCK stopped 100 us ends with 0x802 and the next start runs;
-       a start during ``rst_n`` is dropped and the next one runs
+       a start during ``rst_n`` is dropped (0x000 after 2,000 TCK cycles
+       with ``rst_n`` high) and the start after those cycles runs
      - revision 1.3: 0x802 right after a start, no run after the stopped
        TCK, every start ignored after the one in ``rst_n``
    * - ``resets_pclk_after_rst`` (resets run)

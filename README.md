@@ -324,7 +324,7 @@ enable, now timed in the capture mode, needs hold repair along its tree.
 | Change | Revision 1.3 | Revision 1.4 |
 |---|---|---|
 | IRQ and CLEAR | one IRQ_PENDING bit; CLEAR cleared it and every error bit | IRQ_COUNT in STATUS [7:2]; CLEAR acknowledges what the last STATUS read returned, so the host reads STATUS before each CLEAR |
-| MBIST start and status | a held request; the status could show the previous run right after a start, a start that no TCK edge saw running was lost, and a start during `rst_n` blocked later ones | a start toggle; a read from the start until the run ends gives 0x000 or 0x001; a start during `rst_n` is dropped and the next one runs |
+| MBIST start and status | a held request; the status could show the previous run right after a start, a start that no TCK edge saw running was lost, and a start during `rst_n` blocked later ones | a start toggle; a read from the start until the run ends gives 0x000 or 0x001; a start whose Update-DR comes during `rst_n`, or at the first rising TCK edge after it, is dropped, and the next start from the second rising edge on runs |
 | `panel_pclk` after reset | first high phase one `clk` | every phase two `clk` |
 | End of an SPI transfer | CS_N high cleared the transfer state at once, racing the last SCLK edge | the state clears once the `clk` side has seen CS_N high |
 | Design assertions | disabled by reset only, so they failed in test mode and after `rst_n` in MBIST | also off in test mode and after it until `rst_n`; the SRAM wrappers' BIST-enable rule skips the first edge after a reset |
